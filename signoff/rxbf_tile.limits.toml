@@ -1,0 +1,32 @@
+# Dakar-RXBF patch tile: the specification's limits (requirements, sections 3 to 5)
+kind = "block"
+kit = "asap7"
+cells = 48000                      # ceiling: twice the estimate of 24,000
+
+[limits]
+ir_drop_pct = 1.0                  # the tile's share of the 3% per rail
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+corner = "SS"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.8928                 # 1.12 GHz
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 20.0                   # 50 MHz
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
