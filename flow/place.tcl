@@ -1,0 +1,52 @@
+source flow/load.tcl
+source scripts/scan_stitch.tcl
+load_stage 3_global_place
+load_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PORT BUFFERS AND ELECTRICAL REPAIR
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $setting(PORT_BUFFER)
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# SCAN CHAIN CHECK
+# Every chain must still run from its scan_in to its scan_out through the flops in the order of
+# the stitching report, with only repair buffers and inverters between them.
+set stitched {}
+set order_channel [open $build_dir/reports/scan_chains.txt]
+foreach line [split [read $order_channel] "\n"] {
+  if {[regexp {^(\d+) \S+ \d+ (.+)$} $line -> index name]} {
+    dict lappend stitched $index $name
+  }
+}
+close $order_channel
+dict for {index names} $stitched {
+  if {[walk_scan_chain $block $index] ne $names} {
+    error "scan chain $index differs from its stitching report"
+  }
+}
+
+# REPORTS
+# An unconstrained endpoint or an input without a delay stops the flow here.
+set reports $build_dir/reports
+check_setup -verbose > $reports/4_place_checks.rpt
+if {[file size $reports/4_place_checks.rpt] > 0} {
+  error "check_setup is not clean, see $reports/4_place_checks.rpt"
+}
+report_worst_slack -max -digits 1 > $reports/4_place_timing.rpt
+report_tns -digits 1 >> $reports/4_place_timing.rpt
+report_worst_slack -min -digits 1 >> $reports/4_place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/4_place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/4_place_paths.rpt
+report_design_area > $reports/4_place_area.rpt
+report_cell_usage >> $reports/4_place_area.rpt
+run_hook post_place
+
+save_stage 4_place
