@@ -1,0 +1,196 @@
+============================
+Dakar-RXBF integration notes
+============================
+
+``rxbf_top`` is a hard block that holds the whole receive beamformer of the chip: sixteen patch
+tiles in a 4 x 4 array with the control top around them. The ADC array connects on its north edge.
+The cable serializer, the register ring host, clocks, resets and scan connect on its south edge.
+The size estimate is in ``specification.rst`` (Floorplan), and the final die size comes from the
+first floorplan run. The ports and registers are specified in ``interface.rst``.
+
+
+Hookup
+======
+
+Clocks
+------
+
+``clk`` is the core clock at 1.12 GHz, 32 times the sample rate. The sample bus is synchronous to
+it, so the ADC sample clock must be derived from ``clk`` with one sample per 32 cycles.
+``ring_clk`` runs at 50 MHz and may be asynchronous to ``clk``. The block holds the clock gates
+and builds the clock tree from the ``clk`` pin at the middle of the south edge, so the chip
+delivers ``clk`` to that pin only. In scan shift both clocks run at 10 ns.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously. Each goes through
+a synchronizer inside the block. Hold each low for at least four cycles of its clock with
+the clock running. The domains are independent, so either can be reset while the other keeps
+working. The first cycle in which each port accepts a transfer after its reset is defined in
+``interface.rst`` (Resets).
+
+Sample bus and beam-sum stream
+------------------------------
+
+The ADC array drives ``smp_data``, ``smp_strobe`` and ``smp_line`` with ``smp_strobe`` in the first
+cycle of each frame and ``smp_line`` with it on the frame of each firing. The cable serializer
+takes ``bsum_data`` when ``bsum_valid`` is high. A sample's 32 words follow one another with
+``bsum_first`` on the first, and a line's samples follow without a gap.
+
+The patch sums leave the block with each patch's coarse delay G - O_b still to be applied
+(``specification.rst``, Interpolation and offset). The system that adds the 32 patch sums of a
+beam must align them by these lags.
+
+Register ring host
+------------------
+
+The host loads each line over the ring while the previous line runs. Its duty per line is:
+
+#. Read STATUS until armed reads 0, which shows that the previous line has been taken. Writes sent
+   while armed are dropped.
+#. Send the CORNER packets of the 25 grid points for both beams, the OFFSET packet of each of the
+   16 tiles, the APOD packets of the tiles whose weights changed, and TOPWR of WSTART and WLEN.
+#. Send ARM.
+#. Read STATUS. If armed is set, the line will start at the next accepted trigger. Otherwise the
+   arm error code gives the reason.
+
+The bytes per line and the resulting minimum line period are derived in ``specification.rst``
+(Register ring).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Status
+     - Host action
+   * - Code 1, 2 or 3
+     - Correct WSTART or WLEN, then arm again.
+   * - Code 4
+     - A packet was cut or had an unknown opcode. Send CLEAR, rewrite the whole line, then arm.
+   * - Code 5
+     - The previous line is still armed or its handshake has not finished. Wait, then arm again.
+   * - REFUSED set
+     - A write reached the bridge while armed and was dropped. Send CLEAR and rewrite that write
+       after the line has been taken.
+   * - DROPPED grows
+     - A line was accepted but not started because armed had been cleared, usually by a ring
+       reset. Reload and arm again.
+   * - IGNORED grows
+     - A trigger came while not armed or inside the running window.
+
+After a ring reset the host rewrites the whole configuration, apodization included, before it
+arms, because a packet in flight at the reset may be partly written without a flag. LINES counts
+started lines, and the three counters wrap at 65,536.
+
+Scan
+----
+
+``scan_en`` and ``scan_mode`` are held low in functional operation. The top has sixteen chains,
+0 to 11 on ``clk`` and 12 to 15 on ``ring_clk``, with their composition given in
+``interface.rst`` (Scan). The chain lengths come from the stitched netlist.
+
+
+Hand-off views
+==============
+
+The block is handed over as the top's GDS, abstract, netlists and constraints, the tile's
+database, and the run records in ``runs/``. Only the tile's abstract and timing views have a make
+target so far (``make views``, into ``build/views/``), and the top's flow reads them. The other
+targets below are planned and will be confirmed when the top-level flow lands.
+None of these views has been built for hand-off yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - View
+     - Target
+     - Content
+   * - GDS
+     - ``make gds`` (planned)
+     - ``rxbf_top`` with the tiles merged in
+   * - LEF
+     - ``make lef`` (planned)
+     - abstract of ``rxbf_top``
+   * - Liberty
+     - ``make lib`` (planned)
+     - timing model of ``rxbf_top`` at SS and FF
+   * - Tile LEF and Liberty
+     - ``make views``
+     - abstract of ``rxbf_tile`` and its timing views at SS, TT and FF, for the top-level flow
+   * - Netlist
+     - ``make netlist`` (planned)
+     - Verilog netlists of ``rxbf_top`` and ``rxbf_tile`` after routing, with scan stitched
+   * - SPEF
+     - ``make spef`` (planned)
+     - parasitics of both levels
+   * - SDC
+     - ``make sdc`` (planned)
+     - constraints of each level by mode (``func``, ``shift``)
+   * - Tile database
+     - ``make tile`` (placement today, routing planned)
+     - the routed database of ``rxbf_tile``
+   * - All of the above
+     - ``make handoff`` (planned)
+     - all views, under ``build/``
+
+
+Constraints by mode
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 37 38
+
+   * -
+     - ``func``
+     - ``shift``
+   * - Clocks
+     - ``clk`` 892.8 ps, ``ring_clk`` 20 ns, asynchronous to each other
+     - both 10 ns
+   * - Mode pins
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+   * - Uncertainty
+     - setup 27 ps, hold 8 ps
+     - setup 27 ps, hold 8 ps
+   * - Derate
+     - 5% early and late
+     - 5% early and late
+   * - Port delays
+     - ``smp_*`` 360 ps in, ``bsum_*`` 400 ps out, ``ring_*`` 9 ns in and out on ``ring_clk``
+     - all ports 4 ns in and out
+   * - Crossings
+     - all paths between the clocks bounded to one ``clk`` period, through or qualified by a
+       synchronizer
+     -
+   * - Corners
+     - setup at SS, 0.63 V, 100 C, hold at SS and FF
+     - same
+
+The port delays count from the mean clock arrival at the block's port registers.
+
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS, with its supply pins on M9 straps over the whole die. M8
+and M9 carry power only. The chip grid must deliver the supply at these pins, because the block's
+3% static IR-drop limit per rail is used up inside it, 1% in the tile and 2% in the top. Idle
+power must be at most 15% of full load at SS, 100 C. Neither figure has been measured yet.
+
+
+Known limits
+============
+
+- The in-patch steering range is set by LINE_DEPTH. An element delay outside the usable range is
+  clamped without a flag, so the host must check it when it picks the offsets.
+- The window start must be at least LINE_DEPTH + 4 samples, the length at least 1, and W + N at
+  most 16,383 samples. ARM refuses anything else.
+- The tracker widths hold for corner points within 8,000 u (11 mm) of the beam origin.
+- The block does not check the 32-cycle spacing of ``smp_strobe``.
+- Writes are dropped while armed, so a line's load can start only after the previous line has
+  been taken.
+- The block is not signed off. No bench run, power analysis, placed timing or sign-off run has
+  been made at the time of writing, so all measured figures are pending.

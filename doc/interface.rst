@@ -1,0 +1,691 @@
+====================
+Dakar-RXBF interface
+====================
+
+``rxbf_top`` has three interfaces. The sample bus enters on the north edge, facing the ADC array.
+The beam-sum stream to the cable serializer and the register ring to the host are on the south
+edge, together with the clocks, resets and scan ports. ``rxbf_tile`` connects only to the top and,
+through the ring and scan ports, to its neighbours in ring order. All ports are sampled or
+launched on the rising edge of their clock. The arithmetic that produces the beam sums, the line
+sequence and the budgets are in ``specification.rst``.
+
+
+Ports of rxbf_top
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 16 9 45
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.12 GHz in ``func``
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - core reset, active low
+   * - ``smp_data``
+     - in
+     - 80
+     - ``clk``
+     - north
+     - eight 10-bit samples per cycle
+   * - ``smp_strobe``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - cycle 0 of an input frame
+   * - ``smp_line``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - with ``smp_strobe``, frame 0 of a receive line
+   * - ``bsum_data``
+     - out
+     - 16
+     - ``clk``
+     - south
+     - beam sum, zero when not valid
+   * - ``bsum_valid``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - ``bsum_data`` holds a beam sum
+   * - ``bsum_first``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - first word of an output sample (tile 0, beam 0)
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - south
+     - register ring clock, 50 MHz in ``func``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - ring reset, active low
+   * - ``ring_in``
+     - in
+     - 8
+     - ``ring_clk``
+     - south
+     - ring byte from the host
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - south
+     - ``ring_in`` holds a byte
+   * - ``ring_out``
+     - out
+     - 8
+     - ``ring_clk``
+     - south
+     - ring byte back to the host
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - south
+     - ``ring_out`` holds a byte
+   * - ``scan_en``
+     - in
+     - 1
+     - static in ``func``
+     - south
+     - scan shift enable, test enable of the clock gates
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - south
+     - high for the whole scan test
+   * - ``scan_in``
+     - in
+     - 16
+     - see Scan
+     - south
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - see Scan
+     - south
+     - chain outputs
+
+
+Ports of rxbf_tile
+==================
+
+The edges are given for a tile in R0. ``specification.rst`` lists how the other orientations move
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 16 12 42
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south-east
+     - the tile's gated clock from the top
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - south-east
+     - core reset from the top's synchronizer, used synchronously
+   * - ``smp_data``
+     - in
+     - 40
+     - ``clk``
+     - north
+     - one patch row, in-patch column c in bits [10c+9:10c]
+   * - ``smp_we``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - write the row into the current slot
+   * - ``smp_row``
+     - in
+     - 2
+     - ``clk``
+     - north
+     - patch row r of the write
+   * - ``seq_frame``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - start of a tile frame
+   * - ``seq_swap``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - copy shadows to active, seed the trackers
+   * - ``seq_run``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - trackers step while high
+   * - ``bsum_data``
+     - out
+     - 16
+     - ``clk``
+     - south
+     - patch sum, zero when not valid, from a flop
+   * - ``bsum_valid``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - from a flop
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - south
+     - register ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - south
+     - ring reset from the top's synchronizer, used synchronously
+   * - ``ring_in``
+     - in
+     - 8
+     - ``ring_clk``
+     - west
+     - ring byte from the previous node
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - west
+     - ``ring_in`` holds a byte
+   * - ``ring_out``
+     - out
+     - 8
+     - ``ring_clk``
+     - east
+     - ``ring_in`` delayed by one ``ring_clk``
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - east
+     - ``ring_in_valid`` delayed by one ``ring_clk``
+   * - ``ring_node``
+     - in
+     - 4
+     - static
+     - south
+     - tied at the top to the patch index p
+   * - ``scan_en``
+     - in
+     - 1
+     - static in ``func``
+     - south
+     - scan shift enable, test enable of the clock gates
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - south
+     - high for the whole scan test
+   * - ``scan_in``
+     - in
+     - 4
+     - see Scan
+     - south
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - see Scan
+     - south
+     - chain outputs, tied to zero in the RTL
+
+The tile registers ``smp_*`` and ``seq_*`` at its inputs, and drives ``bsum_*`` and ``ring_out*``
+from flops.
+
+
+Sample bus
+==========
+
+``smp_strobe`` is high in cycle 0 of each input frame, and frames follow each other every 32
+cycles. The source must keep this spacing. The block does not check it.
+
+In cycle c (0 to 31) of a frame, sample i (0 to 7) in ``smp_data[10i+9:10i]`` is array element
+8c + i, at array row c >> 1 and column 8(c & 1) + i. Tile p = 4 prow + pcol therefore receives
+its patch row r in cycle 8 prow + 2r + (pcol >> 1) of the frame, in the 40-bit half
+``smp_data[40(pcol & 1)+39 : 40(pcol & 1)]``, with in-patch column c in bits [10c+9:10c] of that
+half.
+
+``smp_line`` is sampled only in a cycle with ``smp_strobe``, and is ignored in other cycles.
+A frame with both is a trigger and marks the firing. Input sample n of a line is the sample of the
+n-th frame after the trigger frame, which is sample 0. The rules that accept or ignore a trigger
+are in ``specification.rst`` (Line sequence).
+
+
+Beam-sum stream
+===============
+
+For each output sample k (k = 0 to N - 1) of a started line, the block delivers 32 words on 32
+consecutive cycles with ``bsum_valid`` high. Word j (0 to 31) is the patch sum of tile j >> 1,
+beam j & 1. ``bsum_first`` is high with word 0 only. Output samples follow each other without a
+gap, so a line delivers 32N consecutive valid words.
+
+Word 0 of output sample k appears 32(W + k + 1) + X + L_TILE + L_GATHER cycles after the cycle of
+the trigger's ``smp_strobe``. This latency is constant for a given build, and its terms are stated
+in ``specification.rst``. A line that is dropped or ignored delivers no words. Whenever
+``bsum_valid`` is low, ``bsum_data`` and ``bsum_first`` are zero.
+
+
+Tile sequencing
+===============
+
+These are the rules between the top and a tile. They matter for a testbench of the tile alone.
+
+- ``smp_we`` writes ``smp_data`` as patch row ``smp_row`` into the current write slot. The slot
+  advances after the write of row 3.
+- ``seq_frame`` is a one-cycle pulse in cycle 0 of each tile frame, 32 cycles apart within a
+  window. On it the tile latches age 0 (the newest complete slot) and the corner snapshot, and
+  starts that frame's 32 element-beams.
+- ``seq_run`` rises in the cycle of the first ``seq_frame`` of the window and falls after the
+  last one. The trackers step once per cycle while it is high.
+- ``seq_swap`` is a one-cycle pulse while ``seq_run`` is low. It copies the apodization and offset
+  shadows into the active copies and loads the eight trackers with their seeds.
+- The tile delivers beam 0 and then beam 1 on two consecutive cycles with ``bsum_valid`` high,
+  L_TILE cycles after ``seq_frame``.
+
+The top guarantees three relations at each tile. At each ``seq_frame`` all four rows of the
+sample for age 0 have been written and the following sample is not complete. All bank reads of a
+frame finish before the first write of the sample after next.
+
+
+Register ring
+=============
+
+The ring carries bytes on ``ring_in`` qualified by ``ring_in_valid``. A packet is a run of
+consecutive valid bytes: byte 0 is the opcode, byte 1 the address, and the payload follows. The
+opcode fixes the length. After a packet's last byte, the next valid byte starts a new packet, so
+packets may follow each other in one valid run. All nodes know the length of all opcodes,
+including those they do not take.
+
+If ``ring_in_valid`` falls before a packet's last byte, the packet is cut. All nodes discard the
+rest of it, bytes already written stay written, and the bridge sets CUT. An unknown opcode is
+skipped to the end of its valid run and sets BAD. Its bytes still pass along the ring.
+
+Each tile passes the stream on with one ``ring_clk`` of delay, and takes the payload of the
+packets addressed to it as the bytes pass. The bridge sees the stream at the top's ``ring_in``,
+forwards it into tile 0, and drives ``ring_out`` from the output of tile 12, the last in ring
+order. Bytes come back in the order sent, with two changes: write packets dropped while armed do
+not come back, and the payload of a READ comes back filled in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 30 36 12
+
+   * - Opcode
+     - Name
+     - Byte 1
+     - Payload
+     - Bytes
+   * - 0x10
+     - CORNER
+     - {beam, gy[2:0], 0, gx[2:0]}
+     - seeds T, M, A0, A1 of one grid point and beam, 11 bytes
+     - 13
+   * - 0x20
+     - APOD
+     - {beam, 000, node[3:0]}
+     - weight of in-tile element i in payload byte i, 16 bytes
+     - 18
+   * - 0x30
+     - OFFSET
+     - {0000, node[3:0]}
+     - O_0 then O_1, 8-bit signed, whole samples
+     - 4
+   * - 0x40
+     - TOPWR
+     - register address
+     - 16-bit value, low byte first
+     - 4
+   * - 0x50
+     - ARM
+     - 0x00
+     - none
+     - 2
+   * - 0x60
+     - READ
+     - register address
+     - two bytes sent as zero, filled by the bridge, low byte first
+     - 4
+   * - 0x70
+     - CLEAR
+     - 0x00
+     - none
+     - 2
+
+Bits shown as zero are sent as zero and ignored by the receivers.
+
+CORNER payload
+--------------
+
+The 11 payload bytes hold 88 bits, little endian: T in bits 13:0, M in 37:14, A0 in 61:38, A1 in
+85:62, and bits 87:86 zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Byte
+     - Bits 7 to 0
+   * - 2
+     - T[7:0]
+   * - 3
+     - M[1:0], T[13:8]
+   * - 4
+     - M[9:2]
+   * - 5
+     - M[17:10]
+   * - 6
+     - A0[1:0], M[23:18]
+   * - 7
+     - A0[9:2]
+   * - 8
+     - A0[17:10]
+   * - 9
+     - A1[1:0], A0[23:18]
+   * - 10
+     - A1[9:2]
+   * - 11
+     - A1[17:10]
+   * - 12
+     - 00, A1[23:18]
+
+Top registers
+-------------
+
+The top's registers are 16 bits wide. TOPWR writes them while not armed, and READ reads them. A
+TOPWR to a read-only or unknown address does nothing. A READ of an unknown address returns zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 66
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0
+     - WSTART
+     - rw
+     - window start W in samples (shadow)
+   * - 1
+     - WLEN
+     - rw
+     - window length N in samples (shadow)
+   * - 2
+     - STATUS
+     - r
+     - flags, arm error code and LINE_DEPTH, below
+   * - 3
+     - LINES
+     - r
+     - lines started, counted on ``clk``
+   * - 4
+     - IGNORED
+     - r
+     - triggers ignored, because armed_s was low or the running window's last sample had not
+       been written
+   * - 5
+     - DROPPED
+     - r
+     - accepted lines whose swap saw armed_s low, so the line did not start
+
+LINES, IGNORED and DROPPED count on ``clk``, wrap at 65,536 and cross into the ring in Gray code.
+A core reset clears them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - STATUS bits
+     - Name
+     - Meaning
+   * - 0
+     - armed
+     - set by an accepted ARM, cleared when the ring sees taken or by a ring reset
+   * - 1
+     - taken
+     - the core's taken level, as synchronized into ``ring_clk``
+   * - 2
+     - CUT
+     - sticky, a packet was cut
+   * - 3
+     - BAD
+     - sticky, an unknown opcode was seen
+   * - 4
+     - REFUSED
+     - sticky, a write packet was dropped while armed
+   * - 7:5
+     - arm error code
+     - result of the last refused ARM, below
+   * - 15:8
+     - LINE_DEPTH
+     - constant
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Code
+     - Refused because
+   * - 0
+     - no ARM has been refused since the last CLEAR or ring reset
+   * - 1
+     - W < LINE_DEPTH + 4
+   * - 2
+     - N = 0
+   * - 3
+     - W + N > 16383
+   * - 4
+     - CUT or BAD is set
+   * - 5
+     - already armed, or taken (synchronized) still high
+
+An ARM sets armed when none of the conditions for codes 1 to 5 holds, and then leaves the code as
+it is. Otherwise it leaves armed clear and writes the lowest code that applies. CLEAR clears CUT,
+BAD, REFUSED and the code. It does not change armed.
+
+The bridge raises armed as soon as the ARM's last byte arrives, and drops write packets from the
+next byte on. The level that goes to the core rises when the same ARM packet has passed all
+tiles and returned to the bridge, so the bytes sent ahead of the ARM have reached all tiles before
+a swap can use the shadows.
+
+Tile shadow registers
+---------------------
+
+A tile decodes its patch column pcol = ``ring_node[1:0]`` and row prow = ``ring_node[3:2]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Packet
+     - Taken when
+     - Writes
+   * - CORNER
+     - (gx, gy) is one of the tile's corners: corner 0 at (pcol, prow), 1 at (pcol + 1, prow), 2 at
+       (pcol, prow + 1), 3 at (pcol + 1, prow + 1)
+     - the seeds of that corner's tracker for the beam in bit 7 of byte 1
+   * - APOD
+     - node = ``ring_node``
+     - the 16 apodization weights of the beam in bit 7 of byte 1
+   * - OFFSET
+     - node = ``ring_node``
+     - O_0 and O_1
+
+A CORNER packet for a shared point is taken by all tiles that have the point as a corner, each
+into the tracker of that corner. A point with gx or gy above 4 is taken by none. Shadow bytes are
+written as they arrive, with no staging, and the shadows are never reset.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Trigger while armed_s is low
+     - Ignored, IGNORED counts it.
+   * - Trigger while a window runs, before its last sample has been written (the pre-roll
+       included)
+     - Ignored, IGNORED counts it, and the running line is not affected.
+   * - Trigger after the running window's last sample, during the drain
+     - Accepted as frame 0 of the new line. The swap waits for the end of the drain and then
+       checks armed_s.
+   * - Trigger while an accepted line waits for its swap
+     - Ignored, because the new line is running. IGNORED counts it.
+   * - ARM and a write packet
+     - Packets are serial at the bridge, so their order decides. A write ahead of the ARM has
+       reached all tiles before the core sees armed. A write after the ARM is dropped.
+   * - Write packet (CORNER, APOD, OFFSET, TOPWR) while armed
+     - Dropped at the bridge. It is not forwarded, does not come back on ``ring_out``, changes no
+       register, and sets REFUSED.
+   * - ARM while armed, or while taken (synchronized) is high
+     - Refused with code 5. armed stays as it was.
+   * - READ, CLEAR or an unknown opcode while armed
+     - Handled as usual and passed along.
+   * - TOPWR of WSTART or WLEN while a window runs (not armed)
+     - Changes the shadow only. The running window uses its active copies.
+   * - Swap and ring reset
+     - If the swap still sees armed_s high, before the cleared armed has crossed into ``clk``,
+       the line starts with the shadows as loaded. If it sees armed_s low, the line does not
+       start and DROPPED counts it. The line never gets a mixture of old and new shadows.
+   * - Swap and core reset in the same cycle
+     - The reset wins. There is no swap, and taken stays low.
+   * - Core reset within three ``ring_clk`` cycles after a swap
+     - Taken may be cleared before the ring has seen it. armed then stays set, and the next
+       accepted trigger starts a line with the same configuration.
+   * - READ of LINES, IGNORED or DROPPED while the count changes
+     - Returns either the count before or the count after, never a mixture. The count is exact when
+       it has not changed for four ``ring_clk`` cycles before the READ's address byte returns to
+       the bridge.
+   * - Packet cut by ``ring_in_valid``
+     - All nodes drop the rest. Shadow or register bytes already written stay written, and CUT
+       is set. A cut ARM, CLEAR or READ has no effect. ARM is refused with code 4 until CLEAR, so
+       the host rewrites, clears and then arms.
+
+Both bytes of a READ come from one sample of the register, taken when the READ's address byte
+returns to the bridge from the chain.
+
+
+Resets
+======
+
+Each reset pin goes through a synchronizer, which asserts at once and releases on the second
+rising edge of its clock at which the pin reads high. Hold each reset low for at least four cycles
+of its clock, with the clock running. A port ignores any transfer that it samples while its
+domain's synchronized reset is asserted. The first rising edge after the release, which is the
+third at which the pin reads high, is the first cycle after the reset, and a transfer sampled there
+is accepted as usual.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * -
+     - Core reset alone (``rst_n``)
+     - Ring reset alone (``ring_rst_n``)
+   * - Outputs during reset
+     - ``bsum_valid``, ``bsum_first`` and ``bsum_data`` low from the second rising ``clk``
+       edge after ``rst_n`` falls, at the latest
+     - ``ring_out_valid`` and ``ring_out`` low from the second rising ``ring_clk`` edge after
+       ``ring_rst_n`` falls, at the latest
+   * - Ignored during reset
+     - ``smp_strobe``, ``smp_line``, ``smp_data``
+     - ``ring_in``, ``ring_in_valid``
+   * - Cleared
+     - window, sequencer, taken, pipelines, gather, stream outputs, LINES, IGNORED, DROPPED, and in
+       the tiles the valid pipelines, frame counters, write slot and output
+     - bridge, the parser and pass-through register of each node, CUT, BAD, REFUSED, arm error code,
+       armed
+   * - Kept
+     - armed, all shadows, the active copies, delay lines, trackers, snapshots
+     - all shadows, the active copies, LINES, IGNORED, DROPPED
+   * - Other domain
+     - The ring keeps working. READs return the cleared counts once they have crossed.
+     - armed_s falls at most one ``ring_clk`` and two ``clk`` cycles after ``ring_rst_n`` falls.
+       A running line is not affected.
+   * - First cycle after reset
+     - No line is running. A trigger there is accepted if armed_s is high.
+     - The byte there starts a packet.
+
+While the core reset is asserted, all tile clock gates are enabled so the tiles see their
+synchronous reset. A ring reset in mid-packet loses the packet without setting CUT, and may leave
+part of it written, so the host rewrites the whole line's configuration after a ring reset before
+it arms.
+
+
+Scan
+====
+
+In ``shift`` both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` high. Each chain stays in
+one clock domain. The tile's chains 0 to 2 are on ``clk`` and chain 3 on ``ring_clk``. Positions
+in ring order are 0 to 15 for tiles 0, 1, 2, 3, 7, 6, 5, 4, 8, 9, 10, 11, 15, 14, 13, 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Top chain
+     - Clock
+     - Runs through
+   * - j = 0 to 11
+     - ``clk``
+     - tile chain j div 4 of the tiles at ring positions 4(j mod 4) to 4(j mod 4) + 3, and top
+       flops on ``clk``
+   * - j = 12 to 15
+     - ``ring_clk``
+     - tile chain 3 of the tiles at ring positions 4(j - 12) to 4(j - 12) + 3, and top flops on
+       ``ring_clk``
+
+The flops of the two reset synchronizers are not on any chain. In the RTL the chains are wired
+through the ports only. The flow stitches the flops, and the scan shift simulation runs on the
+stitched netlist.
