@@ -2,7 +2,7 @@
 package rxbf_pkg;
 
   // DELAY LINE
-  localparam int LINE_DEPTH = 16;              // samples per line, 12 to 24, multiple of 4
+  localparam int LINE_DEPTH = 24;              // samples per line, 12 to 24, multiple of 4
   localparam int BANK_DEPTH = LINE_DEPTH / 4;
   localparam int SLOT_BITS = $clog2(LINE_DEPTH);
 
@@ -14,7 +14,12 @@ package rxbf_pkg;
   // TRACKER
   localparam int TRACK_BITS = 24;              // M, A0, A1
   localparam int DELAY_BITS = 14;              // T, 1/32 sample
+  localparam int SEED_BITS = 3 * TRACK_BITS + DELAY_BITS;
   localparam int SEED_BYTES = 11;
+
+  // TILE LATENCIES
+  localparam int TILE_READ_LATENCY = 35;       // registered seq_frame to the last delay-line read
+  localparam int TILE_OUTPUT_LATENCY = 41;     // seq_frame to the beam-0 word, both at the tile pins
 
   // OUTPUT
   localparam int SUM_BITS = 16;

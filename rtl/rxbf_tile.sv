@@ -25,7 +25,6 @@ module rxbf_tile
   output logic [3:0]                 scan_out
 );
 
-  localparam int SEED_BITS = 3 * TRACK_BITS + DELAY_BITS;
   localparam int ROW_BITS = $clog2(BANK_DEPTH);
 
   // SCAN

@@ -15,7 +15,6 @@ module rxbf_tile_ring_node
   output logic [1:0][7:0]                              offset         // beam, whole samples
 );
 
-  localparam int SEED_BITS = 3 * TRACK_BITS + DELAY_BITS;
   localparam logic [7:0] OPCODE_CORNER = 8'h10;
   localparam logic [7:0] OPCODE_APOD = 8'h20;
   localparam logic [7:0] OPCODE_OFFSET = 8'h30;
