@@ -1,0 +1,669 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+import numpy as np
+
+from rxbf_model.arithmetic import check_line_depth, tile_line
+from rxbf_model.case_files import RING_FRAMES, TileCase, TopCase
+from rxbf_model.host import (
+    DROPPED, GLOBAL_DELAY, IGNORED, LINES, OFFSET, STATUS, WLEN, WSTART,
+    apod_packet, apodization, arm_packet, beam_direction, centred_offsets, clear_packet, corner_packet,
+    flat_seed, line_load, line_seeds, offset_packet, read_packet, tile_corner_points, tile_offsets,
+    tile_weights, topwr_packet,
+)
+from rxbf_model.ring import node_stream
+from rxbf_model.sequencer import FRAME_PERIOD
+from rxbf_model.stimulus import echo_frames, limit_samples, scatterers_along, tile_samples
+from rxbf_model.tile_bench import RING_CYCLES, SETTLE, TileSchedule
+
+ROOT = Path(__file__).resolve().parents[1]
+ARM_MARGIN = 24          # frames from an ARM's last byte to the trigger it serves
+SWAP_QUIET = 16          # frames from a swap to the next ring byte
+AMPLITUDES = (380, 260, 330, 210, 300, 240, 350, 280)
+
+# Steering (azimuth, elevation) in degrees of the line; beams sit 1.5 degrees either side
+ANGLE0 = (0.0, 0.0)
+ANGLE1 = (20.0, 0.0)
+ANGLE2 = (-25.0, 15.0)
+STEEP0 = (40.0, -30.0)
+STEEP1 = (-45.0, 35.0)
+
+
+def package_line_depth():
+    text = (ROOT / "rtl" / "rxbf_pkg.sv").read_text()
+    match = re.search(r"LINE_DEPTH\s*=\s*(\d+)", text)
+    if not match:
+        raise SystemExit("LINE_DEPTH not found in rtl/rxbf_pkg.sv")
+    return int(match.group(1))
+
+
+def directions(angle, spread=1.5):
+    azimuth, elevation = angle
+    return [beam_direction(azimuth - spread, elevation), beam_direction(azimuth + spread, elevation)]
+
+
+def line_config(angle, window_start, window_length, line_depth):
+    beams = directions(angle)
+    return line_seeds(beams, window_start), tile_offsets(beams, window_start, window_length, line_depth)
+
+
+def echoes(angle, window_start, window_length):
+    return scatterers_along(directions(angle), window_start, window_length, 4, AMPLITUDES)
+
+
+def full_load(seeds, offsets, weights, window):
+    return line_load(seeds, offsets, weights, window) + [arm_packet()]
+
+
+def fill_samples(case, seed):
+    case.samples = echo_frames(case.frame_count, case.firings, seed)
+
+
+# TOP-LEVEL CASES
+
+def workload(line_depth):
+    case = TopCase("workload", line_depth)
+    hamming = apodization("hamming")
+    tukey = apodization("tukey")
+
+    # line 0: broadside, short window
+    start0, length0 = line_depth + 8, 64
+    seeds, offsets = line_config(ANGLE0, start0, length0, line_depth)
+    loaded = case.burst(2, full_load(seeds, offsets, hamming, (start0, length0)))
+    first0 = loaded + ARM_MARGIN
+    case.trigger(first0, echoes(ANGLE0, start0, length0))
+
+    # idle gap: tile clocks stopped while the ring loads line 1
+    start1, length1 = line_depth + 16, 1200
+    idle_from = first0 + start0 + length0 + 8
+    seeds, offsets = line_config(ANGLE1, start1, length1, line_depth)
+    loaded = case.burst(idle_from, full_load(seeds, offsets, tukey, (start1, length1)))
+    idle_to = loaded
+    first1 = loaded + ARM_MARGIN
+    case.trigger(first1, echoes(ANGLE1, start1, length1))
+    case.reads(first1 + start1 + 200, [LINES, IGNORED, DROPPED, STATUS])
+
+    case.keys.append(f"throughput_from {first1 + start1 + 100}")
+    case.keys.append(f"idle_from {idle_from}")
+    case.keys.append(f"idle_to {idle_to}")
+    case.idle = (idle_from, idle_to)
+    case.throughput_from = first1 + start1 + 100
+    case.finish(first1 + start1 + length1 + 8)
+    fill_samples(case, 101)
+    return case
+
+
+def angle2(line_depth):
+    case = TopCase("angle2", line_depth)
+    start, length = line_depth + 16, 1200
+    seeds, offsets = line_config(ANGLE2, start, length, line_depth)
+    loaded = case.burst(2, full_load(seeds, offsets, apodization("hamming"), (start, length)))
+    first = loaded + ARM_MARGIN
+    case.trigger(first, echoes(ANGLE2, start, length))
+    case.reads(first + start + 200, [LINES, STATUS])
+    case.finish(first + start + length + 8)
+    fill_samples(case, 102)
+    return case
+
+
+def core_reset(line_depth):
+    case = TopCase("core_reset", line_depth)
+    start, length0, length1 = line_depth + 8, 200, 96
+    seeds, offsets = line_config(ANGLE1, start, length0, line_depth)
+    loaded = case.burst(2, full_load(seeds, offsets, apodization("hamming"), (start, length0)))
+    first0 = loaded + ARM_MARGIN
+    case.trigger(first0, echoes(ANGLE1, start, length0))
+
+    # line 1 armed during line 0, so armed survives the core reset
+    armed = case.burst(first0 + SWAP_QUIET, [topwr_packet(WLEN, length1), arm_packet()])
+    reset = first0 + start + 100
+    if armed + ARM_MARGIN > reset:
+        raise ValueError("core_reset: ARM too close to the reset")
+
+    # rst_n low for 62 cycles: the synchronised reset ends at cycle 0 of frame reset + 2
+    case.core_reset(reset, 62)
+    case.trigger(reset + 1)
+    case.trigger(reset + 2, echoes(ANGLE1, start, length1))
+    case.cut = 0
+    case.reads(reset + 2 + 32, [LINES, IGNORED, DROPPED, STATUS])
+    case.finish(reset + 2 + start + length1 + 8)
+    fill_samples(case, 103)
+    return case
+
+
+def ring_reset(line_depth):
+    case = TopCase("ring_reset", line_depth)
+    start0, length0 = line_depth + 8, 300
+    start1, length1 = line_depth + 12, 128
+    seeds0, offsets0 = line_config(ANGLE1, start0, length0, line_depth)
+    weights = apodization("hamming")
+    loaded = case.burst(2, full_load(seeds0, offsets0, weights, (start0, length0)))
+    first0 = loaded + ARM_MARGIN
+    case.trigger(first0, echoes(ANGLE1, start0, length0))
+
+    # line 1: beam 0 steered to ANGLE2, beam 1 kept
+    seeds2, offsets2 = line_config(ANGLE2, start1, length1, line_depth)
+    seeds1 = {point: seed for point, seed in seeds2.items() if point[2] == 0}
+    offsets1 = [[offsets2[tile][0], offsets0[tile][1]] for tile in range(16)]
+    corners = [corner_packet(gx, gy, beam, seed) for (gx, gy, beam), seed in sorted(seeds1.items())]
+    window = [topwr_packet(WSTART, start1), topwr_packet(WLEN, length1)]
+    stream = [value for packet in window + corners for value in packet]
+
+    # Load interrupted by the ring reset: only the bytes certain to play before it are listed,
+    # and the reload waits for the reset to end because it is gated at the reset frame.
+    load_from = first0 + SWAP_QUIET
+    reset = load_from + 60
+    played = math.floor((reset - load_from) / RING_FRAMES)
+    if played >= len(stream) or played < 20:
+        raise ValueError("ring_reset: the reset must fall inside the load")
+    case.lines(load_from, [(1, value) for value in stream[:played]])
+    case.ring_reset(reset, 16)
+    reload = window + corners + [offset_packet(tile, offsets1[tile]) for tile in range(16)]
+    loaded = case.burst(reset, reload)
+    loaded = case.reads(loaded, [STATUS])
+    loaded = case.burst(loaded, [arm_packet()])
+    first1 = max(loaded + ARM_MARGIN, first0 + start0 + length0)
+    scatterers = echoes(ANGLE2, start1, length1)[:4] + echoes(ANGLE1, start1, length1)[4:]
+    case.trigger(first1, scatterers)
+    case.reads(first1 + SWAP_QUIET + 4, [LINES, STATUS])
+    case.finish(first1 + start1 + length1 + 8)
+    fill_samples(case, 104)
+    return case
+
+
+def back_to_back(line_depth):
+    case = TopCase("back_to_back", line_depth)
+    windows = [(line_depth + 8, 192), (line_depth + 4, 128), (line_depth + 4, 64)]
+    seeds, offsets = line_config(ANGLE2, windows[0][0], windows[0][1], line_depth)
+    weights = apodization("hamming")
+    loaded = case.burst(2, full_load(seeds, offsets, weights, windows[0]))
+    first = loaded + ARM_MARGIN
+    case.trigger(first, echoes(ANGLE2, *windows[0]))
+
+    # each next line is loaded during the window before it, with a shorter N
+    changes = [apod_packet(5, 0, [255 - weight for weight in tile_weights(weights, 5, 0)]),
+               apod_packet(10, 1, [128] * 16)]
+    for index in (1, 2):
+        start, length = windows[index]
+        packets = [topwr_packet(WSTART, start), topwr_packet(WLEN, length), changes[index - 1], arm_packet()]
+        armed = case.burst(first + SWAP_QUIET, packets)
+        previous = windows[index - 1]
+        first = first + previous[0] + previous[1]
+        if armed + ARM_MARGIN > first:
+            raise ValueError("back_to_back: load does not fit the previous window")
+        case.trigger(first, echoes(ANGLE2, start, length))
+
+    case.reads(first + SWAP_QUIET + 4, [LINES, IGNORED, DROPPED, WLEN])
+    case.finish(first + windows[2][0] + windows[2][1] + 8)
+    fill_samples(case, 105)
+    return case
+
+
+def control(line_depth):
+    case = TopCase("control", line_depth)
+    start, length = line_depth + 4, 64
+    seeds, offsets = line_config(ANGLE1, start, length, line_depth)
+    weights = apodization("hamming")
+
+    # power-up status, and a trigger with nothing armed
+    end = case.reads(2, [STATUS])
+    case.trigger(end + 2)
+    end = case.burst(end + 4, line_load(seeds, offsets, weights, (line_depth + 8, length)))
+
+    # cut packet, then ARM refused with code 4
+    end = case.lines(end, [(1, OFFSET), (1, 3), (1, offsets[3][0] & 0xFF), (0, 0)])
+    end = case.burst(end, [arm_packet()])
+    end = case.reads(end, [STATUS])
+    end = case.burst(end, [clear_packet()])
+
+    # unknown opcode: the rest of its valid run is skipped, BAD refuses ARM
+    end = case.burst(end, [[0x80, 0x12], topwr_packet(WSTART, 999)])
+    end = case.burst(end, [arm_packet()])
+    end = case.reads(end, [STATUS, WSTART])
+
+    # window checks, one code at a time
+    end = case.burst(end, [clear_packet(), topwr_packet(WSTART, line_depth + 3), arm_packet()])
+    end = case.reads(end, [STATUS])
+    end = case.burst(end, [clear_packet(), topwr_packet(WSTART, line_depth + 8), topwr_packet(WLEN, 0), arm_packet()])
+    end = case.reads(end, [STATUS])
+    end = case.burst(end, [clear_packet(), topwr_packet(WSTART, 16000), topwr_packet(WLEN, 384), arm_packet()])
+    end = case.reads(end, [STATUS])
+
+    # writes to read-only and unknown addresses do nothing
+    end = case.burst(end, [clear_packet(), topwr_packet(WSTART, start), topwr_packet(WLEN, length),
+                           topwr_packet(STATUS, 0xFFFF), topwr_packet(9, 0x1234)])
+    end = case.reads(end, [STATUS, WSTART, WLEN, 9, 0x7F])
+
+    # ARM accepted, then writes while armed are dropped
+    end = case.burst(end, [arm_packet()])
+    end = case.reads(end, [STATUS])
+    end = case.burst(end, [apod_packet(6, 1, [1] * 16), topwr_packet(WLEN, 32)])
+    end = case.reads(end, [STATUS, WLEN])
+
+    first = end + ARM_MARGIN
+    case.trigger(first, echoes(ANGLE1, start, length))
+    case.trigger(first + 30)
+    case.reads(first + 40, [STATUS, LINES, IGNORED, DROPPED])
+    case.finish(first + start + length + 8)
+    fill_samples(case, 106)
+    return case
+
+
+def swap_armed_low(line_depth):
+    case = TopCase("swap_armed_low", line_depth)
+    start, length0, length1 = line_depth + 8, 128, 96
+    seeds, offsets = line_config(ANGLE1, start, length0, line_depth)
+    loaded = case.burst(2, full_load(seeds, offsets, apodization("hamming"), (start, length0)))
+    first0 = loaded + ARM_MARGIN
+    case.trigger(first0, echoes(ANGLE1, start, length0))
+    armed = case.burst(first0 + SWAP_QUIET, [topwr_packet(WLEN, length1), arm_packet()])
+
+    # back-to-back trigger accepted, ring reset in the same frame clears armed before the drain ends
+    first1 = first0 + start + length0
+    if armed + ARM_MARGIN > first1:
+        raise ValueError("swap_armed_low: ARM too late")
+    case.trigger(first1, echoes(ANGLE1, start, length1))
+    case.ring_reset(first1, 8)
+
+    # the host rewrites W and N, checks status and arms again
+    end = case.burst(first1 + SWAP_QUIET, [topwr_packet(WSTART, start), topwr_packet(WLEN, length1)])
+    end = case.reads(end, [STATUS, DROPPED])
+    end = case.burst(end, [arm_packet()])
+    first2 = end + ARM_MARGIN
+    case.trigger(first2, echoes(ANGLE1, start, length1))
+    case.reads(first2 + SWAP_QUIET + 4, [LINES, IGNORED, DROPPED, STATUS])
+    case.finish(first2 + start + length1 + 8)
+    fill_samples(case, 107)
+    return case
+
+
+def limit_config(line_depth, start, length):
+    focus = 32 * start
+    flat = 32 * GLOBAL_DELAY + 14     # E0 = 8G + 4 exactly on a rounding tie, phase 4
+    seeds = line_seeds(directions(STEEP0), start)
+    steep = line_seeds(directions(STEEP1), start)
+    for (gx, gy, beam) in list(seeds):
+        if beam == 0 and gx <= 2 and gy <= 2:
+            seeds[(gx, gy, beam)] = flat_seed(flat, focus)
+        if beam == 1:
+            seeds[(gx, gy, beam)] = steep[(gx, gy, beam)]
+    offsets = centred_offsets(seeds, length, line_depth)
+    for tile in (0, 1, 4, 5):
+        offsets[tile][0] = GLOBAL_DELAY - 6
+    for tile in (2, 3):
+        offsets[tile][1] += 10
+    for tile in (8, 12):
+        offsets[tile][1] -= 10
+    weights = apodization("flat")
+    edge = [0, 1, 2, 127, 128, 253, 254, 255, 255, 254, 128, 127, 2, 1, 0, 255]
+    for index in range(16):
+        row, column = divmod(index, 4)
+        weights[1][16 * (4 + row) + 12 + column] = edge[index]
+    return seeds, offsets, weights
+
+
+def limits(line_depth):
+    case = TopCase("limits", line_depth)
+    start, length = line_depth + 8, 160
+    seeds, offsets, weights = limit_config(line_depth, start, length)
+    loaded = case.burst(2, full_load(seeds, offsets, weights, (start, length)))
+    first = loaded + ARM_MARGIN
+    case.trigger(first, [])
+    case.finish(first + start + length + 8)
+    fill_samples(case, 108)
+    case.samples[first + start - line_depth:first + start + length] = limit_samples(length + line_depth, 208)
+    case.coverage = True
+    return case
+
+
+# TILE-LEVEL CASES
+
+def tile_load(node, seeds, offsets, weights):
+    packets = [apod_packet(node, beam, tile_weights(weights, node, beam)) for beam in range(2)]
+    packets.append(offset_packet(node, offsets[node]))
+    for beam in range(2):
+        for gx, gy in tile_corner_points(node):
+            packets.append(corner_packet(gx, gy, beam, seeds[(gx, gy, beam)]))
+    return packets
+
+
+def ring_done(schedule):
+    """First clk cycle by which every ring byte listed so far has reached the shadows."""
+    return math.ceil(schedule.ring_window()[-1][1] + SETTLE * RING_CYCLES)
+
+
+def tile_workload(line_depth):
+    node, start = 5, line_depth + 8
+    length1, length2 = 256, 64
+    seeds1, offsets1 = line_config(ANGLE1, start, length1, line_depth)
+    seeds2, offsets2 = line_config(ANGLE2, start, length2, line_depth)
+
+    # timeline in frames, fixed before the schedule is built
+    load_gate = 64
+    load_frames = math.ceil((len(sum(tile_load(node, seeds1, offsets1, apodization("hamming")), [])) + 1)
+                            * RING_CYCLES / 32) + 6
+    first1 = load_frames + 4
+    fire1 = first1 - start
+    fire2 = first1 + length1
+    first2 = fire2 + start
+    frame_count = first2 + length2 + 4
+
+    frames = echo_frames(frame_count, [(fire1, echoes(ANGLE1, start, length1)),
+                                       (fire2, echoes(ANGLE2, start, length2))], 201)
+    schedule = TileSchedule(node, line_depth, frame_count)
+    schedule.samples(tile_samples(frames, node))
+    schedule.burst(load_gate, tile_load(node, seeds1, offsets1, apodization("hamming")))
+    swap1 = 32 * (first1 - 1) + 16
+    if ring_done(schedule) + 32 > swap1:
+        raise ValueError("tile_workload: first load too late")
+    schedule.window(swap1, first1, length1)
+
+    # second line loaded during the first window, swapped after its drain
+    schedule.burst(32 * (first1 + 20), tile_load(node, seeds2, offsets2, apodization("tukey")))
+    swap2 = 32 * (first1 + length1 + 3) + 16
+    if ring_done(schedule) + 32 > 32 * (first1 + length1):
+        raise ValueError("tile_workload: second load does not fit the first window")
+    schedule.window(swap2, first2, length2)
+    return TileCase("tile_workload", schedule)
+
+
+def ramp_seed(delay, fraction):
+    """Seed whose T rises by about `fraction` per step: large increments make the sign test a
+    first-order sigma-delta, so s = 0 (T + 1) comes at a nearly fixed rate over a short window."""
+    span = 1 << 20
+    return (delay, -1, -round(span * (1 - fraction)), round(span * fraction))
+
+
+def tile_limits(line_depth):
+    node, start, length = 15, line_depth + 8, 160
+    seeds = line_seeds(directions(ANGLE2), start)
+    for corner, (gx, gy) in enumerate(tile_corner_points(node)):
+        seeds[(gx, gy, 0)] = flat_seed(32 * GLOBAL_DELAY + 14, 32 * start)
+        seeds[(gx, gy, 1)] = ramp_seed(32 * GLOBAL_DELAY - 6 * 32, 0.16 + 0.03 * corner)
+    offsets = centred_offsets(seeds, length, line_depth)
+    offsets[node] = [GLOBAL_DELAY - 6, GLOBAL_DELAY]
+    weights = apodization("flat")
+    load_frames = math.ceil((len(sum(tile_load(node, seeds, offsets, weights), [])) + 1) * RING_CYCLES / 32) + 6
+    first = load_frames + 4
+    frame_count = first + length + 4
+    frames = echo_frames(frame_count, [], 202)
+    frames[first - line_depth:first + length] = limit_samples(length + line_depth, 302)
+    schedule = TileSchedule(node, line_depth, frame_count)
+    schedule.samples(tile_samples(frames, node))
+    schedule.burst(64, tile_load(node, seeds, offsets, weights))
+    swap = 32 * (first - 1) + 16
+    if ring_done(schedule) + 32 > swap:
+        raise ValueError("tile_limits: load too late")
+    schedule.window(swap, first, length)
+    case = TileCase("tile_limits", schedule)
+    case.coverage = (seeds, offsets, weights, tile_samples(frames, node), first, start, length)
+    return case
+
+
+def tile_ring_runs(line_depth, start):
+    """Valid runs of tile_ring (lists of packets, node 0) and the alternatives its window must tell apart."""
+    seeds, offsets = line_config(ANGLE1, start, 48, line_depth)
+    other, _ = line_config(ANGLE2, start, 48, line_depth)
+    third, _ = line_config(ANGLE0, start, 48, line_depth)
+    node = 0
+    runs = [tile_load(node, seeds, offsets, apodization("hamming"))]
+    alternatives = []
+
+    def taken(index, label):
+        alternatives.append((label, lambda runs: runs[:index] + runs[index + 1:]))
+
+    # for node 0, back to back with bridge-only packets whose payload looks like opcodes
+    runs.append([apod_packet(node, 1, tile_weights(apodization("tukey"), node, 1)),
+                 [0x40, 0x00, 0x10, 0x00],
+                 offset_packet(node, [offsets[node][0] + 1, offsets[node][1] - 1])])
+    taken(1, "APOD, TOPWR and OFFSET run")
+    alternatives.append(("TOPWR payload parsed as a packet",
+                         lambda runs: runs[:1] + [[runs[1][0], [0x10, 0x00], runs[1][2]]] + runs[2:]))
+    runs.append([read_packet(LINES), arm_packet(), clear_packet(), corner_packet(1, 1, 1, other[(1, 1, 1)])])
+    taken(2, "corner after READ, ARM and CLEAR")
+
+    # not for node 0: other corner points, points off the grid, other nodes
+    ignored = [corner_packet(2, 0, 0, third[(2, 0, 0)]),
+               corner_packet(5, 1, 1, third[(1, 1, 1)]),
+               corner_packet(1, 5, 0, third[(1, 1, 0)]),
+               corner_packet(0, 7, 1, third[(0, 1, 1)]),
+               apod_packet(1, 0, [7] * 16),
+               offset_packet(4, [20, -20])]
+    retarget = [corner_packet(1, 0, 0, third[(2, 0, 0)]),
+                corner_packet(1, 1, 1, third[(1, 1, 1)]),
+                corner_packet(1, 1, 0, third[(1, 1, 0)]),
+                corner_packet(0, 1, 1, third[(0, 1, 1)]),
+                apod_packet(0, 0, [7] * 16),
+                offset_packet(0, [20, -20])]
+    runs.append(ignored)
+    for position, packet in enumerate(retarget):
+        alternatives.append((f"ignored packet {position} taken",
+                             lambda runs, position=position, packet=packet:
+                             runs[:3] + [runs[3][:position] + [packet] + runs[3][position + 1:]] + runs[4:]))
+
+    # unknown opcode: the corner packet in the same valid run must be skipped
+    runs.append([[0x85, 0x00], corner_packet(0, 0, 0, other[(0, 0, 0)])])
+    alternatives.append(("corner after an unknown opcode taken", lambda runs: runs[:4] + [runs[4][1:]] + runs[5:]))
+
+    # cut packets: bytes before the cut stay written
+    cut_corner = corner_packet(1, 0, 0, other[(1, 0, 0)])
+    cut_apod = apod_packet(node, 0, [3] * 16)
+    runs.append([cut_corner[:7]])
+    runs.append([cut_apod[:8]])
+    taken(5, "cut corner discarded whole")
+    taken(6, "cut APOD discarded whole")
+    alternatives.append(("cut corner written whole", lambda runs: runs[:5] + [[cut_corner]] + runs[6:]))
+    alternatives.append(("cut APOD written whole", lambda runs: runs[:6] + [[cut_apod]] + runs[7:]))
+    runs.append([[OFFSET]])
+    runs.append([[OFFSET, node]])
+    alternatives.append(("cut OFFSET written whole",
+                         lambda runs: runs[:8] + [[offset_packet(node, [-3, 3])]] + runs[9:]))
+    runs.append([[0xFF]])
+    runs.append([corner_packet(0, 0, 1, other[(0, 0, 1)])])
+    taken(10, "corner after the cut packets")
+    return runs, alternatives
+
+
+def run_lines(runs):
+    return [line for run in runs for line in [(1, value) for packet in run for value in packet] + [(0, 0)]]
+
+
+def tile_ring(line_depth):
+    node, start, length = 0, line_depth + 8, 48
+    runs, alternatives = tile_ring_runs(line_depth, start)
+    stream = run_lines(runs)
+    longest = max(len(run_lines(change(runs))) for _, change in alternatives)
+    load_frames = math.ceil(max(len(stream), longest) * RING_CYCLES / 32) + 6
+    first = load_frames + 4
+    fire = first - start
+    frame_count = first + length + 4
+    frames = echo_frames(frame_count, [(fire, echoes(ANGLE1, start, length))], 203)
+    schedule = TileSchedule(node, line_depth, frame_count)
+    schedule.samples(tile_samples(frames, node))
+    schedule.raw(64, stream)
+    swap = 32 * (first - 1) + 16
+    if ring_done(schedule) + 32 > swap:
+        raise ValueError("tile_ring: stream too long")
+    schedule.window(swap, first, length)
+    case = TileCase("tile_ring", schedule)
+    case.alternatives = (runs, alternatives, tile_samples(frames, node)[fire:first + length], start, length)
+    return case
+
+
+def check_alternatives(case, line_depth):
+    """Every packet decision of tile_ring must change the beam sums if it went the other way."""
+    runs, alternatives, window, start, length = case.alternatives
+
+    def sums(lines):
+        shadow, _ = node_stream(case.schedule.node, lines)
+        seeds, offsets, weights = shadow.active()
+        return tile_line(seeds, offsets, weights, window, start, length, line_depth)
+
+    reference = sums(run_lines(runs))
+    blind = [label for label, change in alternatives if np.array_equal(sums(run_lines(change(runs))), reference)]
+    if blind:
+        raise ValueError(f"tile_ring cannot see: {', '.join(blind)}")
+    return len(alternatives)
+
+
+# CHECKS
+
+def coverage(details, line_depth):
+    unclamped = details["unclamped"]
+    delay = details["delay"]
+    inside = (unclamped >= 8) & (unclamped <= 8 * (line_depth - 4) + 7)
+    accumulator = details["accumulator"]
+    return {
+        "saturated_high": int(np.sum(accumulator + 32 >= 32768 * 64)),
+        "saturated_low": int(np.sum(accumulator + 32 < -32768 * 64)),
+        "clamped_low": int(np.sum(unclamped < 8)),
+        "clamped_high": int(np.sum(unclamped > 8 * (line_depth - 4) + 7)),
+        "phases": sorted(set(int(value) for value in np.unique(delay[inside] & 7))),
+        "delay_ties": int(np.sum((details["weighted"] + 128) % 256 == 0)),
+        "filter_ties": int(np.sum((details["filter_sum"] + 128) % 256 == 0)),
+        "sum_ties": int(np.sum((accumulator + 32) % 64 == 0)),
+    }
+
+
+def merge_coverage(total, part):
+    for key, value in part.items():
+        total[key] = sorted(set(total.get(key, [])) | set(value)) if key == "phases" else total.get(key, 0) + value
+    return total
+
+
+def require_coverage(name, report):
+    missing = [key for key, value in report.items() if key != "phases" and value == 0]
+    if report["phases"] != list(range(8)):
+        missing.append("phases")
+    if missing:
+        raise ValueError(f"{name}: no {', '.join(missing)}")
+
+
+def top_coverage(case):
+    line = case.outcome.lines[0]
+    window = case.samples[line.first_frame:line.first_frame + line.window_start + line.window_length]
+    report = {}
+    for tile, (seeds, offsets, weights) in enumerate(line.config):
+        _, details = tile_line(seeds, offsets, weights, tile_samples(window, tile), line.window_start,
+                               line.window_length, case.line_depth, detail=True)
+        merge_coverage(report, coverage(details, case.line_depth))
+    return report
+
+
+def tile_cross_check(case, line_depth):
+    """The literal tile model against the vectorised one, window by window."""
+    schedule = case.schedule
+    frames = np.zeros((schedule.cycle_count // 32, 16), dtype=np.int64)
+    for cycle in np.nonzero(schedule.write)[0]:
+        frame, row = divmod(int(cycle), 32)
+        for column in range(4):
+            value = (int(schedule.data[cycle]) >> (10 * column)) & 0x3FF
+            frames[frame, 4 * row + column] = value - 1024 if value >= 512 else value
+    expected = []
+    for swap, first, length in schedule.windows:
+        played = [(valid, value) for (gate, valid, value), window in zip(schedule.ring, schedule.ring_window())
+                  if window[0] < swap]
+        shadow, _ = node_stream(schedule.node, played)
+        seeds, offsets, weights = shadow.active()
+        base = first - (line_depth + 8)
+        sums = tile_line(seeds, offsets, weights, frames[base:first + length], line_depth + 8, length, line_depth)
+        for k in range(length):
+            expected += [(1, int(sums[k][0]) & 0xFFFF), (0, int(sums[k][1]) & 0xFFFF)]
+    if expected != case.words:
+        raise ValueError(f"{case.name}: literal and vectorised tile models differ")
+
+
+def check_idle(case):
+    """Tile clocks must be off across the idle window (pre-roll to drain, per line)."""
+    idle_from, idle_to = case.idle
+    for line in case.outcome.lines:
+        on_from = line.first_frame + line.window_start - case.line_depth - 2
+        on_to = math.ceil(line.drain_end / FRAME_PERIOD)
+        if on_from <= idle_to and idle_from <= on_to:
+            raise ValueError("workload: tile clocks on inside the idle window")
+    line = case.outcome.lines[-1]
+    last = line.first_frame + line.window_start + line.window_length
+    if case.throughput_from < line.first_frame + line.window_start + 4 or case.throughput_from + 1000 > last - 2:
+        raise ValueError("workload: throughput window leaves the sustained stretch")
+
+
+def check_toggles(case):
+    """Every bit toggles, with the magnitude bits checked on non-negative values to avoid counting sign extension."""
+    def stuck(values, bits):
+        values = np.asarray(values, dtype=np.int64).ravel()
+        positive = values[values >= 0]
+        missing = [bit for bit in range(bits - 1) if len(np.unique((positive >> bit) & 1)) < 2]
+        if values.min() >= 0 or values.max() < 0:
+            missing.append(bits - 1)
+        return missing
+
+    outputs = stuck(np.concatenate([np.asarray(sums).ravel() for sums in case.line_words]), 16)
+    inputs = stuck(case.samples, 10)
+    if outputs or inputs:
+        raise ValueError(f"{case.name}: output bits {outputs} or sample bits {inputs} never toggle")
+
+
+# MAIN
+
+def build(line_depth, output, names=None):
+    check_line_depth(line_depth)
+    top = [workload, angle2, core_reset, ring_reset, back_to_back, control, swap_armed_low, limits]
+    tiles = [tile_workload, tile_limits, tile_ring]
+    total_cycles = 0
+    for maker in top:
+        if names and maker.__name__ not in names:
+            continue
+        case = maker(line_depth)
+        case.evaluate()
+        if maker in (workload, angle2):
+            check_toggles(case)
+        if maker is workload:
+            check_idle(case)
+        if getattr(case, "coverage", False):
+            report = top_coverage(case)
+            require_coverage(case.name, report)
+        words = case.write(output)
+        total_cycles += 32 * case.frame_count
+        started = len(case.outcome.lines)
+        print(f"{case.name:16s} frames {case.frame_count:5d}  lines {started}  words {words:6d}  "
+              f"reads {len(case.outcome.reads):2d}  counters {case.outcome.counters}")
+    if not names:
+        print(f"{'top total':16s} cycles {total_cycles}")
+    for maker in tiles:
+        if names and maker.__name__ not in names:
+            continue
+        case = maker(line_depth)
+        case.evaluate()
+        tile_cross_check(case, line_depth)
+        if getattr(case, "coverage", None):
+            seeds, offsets, weights, samples, first, start, length = case.coverage
+            node = case.schedule.node
+            tile_seeds = [[seeds[(gx, gy, beam)] for beam in range(2)] for gx, gy in tile_corner_points(node)]
+            window = samples[first - start:first + length]
+            tile_weights_pair = [tile_weights(weights, node, beam) for beam in range(2)]
+            _, details = tile_line(tile_seeds, offsets[node], tile_weights_pair, window, start, length,
+                                   line_depth, detail=True)
+            require_coverage(case.name, coverage(details, line_depth))
+        if getattr(case, "alternatives", None):
+            print(f"{case.name:16s} {check_alternatives(case, line_depth)} packet decisions visible in the sums")
+        words = case.write(output)
+        print(f"{case.name:16s} cycles {case.schedule.cycle_count:6d}  words {words:5d}  "
+              f"ring lines {len(case.schedule.ring)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("--line-depth", type=int, default=None, help="default: LINE_DEPTH of rtl/rxbf_pkg.sv")
+    parser.add_argument("--output", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    arguments = parser.parse_args()
+    line_depth = arguments.line_depth or package_line_depth()
+    build(line_depth, arguments.output, set(arguments.cases))
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,31 @@
+from .arithmetic import (
+    COEFFICIENTS,
+    DEFAULT_LINE_DEPTH,
+    check_line_depth,
+    clamp_delay,
+    element_delay,
+    filter_output,
+    interpolate,
+    round_and_saturate,
+    tile_line,
+    tracker_run,
+    tracker_snapshots,
+    tracker_step,
+    wrap,
+)
+
+__all__ = [
+    "COEFFICIENTS",
+    "DEFAULT_LINE_DEPTH",
+    "check_line_depth",
+    "clamp_delay",
+    "element_delay",
+    "filter_output",
+    "interpolate",
+    "round_and_saturate",
+    "tile_line",
+    "tracker_run",
+    "tracker_snapshots",
+    "tracker_step",
+    "wrap",
+]
