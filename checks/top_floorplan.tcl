@@ -1,0 +1,272 @@
+source checks/scan_trace.tcl
+
+set failures 0
+set passes 0
+
+proc judge {name ok detail} {
+  if {$ok} {
+    incr ::passes
+    puts "PASS $name: $detail"
+  } else {
+    incr ::failures
+    puts "FAIL $name: $detail"
+  }
+}
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# DESIGN AND SETTINGS
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+set channel [open $::env(SETTINGS)]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*([A-Z][A-Z0-9_]*)\s*=\s*(.*?)\s*$} $line -> name value]} {
+    set setting($name) $value
+  }
+}
+close $channel
+
+# TILES IN PATCH ORDER
+# Tile p at row p / 4 from the north edge and column p % 4 from the west edge. Columns alternate
+# R0 and MY and rows alternate R0 and MX.
+set tiles {}
+set misplaced {}
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] eq "rxbf_tile"} {
+    if {![regexp {^u_tile_(\d+)$} [$instance getName] -> patch] || $patch > 15} {
+      lappend misplaced "[$instance getName] is no u_tile_0 to u_tile_15"
+      continue
+    }
+    dict set tiles $patch $instance
+  }
+}
+judge tiles/count [expr {[dict size $tiles] == 16}] "[dict size $tiles] tiles"
+if {[dict size $tiles] != 16} {
+  puts "$passes passed, $failures failed"
+  exit 1
+}
+set widest 0
+dict for {patch instance} $tiles {
+  set row [expr {$patch / 4}]
+  set column [expr {$patch % 4}]
+  set box [$instance getBBox]
+  set wanted [lindex {R0 MY MX R180} [expr {$column % 2 + 2 * ($row % 2)}]]
+  if {[$instance getOrient] ne $wanted} {
+    lappend misplaced "u_tile_$patch is [$instance getOrient], wanted $wanted"
+  }
+  if {[$instance getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend misplaced "u_tile_$patch is [$instance getPlacementStatus], not fixed"
+  }
+  if {$column < 3} {
+    set east [[[dict get $tiles [expr {$patch + 1}]] getBBox] xMin]
+    set gap [expr {$east - [$box xMax]}]
+    set widest [expr {max($widest, $gap)}]
+    if {$gap <= 0 || [[[dict get $tiles [expr {$patch + 1}]] getBBox] yMin] != [$box yMin]} {
+      lappend misplaced "u_tile_[expr {$patch + 1}] is not east of u_tile_$patch in the same row"
+    }
+  }
+  if {$row < 3} {
+    set south [[[dict get $tiles [expr {$patch + 4}]] getBBox] yMax]
+    set gap [expr {[$box yMin] - $south}]
+    set widest [expr {max($widest, $gap)}]
+    if {$gap <= 0 || [[[dict get $tiles [expr {$patch + 4}]] getBBox] xMin] != [$box xMin]} {
+      lappend misplaced "u_tile_[expr {$patch + 4}] is not south of u_tile_$patch in the same column"
+    }
+  }
+}
+judge tiles/order [expr {![llength $misplaced]}] \
+  [expr {[llength $misplaced] ? [join [lrange $misplaced 0 5] "; "] : "patch order, orientations alternate, all fixed"}]
+judge tiles/channels [expr {$widest > 0 && $widest <= 10 * $dbu}] [format "widest channel %.3f um, at most 10" [microns $widest]]
+
+# KEEP-OUTS
+# No cell stands on a tile or within the tile halo of the settings.
+set halo [expr {round($setting(TILE_HALO) * $dbu)}]
+set intruders {}
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] isBlock] || ![$instance isPlaced]} {
+    continue
+  }
+  set box [$instance getBBox]
+  dict for {patch tile} $tiles {
+    set keep [$tile getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      lappend intruders "[$instance getName] at u_tile_$patch"
+    }
+  }
+}
+judge keepouts [expr {![llength $intruders]}] \
+  [expr {[llength $intruders] ? "[llength $intruders] cells: [lrange $intruders 0 4]" : "no cell on a tile or its halo"}]
+
+# TILE CLOCK GATES
+# Each tile's clk pin is driven by a clock gate that stands within one channel of the array
+# centre, the crossing of the two middle channels.
+set centre_x [expr {([[[dict get $tiles 1] getBBox] xMax] + [[[dict get $tiles 2] getBBox] xMin]) / 2}]
+set centre_y [expr {([[[dict get $tiles 4] getBBox] yMin] + [[[dict get $tiles 8] getBBox] yMax]) / 2}]
+set reach [expr {10 * $dbu}]
+set far {}
+dict for {patch tile} $tiles {
+  set gate ""
+  foreach iterm [[[$tile findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![is_clock_gate [$gate getMaster]]} {
+    lappend far "u_tile_$patch has no clock gate on clk"
+    continue
+  }
+  set box [$gate getBBox]
+  set gap [expr {max(abs(([$box xMin] + [$box xMax]) / 2 - $centre_x), abs(([$box yMin] + [$box yMax]) / 2 - $centre_y))}]
+  if {$gap > $reach} {
+    lappend far [format "[$gate getName] %.1f um from the centre" [microns $gap]]
+  }
+}
+judge clock_gates [expr {![llength $far]}] \
+  [expr {[llength $far] ? [join [lrange $far 0 4] "; "] : "16 tile clock gates within 10 um of the array centre"}]
+
+# PIN SIDES
+# The sample bus on the north edge and every other port on the south edge, clk at the middle.
+set wrong {}
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set wanted [expr {[string match smp_* $name] ? "north" : "south"}]
+  set found inside
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMax] == [$die yMax]} {
+        set found north
+      } elseif {[$box yMin] == [$die yMin]} {
+        set found south
+      } elseif {[$box xMin] == [$die xMin]} {
+        set found west
+      } elseif {[$box xMax] == [$die xMax]} {
+        set found east
+      }
+      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  incr count
+  if {$found ne $wanted} {
+    lappend wrong "$name on the $found edge, wanted $wanted"
+  } elseif {$name eq "clk" && abs($middle - $centre_x) > $reach} {
+    lappend wrong [format "clk %.1f um from the middle" [microns [expr {abs($middle - $centre_x)}]]]
+  }
+}
+judge pins/sides [expr {![llength $wrong]}] \
+  [expr {[llength $wrong] ? [join [lrange $wrong 0 9] "; "] : "$count ports on their edges, clk at the middle"}]
+
+# LAYERS
+# Signals up to M7, and the supply carried on M8 and M9.
+set above {}
+lassign [split $setting(ROUTING_LAYERS) -] low high
+if {$high ni {M2 M3 M4 M5 M6 M7}} {
+  lappend above "ROUTING_LAYERS = $setting(ROUTING_LAYERS)"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ni {M2 M3 M4 M5 M6 M7}} {
+        lappend above "[$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  set layers {}
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          dict set layers [[$box getTechLayer] getName] 1
+        }
+      }
+    }
+  }
+  foreach layer {M8 M9} {
+    if {![dict exists $layers $layer]} {
+      lappend above "$net_name has no straps on $layer"
+    }
+  }
+}
+judge layers [expr {![llength $above]}] \
+  [expr {[llength $above] ? [join [lrange $above 0 5] "; "] : "signals and pins within M2 to M7, VDD and VSS on M8 and M9"}]
+
+# SCAN CHAINS
+# Sixteen chains through the tiles: 0 to 11 on clk through tile chains 0 to 2, and 12 to 15 on
+# ring_clk through tile chains 3. Every flop of the top is on exactly one chain but the reset
+# synchronisers, which the settings leave out.
+set chain_clocks $setting(SCAN_CHAIN_CLOCKS)
+set excluded [lsearch -all -inline -not -glob $setting(SCAN_EXCLUDE) u_tile_*]
+set flops {}
+foreach instance [$block getInsts] {
+  if {[is_flop [$instance getMaster]]} {
+    dict set flops [$instance getName] 0
+  }
+}
+set chain_faults {}
+set lengths {}
+set used_segments {}
+for {set index 0} {$index < 16} {incr index} {
+  lassign [walk_chain $block $index flops] length segments clocks faults
+  lappend chain_faults {*}$faults
+  lappend lengths "$length+[llength $segments]"
+  set wanted [lindex $chain_clocks $index]
+  foreach segment $segments {
+    set tile_chain [string index [lindex [split $segment /] 1] end-1]
+    if {($wanted eq "clk") != ($tile_chain < 3)} {
+      lappend chain_faults "chain $index ($wanted) passes $segment"
+    }
+    if {$segment in $used_segments} {
+      lappend chain_faults "$segment is on two chains"
+    }
+    lappend used_segments $segment
+  }
+  if {![llength $segments]} {
+    lappend chain_faults "chain $index passes no tile"
+  }
+  if {[llength $clocks] && $clocks ne [list $wanted]} {
+    lappend chain_faults "chain $index is clocked by $clocks, wanted $wanted"
+  }
+}
+if {[llength $used_segments] != 64} {
+  lappend chain_faults "the chains pass [llength $used_segments] of the tiles' 64 chains"
+}
+set unchained {}
+dict for {name chain} $flops {
+  if {!$chain} {
+    set left_out 0
+    foreach pattern $excluded {
+      if {[string match $pattern $name]} {
+        set left_out 1
+      }
+    }
+    if {!$left_out} {
+      lappend unchained $name
+    }
+  }
+}
+judge scan/chains [expr {![llength $chain_faults]}] \
+  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] "; "] : "16 chains (top flops+tile chains: $lengths)"}]
+judge scan/coverage [expr {![llength $unchained]}] \
+  [expr {[llength $unchained] ? "[llength $unchained] flops on no chain: [lrange $unchained 0 4]" : "every flop on a chain but those of $excluded"}]
+
+puts "$passes passed, $failures failed"
+exit [expr {$failures ? 1 : 0}]
