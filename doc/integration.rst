@@ -5,8 +5,8 @@ Dakar-RXBF integration notes
 ``rxbf_top`` is a hard block that holds the whole receive beamformer of the chip: sixteen patch
 tiles in a 4 x 4 array with the control top around them. The ADC array connects on its north edge.
 The cable serializer, the register ring host, clocks, resets and scan connect on its south edge.
-The size estimate is in ``specification.rst`` (Floorplan), and the final die size comes from the
-first floorplan run. The ports and registers are specified in ``interface.rst``.
+With the LINE_DEPTH 24 tile the die is 361.26 x 386.64 um (``specification.rst``, Floorplan).
+The ports and registers are specified in ``interface.rst``.
 
 
 Hookup
@@ -54,6 +54,10 @@ The host loads each line over the ring while the previous line runs. Its duty pe
 #. Send ARM.
 #. Read STATUS. If armed is set, the line will start at the next accepted trigger. Otherwise the
    arm error code gives the reason.
+#. Make sure that the trigger for this line comes no sooner after the ARM than ``interface.rst``
+   (Arming) allows. armed rises before the last configuration bytes have reached every tile, and
+   the block does not check the gap, so a trigger that comes too soon can start the line with part
+   of the previous configuration.
 
 The bytes per line and the resulting minimum line period are derived in ``specification.rst``
 (Register ring).
@@ -86,19 +90,19 @@ started lines, and the three counters wrap at 65,536.
 Scan
 ----
 
-``scan_en`` and ``scan_mode`` are held low in functional operation. The top has sixteen chains,
-0 to 11 on ``clk`` and 12 to 15 on ``ring_clk``, with their composition given in
-``interface.rst`` (Scan). The chain lengths come from the stitched netlist.
+``scan_en`` and ``scan_mode`` are held low in functional operation. No logic reads
+``scan_mode``, which the block keeps for the test interface. The top has sixteen chains, 0 to 11
+on ``clk`` and 12 to 15 on ``ring_clk``, with their composition given in ``interface.rst``
+(Scan) and their lengths in ``specification.rst`` (Modes, scan and resets).
 
 
 Hand-off views
 ==============
 
 The block is handed over as the top's GDS, abstract, netlists and constraints, the tile's
-database, and the run records in ``runs/``. Only the tile's abstract and timing views have a make
-target so far (``make views``, into ``build/views/``), and the top's flow reads them. The other
-targets below are planned and will be confirmed when the top-level flow lands.
-None of these views has been built for hand-off yet.
+database, and the run records in ``runs/``. The tile is built through routing to GDS (run
+tile-route-03). No run of the top past placement is on record, so none of its hand-off views has
+been built.
 
 .. list-table::
    :header-rows: 1
@@ -106,34 +110,24 @@ None of these views has been built for hand-off yet.
 
    * - View
      - Target
-     - Content
-   * - GDS
-     - ``make gds`` (planned)
-     - ``rxbf_top`` with the tiles merged in
-   * - LEF
-     - ``make lef`` (planned)
-     - abstract of ``rxbf_top``
-   * - Liberty
-     - ``make lib`` (planned)
-     - timing model of ``rxbf_top`` at SS and FF
+     - State
+   * - Tile database, netlist, SPEF, SDC and GDS
+     - ``make tile-final``
+     - routed, with every sign-off check passing its own items in run tile-route-03, into
+       ``build/rxbf_tile/``
    * - Tile LEF and Liberty
      - ``make views``
      - abstract of ``rxbf_tile`` and its timing views at SS, TT and FF, for the top-level flow
-   * - Netlist
-     - ``make netlist`` (planned)
-     - Verilog netlists of ``rxbf_top`` and ``rxbf_tile`` after routing, with scan stitched
-   * - SPEF
-     - ``make spef`` (planned)
-     - parasitics of both levels
+   * - Top placement
+     - ``make top``
+     - floorplan, grid, placement and scan stitching of ``rxbf_top``
+   * - Top GDS with the tiles merged in, LEF, Liberty at SS and FF, routed netlist, SPEF
+     - not yet recorded
+     - no run of the top past placement is on record
    * - SDC
-     - ``make sdc`` (planned)
-     - constraints of each level by mode (``func``, ``shift``)
-   * - Tile database
-     - ``make tile`` (placement today, routing planned)
-     - the routed database of ``rxbf_tile``
-   * - All of the above
-     - ``make handoff`` (planned)
-     - all views, under ``build/``
+     - none
+     - the files in ``constraints/``, one per level and mode with a common part, and the tile's
+       final SDC that ``make tile-final`` writes
 
 
 Constraints by mode
@@ -146,39 +140,37 @@ Constraints by mode
    * -
      - ``func``
      - ``shift``
+   * - Files
+     - ``constraints/rxbf_top.func.sdc``, ``constraints/rxbf_tile.func.sdc``
+     - ``constraints/rxbf_top.shift.sdc``, ``constraints/rxbf_tile.shift.sdc``
    * - Clocks
      - ``clk`` 892.8 ps, ``ring_clk`` 20 ns, asynchronous to each other
      - both 10 ns
    * - Mode pins
      - ``scan_en`` = 0, ``scan_mode`` = 0
      - ``scan_en`` = 1, ``scan_mode`` = 1
-   * - Uncertainty
-     - setup 27 ps, hold 8 ps
-     - setup 27 ps, hold 8 ps
-   * - Derate
-     - 5% early and late
-     - 5% early and late
-   * - Port delays
-     - ``smp_*`` 360 ps in, ``bsum_*`` 400 ps out, ``ring_*`` 9 ns in and out on ``ring_clk``
-     - all ports 4 ns in and out
-   * - Crossings
-     - all paths between the clocks bounded to one ``clk`` period, through or qualified by a
-       synchronizer
-     -
    * - Corners
      - setup at SS, 0.63 V, 100 C, hold at SS and FF
      - same
 
-The port delays count from the mean clock arrival at the block's port registers.
+Both modes share the uncertainty, the 5% derate and the crossing bounds. The port delays count
+from the mean clock arrival at the block's port registers, and ``specification.rst`` (Timing
+budget) derives them and the crossing rules.
 
 
 Power
 =====
 
 The block has one supply pair, VDD and VSS, with its supply pins on M9 straps over the whole die. M8
-and M9 carry power only. The chip grid must deliver the supply at these pins, because the block's
-3% static IR-drop limit per rail is used up inside it, 1% in the tile and 2% in the top. Idle
-power must be at most 15% of full load at SS, 100 C. Neither figure has been measured yet.
+and M9 carry power only. We plan 20 um bumps on a 43.2 um grid with VDD and VSS in a checkerboard,
+each feeding the M9 straps of its net under it (``specification.rst``, Floorplan). The chip must
+deliver the supply at these bumps, because the block's 3% static IR-drop limit per rail is used up
+inside it, 1% in the tile and 2% in the top.
+
+The tile measures 0.21% in its sign-off (run tile-route-03). The top's drop is estimated at about
+0.5% and has not been analysed. Sign-off gives 3.10 mW for one tile under the tile workload, which
+puts full load near 50 mW. Idle power must be at most 15% of full load at SS, 100 C, and the idle
+ratio has not been measured.
 
 
 Known limits
@@ -186,11 +178,14 @@ Known limits
 
 - The in-patch steering range is set by LINE_DEPTH. An element delay outside the usable range is
   clamped without a flag, so the host must check it when it picks the offsets.
-- The window start must be at least LINE_DEPTH + 4 samples, the length at least 1, and W + N at
-  most 16,383 samples. ARM refuses anything else.
+- ARM refuses a window outside the limits of the arm error codes (``interface.rst``, Top
+  registers).
+- The block does not check the gap between ARM and trigger. The host keeps it.
 - The tracker widths hold for corner points within 8,000 u (11 mm) of the beam origin.
 - The block does not check the 32-cycle spacing of ``smp_strobe``.
 - Writes are dropped while armed, so a line's load can start only after the previous line has
   been taken.
-- The block is not signed off. No bench run, power analysis, placed timing or sign-off run has
-  been made at the time of writing, so all measured figures are pending.
+- The block is not signed off. All eight top and three tile testbench runs pass on the RTL, and
+  the tile is routed and signed off item by item, but no run of the top's clock tree, routing or
+  sign-off is on record, and the skew, idle-power and scan shift scripts are not written.
+  ``design_review.rst`` lists what has run for each review finding.

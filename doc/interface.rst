@@ -118,7 +118,7 @@ Ports of rxbf_top
      - 1
      - static
      - south
-     - high for the whole scan test
+     - high for the whole scan test, read by no logic
    * - ``scan_in``
      - in
      - 16
@@ -262,7 +262,7 @@ them.
      - 1
      - static
      - south
-     - high for the whole scan test
+     - high for the whole scan test, read by no logic
    * - ``scan_in``
      - in
      - 4
@@ -306,32 +306,41 @@ consecutive cycles with ``bsum_valid`` high. Word j (0 to 31) is the patch sum o
 beam j & 1. ``bsum_first`` is high with word 0 only. Output samples follow each other without a
 gap, so a line delivers 32N consecutive valid words.
 
-Word 0 of output sample k appears 32(W + k + 1) + X + L_TILE + L_GATHER cycles after the cycle of
-the trigger's ``smp_strobe``. This latency is constant for a given build, and its terms are stated
-in ``specification.rst``. A line that is dropped or ignored delivers no words. Whenever
-``bsum_valid`` is low, ``bsum_data`` and ``bsum_first`` are zero.
+Let t(f) be the cycle in which ``smp_strobe`` of input frame f of the line is at the pins, frame
+0 being the trigger frame. Word 0 of output sample k is on the pins in cycle t(W + k) + 62. A line
+that is dropped or ignored delivers no words. Whenever ``bsum_valid`` is low, ``bsum_data`` and
+``bsum_first`` are zero.
 
 
 Tile sequencing
 ===============
 
 These are the rules between the top and a tile. They matter for a testbench of the tile alone.
+Cycle t is the cycle in which ``seq_frame`` is at the tile's pins, and every input is registered
+at the tile before use.
 
-- ``smp_we`` writes ``smp_data`` as patch row ``smp_row`` into the current write slot. The slot
-  advances after the write of row 3.
-- ``seq_frame`` is a one-cycle pulse in cycle 0 of each tile frame, 32 cycles apart within a
-  window. On it the tile latches age 0 (the newest complete slot) and the corner snapshot, and
-  starts that frame's 32 element-beams.
-- ``seq_run`` rises in the cycle of the first ``seq_frame`` of the window and falls after the
-  last one. The trackers step once per cycle while it is high.
-- ``seq_swap`` is a one-cycle pulse while ``seq_run`` is low. It copies the apodization and offset
-  shadows into the active copies and loads the eight trackers with their seeds.
-- The tile delivers beam 0 and then beam 1 on two consecutive cycles with ``bsum_valid`` high,
-  L_TILE cycles after ``seq_frame``.
+- ``smp_we`` writes ``smp_data`` as patch row ``smp_row`` into the current write slot, at the end
+  of the cycle after ``smp_we``. The slot advances after the write of row 3.
+- ``seq_frame`` is a one-cycle pulse, 32 cycles apart within a window. On it the tile latches the
+  write slot (age 0 is the slot before it) and the corner snapshot, and starts that frame's 32
+  element-beams.
+- ``smp_we`` of row 3 of the age-0 sample must come before cycle t, ``smp_we`` of row 3 of the
+  next sample in cycle t or later, and ``smp_we`` of row 0 of the sample after next in cycle
+  t + 36 or later. The tile's last bank read of the frame is in cycle t + 36, which is its read
+  latency of 35 cycles from the registered ``seq_frame``.
+- ``seq_run`` rises in the cycle of the first ``seq_frame`` of the window and must stay high at
+  least until the last one. The top holds it through the 31 cycles after the last. The trackers
+  step once per cycle while it is high.
+- ``seq_swap`` is a one-cycle pulse at least one cycle before the first ``seq_frame`` of a window
+  and at least 37 cycles after the last ``seq_frame`` of the window before. It copies the
+  apodization and offset shadows into the active copies and loads the eight trackers with their
+  seeds.
+- The tile delivers beam 0 in cycle t + L_TILE and beam 1 in the cycle after, with ``bsum_valid``
+  high. L_TILE is 41 (``TILE_OUTPUT_LATENCY`` in ``rxbf_pkg``).
 
-The top guarantees three relations at each tile. At each ``seq_frame`` all four rows of the
-sample for age 0 have been written and the following sample is not complete. All bank reads of a
-frame finish before the first write of the sample after next.
+Counted in rising edges, the edge that samples ``seq_frame`` is followed 40 edges later by the
+edge that launches the beam-0 word. The tile testbench labels each cycle by that edge, so it
+prints 40 for the same latency.
 
 
 Register ring
@@ -347,11 +356,12 @@ If ``ring_in_valid`` falls before a packet's last byte, the packet is cut. All n
 rest of it, bytes already written stay written, and the bridge sets CUT. An unknown opcode is
 skipped to the end of its valid run and sets BAD. Its bytes still pass along the ring.
 
-Each tile passes the stream on with one ``ring_clk`` of delay, and takes the payload of the
-packets addressed to it as the bytes pass. The bridge sees the stream at the top's ``ring_in``,
-forwards it into tile 0, and drives ``ring_out`` from the output of tile 12, the last in ring
-order. Bytes come back in the order sent, with two changes: write packets dropped while armed do
-not come back, and the payload of a READ comes back filled in.
+The bridge registers the stream at the top's ``ring_in`` and forwards it into tile 0. Each tile
+passes it on with one ``ring_clk`` of delay and takes the payload of the packets addressed to it
+as the bytes pass. The bridge drives ``ring_out`` from the output of tile 12, the last in ring
+order, so a byte on ``ring_in`` in cycle c is on ``ring_out`` in cycle c + 19. Bytes come back in
+the order sent, with two changes: write packets dropped while armed do not come back, and the
+payload of a READ comes back filled in.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +408,9 @@ not come back, and the payload of a READ comes back filled in.
      - none
      - 2
 
-Bits shown as zero are sent as zero and ignored by the receivers.
+Address bits shown as zero are reserved. The host sends them as zero, and the tiles ignore them
+(bit 3 of a CORNER address, bits 6:4 of an APOD address, bits 7:4 of an OFFSET address). The bridge
+ignores byte 1 of ARM and CLEAR, and decodes the whole address byte of TOPWR and READ.
 
 CORNER payload
 --------------
@@ -438,8 +450,9 @@ The 11 payload bytes hold 88 bits, little endian: T in bits 13:0, M in 37:14, A0
 Top registers
 -------------
 
-The top's registers are 16 bits wide. TOPWR writes them while not armed, and READ reads them. A
-TOPWR to a read-only or unknown address does nothing. A READ of an unknown address returns zero.
+The top's registers are 16 bits wide. TOPWR writes WSTART and WLEN while not armed, each byte as
+it arrives, and READ reads all six. A TOPWR to any other address does nothing. A READ of an
+address above 5 returns zero.
 
 .. list-table::
    :header-rows: 1
@@ -468,12 +481,14 @@ TOPWR to a read-only or unknown address does nothing. A READ of an unknown addre
    * - 4
      - IGNORED
      - r
-     - triggers ignored, because armed_s was low or the running window's last sample had not
-       been written
+     - triggers ignored (see Line sequence in ``specification.rst``)
    * - 5
      - DROPPED
      - r
      - accepted lines whose swap saw armed_s low, so the line did not start
+
+WSTART and WLEN keep and return all 16 bits, and ARM checks the 16-bit values. The sequencer takes
+bits 13:0, which hold the whole value whenever ARM succeeds.
 
 LINES, IGNORED and DROPPED count on ``clk``, wrap at 65,536 and cross into the ring in Gray code.
 A core reset clears them.
@@ -487,7 +502,7 @@ A core reset clears them.
      - Meaning
    * - 0
      - armed
-     - set by an accepted ARM, cleared when the ring sees taken or by a ring reset
+     - set by a successful ARM, cleared when the bridge sees taken or by a ring reset
    * - 1
      - taken
      - the core's taken level, as synchronized into ``ring_clk``
@@ -502,38 +517,55 @@ A core reset clears them.
      - sticky, a write packet was dropped while armed
    * - 7:5
      - arm error code
-     - result of the last refused ARM, below
+     - result of the last ARM, below
    * - 15:8
      - LINE_DEPTH
-     - constant
+     - constant, 24
 
 .. list-table::
    :header-rows: 1
    :widths: 15 85
 
    * - Code
-     - Refused because
+     - Meaning
    * - 0
-     - no ARM has been refused since the last CLEAR or ring reset
+     - the last ARM succeeded, or no ARM has come since the last CLEAR or ring reset
    * - 1
-     - W < LINE_DEPTH + 4
+     - refused, W < LINE_DEPTH + 4
    * - 2
-     - N = 0
+     - refused, N = 0
    * - 3
-     - W + N > 16383
+     - refused, W + N > 16383
    * - 4
-     - CUT or BAD is set
+     - refused, CUT or BAD is set
    * - 5
-     - already armed, or taken (synchronized) still high
+     - refused, already armed, or taken (synchronized) still high
 
-An ARM sets armed when none of the conditions for codes 1 to 5 holds, and then leaves the code as
-it is. Otherwise it leaves armed clear and writes the lowest code that applies. CLEAR clears CUT,
+Each ARM writes the code. A refused ARM writes the lowest code whose condition holds and leaves
+armed as it was. An ARM for which no condition holds sets armed and writes 0. CLEAR clears CUT,
 BAD, REFUSED and the code. It does not change armed.
 
-The bridge raises armed as soon as the ARM's last byte arrives, and drops write packets from the
-next byte on. The level that goes to the core rises when the same ARM packet has passed all
-tiles and returned to the bridge, so the bytes sent ahead of the ARM have reached all tiles before
-a swap can use the shadows.
+Arming
+------
+
+The bridge sets armed at the second ``ring_clk`` edge after the ARM's last byte is on
+``ring_in``, and drops write packets from the next byte on. It does not wait for the bytes sent
+ahead of the ARM, which take up to 19 ``ring_clk`` cycles to reach the shadows of the last tile in
+the chain.
+
+The host must therefore put the last byte of an ARM on ``ring_in`` at least 24 frames (about
+686 ns) before the cycle of the ``smp_strobe`` that carries the trigger for that line. A trigger
+that comes sooner can start the line with seeds, offsets or weights that are partly from the
+previous configuration, and no flag shows it.
+
+Reads
+-----
+
+The bridge fills in a READ's two payload bytes as they pass into the chain, and the response
+leaves on ``ring_out`` 19 cycles after the request entered. Both bytes come from one sample of the
+register, taken at the second ``ring_clk`` edge after the first payload byte is on ``ring_in``.
+A READ of LINES, IGNORED or DROPPED returns the count before or after a change, never a mixture.
+The count is exact when it has not changed for three ``ring_clk`` cycles before that edge.
 
 Tile shadow registers
 ---------------------
@@ -581,39 +613,51 @@ Where requests meet
      - Accepted as frame 0 of the new line. The swap waits for the end of the drain and then
        checks armed_s.
    * - Trigger while an accepted line waits for its swap
-     - Ignored, because the new line is running. IGNORED counts it.
+     - Ignored, IGNORED counts it. The pending swap also keeps the tile clocks on for one more
+       frame.
+   * - Trigger while taken is still high from the last swap
+     - Ignored, IGNORED counts it.
+   * - Trigger while the core reset is asserted
+     - Neither accepted nor counted.
+   * - Trigger sooner after an ARM than Arming allows
+     - Not allowed. The line may start with partly old shadows, and no flag shows it.
    * - ARM and a write packet
-     - Packets are serial at the bridge, so their order decides. A write ahead of the ARM has
-       reached all tiles before the core sees armed. A write after the ARM is dropped.
+     - Packets are serial at the bridge, so their order decides. A write ahead of the ARM is
+       forwarded and lands in the shadows, and a write after the ARM is dropped.
    * - Write packet (CORNER, APOD, OFFSET, TOPWR) while armed
      - Dropped at the bridge. It is not forwarded, does not come back on ``ring_out``, changes no
        register, and sets REFUSED.
+   * - Write packet while armed that is also cut
+     - Dropped, and sets both REFUSED and CUT.
    * - ARM while armed, or while taken (synchronized) is high
      - Refused with code 5. armed stays as it was.
+   * - ARM with more than one failing condition
+     - Refused with the lowest code that applies.
+   * - Successful ARM while an error code stands
+     - armed is set and the code becomes 0. The sticky flags stay.
    * - READ, CLEAR or an unknown opcode while armed
-     - Handled as usual and passed along.
+     - Handled as usual and passed along. CLEAR does not change armed.
    * - TOPWR of WSTART or WLEN while a window runs (not armed)
      - Changes the shadow only. The running window uses its active copies.
    * - Swap and ring reset
      - If the swap still sees armed_s high, before the cleared armed has crossed into ``clk``,
        the line starts with the shadows as loaded. If it sees armed_s low, the line does not
-       start and DROPPED counts it. The line never gets a mixture of old and new shadows.
+       start and DROPPED counts it. Since no write enters the chain while armed, the line never
+       gets a mixture of old and new shadows from a load made after the ARM.
    * - Swap and core reset in the same cycle
      - The reset wins. There is no swap, and taken stays low.
    * - Core reset within three ``ring_clk`` cycles after a swap
      - Taken may be cleared before the ring has seen it. armed then stays set, and the next
        accepted trigger starts a line with the same configuration.
    * - READ of LINES, IGNORED or DROPPED while the count changes
-     - Returns either the count before or the count after, never a mixture. The count is exact when
-       it has not changed for four ``ring_clk`` cycles before the READ's address byte returns to
-       the bridge.
+     - Returns the count before or after, as given under Reads.
    * - Packet cut by ``ring_in_valid``
-     - All nodes drop the rest. Shadow or register bytes already written stay written, and CUT
-       is set. A cut ARM, CLEAR or READ has no effect. ARM is refused with code 4 until CLEAR, so
-       the host rewrites, clears and then arms.
-
-Both bytes of a READ come from one sample of the register, taken when the READ's address byte
-returns to the bridge from the chain.
+     - All nodes drop the rest, and CUT is set. Shadow or register bytes already written stay
+       written, so a TOPWR cut after its first payload byte has changed the low byte only. A cut
+       ARM, CLEAR or READ has no effect. ARM is refused with code 4 until CLEAR, so the host
+       rewrites, clears and then arms.
+   * - Reserved address bits set
+     - Ignored, as under Register ring.
 
 
 Resets
@@ -622,9 +666,8 @@ Resets
 Each reset pin goes through a synchronizer, which asserts at once and releases on the second
 rising edge of its clock at which the pin reads high. Hold each reset low for at least four cycles
 of its clock, with the clock running. A port ignores any transfer that it samples while its
-domain's synchronized reset is asserted. The first rising edge after the release, which is the
-third at which the pin reads high, is the first cycle after the reset, and a transfer sampled there
-is accepted as usual.
+domain's synchronized reset is asserted. The third rising edge at which the pin reads high is the
+first edge after the release, and a transfer sampled there is accepted as usual.
 
 .. list-table::
    :header-rows: 1
@@ -642,18 +685,19 @@ is accepted as usual.
      - ``smp_strobe``, ``smp_line``, ``smp_data``
      - ``ring_in``, ``ring_in_valid``
    * - Cleared
-     - window, sequencer, taken, pipelines, gather, stream outputs, LINES, IGNORED, DROPPED, and in
-       the tiles the valid pipelines, frame counters, write slot and output
-     - bridge, the parser and pass-through register of each node, CUT, BAD, REFUSED, arm error code,
-       armed
+     - window, pending swap, sequencer, taken, pipelines, column strobes, gather, stream outputs,
+       LINES, IGNORED, DROPPED, and in the tiles the valid pipelines, frame counters, write slot
+       and output
+     - bridge, the parser and pass-through register of each node, CUT, BAD, REFUSED, arm error
+       code, armed
    * - Kept
      - armed, all shadows, the active copies, delay lines, trackers, snapshots
-     - all shadows, the active copies, LINES, IGNORED, DROPPED
+     - all shadows (WSTART and WLEN included), the active copies, LINES, IGNORED, DROPPED
    * - Other domain
      - The ring keeps working. READs return the cleared counts once they have crossed.
-     - armed_s falls at most one ``ring_clk`` and two ``clk`` cycles after ``ring_rst_n`` falls.
-       A running line is not affected.
-   * - First cycle after reset
+     - armed_s falls within one ``ring_clk`` cycle and three ``clk`` cycles after ``ring_rst_n``
+       falls. A running line is not affected.
+   * - First edge after the release
      - No line is running. A trigger there is accepted if armed_s is high.
      - The byte there starts a packet.
 
@@ -667,8 +711,9 @@ Scan
 ====
 
 In ``shift`` both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` high. Each chain stays in
-one clock domain. The tile's chains 0 to 2 are on ``clk`` and chain 3 on ``ring_clk``. Positions
-in ring order are 0 to 15 for tiles 0, 1, 2, 3, 7, 6, 5, 4, 8, 9, 10, 11, 15, 14, 13, 12.
+one clock domain, and every scan flop inverts from its scan input to its output. The tile's chains
+0 to 2 are on ``clk`` and chain 3 on ``ring_clk``. Ring positions 0 to 15 are tiles 0, 1, 2, 3, 7,
+6, 5, 4, 8, 9, 10, 11, 15, 14, 13, 12.
 
 .. list-table::
    :header-rows: 1
@@ -676,16 +721,17 @@ in ring order are 0 to 15 for tiles 0, 1, 2, 3, 7, 6, 5, 4, 8, 9, 10, 11, 15, 14
 
    * - Top chain
      - Clock
-     - Runs through
+     - Tile chains it passes, in order
    * - j = 0 to 11
      - ``clk``
-     - tile chain j div 4 of the tiles at ring positions 4(j mod 4) to 4(j mod 4) + 3, and top
-       flops on ``clk``
+     - segments 4j to 4j + 3, where segment 3q + i is chain i of the tile at ring position q
+       (chain 0 passes chains 0, 1 and 2 of ring position 0 and chain 0 of ring position 1)
    * - j = 12 to 15
      - ``ring_clk``
-     - tile chain 3 of the tiles at ring positions 4(j - 12) to 4(j - 12) + 3, and top flops on
-       ``ring_clk``
+     - chain 3 of the tiles at ring positions 4(j - 12) to 4(j - 12) + 3
 
-The flops of the two reset synchronizers are not on any chain. In the RTL the chains are wired
-through the ports only. The flow stitches the flops, and the scan shift simulation runs on the
-stitched netlist.
+The top's own scan flops of each clock form a head before the first tile segment and a tail after
+the last, as ``specification.rst`` (Modes, scan and resets) describes. The flops of the two reset
+synchronizers are not on any chain. In the RTL the chains are wired through the tiles' ports only.
+The flow stitches the flops and writes each chain's order to its stitching report, and the scan
+shift simulation is to run on the stitched netlist.

@@ -11,10 +11,10 @@ a 16-bit stream. Probe surface heating sets the power budget.
 
 The block is sixteen instances of one hardened patch tile, ``rxbf_tile``, under a control top,
 ``rxbf_top``. It is built in ASAP7 and closed at 1.12 GHz (period 892.8 ps) at SS, 0.63 V,
-100 C, with hold also checked at FF. It holds about 395,000 cells and no macros. The core clock
-runs at 32 times the sample rate, so one sample period is a frame of 32 cycles. A tile handles one
-element-beam per cycle, which is 16 elements times 2 beams in one frame. A register ring on its
-own 50 MHz clock loads the configuration of each receive line.
+100 C, with hold also checked at FF. It contains no macros. The core clock runs at 32 times the
+sample rate, so one sample period is a frame of 32 cycles. A tile handles one element-beam per
+cycle, which is 16 elements times 2 beams in one frame. A register ring on its own 50 MHz clock
+loads the configuration of each receive line.
 
 .. list-table::
    :header-rows: 1
@@ -34,13 +34,26 @@ own 50 MHz clock loads the configuration of each receive line.
    * - Modes
      - ``func`` (functional), ``shift`` (scan shift)
    * - Size parameter
-     - ``LINE_DEPTH`` in ``rxbf_pkg``, delay-line depth in samples
-
-Our estimate is about 24,000 cells per tile and about 11,000 cells of the top's own. The tile cell
-count comes from the first synthesis and will be entered here from its report.
+     - ``LINE_DEPTH`` in ``rxbf_pkg``, delay-line depth in samples, set to 24
 
 The port and register details that verification works from are in ``interface.rst``. The
 hookup for chip integration is in ``integration.rst``.
+
+
+Size
+====
+
+LINE_DEPTH moves the tile size more than anything else, and the requirements accept 12 to 24.
+The first synthesis of the tile gave 12,260, 13,376 and 15,298 cells at depths 12, 16 and 24
+(RVT and LVT cells at SS). Depth 24 comes nearest the requirements' estimate of 24,000 cells per
+tile, and it also gives the widest steering range, so we set LINE_DEPTH to 24. The current tile
+netlist has 15,574 cells, 6,338 of them flops (synthesis of run tile-route-03).
+
+The first synthesis of the top gave 5,163 cells against an estimate of 11,000, with its function
+complete. The current top netlist has 5,169 cells and 1,688 flops (the top's synthesis report).
+The block therefore holds about 16 x 15,574 + 5,169 = 254,000 synthesized cells, well below the
+395,000 that the requirements estimate for the placed block. The figure of the requirements was an
+estimate, and we add no logic to reach it.
 
 
 Data flow
@@ -55,45 +68,64 @@ given in ``interface.rst``.
 
 The top registers the bus at the north edge and drives four column buses of 40 bits down the
 array, one per tile column, with one register stage per tile row. Each stage sends its tile the
-row data, a write strobe ``smp_we`` and the patch-row index ``smp_row``. The column stages hold
-their value while the tiles are stopped, so no sample toggles reach a stopped tile.
+row data, a write strobe ``smp_we`` and the patch-row index ``smp_row``. A stage loads only a word
+on its way to its own row or a row below, and it holds its value while the tiles are stopped, so
+no sample toggles reach a stopped tile.
 
-The top sends each tile its own frame pulse ``seq_frame``. Tile p gets it 2p cycles after tile 0,
-one input frame after the sample it reads has been written. Each tile then forms beam 0 and beam 1
-of its patch sum on two consecutive cycles, 2p cycles after tile 0, so the sixteen tiles fill the
-32 cycles of an output frame in patch order without collision. The gather is a pipelined 16:1
-selection with no buffering. It ORs the tile outputs (a tile drives zero when its output is not
-valid) and registers the result at the south pins. The stream carries tile 0 beam 0, tile 0
-beam 1, tile 1 beam 0 and so on up to tile 15 beam 1, with ``bsum_first`` on the first word of each
-sample. Consecutive samples follow without a gap, which is 1,000 valid words per 1,000 cycles. The
-top testbench's workload run reports this figure over 32,000 cycles of a sustained window as
-``beam_sums_per_kcycle``, and it must be 1,000.
+The top sends each tile its own frame pulse ``seq_frame``, 2p cycles after tile 0 for tile p.
+Each tile forms beam 0 and beam 1 of its patch sum on two consecutive cycles, so the sixteen tiles
+fill the 32 cycles of an output frame in patch order without collision. The gather ORs the tile
+outputs (a tile drives zero when its output is not valid) in three register stages: one beside
+each tile, one per column in the south band, and the output register at the south pins. The
+stream carries tile 0 beam 0, tile 0 beam 1, tile 1 beam 0 and so on up to tile 15 beam 1, with
+``bsum_first`` on the first word of each sample. Consecutive samples follow without a gap, which
+is 1,000 valid words per 1,000 cycles. The top testbench's workload run measures this figure over
+32,000 cycles of a sustained window as ``beam_sums_per_kcycle`` and reports 1,000.
 
-One output sample k of a line moves through the block as follows. Frames are counted from the
-trigger frame (frame 0), and W is the window start in samples.
+Timing of one line
+------------------
+
+We write t(f) for the cycle in which ``smp_strobe`` of input frame f is at the top's pins, with
+frame 0 the trigger frame of the line. W and N are the window start and length in samples.
+Output sample k reads age 0 = input sample W + k. The cycles below come from
+``rxbf_top_sequencer`` and the column and gather stages.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 45 55
 
-   * - Input frame
-     - Event
-   * - W + k
-     - Sample W + k of the line is written into all delay lines (it becomes age 0).
-   * - W + k + 1, cycle 2p + X
-     - ``seq_frame`` at tile p. The tile latches age 0 and the corner snapshot, then runs its 32
-       element-beams.
-   * - L_TILE cycles later
-     - Tile p delivers beam 0 and beam 1 on two cycles.
-   * - L_GATHER cycles later
-     - The two words leave on ``bsum_data``, 2p and 2p + 1 cycles after ``bsum_first``.
+   * - Event
+     - Cycle
+   * - Trigger accepted or ignored
+     - t(0) + 1
+   * - Swap, when no earlier window is draining
+     - t(0) + 5
+   * - Swap behind a draining window of start W' and length N'
+     - t(W' + N' + 2) + 5 in the frames of that window
+   * - ``seq_swap`` at tile p
+     - swap + 2 + prow
+   * - Row r of input sample n written into the delay line of tile p
+     - t(n) + c + 3 + prow, where c = 8 prow + 2r + (pcol >> 1) is the bus cycle of the row and
+       ``smp_we`` is at the tile's pins one cycle earlier
+   * - ``seq_frame`` at tile p for output sample k
+     - t(W + k + 1) + 2p + X, with X = -14
+   * - Beam 0 word of tile p at the tile's pins
+     - ``seq_frame`` + L_TILE (``interface.rst``, Tile sequencing)
+   * - The same word on ``bsum_data``
+     - 3 cycles later
+   * - Last word of the line on ``bsum_data``
+     - t(W + N + 1) + 29
+   * - Tile clocks running
+     - t(W - LINE_DEPTH - 2) + 6 to t(W + N + 2) + 5, and swap + 1 to swap + 8
 
-X is one offset for all tiles, chosen in the top so that three conditions hold at each tile.
-All four rows of age 0 are written before ``seq_frame``. The next sample is not complete at
-``seq_frame``. The last bank read of the frame comes before the first write of the sample after
-next, which lands in the slot of age LINE_DEPTH - 2. The values of X, L_TILE, L_GATHER and the
-tile's read latency (cycles from ``seq_frame`` to the last bank read) are fixed by the RTL and
-will be entered here at RTL freeze. The gather does not depend on any of them.
+X is one offset for all tiles. It must satisfy three conditions at every tile: all four rows of
+age 0 are written before ``seq_frame``, the next sample is not complete at ``seq_frame``, and the
+last bank read of the frame comes no later than the first write of the sample after next, which
+lands in the slot of age LINE_DEPTH - 2. The sequencer checks these at elaboration, and they hold
+for X from -20 to -7. We use -14, near the middle. Tile 0 thus takes its frame 18 cycles after the
+strobe of frame W + k, and tile 15 takes it 48 cycles after that strobe. The cycle of
+``bsum_first`` at the pins follows from this table and is stated in ``interface.rst``. The gather
+does not depend on any of these values.
 
 Each tile starts its corner trackers on its first ``seq_frame`` of the window, and its
 ``seq_run`` is staggered with it. Snapshot k is therefore taken 32k depth steps after the seed in
@@ -103,43 +135,49 @@ all tiles, and all sixteen patch sums of one sample are focused at one depth.
 Patch tile
 ==========
 
+The flop counts below follow from the RTL at LINE_DEPTH 24 and add up to the 6,338 flops of the
+synthesized tile.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 55 25
+   :widths: 20 60 20
 
    * - Unit
      - Content
-     - Estimate
+     - Flops
    * - Delay lines
-     - 16 lines x LINE_DEPTH samples x 10 bits in flops, circular, four banks by slot mod 4, one
-       clock gate per (patch row, slot) group of 40 flops
-     - 2,560 flops at depth 16
+     - 16 lines x LINE_DEPTH samples x 10 bits, circular, four banks by slot mod 4, one clock gate
+       per (patch row, slot) group of 40 flops, and the write slot
+     - 3,845
    * - Read path
      - four bank multiplexers of (16 x LINE_DEPTH/4):1 x 10 bits, registered ahead of the
-       multipliers
-     - 2,500 cells
+       multipliers, and the tap-slot registers
+     - 57
    * - Corner trackers
-     - 8 (4 corners x 2 beams), one depth step per clock
-     - 8 x 500 cells
+     - 8 (4 corners x 2 beams), one depth step per clock, each behind its own clock gate
+     - 688
    * - Snapshot
-     - the 8 corner delays, registered on ``seq_frame``
-     - 8 x 14 flops
+     - the 8 corner delays and the write slot, registered on ``seq_frame``
+     - 117
    * - Interpolator
      - bilinear, constant weights as shifts and adds, 2 stages
-     - 800 cells
+     - 49
    * - Filter
-     - 4 taps, 8 phases, constant coefficient table, 2 stages
-     - 1,500 cells
+     - 4 taps, 8 phases, constant coefficient table, multiply and sum in 2 stages
+     - 123
    * - Apodization
      - 8-bit weight per element and beam, 1 stage
-     - 400 cells
+     - 27
    * - Accumulator
-     - one per beam, round and saturate to 16 bits
-     - 300 cells
+     - one per beam, round and saturate to 16 bits, output register
+     - 65
+   * - Sequencing
+     - input registers, element-beam counter and valid pipeline
+     - 104
    * - Configuration
-     - shadow registers on ``ring_clk`` written by addressed ring packets, active copies on
-       ``clk`` loaded by ``seq_swap``
-     - 960 shadow and 272 active flops
+     - ring node and parser (31), shadow registers on ``ring_clk`` written by addressed ring
+       packets (960), active copies on ``clk`` loaded by ``seq_swap`` (272)
+     - 1,263
 
 The arithmetic below is bit exact. The Python reference model does the same steps in the same
 order, and the RTL must match it bit for bit.
@@ -152,14 +190,13 @@ position s/4. A write of patch row r writes elements 4r to 4r + 3 into the curre
 the write slot advances (mod LINE_DEPTH) after the row-3 write. Each (row, slot) group of 40 flops
 has a separate clock gate, so only the group being written is clocked.
 
-At ``seq_frame`` the tile latches age 0 as the newest complete sample. Age a is the sample written
-a samples earlier. Ages 0 to LINE_DEPTH - 2 are readable. Age LINE_DEPTH - 1 is the slot that the
-following sample is being written into and is never read. Four consecutive ages lie in four
-different banks, so the four filter taps read one word from each bank.
+At ``seq_frame`` the tile latches the write slot, and age 0 is the newest complete sample, in the
+slot before it. Age a is the sample written a samples earlier. Ages 0 to LINE_DEPTH - 2 are
+readable. Age LINE_DEPTH - 1 is the slot that the following sample is being written into and is
+never read. Four consecutive ages lie in four different banks, so the four filter taps read one
+word from each bank.
 
-LINE_DEPTH moves the tile size more than anything else. It is planned at 16 and accepted from 12
-to 24 in steps of 4. It sets the in-patch steering range (see below), not the throughput. The
-choice of LINE_DEPTH is confirmed by the first synthesis and will be entered here from it.
+LINE_DEPTH sets the in-patch steering range (see below), not the throughput.
 
 Corner trackers
 ---------------
@@ -407,17 +444,18 @@ Usable delay range and clamping
 
 Sample n + 1 is written while sample n is read, so taps Dint - 1 to Dint + 2 must lie in ages 0 to
 LINE_DEPTH - 2. The integer delay is therefore 1 to LINE_DEPTH - 4, and E runs from 8 to
-8(LINE_DEPTH - 4) + 7 eighths. At LINE_DEPTH 16 that is 1 to 12 7/8 samples, a span of 11 7/8
-samples or 380 u (522 um of path). A delay outside the range is clamped to its nearest end, with
+8(LINE_DEPTH - 4) + 7 eighths. At LINE_DEPTH 24 that is 1 to 20 7/8 samples, a span of 19 7/8
+samples or 636 u (875 um of path). A delay outside the range is clamped to its nearest end, with
 phase 0 at the low end and phase 7 at the high end. No flag is raised, and the model clamps in the
 same way.
 
 All delays of a patch must fit this span together over the whole window. In the far field the
 outer element centres of a patch, three pitches apart, differ by ``3 d (|u_x| + |u_y|) / c`` in
-time, where d is the element pitch. At 150 um that is ``327 u (|u_x| + |u_y|)``, which fits the
-span at LINE_DEPTH 16 (380 u) for any steering in one plane, but at LINE_DEPTH 12 (252 u) only up
-to ``|u_x| + |u_y| = 0.77``. The near-field curvature and the depth drift of T over the window
-come on top of this. The host checks the span when it computes the seeds and picks O_b.
+time, where d is the element pitch. At 150 um that is ``327 u (|u_x| + |u_y|)``, at most 463 u for
+any steering direction. At LINE_DEPTH 24 this leaves at least 173 u (5.4 samples) for the
+near-field curvature and the depth drift of T over the window. At 16 (380 u) only steering in one
+plane would have fitted, and at 12 (252 u) only up to ``|u_x| + |u_y| = 0.77``. The host checks
+the span when it computes the seeds and picks O_b.
 
 Filter
 ------
@@ -529,10 +567,40 @@ The tile delivers beam 0's sum and then beam 1's sum on two consecutive cycles w
 Pipeline
 --------
 
-One element-beam enters per cycle. The stages are the element count and weights, interpolation
-(two stages), clamp and tap slots, bank read, filter multiply, filter sum, apodization,
-accumulation, and the output register. A 10 x 10 multiply with its 20-bit final add does not fit
-one RVT stage, so the filter takes two. Each stage is one cycle, and there is no multicycle path.
+One element-beam enters per cycle, and every stage is one cycle with no multicycle path. With
+``seq_frame`` at the tile's pins in cycle t, element-beam j (0 to 31) of that frame passes the
+stages in the cycles below, and each stage's result is registered at the end of its cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Stage
+   * - t + 1
+     - input registers hold ``seq_frame``, and the snapshot and write slot load at the end
+   * - t + 2 + j
+     - 1, interpolator edge sums
+   * - t + 3 + j
+     - 2, row weights and the shift to eighths of a sample
+   * - t + 4 + j
+     - 3, clamp and tap slots
+   * - t + 5 + j
+     - 4, bank read and coefficient rotation
+   * - t + 6 + j
+     - 5, filter multiply
+   * - t + 7 + j
+     - 6, tap sum and rounding, apodization weight select
+   * - t + 8 + j
+     - 7, apodization multiply
+   * - t + 9 + j
+     - 8, accumulate
+   * - t + 10 + j
+     - 9, round and saturate into the output register (j = 30 and 31)
+
+A 10 x 10 multiply with its 20-bit final add does not fit one RVT stage, so the filter sums its
+taps one stage after the multiplies. These cycles give the tile's read latency and output latency,
+which ``interface.rst`` (Tile sequencing) states together with the rules for ``seq_swap``.
 
 
 Control top
@@ -545,23 +613,29 @@ Control top
    * - Unit
      - Content
    * - Sample distribution
-     - north input register behind a separate clock gate, four 40-bit column buses with a register
-       stage per tile row, write strobe and row index per tile
+     - north input register behind its own clock gate, strobe and line registers, four 40-bit
+       column buses with a register stage per tile row on that tile's gated clock, write strobe
+       and row index per tile
    * - Line sequencer
-     - armed and taken handshake, shadow-to-active swap in all tiles and in the top in one cycle,
-       staggered ``seq_frame`` and ``seq_run`` per tile
+     - trigger decision, armed and taken handshake, swap in all tiles and in the top in one cycle,
+       staggered ``seq_frame`` and ``seq_run`` per tile, the plan of the tile and input clocks
    * - Window control
-     - window start W and length N, read only from active copies on ``clk`` loaded at the swap
+     - window start W and length N (14 bits each), read only from active copies on ``clk`` loaded
+       at the swap
    * - Tile clock gates
-     - 16 gates with test enable, one per tile, at the array centre
+     - 16 gates with test enable, one per tile, at the array centre, all on one enable, so the
+       tiles run and stop together
    * - Gather
-     - pipelined 16:1 OR selection, output register at the south pins
+     - OR of the staggered tile outputs in three register stages, ``bsum_first`` from the rise of
+       tile 0's valid
+   * - Status counters
+     - LINES, IGNORED and DROPPED on ``clk``, each with a Gray-coded copy
    * - Ring bridge
-     - ring port registers, packet decode for the top registers, arm and status, crossings of
-       armed, taken and the status counters
+     - ring port registers, packet decode for the top registers, arm and status, synchronizers for
+       taken and the counters, both ends of the tile chain
    * - Resets
-     - one synchronizer per domain (``rxbf_reset_sync``), asserted at once and released two
-       clocks after the pin rises
+     - one synchronizer per domain (``rxbf_reset_sync``), asserted at once and released on the
+       second clock edge after the pin rises
 
 
 Line sequence
@@ -570,47 +644,43 @@ Line sequence
 The host loads the next line's configuration into the shadow registers over the ring and then
 arms. A line then runs as follows.
 
-#. The bridge raises armed when it accepts the ARM packet, and from then on drops write packets.
-   The level that the core sees rises when the ARM has passed all tiles and returned to the
-   bridge, so the writes sent before the ARM have landed. It crosses into ``clk`` through a
-   two-flop synchronizer as armed_s.
-#. A frame with both ``smp_strobe`` and ``smp_line`` is a trigger. It is accepted if armed_s is
-   high and either no window is running or the running window's last sample (index W + N - 1) has
-   already been written. Otherwise it is ignored and counted in IGNORED. An accepted trigger's
-   frame is frame 0 of the new line.
-#. The swap happens at acceptance, or when the previous window's drain has finished if that is
-   later. In that cycle the top checks armed_s again. If it is high, the top pulses ``seq_swap``
-   to all tiles with their clocks enabled, copies the W and N shadows into the active copies,
-   raises taken and counts LINES. If it is low, the line is not started and DROPPED counts it.
-#. Taken (``clk``) crosses into the ring through a two-flop synchronizer. The ring clears armed
-   when it sees taken, and the core clears taken when it sees armed_s low.
-#. The tile clocks turn on at input frame W - LINE_DEPTH - 2, at the latest, so that the delay
-   lines hold ages up to LINE_DEPTH - 2 for the first output sample. W >= LINE_DEPTH + 4 puts this
-   at frame 2 or later.
+#. The bridge sets armed as soon as the ARM's last byte arrives, and drops write packets from the
+   next byte on. armed crosses into ``clk`` through a two-flop synchronizer as armed_s. It does
+   not wait for the bytes ahead of the ARM to reach the tiles (see Register ring).
+#. A frame with both ``smp_strobe`` and ``smp_line`` is a trigger, decided in the cycle after the
+   strobe. It is accepted when armed_s is high, taken is low, no accepted line waits for its swap
+   and no window is running. A window runs until its last sample (index W + N - 1) has been
+   written. A trigger that is not accepted is ignored and counted in IGNORED. An accepted
+   trigger's frame is frame 0 of the new line.
+#. The swap comes 4 cycles after the trigger decision, or, if an earlier window is still
+   draining, at the same point of its frame W + N + 2 (see the timing table under Data flow). In
+   that cycle the top checks armed_s again. If it is high, the top pulses ``seq_swap`` to all
+   tiles with their clocks enabled, copies the W and N shadows into the active copies, raises
+   taken and counts LINES. If it is low, the line is not started and DROPPED counts it.
+#. taken crosses into ``ring_clk`` through a two-flop synchronizer. The bridge clears armed when
+   it sees taken, and the core clears taken when it sees armed_s low.
+#. The tile clocks run in whole clock frames, each from cycle 6 after a strobe to cycle 5 after
+   the next. A line keeps them on from clock frame W - LINE_DEPTH - 2 to W + N + 1, so that the
+   delay lines hold ages up to LINE_DEPTH - 2 for the first output sample and the last sum
+   leaves. The lower limit that ARM puts on W places the pre-roll at frame 2 or later. The clocks
+   also run for 8 cycles from the swap, for the clock frame after any frame that has a swap
+   pending at its cycle 18, and throughout a core reset.
 #. Output sample k, for k = 0 to N - 1, is formed with age 0 = input sample W + k, and the block
    outputs its 32 words as described under Data flow.
-#. After the last sum has left, the tile clocks stop at a frame boundary unless the next line's
-   pre-roll has begun. The north input register's gate is on while any tile clock is on, plus the
-   cycles needed to fill the column pipeline.
+#. The north input register's gate opens only for the input frames that the tiles write. A frame
+   is written only when the tile clocks run in both clock frames that its writes span.
 
-Back-to-back lines need no gap. A trigger in the frame after the window's last sample starts the
-next line, its swap waits for the drain, and the drain ends well before the new line's first
-tile frame at input frame W + 1 >= LINE_DEPTH + 5. The ring can load the following line as
-soon as armed has cleared, which overlaps the running window.
+Back-to-back lines need no gap. A trigger in frame W + N, the frame after the window's last
+sample, is accepted. Its swap waits for the drain and falls in frame 2 of the new line, one cycle
+before the new line's earliest pre-roll. The ring can load the following line as soon as armed
+has cleared, which overlaps the running window.
 
-A core reset alone (``rst_n``) stops the window and clears the top's pipelines, the gather, the
-stream outputs, the sequencer, taken and the status counters. In the tiles it clears the valid
-pipelines, frame counters, write slot and output. While it is asserted all tile clock gates are
-enabled, so the tiles see their synchronous reset. Delay lines, trackers, snapshots, the shadows
-in the tiles and the top, the active copies and armed keep their values.
-
-A ring reset alone (``ring_rst_n``) clears the bridge, the packet parser and pass-through register
-of each node, the sticky flags, the arm error code and armed. It leaves the shadows, the active
-copies and the status counters as they are. A swap that then sees armed_s low does not start its
-line, and DROPPED counts it. A swap that still sees armed_s high, before the cleared armed has
+A core reset alone stops the window and clears the top's and the tiles' pipelines, the stream
+and the status counters, and keeps the configuration and armed. A ring reset alone clears the
+ring's framing, flags and armed, and keeps all configuration. A swap that then sees armed_s low
+does not start its line. A swap that still sees armed_s high, before the cleared armed has
 crossed into ``clk``, starts the line with the shadows as loaded, since no write reaches them
-while armed. The outcome at the ports and in the first cycle after each reset is given in
-``interface.rst``.
+while armed. The exact lists and the outcome at the ports are in ``interface.rst`` (Resets).
 
 
 Register ring
@@ -625,6 +695,14 @@ addressed: a CORNER packet carries the seeds of one grid point and beam and is t
 that have that point as a corner, APOD and OFFSET go to one tile, and TOPWR, READ, ARM and CLEAR
 serve the bridge. While armed, the bridge drops all write packets. The packet formats are given
 byte by byte in ``interface.rst``.
+
+A byte passes the bridge's input and chain registers, one register per tile and the bridge's
+output register. armed is set as soon as the ARM reaches the bridge's parser, so with the
+latencies given in ``interface.rst`` (Register ring, Arming) the configuration bytes just ahead of
+the ARM can land in the last tile up to 15 ``ring_clk`` cycles (300 ns, about 11 frames) after
+armed rises. A swap in that time would copy shadows that are partly from the previous
+configuration. The RTL does not hold armed back until the ARM has passed the chain, so the host
+keeps the gap between ARM and trigger that ``interface.rst`` requires.
 
 Bytes per line and line period
 ------------------------------
@@ -674,14 +752,15 @@ Bytes per line and line period
      - 1,300
      - 26.00 us
 
-The handshake adds about 1.5 us to a load: two synchronizer delays before armed clears, one STATUS
-read by the host to see it clear, the ARM's pass through the chain (16 tiles plus the bridge's
-registers), and one STATUS read to confirm the arm. A line's load starts when the previous line
-has been taken, which is at its trigger, so it overlaps that line's window. The minimum line period
-is the larger of the load time and the window (W + N samples) plus the transmit gap. The load is
-about 16 us, or 27.5 us with new apodization, which is 560 or 963 samples at 35 MS/s. A line of
-W = 40 and N = 1,200 lasts 35.4 us, so the window sets the line period and the ring keeps up even
-when the apodization changes every line.
+The handshake adds about 1.7 us to a load. Armed clears two synchronizer delays after the swap,
+the host reads STATUS to see it clear and reads it again to confirm the arm (each READ returns
+after about 23 ``ring_clk`` cycles), and the ARM must precede the trigger by the gap of
+``interface.rst`` (Arming). A line's load starts when the previous line has been taken, which is
+at its trigger, so it overlaps that line's window. The minimum line period is the larger of the
+load time and the window (W + N samples) plus the transmit gap. The load is about 16.2 us, or
+27.7 us with new apodization, which is 567 or 970 samples at 35 MS/s. A line of W = 40 and
+N = 1,200 lasts 35.4 us, so the window sets the line period and the ring keeps up even when the
+apodization changes every line.
 
 
 Clocks and clock gating
@@ -694,13 +773,14 @@ each tile. Each tile receives its gated clock at the east end of its south edge 
 Columns of tiles alternate R0 and MY, and rows alternate R0 and MX. The four clock pins of each
 2 x 2 quadrant therefore meet at the quadrant's centre, the crossing of the channels between its
 tiles, and the four quadrant centres are equally far from the array centre (one tile plus one
-channel in each direction, about 96 + 96 um). The sixteen gated nets run over equal lengths, so
+channel in each direction, about 90 + 90 um). The sixteen gated nets run over equal lengths, so
 the tree is balanced by construction and clock tree synthesis only trims it.
 
-The top's per-tile registers (that tile's column stage, its ``seq_`` registers and its gather
-stage) hang on the tile's gated branch. They stop with the tile in idle and share the clock path
-with it up to the gate. They are balanced to the tile's sink latency from its timing view, not to
-its pin.
+The top's per-tile registers (that tile's column stage with its ``seq_`` registers, and its first
+gather stage) hang on the tile's gated branch, and each column's gather register hangs on the
+branch of the column's row-3 tile. They stop with the tiles in idle and share the clock path with
+them up to the gate. They are balanced to the tile's sink latency from its timing view, not to its
+pin.
 
 .. list-table::
    :header-rows: 1
@@ -708,21 +788,24 @@ its pin.
 
    * - Clock gate
      - On while
-   * - Tile gate (16, at the array centre)
-     - the tile's line is between pre-roll and the end of the drain, in the swap cycle, or the core
-       reset is asserted
+   * - Tile gates (16, at the array centre, one enable)
+     - a line is between its pre-roll and the end of its drain, for 8 cycles from a swap, for a
+       frame after a swap is found pending, and throughout a core reset (see Line sequence)
    * - North input register gate
-     - any tile clock is on, plus the cycles needed to fill the column stages
+     - the tiles write the input frame that the register is taking
    * - Delay-line group (inside the tile, per row and slot)
      - that row is written into that slot
+   * - Sample input register (inside the tile)
+     - ``smp_we`` is high
    * - Tracker, snapshot and active-copy gates (inside the tile)
      - the unit loads or steps
-   * - Shadow register gates (inside the tile and the bridge, ``ring_clk``)
+   * - Shadow register gates (inside the tile, ``ring_clk``)
      - a packet writes that byte
 
 All clock gates are the kit's integrated clock gate behind ``rxbf_clock_gate``, with the test
-enable on ``scan_en``. Only the sequencer, the status counters, the synchronizers and the shared end
-of the gather with the output register run on the ungated ``clk``.
+enable on ``scan_en``. Only the strobe and line input registers, the sequencer, the status
+counters, the armed and core reset synchronizers and the output register run on the ungated
+``clk``.
 
 
 Modes, scan and resets
@@ -742,25 +825,65 @@ Modes, scan and resets
      - ``scan_en`` = 1, ``scan_mode`` = 1
      - both 10 ns
 
-The design has full scan with each chain inside one clock domain. A tile has four chains, 0 to 2
-on ``clk`` and 3 on ``ring_clk``. The top has sixteen, 0 to 11 on ``clk`` and 12 to 15 on
-``ring_clk``, each running through four tile chains in ring order and through the top's own flops
-of its domain. The flops of the two reset synchronizers are the only ones left out. In the RTL the
-chains are wired only through the ports, and the flow stitches the flops after synthesis. The
-chain lengths come from the first stitched netlist.
+The design has full scan with each chain inside one clock domain. All logic of both levels takes
+its reset synchronously from the two reset synchronizers, so shift needs no bypass of them.
+``scan_mode`` is declared at both levels, so that every tile carries the top's whole test
+interface, and no logic reads it.
 
-Each domain has a reset pin and a synchronizer, and its behaviour in reset is given under Line
-sequence. No port accepts a transfer while the logic behind it is in reset.
+A tile has four chains, 0 to 2 on ``clk`` and 3 on ``ring_clk``. The tile flow stitches them by
+location after global placement. In run tile-route-03 they hold 1,782, 1,782 and 1,783 flops on
+``clk`` and 991 on ``ring_clk``.
+
+The top has sixteen chains, 0 to 11 on ``clk`` and 12 to 15 on ``ring_clk``. In the RTL
+(``rxbf_top``) they are wired only through the tiles' scan ports, in ring order. The tile chains
+on ``clk`` form a run of 48 segments, segment 3q + i being chain i of the tile at ring position q,
+and top chain j runs through segments 4j to 4j + 3. Top chain 12 + m runs through chain 3 of the
+tiles at ring positions 4m to 4m + 3.
+
+After global placement the top flow (``flow/top/scan_chains.tcl``) adds the top's own scan flops
+to these chains by location:
+
+- Each chain starts with the flop of its clock nearest its ``scan_in`` pin and ends with the one
+  nearest its ``scan_out`` pin. Registers that drive an output port are passed over, so the chain
+  adds no load to a port path.
+- Every other flop joins the nearest chain of its clock, measured to the tiles that the chain
+  passes, and of two equally near chains the shorter.
+- Within a chain, the flops nearer the entry of its first tile form a head ahead of it and the
+  others a tail after its last tile, each ordered from nearest neighbour to nearest neighbour.
+  The column, ``seq_`` and gather registers beside a tile therefore join that tile's chain.
+
+The four flops of the two reset synchronizers are the only ones left out. The top's placement at
+LINE_DEPTH 24 stitched 1,684 top flops, from 45 to 260 per ``clk`` chain and from 2 to 190 per
+``ring_clk`` chain (its stitching report). With the tile chains of tile-route-03, the top's
+``clk`` chains hold 7,174 to 7,390 flops and its ``ring_clk`` chains 3,966 to 4,154. The scan
+shift simulation through every chain has not been written or run.
+
+Each domain has a reset pin and a synchronizer. No port accepts a transfer while the logic behind
+it is in reset.
 
 
 Floorplan
 =========
 
-The tile is square at 60% utilization. At 24,000 cells this is about 86 x 86 um. The top places
-the tiles 4 x 4 in patch order with 10 um channels, a north band of 13.5 um for the sample input
-register and a south band of 21.6 um for the gather, ring bridge, sequencer and output registers,
-with 4.86 um margins at the sides. The first estimate is a die of about 385 x 410 um. The die size
-comes from the first synthesis of the tile and will be entered here from the floorplan run.
+The tile is square and sized for 60% utilization after routing. The floorplan script takes the
+cell area after the scan swap, grows it by 10% for taps, port and repair buffers, the clock tree
+and hold buffers, and rounds the core side up to whole row pairs. At LINE_DEPTH 24 this gives a die
+of 80.46 um square, which routed at 60.0% (run tile-route-03). The first tile, at LINE_DEPTH 16,
+was 75.06 um square (tile-place-01).
+
+The top places the tiles 4 x 4 in patch order with 9.9 um channels (at most 9.91 um once the tiles
+sit on the routing tracks), a north band of 13.5 um, a south band of 21.6 um and 4.86 um margins at
+the sides. With the LINE_DEPTH 24 tile the die is 361.26 x 386.64 um, and the array centre lies at
+(180.63, 197.37) um (the top's floorplan report).
+
+The north band holds the sample input register, the strobe and line registers and the input clock
+gate. The south band holds the ring bridge, the ring reset synchronizer and the gather's column
+and output registers. The sequencer, its status counters and the core reset synchronizer are left
+free and settle near the array centre, because they drive the tile clock gates and every column
+and take strobe and line from the north band. In a trial placement that held them in the south
+band, the path from the north-band line register arrived 333 ps late. The column stages and the
+per-tile gather registers are free as well, so that each sits beside its own tile. The 16 tile
+clock gates are placed in four rows where the two centre channels cross.
 
 The tile's pins are placed for R0. The other orientations move them as follows.
 
@@ -814,12 +937,21 @@ beam-sum stream, the ring, scan, ``clk`` and the resets are on the south edge.
 Tiles route on M1 to M5. The top routes its signals up to M7, over the tiles, and carries power on
 M8 and M9. The tile's supply pins are M5 straps placed symmetrically about its centre lines, so
 the straps line up in all four orientations. The top's grid has M1 and M2 rails for the cells in
-the bands and channels, M5 straps, and M8 and M9 straps over the whole die, with stacked vias from
-M8 down to the tiles' M5 straps. The top's supply pins are on M9.
+the bands and channels, M5 straps with one strap of each net in every channel, and M8 and M9 straps
+1.6 um wide on a 10.8 um pitch over the whole die, with stacked vias from M8 down to the tiles' M5
+straps. The top's supply pins are on M9.
+
+We plan 20 um bumps on a 43.2 um grid (four M9 pitches) over the whole die, with VDD and VSS
+alternating as on a checkerboard. Each bump feeds the M9 straps of its own net that pass under it,
+and the top's sign-off configuration takes those strap points as the supply sources of its IR
+analysis.
 
 Static IR drop is limited to 3% per rail. The drops of the two levels add, so we give 1% to the
 tile (6.3 mV at 0.63 V) and 2% to the top (12.6 mV), each measured from the supply pins of its
-level.
+level. The tile reaches 0.21% in its sign-off (tile-route-03). For the top we estimate about 0.5%
+with this bump plan, which stays an estimate until sign-off's ir check runs on the routed top. The
+source points in the top's sign-off configuration were laid out for the smaller die of the
+LINE_DEPTH 16 tile. They stop at y = 324 um and need one more bump row for the present die.
 
 
 Timing budget
@@ -868,16 +1000,39 @@ The top's port budgets count from the mean clock arrival at the port registers.
    * - ``ring_*``
      - 9 ns input and output, on ``ring_clk``
      - 11 ns less uncertainty
+   * - ``scan_*``, in ``func``
+     - 357 ps (40% of the period) on ``clk`` chains, 9 ns on ``ring_clk`` chains
+     - the chains carry no data in ``func`` but stay timed like the other ports of their clock
    * - all, in ``shift``
      - 4 ns input and output
      - 6 ns less uncertainty
 
-The tile's port budgets follow from the boundary. Ports that face a top register in the channel
-beside the tile (``smp_``, ``seq_``, ``bsum_``, ``rst_n``) leave 40% of the period (357 ps)
-outside the tile. The top's side of such a path needs about 200 ps: a register's clock to output, a
-buffer driving up to 100 um of wire to the pin, derate and the skew to the tile's mean clock
-arrival. Ports that pass from tile to tile (``ring_``, ``scan_``) split one period between the
-sending and the receiving tile, 55% outside on each side.
+The reset pins are bounded to one ``clk`` period from the pin to their synchronizers, with no hold
+check, because only the synchronizers take them.
+
+The tile's port budgets follow from the boundary and count from the mean clock arrival at the
+tile's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Outside the tile
+     - Reason
+   * - ``smp_*``, ``seq_*``, ``rst_n`` in, ``bsum_*`` out
+     - 40% of the period (357 ps)
+     - They face a top register in the channel beside the tile. The top's side needs about
+       200 ps: a register's clock to output, a buffer driving up to 100 um of wire to the pin,
+       derate and the skew to the tile's mean clock arrival.
+   * - ``ring_*``, ``scan_*`` in and out
+     - 55% of the period of their clock
+     - They pass from tile to tile, so the sending and the receiving tile share one period, with
+       10% left for the channel's wire and the skew between tiles.
+   * - ``ring_node``
+     - static
+     - It is tied at the top to the patch index. Its paths are bounded to 5 ns, well inside
+       ``ring_clk``, with no hold check.
 
 Each path between ``ring_clk`` and ``clk``, in either direction, goes through a two-flop
 synchronizer or is qualified by one, and its maximum delay is bounded to one ``clk`` period.
@@ -900,8 +1055,8 @@ synchronizer or is qualified by one, and its maximum delay is bounded to one ``c
      - Gray code, two-flop synchronizer per bit
    * - shadows to active copies and tracker seeds
      - ring to core
-     - qualified by armed, since no write reaches a shadow while armed and ``seq_swap`` follows
-       armed_s
+     - qualified by armed, since no write enters the chain while armed, ``seq_swap`` follows
+       armed_s, and the host's gap between ARM and trigger lets the last writes land first
 
 
 Threshold voltages and power
@@ -909,7 +1064,8 @@ Threshold voltages and power
 
 Both levels use RVT by default, LVT where timing needs it, and SLVT only on paths that fail
 without it, with SLVT at most 28% of the cells at each level. Leakage is recovered after routing by
-swapping cells back to a higher threshold where slack allows.
+swapping cells back to a higher threshold where slack allows. The routed tile of tile-route-03 has
+2,055 LVT cells (11.2%) and no SLVT cell.
 
 Idle is the gap between receive windows. The tile gates and the north input gate are off and the
 ring loads the next line. Idle power must be at most 15% of full load, both at SS and 100 C, for
@@ -918,6 +1074,8 @@ sample path is gated. Leakage is the largest idle part. A scan flop (SDFHx1) lea
 RVT, 13 nW in LVT and 81 nW in SLVT, so 10,000 SLVT flops add about 0.8 mW, or 1.6% of full
 load. Leakage, not the 28% cap, therefore limits SLVT.
 
-The ratio is measured from the routed layout with the testbench's activity from an idle window and
-from the sustained workload. The script that does this is not written yet, so no idle or full-load
-figure exists.
+Sign-off's power check gives 3.10 mW for one routed tile under the tile workload (tile-route-03),
+so sixteen tiles come to about 50 mW, in line with the hand estimate. The ratio is to be measured
+from the routed top with the testbench's activity from the workload run's idle window and its
+sustained window. The script that does this is not written yet, and no routed top is on record,
+so no idle or full-load figure of the block exists.
