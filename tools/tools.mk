@@ -20,3 +20,8 @@ LAYOUT_HOOKS := tools/hooks
 
 # PICTURES
 IMAGE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit
+
+# ROUTING
+# The clock tree, routing and final stages are the longest runs and take the layout's full share.
+ROUTE_THREADS := 8
+ROUTE = $(LAYPNR) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
