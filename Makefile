@@ -107,6 +107,88 @@ place: $(TILE_DIR)/4_place.odb
 image: $(TILE_DIR)/4_place.png
 tile: place image
 
+# TILE CLOCK TREE, ROUTING AND FINISH
+# These stages load the SS and FF libraries under their corner names, so the single-corner list
+# is left empty for them. Each stage's wall time and peak memory go to a .time file beside it.
+TILE_ROUTE_ENV := $(TILE_ENV) LIB_FILES= SLOW_LIB_FILES="$(call corner_libs,SS)" \
+  FAST_LIB_FILES="$(call corner_libs,FF)"
+ROUTE_COMMON := $(LAYOUT_COMMON) scripts/corners.tcl scripts/route_checks.tcl
+MEASURE = /usr/bin/time -f '%e s wall, %M kB peak' -o $@.time
+TILE_ROUTED_STAGE := 6_3_eco
+
+$(TILE_DIR)/5_cts.stamp: $(TILE_DIR)/4_place.stamp flow/cts.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp,$(ROUTE) $(TILE_ROUTE_ENV))
+
+$(TILE_DIR)/5_cts.odb: $(TILE_DIR)/5_cts.stamp | $(TILE_DIR)/4_place.odb
+	$(TILE_ROUTE_ENV) $(MEASURE) $(ROUTE) flow/cts.tcl > $(TILE_DIR)/5_cts.log 2>&1
+
+$(TILE_DIR)/6_1_global_route.stamp: $(TILE_DIR)/5_cts.stamp flow/global_route.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp,$(ROUTE) $(TILE_ROUTE_ENV))
+
+$(TILE_DIR)/6_1_global_route.odb: $(TILE_DIR)/6_1_global_route.stamp | $(TILE_DIR)/5_cts.odb
+	$(TILE_ROUTE_ENV) $(MEASURE) $(ROUTE) flow/global_route.tcl > $(TILE_DIR)/6_1_global_route.log 2>&1
+
+$(TILE_DIR)/6_2_route.stamp: $(TILE_DIR)/6_1_global_route.stamp flow/route.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp,$(ROUTE) $(TILE_ROUTE_ENV))
+
+$(TILE_DIR)/6_2_route.odb: $(TILE_DIR)/6_2_route.stamp | $(TILE_DIR)/6_1_global_route.odb
+	$(TILE_ROUTE_ENV) $(MEASURE) $(ROUTE) flow/route.tcl > $(TILE_DIR)/6_2_route.log 2>&1
+
+# The ECO stage extracts the routed tile and, only where it misses the ECO margins, repairs it and
+# routes the touched nets again.
+$(TILE_DIR)/6_3_eco.stamp: $(TILE_DIR)/6_2_route.stamp flow/eco.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp,$(ROUTE) $(TILE_ROUTE_ENV))
+
+$(TILE_DIR)/6_3_eco.odb: $(TILE_DIR)/6_3_eco.stamp | $(TILE_DIR)/6_2_route.odb
+	$(TILE_ROUTE_ENV) $(MEASURE) $(ROUTE) flow/eco.tcl > $(TILE_DIR)/6_3_eco.log 2>&1
+
+$(TILE_DIR)/6_final.stamp: $(TILE_DIR)/$(TILE_ROUTED_STAGE).stamp flow/finish.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp,$(ROUTE) $(TILE_ROUTE_ENV) $(TILE_ROUTED_STAGE))
+
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_final.stamp | $(TILE_DIR)/$(TILE_ROUTED_STAGE).odb
+	$(TILE_ROUTE_ENV) ROUTED_STAGE=$(TILE_ROUTED_STAGE) $(MEASURE) $(ROUTE) flow/finish.tcl \
+	  > $(TILE_DIR)/6_final.log 2>&1
+
+# GDS
+# The platform's technology file is rewritten with LEF paths relative to the DEF's folder, as the
+# flow's GDS merge expects, and the merge fails on any cell without a layout.
+KLAYOUT_LYT := $(TILE_DIR)/klayout.lyt
+CELL_GDS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(KLAYOUT_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) $(CELL_LEFS)
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(TILE_DIR)
+
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.stamp $(KLAYOUT_LYT) | $(TILE_DIR)/6_final.odb
+	$(MEASURE) klayout -zz -rd design_name=$(TILE) -rd in_def=$(TILE_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(KLAYOUT_LYT) \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(TILE_DIR)/6_final_gds.log 2>&1
+
+$(TILE_DIR)/6_final.png: $(TILE_DIR)/6_final.stamp scripts/save_image.tcl | $(TILE_DIR)/6_final.odb
+	$(TILE_ENV) STAGE=6_final $(IMAGE) scripts/save_image.tcl > $(TILE_DIR)/6_final_image.log 2>&1
+
+.PHONY: cts global-route route eco final gds final-image tile-final
+cts: $(TILE_DIR)/5_cts.odb
+global-route: $(TILE_DIR)/6_1_global_route.odb
+route: $(TILE_DIR)/6_2_route.odb
+eco: $(TILE_DIR)/6_3_eco.odb
+final: $(TILE_DIR)/6_final.odb
+gds: $(TILE_DIR)/6_final.gds
+final-image: $(TILE_DIR)/6_final.png
+tile-final: final gds final-image
+
+# TILE SIGN-OFF
+# A whole run of the tile takes about a quarter of an hour, the timing groups alone a few minutes.
+SIGNOFF_DIR := $(BUILD)/signoff
+
+.PHONY: signoff-tile slack-tile
+signoff-tile: tile-final
+	signoff run signoff/$(TILE).toml --out $(SIGNOFF_DIR)/$(TILE).full
+
+slack-tile: tile-final
+	signoff run signoff/$(TILE).toml --only slack,electrical --out $(SIGNOFF_DIR)/$(TILE).slack
+
 # SIGN-OFF BEFORE ROUTING
 .PHONY: early-tile
 early-tile: $(TILE_DIR)/4_place.odb
@@ -114,7 +196,7 @@ early-tile: $(TILE_DIR)/4_place.odb
 
 # TOP LEVEL
 # The top's floorplan, grid and placement add their own targets and append to ALL_TARGETS here.
-ALL_TARGETS := tile
+ALL_TARGETS := tile tile-final
 ifneq ($(wildcard rtl/$(TOP).sv),)
 ALL_TARGETS += synth-top
 endif
