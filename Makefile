@@ -201,6 +201,13 @@ ifneq ($(wildcard rtl/$(TOP).sv),)
 ALL_TARGETS += synth-top
 endif
 -include flow/top/top.mk
+-include checks/checks.mk
+-include tools/equivalence.mk
+
+# CONTINUOUS INTEGRATION
+.PHONY: check
+check:
+	bash checks/ci.sh
 
 .PHONY: all clean
 all: $(ALL_TARGETS)

@@ -7,3 +7,7 @@ tile-route-01,rxbf_tile,final,28.6,0,9.0,0,0,16285,3028,uncommitted,first route 
 tile-route-02,rxbf_tile,final,27.1,0,9.3,0,0,16095,3010,uncommitted,growth margin 15 to 10%; die 75.06 to 73.44 um; utilization 59.1%
 tile-eco-01,rxbf_tile,eco,35.5,0,13.1,0,0,16305,3026,uncommitted,scratch run with the ECO setup margin forced to 35 ps to exercise the ECO round; sign-off routing drc lvs slack clocks clean
 tile-route-03,rxbf_tile,final,51.2,0,9.6,0,0,19370,3677,uncommitted,LINE_DEPTH 24; die 80.46 um; utilization 60.0%; recorded sign-off run
+top-place-01,rxbf_top,place,19.3,0,22.7,,,9642,1424.8,uncommitted,placed again on the routed tile's views; tile 80.46 um; die 361.26 x 386.64 um; ideal clocks
+top-route-01,rxbf_top,final,79.8,0,13.3,0,0,14455,1857.7,uncommitted,tree builder's own clock tree; tile pin spread 25.7 ps SS and 12.9 ps FF; repair removed the ring_rst_n port buffer
+top-route-02,rxbf_top,final,65.7,0,12.5,0,0,14587,1884.4,uncommitted,tile clock spines and register roots; tile pin spread 8.7 ps SS and 6.6 ps FF; sign-off setup +66.3 ps hold +11.9 ps
+tile-signoff-01,rxbf_tile,signoff,56.8,0,9.1,0,0,18352,3647,b74fce2,whole sign-off PASS

@@ -1,0 +1,139 @@
+# PROJECT CHECKS
+# The checks read the stages named here and build nothing of the flow, so the layout must be built
+# first. The sign-off run points them at the routed databases:
+#   make checks CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final
+-include tools/simulation.mk
+
+CHECKS_DIR = $(BUILD)/checks
+CHECK_TILE_STAGE ?= 4_place
+CHECK_TOP_STAGE ?= 4_place
+CHECK_WORKLOAD ?= +test=workload
+
+CHECK_SS_LIBS = $(call corner_libs,SS)
+CHECK_FF_LIBS = $(call corner_libs,FF)
+CHECK_TILE_LEF = $(BUILD)/views/$(TILE).lef
+CHECK_TILE_VIEW = $(BUILD)/views/$(TILE)_$(1).lib
+CHECK_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+CHECK_CLOCK_GATE_MODEL = $(CHECK_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# STAGE INPUTS
+# Netlists are written from each stage's database. A stage that has no extracted SPEF beside its
+# database gets the estimates of its placement, and the clocks stay ideal until the top has a tree.
+check_db = $(BUILD)/$(1)/$(2).odb
+check_netlist = $(CHECKS_DIR)/netlists/$(1).$(2).v
+check_spef = $(or $(wildcard $(BUILD)/$(1)/$(2).spef),$(CHECKS_DIR)/parasitics/$(1).$(2).spef)
+check_fail = { echo "CHECK $(1) FAIL $(2)"; exit 1; }
+
+check_write_netlist = mkdir -p $(CHECKS_DIR)/netlists && DATABASE=$(call check_db,$(1),$(2)) \
+  NETLIST=$(call check_netlist,$(1),$(2)) $(LAYOUT) checks/stage_netlist.tcl \
+  > $(CHECKS_DIR)/netlists/$(1).$(2).log 2>&1
+
+check_write_spef = $(if $(wildcard $(BUILD)/$(1)/$(2).spef),true,mkdir -p $(CHECKS_DIR)/parasitics && \
+  DATABASE=$(call check_db,$(1),$(2)) SPEF=$(call check_spef,$(1),$(2)) LIB_FILES="$(3)" \
+  RC_FILE=$(RC_FILE) $(LAYOUT) checks/estimate_spef.tcl > $(CHECKS_DIR)/parasitics/$(1).$(2).log 2>&1)
+
+CHECK_CLOCK_TREE = $(if $(filter 3_global_place 4_place,$(CHECK_TOP_STAGE)),0,1)
+CHECK_STAGES = top $(CHECK_TOP_STAGE) and tile $(CHECK_TILE_STAGE), $(if $(wildcard \
+  $(BUILD)/$(TOP)/$(CHECK_TOP_STAGE).spef),extracted,estimated) parasitics at the top and $(if \
+  $(wildcard $(BUILD)/$(TILE)/$(CHECK_TILE_STAGE).spef),extracted,estimated) in the tile
+CHECK_BASIS = $(CHECK_STAGES), $(if $(filter 1,$(CHECK_CLOCK_TREE)),propagated,ideal) clocks
+
+CHECK_FLAT_ENV = SS_LIB_FILES="$(CHECK_SS_LIBS)" FF_LIB_FILES="$(CHECK_FF_LIBS)" \
+  TOP_NETLIST=$(call check_netlist,$(TOP),$(CHECK_TOP_STAGE)) \
+  TILE_NETLIST=$(call check_netlist,$(TILE),$(CHECK_TILE_STAGE)) \
+  TOP_SPEF=$(call check_spef,$(TOP),$(CHECK_TOP_STAGE)) \
+  TILE_SPEF=$(call check_spef,$(TILE),$(CHECK_TILE_STAGE)) CLOCK_TREE=$(CHECK_CLOCK_TREE)
+
+check_flat_inputs = $(call check_write_netlist,$(TOP),$(CHECK_TOP_STAGE)) && \
+  $(call check_write_netlist,$(TILE),$(CHECK_TILE_STAGE)) && \
+  $(call check_write_spef,$(TOP),$(CHECK_TOP_STAGE),$(CHECK_SS_LIBS) $(call CHECK_TILE_VIEW,SS)) && \
+  $(call check_write_spef,$(TILE),$(CHECK_TILE_STAGE),$(CHECK_SS_LIBS))
+
+CHECK_TARGETS := check-tile-shape check-channels check-slvt-tile check-slvt-top check-scan-tile \
+  check-scan-top check-four-state check-flat-timing check-clock-skew check-idle-power
+.PHONY: checks $(CHECK_TARGETS)
+
+# ALL CHECKS
+# Every check runs even after one fails, and the lines are kept in summary.txt.
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory -s $$target 2>&1 | grep '^CHECK '; \
+	done | tee $(CHECKS_DIR)/summary.txt; \
+	passed=$$(grep -c '^CHECK [a-z_]* PASS ' $(CHECKS_DIR)/summary.txt); \
+	echo "$$passed passed, $$(( $(words $(CHECK_TARGETS)) - passed )) failed"; \
+	[ $$passed -eq $(words $(CHECK_TARGETS)) ]
+
+# FLOORPLAN
+check-tile-shape:
+	@mkdir -p $(CHECKS_DIR)
+	TILE_DEF=$(BUILD)/$(TILE)/$(CHECK_TILE_STAGE).def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	  $(LAYOUT) checks/tile_shape.tcl > $(CHECKS_DIR)/tile_shape.log 2>&1; status=$$?; \
+	  grep '^CHECK ' $(CHECKS_DIR)/tile_shape.log || echo "CHECK tile_shape FAIL no result"; exit $$status
+
+check-channels:
+	@mkdir -p $(CHECKS_DIR)
+	TOP_DEF=$(BUILD)/$(TOP)/$(CHECK_TOP_STAGE).def TECH_LEF=$(TECH_LEF) \
+	  CELL_LEFS="$(CELL_LEFS) $(CHECK_TILE_LEF)" $(LAYOUT) checks/channels.tcl \
+	  > $(CHECKS_DIR)/channels.log 2>&1; status=$$?; \
+	  grep '^CHECK ' $(CHECKS_DIR)/channels.log || echo "CHECK channels FAIL no result"; exit $$status
+
+# THRESHOLD VOLTAGES
+check-slvt-tile:
+	python3 checks/slvt_share.py --name slvt_share_tile $(BUILD)/$(TILE)/$(CHECK_TILE_STAGE).def
+
+check-slvt-top:
+	python3 checks/slvt_share.py --name slvt_share_top --macro $(TILE) $(BUILD)/$(TOP)/$(CHECK_TOP_STAGE).def
+
+# SCAN SHIFT
+check-scan-tile:
+	@$(call check_write_netlist,$(TILE),$(CHECK_TILE_STAGE)) || \
+	  $(call check_fail,scan_shift_tile,no netlist from $(call check_db,$(TILE),$(CHECK_TILE_STAGE)))
+	python3 checks/scan_shift.py --name scan_shift_tile --level $(TILE) \
+	  --netlist $(call check_netlist,$(TILE),$(CHECK_TILE_STAGE)) \
+	  --tile-chains $(TILE_DIR)/reports/scan_chains.txt --platform-verilog $(CHECK_CELL_MODELS) \
+	  --simulator '$(SIMULATE)' --work $(CHECKS_DIR)/scan_shift_tile
+
+check-scan-top:
+	@$(call check_write_netlist,$(TOP),$(CHECK_TOP_STAGE)) && $(call check_write_netlist,$(TILE),$(CHECK_TILE_STAGE)) || \
+	  $(call check_fail,scan_shift_top,no netlists from the $(CHECK_TOP_STAGE) top and $(CHECK_TILE_STAGE) tile)
+	python3 checks/scan_shift.py --name scan_shift_top --level $(TOP) \
+	  --netlist $(call check_netlist,$(TOP),$(CHECK_TOP_STAGE)) \
+	  --netlist $(call check_netlist,$(TILE),$(CHECK_TILE_STAGE)) \
+	  --tile-chains $(TILE_DIR)/reports/scan_chains.txt --top-chains $(BUILD)/$(TOP)/reports/scan_chains.txt \
+	  --platform-verilog $(CHECK_CELL_MODELS) --simulator '$(SIMULATE)' --work $(CHECKS_DIR)/scan_shift_top
+
+# FOUR-STATE RESET
+check-four-state:
+	python3 checks/four_state.py --design designs/$(TOP).json --bench checks/four_state_tb.sv \
+	  --cell-model $(CHECK_CLOCK_GATE_MODEL) --simulator '$(SIMULATE)' --work $(CHECKS_DIR)/four_state
+
+# FLAT TIMING
+check-flat-timing:
+	@$(check_flat_inputs) || $(call check_fail,flat_timing,no netlists or parasitics of the top and tile stages)
+	$(CHECK_FLAT_ENV) python3 checks/flat_timing.py --session '$(LAYOUT)' \
+	  --mode func constraints/$(TOP).func.sdc --mode shift constraints/$(TOP).shift.sdc \
+	  --basis '$(strip $(CHECK_BASIS))' --work $(CHECKS_DIR)/flat_timing
+
+# CLOCK SKEW
+check-clock-skew:
+	@$(call check_write_spef,$(TOP),$(CHECK_TOP_STAGE),$(CHECK_SS_LIBS) $(call CHECK_TILE_VIEW,SS)) && \
+	  $(call check_write_spef,$(TILE),$(CHECK_TILE_STAGE),$(CHECK_SS_LIBS)) || \
+	  $(call check_fail,clock_skew,no parasitics of the top and tile stages)
+	SS_LIB_FILES="$(CHECK_SS_LIBS)" FF_LIB_FILES="$(CHECK_FF_LIBS)" \
+	  TOP_DB=$(call check_db,$(TOP),$(CHECK_TOP_STAGE)) TOP_SPEF=$(call check_spef,$(TOP),$(CHECK_TOP_STAGE)) \
+	  TOP_VIEWS="$(call CHECK_TILE_VIEW,SS) $(call CHECK_TILE_VIEW,FF)" \
+	  TILE_DB=$(call check_db,$(TILE),$(CHECK_TILE_STAGE)) \
+	  TILE_SPEF=$(call check_spef,$(TILE),$(CHECK_TILE_STAGE)) \
+	  python3 checks/clock_skew.py --session '$(LAYOUT)' --top-sdc constraints/$(TOP).func.sdc \
+	  --tile-sdc constraints/$(TILE).func.sdc --basis '$(strip $(CHECK_STAGES))' --work $(CHECKS_DIR)/clock_skew
+
+# IDLE POWER
+check-idle-power:
+	@$(check_flat_inputs) || $(call check_fail,idle_power,no netlists or parasitics of the top and tile stages)
+	$(CHECK_FLAT_ENV) SDC=constraints/$(TOP).func.sdc python3 checks/idle_power.py --design designs/$(TOP).json \
+	  --workload '$(CHECK_WORKLOAD)' --cell-model $(CHECK_CLOCK_GATE_MODEL) --platform-verilog $(CHECK_CELL_MODELS) \
+	  --top-netlist $(call check_netlist,$(TOP),$(CHECK_TOP_STAGE)) \
+	  --tile-netlist $(call check_netlist,$(TILE),$(CHECK_TILE_STAGE)) \
+	  --simulator '$(SIMULATE)' --activity-simulator '$(SIMULATE_ACTIVITY)' --saif-scope rxbf_top_tb/dut \
+	  --session '$(LAYOUT)' --basis '$(strip $(CHECK_BASIS))' --work $(CHECKS_DIR)/idle_power

@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+# ABC inside the sign-off runs can hang on a long TMPDIR.
+export TMPDIR=/tmp
+
+LOGS=build/ci/logs
+mkdir -p "$LOGS"
+passed=0
+failed=0
+
+# Each step is counted, and a failed step does not stop the ones after it.
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name: $*"
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - started)) s), last lines of $LOGS/$name.log:"
+    tail -n 25 "$LOGS/$name.log"
+  fi
+}
+
+# A sign-off run passes when it prints its verdict and that is not FAIL or ERROR.
+signoff_step() {
+  local log
+  log=$(mktemp)
+  signoff run "$@" 2>&1 | tee "$log"
+  local status=$?
+  local verdict
+  verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1)
+  rm -f "$log"
+  [[ $status -eq 0 && $verdict =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
+}
+
+# The pytest of the model counts as failed when it finds no test.
+model_tests() {
+  python3 -m pytest -q tests/test_model.py
+}
+
+make_value() {
+  make -s --no-print-directory --eval "print-value: ; @echo \$($1)" print-value
+}
+
+floorplan_check() {
+  CHECK_DEF=build/rxbf_tile/3_global_place.def SETTINGS=flow/rxbf_tile.cfg \
+    TECH_LEF="$(make_value TECH_LEF)" CELL_LEFS="$(make_value CELL_LEFS)" \
+    openroad -no_init -no_splash -exit checks/tile_floorplan.tcl
+}
+
+top_floorplan_check() {
+  CHECK_DEF=build/rxbf_top/4_place.def SETTINGS=flow/top/rxbf_top.cfg \
+    TECH_LEF="$(make_value TECH_LEF)" CELL_LEFS="$(make_value CELL_LEFS) build/views/rxbf_tile.lef" \
+    openroad -no_init -no_splash -exit checks/top_floorplan.tcl
+}
+
+# MODEL
+step model model_tests
+
+# RTL AND BENCHES
+for level in rxbf_tile rxbf_top; do
+  step "$level-bench" signoff_step "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
+    --out "build/ci/$level.bench"
+done
+
+# TILE FLOW THROUGH GLOBAL PLACEMENT
+step tile-global-place make global-place
+step tile-equivalence make equivalence
+step tile-early signoff_step signoff/rxbf_tile.toml --early build/rxbf_tile/3_global_place.def \
+  --out build/ci/rxbf_tile.early
+step tile-floorplan floorplan_check
+
+# TOP THROUGH PLACEMENT ON THE PLACED TILE'S VIEWS
+step top-place make views top-place VIEW_STAGE=4_place
+step top-early signoff_step signoff/rxbf_top.toml --early build/rxbf_top/4_place.def \
+  --out build/ci/rxbf_top.early
+step top-floorplan top_floorplan_check
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
