@@ -56,16 +56,15 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 60,
     "plusargs": [
-      "+test=workload",
-      "+test=angle2",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=back_to_back",
       "+test=control",
       "+test=swap_armed_low",
-      "+test=limits"
+      "+test=limits",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

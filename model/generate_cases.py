@@ -8,7 +8,7 @@ from pathlib import Path
 import numpy as np
 
 from rxbf_model.arithmetic import check_line_depth, tile_line
-from rxbf_model.case_files import RING_FRAMES, TileCase, TopCase
+from rxbf_model.case_files import READ_QUIET, TileCase, TopCase
 from rxbf_model.host import (
     DROPPED, GLOBAL_DELAY, IGNORED, LINES, OFFSET, STATUS, WLEN, WSTART,
     apod_packet, apodization, arm_packet, beam_direction, centred_offsets, clear_packet, corner_packet,
@@ -16,21 +16,23 @@ from rxbf_model.host import (
     tile_weights, topwr_packet,
 )
 from rxbf_model.ring import node_stream
-from rxbf_model.sequencer import FRAME_PERIOD
+from rxbf_model.sequencer import FRAME_PERIOD, RING_PERIOD
 from rxbf_model.stimulus import echo_frames, limit_samples, scatterers_along, tile_samples
 from rxbf_model.tile_bench import RING_CYCLES, SETTLE, TileSchedule
 
 ROOT = Path(__file__).resolve().parents[1]
-ARM_MARGIN = 24          # frames from an ARM's last byte to the trigger it serves
-SWAP_QUIET = 16          # frames from a swap to the next ring byte
+RING_FAST = 4000.0       # ps, ring_clk of every top case but workload
+IDLE_FRAMES = 128        # workload's idle window, at its ring_clk
+RESET_CYCLE = 16         # clk cycle of the trigger frame at which swap_armed_low resets the ring
+RAMP_SPAN = (1 << 23) - (1 << 16)   # tracker increments of the limits case, within 24 bits
+RAMP_START = 4096 - 512  # T of the limits ramps, which pass bit 12 in mid-window
+IGNORED_TRIGGERS = 160   # triggers of control while nothing is armed, past bit 7 of IGNORED
 AMPLITUDES = (380, 260, 330, 210, 300, 240, 350, 280)
 
 # Steering (azimuth, elevation) in degrees of the line; beams sit 1.5 degrees either side
 ANGLE0 = (0.0, 0.0)
 ANGLE1 = (20.0, 0.0)
 ANGLE2 = (-25.0, 15.0)
-STEEP0 = (40.0, -30.0)
-STEEP1 = (-45.0, 35.0)
 
 
 def package_line_depth():
@@ -59,6 +61,12 @@ def full_load(seeds, offsets, weights, window):
     return line_load(seeds, offsets, weights, window) + [arm_packet()]
 
 
+def ramp_seed(delay, fraction, span=1 << 20):
+    """Seed whose T rises by about `fraction` per step: large increments make the sign test a
+    first-order sigma-delta, so s = 0 (T + 1) comes at a nearly fixed rate over a short window."""
+    return (delay, -1, -round(span * (1 - fraction)), round(span * fraction))
+
+
 def fill_samples(case, seed):
     case.samples = echo_frames(case.frame_count, case.firings, seed)
 
@@ -66,62 +74,52 @@ def fill_samples(case, seed):
 # TOP-LEVEL CASES
 
 def workload(line_depth):
-    case = TopCase("workload", line_depth)
-    hamming = apodization("hamming")
-    tukey = apodization("tukey")
+    case = TopCase("workload", line_depth, RING_PERIOD)
+    start, length = line_depth + 16, 1200
 
-    # line 0: broadside, short window
-    start0, length0 = line_depth + 8, 64
-    seeds, offsets = line_config(ANGLE0, start0, length0, line_depth)
-    loaded = case.burst(2, full_load(seeds, offsets, hamming, (start0, length0)))
-    first0 = loaded + ARM_MARGIN
-    case.trigger(first0, echoes(ANGLE0, start0, length0))
+    # line 0: angle 1, with the throughput window
+    seeds, offsets = line_config(ANGLE1, start, length, line_depth)
+    loaded = case.burst(2, full_load(seeds, offsets, apodization("tukey"), (start, length)))
+    first0 = loaded + case.arm_margin
+    case.trigger(first0, echoes(ANGLE1, start, length))
+    case.throughput_from = first0 + start + 100
 
-    # idle gap: tile clocks stopped while the ring loads line 1
-    start1, length1 = line_depth + 16, 1200
-    idle_from = first0 + start0 + length0 + 8
-    seeds, offsets = line_config(ANGLE1, start1, length1, line_depth)
-    loaded = case.burst(idle_from, full_load(seeds, offsets, tukey, (start1, length1)))
-    idle_to = loaded
-    first1 = loaded + ARM_MARGIN
-    case.trigger(first1, echoes(ANGLE1, start1, length1))
-    case.reads(first1 + start1 + 200, [LINES, IGNORED, DROPPED, STATUS])
+    # line 1 loads during line 0 and on into the idle gap, where the tile clocks are stopped
+    idle_from = first0 + start + length + 8
+    seeds, offsets = line_config(ANGLE2, start, length, line_depth)
+    packets = full_load(seeds, offsets, apodization("hamming"), (start, length))
+    load_frames = math.ceil((len(sum(packets, [])) + 1) * case.ring_cycle_frames) + 1
+    gate = idle_from + IDLE_FRAMES - load_frames
+    if gate < first0 + case.swap_quiet:
+        raise ValueError("workload: line 1 load starts before line 0 has swapped")
+    idle_to = case.burst(gate, packets)
 
-    case.keys.append(f"throughput_from {first1 + start1 + 100}")
+    # line 1: angle 2
+    first1 = idle_to + case.arm_margin
+    case.trigger(first1, echoes(ANGLE2, start, length))
+    case.reads(first1 + start + 200, [LINES, IGNORED, DROPPED, STATUS])
+
+    case.keys.append(f"throughput_from {case.throughput_from}")
     case.keys.append(f"idle_from {idle_from}")
     case.keys.append(f"idle_to {idle_to}")
     case.idle = (idle_from, idle_to)
-    case.throughput_from = first1 + start1 + 100
-    case.finish(first1 + start1 + length1 + 8)
+    case.finish(first1 + start + length + 8)
     fill_samples(case, 101)
     return case
 
 
-def angle2(line_depth):
-    case = TopCase("angle2", line_depth)
-    start, length = line_depth + 16, 1200
-    seeds, offsets = line_config(ANGLE2, start, length, line_depth)
-    loaded = case.burst(2, full_load(seeds, offsets, apodization("hamming"), (start, length)))
-    first = loaded + ARM_MARGIN
-    case.trigger(first, echoes(ANGLE2, start, length))
-    case.reads(first + start + 200, [LINES, STATUS])
-    case.finish(first + start + length + 8)
-    fill_samples(case, 102)
-    return case
-
-
 def core_reset(line_depth):
-    case = TopCase("core_reset", line_depth)
-    start, length0, length1 = line_depth + 8, 200, 96
+    case = TopCase("core_reset", line_depth, RING_FAST)
+    start, length0, length1 = line_depth + 8, 64, 32
     seeds, offsets = line_config(ANGLE1, start, length0, line_depth)
     loaded = case.burst(2, full_load(seeds, offsets, apodization("hamming"), (start, length0)))
-    first0 = loaded + ARM_MARGIN
+    first0 = loaded + case.arm_margin
     case.trigger(first0, echoes(ANGLE1, start, length0))
 
     # line 1 armed during line 0, so armed survives the core reset
-    armed = case.burst(first0 + SWAP_QUIET, [topwr_packet(WLEN, length1), arm_packet()])
-    reset = first0 + start + 100
-    if armed + ARM_MARGIN > reset:
+    armed = case.burst(first0 + case.swap_quiet, [topwr_packet(WLEN, length1), arm_packet()])
+    reset = first0 + start + 16
+    if armed + case.arm_margin > reset:
         raise ValueError("core_reset: ARM too close to the reset")
 
     # rst_n low for 62 cycles: the synchronised reset ends at cycle 0 of frame reset + 2
@@ -129,20 +127,20 @@ def core_reset(line_depth):
     case.trigger(reset + 1)
     case.trigger(reset + 2, echoes(ANGLE1, start, length1))
     case.cut = 0
-    case.reads(reset + 2 + 32, [LINES, IGNORED, DROPPED, STATUS])
+    case.reads(reset + 2 + 8, [LINES, IGNORED, DROPPED, STATUS])
     case.finish(reset + 2 + start + length1 + 8)
     fill_samples(case, 103)
     return case
 
 
 def ring_reset(line_depth):
-    case = TopCase("ring_reset", line_depth)
-    start0, length0 = line_depth + 8, 300
-    start1, length1 = line_depth + 12, 128
+    case = TopCase("ring_reset", line_depth, RING_FAST)
+    start0, length0 = line_depth + 8, 96
+    start1, length1 = line_depth + 12, 32
     seeds0, offsets0 = line_config(ANGLE1, start0, length0, line_depth)
     weights = apodization("hamming")
     loaded = case.burst(2, full_load(seeds0, offsets0, weights, (start0, length0)))
-    first0 = loaded + ARM_MARGIN
+    first0 = loaded + case.arm_margin
     case.trigger(first0, echoes(ANGLE1, start0, length0))
 
     # line 1: beam 0 steered to ANGLE2, beam 1 kept
@@ -155,9 +153,9 @@ def ring_reset(line_depth):
 
     # Load interrupted by the ring reset: only the bytes certain to play before it are listed,
     # and the reload waits for the reset to end because it is gated at the reset frame.
-    load_from = first0 + SWAP_QUIET
-    reset = load_from + 60
-    played = math.floor((reset - load_from) / RING_FRAMES)
+    load_from = first0 + case.swap_quiet
+    reset = load_from + math.ceil(len(stream) / 2 * case.ring_cycle_frames)
+    played = math.floor((reset - load_from) / case.ring_cycle_frames)
     if played >= len(stream) or played < 20:
         raise ValueError("ring_reset: the reset must fall inside the load")
     case.lines(load_from, [(1, value) for value in stream[:played]])
@@ -166,22 +164,22 @@ def ring_reset(line_depth):
     loaded = case.burst(reset, reload)
     loaded = case.reads(loaded, [STATUS])
     loaded = case.burst(loaded, [arm_packet()])
-    first1 = max(loaded + ARM_MARGIN, first0 + start0 + length0)
+    first1 = max(loaded + case.arm_margin, first0 + start0 + length0)
     scatterers = echoes(ANGLE2, start1, length1)[:4] + echoes(ANGLE1, start1, length1)[4:]
     case.trigger(first1, scatterers)
-    case.reads(first1 + SWAP_QUIET + 4, [LINES, STATUS])
+    case.reads(first1 + case.swap_quiet + 4, [LINES, STATUS])
     case.finish(first1 + start1 + length1 + 8)
     fill_samples(case, 104)
     return case
 
 
 def back_to_back(line_depth):
-    case = TopCase("back_to_back", line_depth)
-    windows = [(line_depth + 8, 192), (line_depth + 4, 128), (line_depth + 4, 64)]
+    case = TopCase("back_to_back", line_depth, RING_FAST)
+    windows = [(line_depth + 8, 64), (line_depth + 4, 48), (line_depth + 4, 32)]
     seeds, offsets = line_config(ANGLE2, windows[0][0], windows[0][1], line_depth)
     weights = apodization("hamming")
     loaded = case.burst(2, full_load(seeds, offsets, weights, windows[0]))
-    first = loaded + ARM_MARGIN
+    first = loaded + case.arm_margin
     case.trigger(first, echoes(ANGLE2, *windows[0]))
 
     # each next line is loaded during the window before it, with a shorter N
@@ -190,38 +188,52 @@ def back_to_back(line_depth):
     for index in (1, 2):
         start, length = windows[index]
         packets = [topwr_packet(WSTART, start), topwr_packet(WLEN, length), changes[index - 1], arm_packet()]
-        armed = case.burst(first + SWAP_QUIET, packets)
+        armed = case.burst(first + case.swap_quiet, packets)
         previous = windows[index - 1]
         first = first + previous[0] + previous[1]
-        if armed + ARM_MARGIN > first:
+        if armed + case.arm_margin > first:
             raise ValueError("back_to_back: load does not fit the previous window")
+
+        # armed, but the frame of the running window's last sample: ignored
+        case.trigger(first - 1)
         case.trigger(first, echoes(ANGLE2, start, length))
 
-    case.reads(first + SWAP_QUIET + 4, [LINES, IGNORED, DROPPED, WLEN])
+    case.reads(first + case.swap_quiet + 4, [LINES, IGNORED, DROPPED, WLEN])
     case.finish(first + windows[2][0] + windows[2][1] + 8)
     fill_samples(case, 105)
     return case
 
 
 def control(line_depth):
-    case = TopCase("control", line_depth)
-    start, length = line_depth + 4, 64
+    case = TopCase("control", line_depth, RING_FAST)
+    start, length = line_depth + 4, 32
     seeds, offsets = line_config(ANGLE1, start, length, line_depth)
     weights = apodization("hamming")
+    load = line_load(seeds, offsets, weights)
+    apod = [load[0:32:2], load[1:32:2]]
+    offset_packets = load[32:48]
+    corner_packets = load[48:]
 
-    # power-up status, and a trigger with nothing armed
+    # power-up status, then a trigger in every frame of the load while nothing is armed
     end = case.reads(2, [STATUS])
-    case.trigger(end + 2)
-    end = case.burst(end + 4, line_load(seeds, offsets, weights, (line_depth + 8, length)))
+    for frame in range(end + 2, end + 2 + IGNORED_TRIGGERS):
+        case.trigger(frame)
 
-    # cut packet, then ARM refused with code 4
+    # The load comes in runs that start with a packet the tiles must step over (CLEAR, READ, TOPWR,
+    # ARM), so a node that misframes it loses the writes behind it in the same run.
+    end = case.burst(end + 4, [clear_packet()] + apod[0])
+    end = case.burst(end, [read_packet(STATUS)] + apod[1], idle=READ_QUIET)
+    end = case.burst(end, [topwr_packet(WSTART, line_depth + 8), topwr_packet(WLEN, length)] + offset_packets)
+
+    # cut packet, then ARM refused with code 4 and the seeds behind it in the same run
     end = case.lines(end, [(1, OFFSET), (1, 3), (1, offsets[3][0] & 0xFF), (0, 0)])
-    end = case.burst(end, [arm_packet()])
+    end = case.burst(end, [arm_packet()] + corner_packets)
     end = case.reads(end, [STATUS])
     end = case.burst(end, [clear_packet()])
 
-    # unknown opcode: the rest of its valid run is skipped, BAD refuses ARM
-    end = case.burst(end, [[0x80, 0x12], topwr_packet(WSTART, 999)])
+    # unknown opcode: the rest of its valid run is skipped, writes included, and BAD refuses ARM
+    wrong = [offset_packet(tile, [offsets[tile][0] + 5, offsets[tile][1] - 5]) for tile in range(16)]
+    end = case.burst(end, [[0x80, 0x12], topwr_packet(WSTART, 999)] + wrong)
     end = case.burst(end, [arm_packet()])
     end = case.reads(end, [STATUS, WSTART])
 
@@ -236,68 +248,72 @@ def control(line_depth):
     # writes to read-only and unknown addresses do nothing
     end = case.burst(end, [clear_packet(), topwr_packet(WSTART, start), topwr_packet(WLEN, length),
                            topwr_packet(STATUS, 0xFFFF), topwr_packet(9, 0x1234)])
-    end = case.reads(end, [STATUS, WSTART, WLEN, 9, 0x7F])
+    end = case.reads(end, [STATUS, WSTART, WLEN, 9, 0x7F, IGNORED])
 
     # ARM accepted, then writes while armed are dropped
     end = case.burst(end, [arm_packet()])
     end = case.reads(end, [STATUS])
-    end = case.burst(end, [apod_packet(6, 1, [1] * 16), topwr_packet(WLEN, 32)])
+    end = case.burst(end, [apod_packet(6, 1, [1] * 16), topwr_packet(WLEN, 16)])
     end = case.reads(end, [STATUS, WLEN])
 
-    first = end + ARM_MARGIN
+    # a trigger during the window is ignored
+    first = end + case.arm_margin
     case.trigger(first, echoes(ANGLE1, start, length))
-    case.trigger(first + 30)
-    case.reads(first + 40, [STATUS, LINES, IGNORED, DROPPED])
+    case.trigger(first + start + 8)
+    case.reads(first + start + 12, [STATUS, LINES, IGNORED, DROPPED])
     case.finish(first + start + length + 8)
     fill_samples(case, 106)
     return case
 
 
 def swap_armed_low(line_depth):
-    case = TopCase("swap_armed_low", line_depth)
-    start, length0, length1 = line_depth + 8, 128, 96
+    case = TopCase("swap_armed_low", line_depth, RING_FAST)
+    start, length0, length1 = line_depth + 8, 32, 32
     seeds, offsets = line_config(ANGLE1, start, length0, line_depth)
     loaded = case.burst(2, full_load(seeds, offsets, apodization("hamming"), (start, length0)))
-    first0 = loaded + ARM_MARGIN
+    first0 = loaded + case.arm_margin
     case.trigger(first0, echoes(ANGLE1, start, length0))
-    armed = case.burst(first0 + SWAP_QUIET, [topwr_packet(WLEN, length1), arm_packet()])
+    armed = case.burst(first0 + case.swap_quiet, [topwr_packet(WLEN, length1), arm_packet()])
 
     # back-to-back trigger accepted, ring reset in the same frame clears armed before the drain ends
     first1 = first0 + start + length0
-    if armed + ARM_MARGIN > first1:
+    if armed + case.arm_margin > first1:
         raise ValueError("swap_armed_low: ARM too late")
     case.trigger(first1, echoes(ANGLE1, start, length1))
-    case.ring_reset(first1, 8)
+    case.ring_reset(first1, 8, RESET_CYCLE)
 
     # the host rewrites W and N, checks status and arms again
-    end = case.burst(first1 + SWAP_QUIET, [topwr_packet(WSTART, start), topwr_packet(WLEN, length1)])
+    end = case.burst(first1 + case.swap_quiet, [topwr_packet(WSTART, start), topwr_packet(WLEN, length1)])
     end = case.reads(end, [STATUS, DROPPED])
     end = case.burst(end, [arm_packet()])
-    first2 = end + ARM_MARGIN
+    first2 = end + case.arm_margin
     case.trigger(first2, echoes(ANGLE1, start, length1))
-    case.reads(first2 + SWAP_QUIET + 4, [LINES, IGNORED, DROPPED, STATUS])
+    case.reads(first2 + case.swap_quiet + 4, [LINES, IGNORED, DROPPED, STATUS])
     case.finish(first2 + start + length1 + 8)
     fill_samples(case, 107)
     return case
 
 
 def limit_config(line_depth, start, length):
+    """Beam 0 of tiles 0 and 1 flat on a rounding tie, every other tracker on a ramp.
+
+    The ramps take M, A0 and A1 over nearly the whole 24-bit range and T across 4096, which no
+    geometry of this array reaches, and sweep each delay from clamped low through all phases to
+    clamped high."""
     focus = 32 * start
     flat = 32 * GLOBAL_DELAY + 14     # E0 = 8G + 4 exactly on a rounding tie, phase 4
-    seeds = line_seeds(directions(STEEP0), start)
-    steep = line_seeds(directions(STEEP1), start)
-    for (gx, gy, beam) in list(seeds):
-        if beam == 0 and gx <= 2 and gy <= 2:
-            seeds[(gx, gy, beam)] = flat_seed(flat, focus)
-        if beam == 1:
-            seeds[(gx, gy, beam)] = steep[(gx, gy, beam)]
+    seeds = {}
+    for gy in range(5):
+        for gx in range(5):
+            for beam in range(2):
+                if beam == 0 and gx <= 2 and gy <= 1:
+                    seeds[(gx, gy, beam)] = flat_seed(flat, focus)
+                else:
+                    fraction = 0.16 + 0.01 * ((gx + 2 * gy + 3 * beam) % 10)
+                    seeds[(gx, gy, beam)] = ramp_seed(RAMP_START, fraction, RAMP_SPAN)
     offsets = centred_offsets(seeds, length, line_depth)
-    for tile in (0, 1, 4, 5):
+    for tile in (0, 1):
         offsets[tile][0] = GLOBAL_DELAY - 6
-    for tile in (2, 3):
-        offsets[tile][1] += 10
-    for tile in (8, 12):
-        offsets[tile][1] -= 10
     weights = apodization("flat")
     edge = [0, 1, 2, 127, 128, 253, 254, 255, 255, 254, 128, 127, 2, 1, 0, 255]
     for index in range(16):
@@ -307,11 +323,11 @@ def limit_config(line_depth, start, length):
 
 
 def limits(line_depth):
-    case = TopCase("limits", line_depth)
+    case = TopCase("limits", line_depth, RING_FAST)
     start, length = line_depth + 8, 160
     seeds, offsets, weights = limit_config(line_depth, start, length)
     loaded = case.burst(2, full_load(seeds, offsets, weights, (start, length)))
-    first = loaded + ARM_MARGIN
+    first = loaded + case.arm_margin
     case.trigger(first, [])
     case.finish(first + start + length + 8)
     fill_samples(case, 108)
@@ -369,13 +385,6 @@ def tile_workload(line_depth):
         raise ValueError("tile_workload: second load does not fit the first window")
     schedule.window(swap2, first2, length2)
     return TileCase("tile_workload", schedule)
-
-
-def ramp_seed(delay, fraction):
-    """Seed whose T rises by about `fraction` per step: large increments make the sign test a
-    first-order sigma-delta, so s = 0 (T + 1) comes at a nearly fixed rate over a short window."""
-    span = 1 << 20
-    return (delay, -1, -round(span * (1 - fraction)), round(span * fraction))
 
 
 def tile_limits(line_depth):
@@ -585,14 +594,16 @@ def check_idle(case):
         on_to = math.ceil(line.drain_end / FRAME_PERIOD)
         if on_from <= idle_to and idle_from <= on_to:
             raise ValueError("workload: tile clocks on inside the idle window")
-    line = case.outcome.lines[-1]
+    line = case.outcome.lines[0]
     last = line.first_frame + line.window_start + line.window_length
     if case.throughput_from < line.first_frame + line.window_start + 4 or case.throughput_from + 1000 > last - 2:
         raise ValueError("workload: throughput window leaves the sustained stretch")
 
 
-def check_toggles(case):
-    """Every bit toggles, with the magnitude bits checked on non-negative values to avoid counting sign extension."""
+def check_toggles(case, length=1200):
+    """Two lines of `length` samples at two steering angles, in each of which every bit of the beam sums
+    and of the samples it reads toggles. The magnitude bits are checked on non-negative values to avoid
+    counting sign extension."""
     def stuck(values, bits):
         values = np.asarray(values, dtype=np.int64).ravel()
         positive = values[values >= 0]
@@ -601,17 +612,24 @@ def check_toggles(case):
             missing.append(bits - 1)
         return missing
 
-    outputs = stuck(np.concatenate([np.asarray(sums).ravel() for sums in case.line_words]), 16)
-    inputs = stuck(case.samples, 10)
-    if outputs or inputs:
-        raise ValueError(f"{case.name}: output bits {outputs} or sample bits {inputs} never toggle")
+    long_lines = [(line, sums) for line, sums in zip(case.outcome.lines, case.line_words)
+                  if line.window_length >= length and not line.cut]
+    if len(long_lines) < 2 or len({line.config for line, _ in long_lines}) < 2:
+        raise ValueError(f"{case.name}: fewer than two lines of {length} samples at different angles")
+    for line, sums in long_lines:
+        end = line.first_frame + line.window_start + line.window_length
+        outputs = stuck(sums, 16)
+        inputs = stuck(case.samples[end - line.window_length - case.line_depth:end], 10)
+        if outputs or inputs:
+            raise ValueError(f"{case.name} line {line.number}: output bits {outputs} or sample bits {inputs} "
+                             "never toggle")
 
 
 # MAIN
 
 def build(line_depth, output, names=None):
     check_line_depth(line_depth)
-    top = [workload, angle2, core_reset, ring_reset, back_to_back, control, swap_armed_low, limits]
+    top = [workload, core_reset, ring_reset, back_to_back, control, swap_armed_low, limits]
     tiles = [tile_workload, tile_limits, tile_ring]
     total_cycles = 0
     for maker in top:
@@ -619,9 +637,8 @@ def build(line_depth, output, names=None):
             continue
         case = maker(line_depth)
         case.evaluate()
-        if maker in (workload, angle2):
-            check_toggles(case)
         if maker is workload:
+            check_toggles(case)
             check_idle(case)
         if getattr(case, "coverage", False):
             report = top_coverage(case)

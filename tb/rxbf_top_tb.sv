@@ -70,6 +70,7 @@ module rxbf_top_tb;
   bit          has_ring_reset;
   int          ring_reset_frame;
   int          ring_reset_cycles;
+  int          ring_reset_offset;
   bit          has_cut;
   int          cut_line;
   bit          has_throughput;
@@ -94,15 +95,11 @@ module rxbf_top_tb;
 
   initial begin
     real period_ns;
-    real ring_period_ns;
     period_ns = 0.8928;
-    ring_period_ns = 20.0;
     void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     period_ps = int'(period_ns * 1000.0);
     high_ps = period_ps / 2;
     low_ps = period_ps - high_ps;
-    ring_period_ps = int'(ring_period_ns * 1000.0);
   end
 
   initial begin
@@ -172,8 +169,16 @@ module rxbf_top_tb;
     if (!case_value(case_file, "ring_lines", ring_lines, unused)) report({case_file, ": no ring_lines"});
     if (!case_value(case_file, "words", words, unused)) report({case_file, ": no words"});
     if (!case_value(case_file, "reads", reads, unused)) report({case_file, ": no reads"});
+
+    // ring_clk runs at the period that the case's ring schedule is laid out for.
+    if (!case_value(case_file, "ring_period_ps", ring_period_ps, unused)) ring_period_ps = 20000;
+    if (ring_period_ps < 2 || ring_period_ps % 2 != 0)
+      report($sformatf("%s: ring period %0d ps is not a positive even number", case_file, ring_period_ps));
+    if ($test$plusargs("ring_period_ns")) report("+ring_period_ns is not taken: the ring period comes from case.txt");
+
     has_core_reset = case_value(case_file, "core_reset", core_reset_frame, core_reset_cycles);
     has_ring_reset = case_value(case_file, "ring_reset", ring_reset_frame, ring_reset_cycles);
+    void'(case_value(case_file, "ring_reset_cycle", ring_reset_offset, unused));
     has_cut = case_value(case_file, "cut", cut_line, unused);
     has_throughput = case_value(case_file, "throughput_from", throughput_frame, unused);
     has_idle = case_value(case_file, "idle_from", idle_from, unused);
@@ -230,9 +235,15 @@ module rxbf_top_tb;
   bit     stream_started;
   longint frame0_ps;
 
-  function automatic longint frame_at(realtime when);
+  function automatic longint cycle_at(realtime when);
     if (!stream_started || when < frame0_ps) return -1;
-    return longint'($floor((when - frame0_ps) / period_ps)) / 32;
+    return longint'($floor((when - frame0_ps) / period_ps));
+  endfunction
+
+  function automatic longint frame_at(realtime when);
+    longint at;
+    at = cycle_at(when);
+    return at < 0 ? -1 : at / 32;
   endfunction
 
   // CLK DOMAIN
@@ -521,8 +532,8 @@ module rxbf_top_tb;
     end
   endtask
 
-  // Driven while the ring reset holds: a write of an illegal window start, then an
-  // arm. The bridge must ignore both.
+  // Driven while the ring reset holds, up to the last edge before the release: a write of
+  // an illegal window start, then an arm. The bridge must ignore both.
   function automatic logic [7:0] junk_byte(int index);
     case (index % 6)
       0:       return 8'h40;
@@ -553,7 +564,8 @@ module rxbf_top_tb;
       // Inputs of the next rising edge
       ring_tick++;
       frame = frame_at($realtime - ring_period_ps / 2);
-      if (has_ring_reset && !ring_reset_started && frame >= longint'(ring_reset_frame)) begin
+      if (has_ring_reset && !ring_reset_started
+          && cycle_at($realtime - ring_period_ps / 2) >= 32 * longint'(ring_reset_frame) + ring_reset_offset) begin
         ring_reset_started = 1;
         ring_reset_left = ring_reset_cycles;
         ring_pause_left = ring_reset_cycles + RELEASE_EDGES;
@@ -570,8 +582,8 @@ module rxbf_top_tb;
       // The case's ring lines wait until the first cycle after the synchronized reset.
       if (ring_pause_left > 0) begin
         ring_rst_n = ring_reset_left == 0;
-        ring_in_valid = ring_pause_left > 1;
-        ring_in = ring_pause_left > 1 ? junk_byte(junk_index) : 8'h00;
+        ring_in_valid = 1'b1;
+        ring_in = junk_byte(junk_index);
         junk_index++;
         if (ring_reset_left > 0) ring_reset_left--;
         ring_pause_left--;

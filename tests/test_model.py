@@ -19,7 +19,7 @@ from rxbf_model.host import (  # noqa: E402
     tile_corner_points, tile_offsets, topwr_packet,
 )
 from rxbf_model.ring import PacketParser, node_stream  # noqa: E402
-from rxbf_model.sequencer import FRAME_PERIOD, Sequencer, Timing  # noqa: E402
+from rxbf_model.sequencer import FRAME_PERIOD, Sequencer, Timing, run_scenario, timing_corners  # noqa: E402
 from rxbf_model.tile_bench import TileSchedule, simulate_tile  # noqa: E402
 
 
@@ -251,3 +251,42 @@ def test_back_to_back_lines(line_depth):
             first_read = after.first_frame + after.window_start - line_depth + 2
             assert swap_frame + 1 <= first_read
             assert swap_frame < after.first_frame + after.window_start + 1
+
+
+# RING PERIOD
+
+def test_margins_follow_the_ring_period():
+    spec = TopCase("spec", 24)
+    fast = TopCase("fast", 24, 4000.0)
+    assert (spec.arm_margin, spec.swap_quiet) == (24, 16)
+    assert (fast.arm_margin, fast.swap_quiet) == (24, 4)
+    assert sorted({corner.ring_phase for corner in timing_corners(4000.0)}) == [0.0, 1333, 2667, 3990.0]
+
+
+def swap_with_ring_reset(ring_period, offset):
+    """A back-to-back trigger whose deferred swap meets a ring reset in the trigger frame."""
+    line_depth = 24
+    start, length = line_depth + 8, 32
+    directions = [beam_direction(10, 5), beam_direction(13, 5)]
+    seeds = line_seeds(directions, start)
+    offsets = tile_offsets(directions, start, length, line_depth)
+    case = TopCase("swap", line_depth, ring_period)
+    loaded = case.burst(2, line_load(seeds, offsets, apodization(), (start, length)) + [arm_packet()])
+    first0 = loaded + case.arm_margin
+    case.trigger(first0)
+    case.burst(first0 + case.swap_quiet, [arm_packet()])
+    first1 = first0 + start + length
+    case.trigger(first1)
+    case.ring_reset(first1, 8, offset)
+    case.finish(first1 + start + length + 8)
+    return case.scenario()
+
+
+def test_ring_reset_inside_the_trigger_frame():
+    # Cycle 16 puts the fall of armed_s after every trigger decision and before the drain ends.
+    assert run_scenario(swap_with_ring_reset(4000.0, 16)).counters == [1, 0, 1]
+    assert run_scenario(swap_with_ring_reset(20000.0, 0)).counters == [1, 0, 1]
+
+    # At cycle 0 and a 4 ns ring, armed_s can fall before or after the trigger decision.
+    with pytest.raises(ValueError, match="depends on RTL timing"):
+        run_scenario(swap_with_ring_reset(4000.0, 0))

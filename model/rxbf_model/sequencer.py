@@ -11,11 +11,14 @@ from .host import (
 from .ring import PacketParser, TileShadow, payload_target
 
 CLOCK_PERIOD = 892.8            # ps
-RING_PERIOD = 20000.0           # ps
+RING_PERIOD = 20000.0           # ps, the specification's ring_clk
 FRAME_PERIOD = 32 * CLOCK_PERIOD
 SNAKE = (0, 1, 2, 3, 7, 6, 5, 4, 8, 9, 10, 11, 15, 14, 13, 12)
 SNAKE_POSITION = {tile: position for position, tile in enumerate(SNAKE)}
 FORWARDED = (CORNER, APOD, OFFSET, TOPWR)
+ARM_FRAMES = 24                 # from an ARM's last byte to the trigger it serves, at least
+ARM_RING_CYCLES = 34            # the same in ring_clk cycles, for a slower ring
+SWAP_RING_CYCLES = 11           # from a swap to the next ring byte
 
 
 @dataclass(frozen=True)
@@ -30,9 +33,9 @@ class Timing:
     read_delay: int = 0         # ring_clk edges from a READ's address byte to the value capture
 
 
-def timing_corners():
+def timing_corners(ring_period=RING_PERIOD):
     corners = []
-    for phase in (0.0, 6667.0, 13333.0, 19990.0):
+    for phase in (0.0, round(ring_period / 3), round(2 * ring_period / 3), ring_period - 10.0):
         for choice in itertools.product((0, 1), repeat=6):
             corners.append(Timing(
                 ring_phase=phase,
@@ -53,7 +56,8 @@ class Scenario:
     ring: list = field(default_factory=list)          # (gate frame, valid, byte)
     triggers: list = field(default_factory=list)      # frames with smp_line
     core_resets: list = field(default_factory=list)   # (frame, clk cycles)
-    ring_resets: list = field(default_factory=list)   # (frame, ring_clk cycles)
+    ring_resets: list = field(default_factory=list)   # (frame, ring_clk cycles, clk cycle in the frame)
+    ring_period: float = RING_PERIOD                  # ps
 
 
 @dataclass
@@ -78,6 +82,7 @@ class Sequencer:
         check_line_depth(scenario.line_depth)
         self.scenario = scenario
         self.timing = timing
+        self.ring_period = scenario.ring_period
         self.queue = []
         self.order = itertools.count()
 
@@ -110,13 +115,13 @@ class Sequencer:
     # TIME BASE
 
     def ring_edge(self, index):
-        return self.timing.ring_phase + index * RING_PERIOD
+        return self.timing.ring_phase + index * self.ring_period
 
     def ring_index_at_or_after(self, time):
-        return math.ceil((time - self.timing.ring_phase) / RING_PERIOD - 1e-9)
+        return math.ceil((time - self.timing.ring_phase) / self.ring_period - 1e-9)
 
     def ring_edge_after(self, time, count):
-        index = math.floor((time - self.timing.ring_phase) / RING_PERIOD + 1e-9) + count
+        index = math.floor((time - self.timing.ring_phase) / self.ring_period + 1e-9) + count
         return self.ring_edge(index)
 
     def clock_edge_after(self, time, count):
@@ -135,15 +140,16 @@ class Sequencer:
             raise ValueError("ring lines must not be played before frame 1")
 
         # Ring resets: ring_rst_n is low for the given cycles from the first edge at or after the
-        # frame, and the synchronised reset holds two edges longer. The player waits for both.
+        # given clk cycle of the frame, and the synchronised reset holds two edges longer. The
+        # player waits for both.
         paused = []
-        for frame, cycles in scenario.ring_resets:
-            start = self.ring_index_at_or_after(frame * FRAME_PERIOD)
+        for frame, cycles, offset in scenario.ring_resets:
+            start = self.ring_index_at_or_after((32 * frame + offset) * CLOCK_PERIOD)
             paused.append((start, start + cycles + 2))
             window = (start + 1, start + cycles + 2)
             self.ring_resets.append(window)
             # The pin may fall on a falling edge, so the flops can clear half a cycle later.
-            self.schedule(self.ring_edge(start) + RING_PERIOD / 2, self.ring_reset)
+            self.schedule(self.ring_edge(start) + self.ring_period / 2, self.ring_reset)
 
         # ring player
         index = None
@@ -407,7 +413,7 @@ def packet_targets(opcode, address, index):
 
 def run_scenario(scenario, corners=None):
     """Run the event model at every timing corner and insist on one outcome."""
-    corners = corners or timing_corners()
+    corners = corners or timing_corners(scenario.ring_period)
     reference = None
     for timing in corners:
         outcome = Sequencer(scenario, timing).run()
@@ -430,8 +436,17 @@ def describe_difference(first, second):
     return "none"
 
 
-def check_margins(scenario, outcome, arm_margin=24, swap_quiet=8):
+def ring_frames(cycles, ring_period, minimum):
+    """Whole frames that cover the given ring_clk cycles, and at least `minimum`."""
+    return max(minimum, math.ceil(cycles * ring_period / FRAME_PERIOD - 1e-9))
+
+
+def check_margins(scenario, outcome, arm_margin=None, swap_quiet=None):
     """Host rules that keep a case clear of the handshake edges."""
+    if arm_margin is None:
+        arm_margin = ring_frames(ARM_RING_CYCLES, scenario.ring_period, ARM_FRAMES)
+    if swap_quiet is None:
+        swap_quiet = ring_frames(SWAP_RING_CYCLES, scenario.ring_period, 2)
     problems = []
     play_time = [outcome.ring_edge(index) for index in outcome.plays]
     accepted = sorted([line.first_frame for line in outcome.lines] + list(outcome.drops))
