@@ -11,3 +11,4 @@ top-place-01,rxbf_top,place,19.3,0,22.7,,,9642,1424.8,uncommitted,placed again o
 top-route-01,rxbf_top,final,79.8,0,13.3,0,0,14455,1857.7,uncommitted,tree builder's own clock tree; tile pin spread 25.7 ps SS and 12.9 ps FF; repair removed the ring_rst_n port buffer
 top-route-02,rxbf_top,final,65.7,0,12.5,0,0,14587,1884.4,uncommitted,tile clock spines and register roots; tile pin spread 8.7 ps SS and 6.6 ps FF; sign-off setup +66.3 ps hold +11.9 ps
 tile-signoff-01,rxbf_tile,signoff,56.8,0,9.1,0,0,18352,3647,b74fce2,whole sign-off PASS
+top-route-03,rxbf_top,final,21.3,0,11.0,0,0,15515,1919.7,uncommitted,scan flops after the last tile; M5 straps 0.6 um; M8 straps 0.6 um; scan entries on M6-M7; tile pin spread 8.6 ps SS and 4.7 ps FF

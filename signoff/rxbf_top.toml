@@ -84,45 +84,196 @@ stage = "layout"
 reason = "The top's own flops are swapped to scan flops after the floorplan and stitched into the chains after global placement, so the synthesised netlist and the RTL have neither."
 
 # POWER
-# Bumps of 20 um on a 43.2 um grid over the block, VDD and VSS alternating like a checkerboard.
-# Each bump feeds the M9 straps of its own net that pass under it, at the bump's centre row.
+# Bumps of 20 um on a 43.2 um grid, centred on the die and moved sideways by at most half a strap
+# pitch so that each covers two M9 straps of its net, with VDD and VSS alternating like a
+# checkerboard. A bump feeds the straps of its own net that pass under it, at five points 5 um
+# apart along its width. flow/top/power_sources.py writes the points and holds them to the final
+# DEF.
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 sources.VDD = [
-  ["M9", 19.44, 21.6], ["M9", 30.24, 21.6], ["M9", 105.84, 21.6], ["M9", 116.64, 21.6],
-  ["M9", 192.24, 21.6], ["M9", 203.04, 21.6], ["M9", 278.64, 21.6], ["M9", 289.44, 21.6],
-  ["M9", 62.64, 64.8], ["M9", 73.44, 64.8], ["M9", 149.04, 64.8], ["M9", 159.84, 64.8],
-  ["M9", 235.44, 64.8], ["M9", 246.24, 64.8], ["M9", 321.84, 64.8], ["M9", 332.64, 64.8],
-  ["M9", 19.44, 108], ["M9", 30.24, 108], ["M9", 105.84, 108], ["M9", 116.64, 108],
-  ["M9", 192.24, 108], ["M9", 203.04, 108], ["M9", 278.64, 108], ["M9", 289.44, 108],
-  ["M9", 62.64, 151.2], ["M9", 73.44, 151.2], ["M9", 149.04, 151.2], ["M9", 159.84, 151.2],
-  ["M9", 235.44, 151.2], ["M9", 246.24, 151.2], ["M9", 321.84, 151.2], ["M9", 332.64, 151.2],
-  ["M9", 19.44, 194.4], ["M9", 30.24, 194.4], ["M9", 105.84, 194.4], ["M9", 116.64, 194.4],
-  ["M9", 192.24, 194.4], ["M9", 203.04, 194.4], ["M9", 278.64, 194.4], ["M9", 289.44, 194.4],
-  ["M9", 62.64, 237.6], ["M9", 73.44, 237.6], ["M9", 149.04, 237.6], ["M9", 159.84, 237.6],
-  ["M9", 235.44, 237.6], ["M9", 246.24, 237.6], ["M9", 321.84, 237.6], ["M9", 332.64, 237.6],
-  ["M9", 19.44, 280.8], ["M9", 30.24, 280.8], ["M9", 105.84, 280.8], ["M9", 116.64, 280.8],
-  ["M9", 192.24, 280.8], ["M9", 203.04, 280.8], ["M9", 278.64, 280.8], ["M9", 289.44, 280.8],
-  ["M9", 62.64, 324], ["M9", 73.44, 324], ["M9", 149.04, 324], ["M9", 159.84, 324],
-  ["M9", 235.44, 324], ["M9", 246.24, 324], ["M9", 321.84, 324], ["M9", 332.64, 324],
+  ["M9", 19.44, 10.52], ["M9", 30.24, 10.52], ["M9", 105.84, 10.52], ["M9", 116.64, 10.52],
+  ["M9", 192.24, 10.52], ["M9", 203.04, 10.52], ["M9", 278.64, 10.52], ["M9", 289.44, 10.52],
+  ["M9", 19.44, 15.52], ["M9", 30.24, 15.52], ["M9", 105.84, 15.52], ["M9", 116.64, 15.52],
+  ["M9", 192.24, 15.52], ["M9", 203.04, 15.52], ["M9", 278.64, 15.52], ["M9", 289.44, 15.52],
+  ["M9", 19.44, 20.52], ["M9", 30.24, 20.52], ["M9", 105.84, 20.52], ["M9", 116.64, 20.52],
+  ["M9", 192.24, 20.52], ["M9", 203.04, 20.52], ["M9", 278.64, 20.52], ["M9", 289.44, 20.52],
+  ["M9", 19.44, 25.52], ["M9", 30.24, 25.52], ["M9", 105.84, 25.52], ["M9", 116.64, 25.52],
+  ["M9", 192.24, 25.52], ["M9", 203.04, 25.52], ["M9", 278.64, 25.52], ["M9", 289.44, 25.52],
+  ["M9", 19.44, 30.52], ["M9", 30.24, 30.52], ["M9", 105.84, 30.52], ["M9", 116.64, 30.52],
+  ["M9", 192.24, 30.52], ["M9", 203.04, 30.52], ["M9", 278.64, 30.52], ["M9", 289.44, 30.52],
+  ["M9", 62.64, 53.72], ["M9", 73.44, 53.72], ["M9", 149.04, 53.72], ["M9", 159.84, 53.72],
+  ["M9", 235.44, 53.72], ["M9", 246.24, 53.72], ["M9", 321.84, 53.72], ["M9", 332.64, 53.72],
+  ["M9", 62.64, 58.72], ["M9", 73.44, 58.72], ["M9", 149.04, 58.72], ["M9", 159.84, 58.72],
+  ["M9", 235.44, 58.72], ["M9", 246.24, 58.72], ["M9", 321.84, 58.72], ["M9", 332.64, 58.72],
+  ["M9", 62.64, 63.72], ["M9", 73.44, 63.72], ["M9", 149.04, 63.72], ["M9", 159.84, 63.72],
+  ["M9", 235.44, 63.72], ["M9", 246.24, 63.72], ["M9", 321.84, 63.72], ["M9", 332.64, 63.72],
+  ["M9", 62.64, 68.72], ["M9", 73.44, 68.72], ["M9", 149.04, 68.72], ["M9", 159.84, 68.72],
+  ["M9", 235.44, 68.72], ["M9", 246.24, 68.72], ["M9", 321.84, 68.72], ["M9", 332.64, 68.72],
+  ["M9", 62.64, 73.72], ["M9", 73.44, 73.72], ["M9", 149.04, 73.72], ["M9", 159.84, 73.72],
+  ["M9", 235.44, 73.72], ["M9", 246.24, 73.72], ["M9", 321.84, 73.72], ["M9", 332.64, 73.72],
+  ["M9", 19.44, 96.92], ["M9", 30.24, 96.92], ["M9", 105.84, 96.92], ["M9", 116.64, 96.92],
+  ["M9", 192.24, 96.92], ["M9", 203.04, 96.92], ["M9", 278.64, 96.92], ["M9", 289.44, 96.92],
+  ["M9", 19.44, 101.92], ["M9", 30.24, 101.92], ["M9", 105.84, 101.92], ["M9", 116.64, 101.92],
+  ["M9", 192.24, 101.92], ["M9", 203.04, 101.92], ["M9", 278.64, 101.92], ["M9", 289.44, 101.92],
+  ["M9", 19.44, 106.92], ["M9", 30.24, 106.92], ["M9", 105.84, 106.92], ["M9", 116.64, 106.92],
+  ["M9", 192.24, 106.92], ["M9", 203.04, 106.92], ["M9", 278.64, 106.92], ["M9", 289.44, 106.92],
+  ["M9", 19.44, 111.92], ["M9", 30.24, 111.92], ["M9", 105.84, 111.92], ["M9", 116.64, 111.92],
+  ["M9", 192.24, 111.92], ["M9", 203.04, 111.92], ["M9", 278.64, 111.92], ["M9", 289.44, 111.92],
+  ["M9", 19.44, 116.92], ["M9", 30.24, 116.92], ["M9", 105.84, 116.92], ["M9", 116.64, 116.92],
+  ["M9", 192.24, 116.92], ["M9", 203.04, 116.92], ["M9", 278.64, 116.92], ["M9", 289.44, 116.92],
+  ["M9", 62.64, 140.12], ["M9", 73.44, 140.12], ["M9", 149.04, 140.12], ["M9", 159.84, 140.12],
+  ["M9", 235.44, 140.12], ["M9", 246.24, 140.12], ["M9", 321.84, 140.12], ["M9", 332.64, 140.12],
+  ["M9", 62.64, 145.12], ["M9", 73.44, 145.12], ["M9", 149.04, 145.12], ["M9", 159.84, 145.12],
+  ["M9", 235.44, 145.12], ["M9", 246.24, 145.12], ["M9", 321.84, 145.12], ["M9", 332.64, 145.12],
+  ["M9", 62.64, 150.12], ["M9", 73.44, 150.12], ["M9", 149.04, 150.12], ["M9", 159.84, 150.12],
+  ["M9", 235.44, 150.12], ["M9", 246.24, 150.12], ["M9", 321.84, 150.12], ["M9", 332.64, 150.12],
+  ["M9", 62.64, 155.12], ["M9", 73.44, 155.12], ["M9", 149.04, 155.12], ["M9", 159.84, 155.12],
+  ["M9", 235.44, 155.12], ["M9", 246.24, 155.12], ["M9", 321.84, 155.12], ["M9", 332.64, 155.12],
+  ["M9", 62.64, 160.12], ["M9", 73.44, 160.12], ["M9", 149.04, 160.12], ["M9", 159.84, 160.12],
+  ["M9", 235.44, 160.12], ["M9", 246.24, 160.12], ["M9", 321.84, 160.12], ["M9", 332.64, 160.12],
+  ["M9", 19.44, 183.32], ["M9", 30.24, 183.32], ["M9", 105.84, 183.32], ["M9", 116.64, 183.32],
+  ["M9", 192.24, 183.32], ["M9", 203.04, 183.32], ["M9", 278.64, 183.32], ["M9", 289.44, 183.32],
+  ["M9", 19.44, 188.32], ["M9", 30.24, 188.32], ["M9", 105.84, 188.32], ["M9", 116.64, 188.32],
+  ["M9", 192.24, 188.32], ["M9", 203.04, 188.32], ["M9", 278.64, 188.32], ["M9", 289.44, 188.32],
+  ["M9", 19.44, 193.32], ["M9", 30.24, 193.32], ["M9", 105.84, 193.32], ["M9", 116.64, 193.32],
+  ["M9", 192.24, 193.32], ["M9", 203.04, 193.32], ["M9", 278.64, 193.32], ["M9", 289.44, 193.32],
+  ["M9", 19.44, 198.32], ["M9", 30.24, 198.32], ["M9", 105.84, 198.32], ["M9", 116.64, 198.32],
+  ["M9", 192.24, 198.32], ["M9", 203.04, 198.32], ["M9", 278.64, 198.32], ["M9", 289.44, 198.32],
+  ["M9", 19.44, 203.32], ["M9", 30.24, 203.32], ["M9", 105.84, 203.32], ["M9", 116.64, 203.32],
+  ["M9", 192.24, 203.32], ["M9", 203.04, 203.32], ["M9", 278.64, 203.32], ["M9", 289.44, 203.32],
+  ["M9", 62.64, 226.52], ["M9", 73.44, 226.52], ["M9", 149.04, 226.52], ["M9", 159.84, 226.52],
+  ["M9", 235.44, 226.52], ["M9", 246.24, 226.52], ["M9", 321.84, 226.52], ["M9", 332.64, 226.52],
+  ["M9", 62.64, 231.52], ["M9", 73.44, 231.52], ["M9", 149.04, 231.52], ["M9", 159.84, 231.52],
+  ["M9", 235.44, 231.52], ["M9", 246.24, 231.52], ["M9", 321.84, 231.52], ["M9", 332.64, 231.52],
+  ["M9", 62.64, 236.52], ["M9", 73.44, 236.52], ["M9", 149.04, 236.52], ["M9", 159.84, 236.52],
+  ["M9", 235.44, 236.52], ["M9", 246.24, 236.52], ["M9", 321.84, 236.52], ["M9", 332.64, 236.52],
+  ["M9", 62.64, 241.52], ["M9", 73.44, 241.52], ["M9", 149.04, 241.52], ["M9", 159.84, 241.52],
+  ["M9", 235.44, 241.52], ["M9", 246.24, 241.52], ["M9", 321.84, 241.52], ["M9", 332.64, 241.52],
+  ["M9", 62.64, 246.52], ["M9", 73.44, 246.52], ["M9", 149.04, 246.52], ["M9", 159.84, 246.52],
+  ["M9", 235.44, 246.52], ["M9", 246.24, 246.52], ["M9", 321.84, 246.52], ["M9", 332.64, 246.52],
+  ["M9", 19.44, 269.72], ["M9", 30.24, 269.72], ["M9", 105.84, 269.72], ["M9", 116.64, 269.72],
+  ["M9", 192.24, 269.72], ["M9", 203.04, 269.72], ["M9", 278.64, 269.72], ["M9", 289.44, 269.72],
+  ["M9", 19.44, 274.72], ["M9", 30.24, 274.72], ["M9", 105.84, 274.72], ["M9", 116.64, 274.72],
+  ["M9", 192.24, 274.72], ["M9", 203.04, 274.72], ["M9", 278.64, 274.72], ["M9", 289.44, 274.72],
+  ["M9", 19.44, 279.72], ["M9", 30.24, 279.72], ["M9", 105.84, 279.72], ["M9", 116.64, 279.72],
+  ["M9", 192.24, 279.72], ["M9", 203.04, 279.72], ["M9", 278.64, 279.72], ["M9", 289.44, 279.72],
+  ["M9", 19.44, 284.72], ["M9", 30.24, 284.72], ["M9", 105.84, 284.72], ["M9", 116.64, 284.72],
+  ["M9", 192.24, 284.72], ["M9", 203.04, 284.72], ["M9", 278.64, 284.72], ["M9", 289.44, 284.72],
+  ["M9", 19.44, 289.72], ["M9", 30.24, 289.72], ["M9", 105.84, 289.72], ["M9", 116.64, 289.72],
+  ["M9", 192.24, 289.72], ["M9", 203.04, 289.72], ["M9", 278.64, 289.72], ["M9", 289.44, 289.72],
+  ["M9", 62.64, 312.92], ["M9", 73.44, 312.92], ["M9", 149.04, 312.92], ["M9", 159.84, 312.92],
+  ["M9", 235.44, 312.92], ["M9", 246.24, 312.92], ["M9", 321.84, 312.92], ["M9", 332.64, 312.92],
+  ["M9", 62.64, 317.92], ["M9", 73.44, 317.92], ["M9", 149.04, 317.92], ["M9", 159.84, 317.92],
+  ["M9", 235.44, 317.92], ["M9", 246.24, 317.92], ["M9", 321.84, 317.92], ["M9", 332.64, 317.92],
+  ["M9", 62.64, 322.92], ["M9", 73.44, 322.92], ["M9", 149.04, 322.92], ["M9", 159.84, 322.92],
+  ["M9", 235.44, 322.92], ["M9", 246.24, 322.92], ["M9", 321.84, 322.92], ["M9", 332.64, 322.92],
+  ["M9", 62.64, 327.92], ["M9", 73.44, 327.92], ["M9", 149.04, 327.92], ["M9", 159.84, 327.92],
+  ["M9", 235.44, 327.92], ["M9", 246.24, 327.92], ["M9", 321.84, 327.92], ["M9", 332.64, 327.92],
+  ["M9", 62.64, 332.92], ["M9", 73.44, 332.92], ["M9", 149.04, 332.92], ["M9", 159.84, 332.92],
+  ["M9", 235.44, 332.92], ["M9", 246.24, 332.92], ["M9", 321.84, 332.92], ["M9", 332.64, 332.92],
+  ["M9", 19.44, 356.12], ["M9", 30.24, 356.12], ["M9", 105.84, 356.12], ["M9", 116.64, 356.12],
+  ["M9", 192.24, 356.12], ["M9", 203.04, 356.12], ["M9", 278.64, 356.12], ["M9", 289.44, 356.12],
+  ["M9", 19.44, 361.12], ["M9", 30.24, 361.12], ["M9", 105.84, 361.12], ["M9", 116.64, 361.12],
+  ["M9", 192.24, 361.12], ["M9", 203.04, 361.12], ["M9", 278.64, 361.12], ["M9", 289.44, 361.12],
+  ["M9", 19.44, 366.12], ["M9", 30.24, 366.12], ["M9", 105.84, 366.12], ["M9", 116.64, 366.12],
+  ["M9", 192.24, 366.12], ["M9", 203.04, 366.12], ["M9", 278.64, 366.12], ["M9", 289.44, 366.12],
+  ["M9", 19.44, 371.12], ["M9", 30.24, 371.12], ["M9", 105.84, 371.12], ["M9", 116.64, 371.12],
+  ["M9", 192.24, 371.12], ["M9", 203.04, 371.12], ["M9", 278.64, 371.12], ["M9", 289.44, 371.12],
+  ["M9", 19.44, 376.12], ["M9", 30.24, 376.12], ["M9", 105.84, 376.12], ["M9", 116.64, 376.12],
+  ["M9", 192.24, 376.12], ["M9", 203.04, 376.12], ["M9", 278.64, 376.12], ["M9", 289.44, 376.12],
 ]
 sources.VSS = [
-  ["M9", 57.24, 21.6], ["M9", 68.04, 21.6], ["M9", 143.64, 21.6], ["M9", 154.44, 21.6],
-  ["M9", 230.04, 21.6], ["M9", 240.84, 21.6], ["M9", 316.44, 21.6], ["M9", 327.24, 21.6],
-  ["M9", 14.04, 64.8], ["M9", 24.84, 64.8], ["M9", 100.44, 64.8], ["M9", 111.24, 64.8],
-  ["M9", 186.84, 64.8], ["M9", 197.64, 64.8], ["M9", 273.24, 64.8], ["M9", 284.04, 64.8],
-  ["M9", 57.24, 108], ["M9", 68.04, 108], ["M9", 143.64, 108], ["M9", 154.44, 108],
-  ["M9", 230.04, 108], ["M9", 240.84, 108], ["M9", 316.44, 108], ["M9", 327.24, 108],
-  ["M9", 14.04, 151.2], ["M9", 24.84, 151.2], ["M9", 100.44, 151.2], ["M9", 111.24, 151.2],
-  ["M9", 186.84, 151.2], ["M9", 197.64, 151.2], ["M9", 273.24, 151.2], ["M9", 284.04, 151.2],
-  ["M9", 57.24, 194.4], ["M9", 68.04, 194.4], ["M9", 143.64, 194.4], ["M9", 154.44, 194.4],
-  ["M9", 230.04, 194.4], ["M9", 240.84, 194.4], ["M9", 316.44, 194.4], ["M9", 327.24, 194.4],
-  ["M9", 14.04, 237.6], ["M9", 24.84, 237.6], ["M9", 100.44, 237.6], ["M9", 111.24, 237.6],
-  ["M9", 186.84, 237.6], ["M9", 197.64, 237.6], ["M9", 273.24, 237.6], ["M9", 284.04, 237.6],
-  ["M9", 57.24, 280.8], ["M9", 68.04, 280.8], ["M9", 143.64, 280.8], ["M9", 154.44, 280.8],
-  ["M9", 230.04, 280.8], ["M9", 240.84, 280.8], ["M9", 316.44, 280.8], ["M9", 327.24, 280.8],
-  ["M9", 14.04, 324], ["M9", 24.84, 324], ["M9", 100.44, 324], ["M9", 111.24, 324],
-  ["M9", 186.84, 324], ["M9", 197.64, 324], ["M9", 273.24, 324], ["M9", 284.04, 324],
+  ["M9", 68.04, 10.52], ["M9", 78.84, 10.52], ["M9", 154.44, 10.52], ["M9", 165.24, 10.52],
+  ["M9", 240.84, 10.52], ["M9", 251.64, 10.52], ["M9", 327.24, 10.52], ["M9", 338.04, 10.52],
+  ["M9", 68.04, 15.52], ["M9", 78.84, 15.52], ["M9", 154.44, 15.52], ["M9", 165.24, 15.52],
+  ["M9", 240.84, 15.52], ["M9", 251.64, 15.52], ["M9", 327.24, 15.52], ["M9", 338.04, 15.52],
+  ["M9", 68.04, 20.52], ["M9", 78.84, 20.52], ["M9", 154.44, 20.52], ["M9", 165.24, 20.52],
+  ["M9", 240.84, 20.52], ["M9", 251.64, 20.52], ["M9", 327.24, 20.52], ["M9", 338.04, 20.52],
+  ["M9", 68.04, 25.52], ["M9", 78.84, 25.52], ["M9", 154.44, 25.52], ["M9", 165.24, 25.52],
+  ["M9", 240.84, 25.52], ["M9", 251.64, 25.52], ["M9", 327.24, 25.52], ["M9", 338.04, 25.52],
+  ["M9", 68.04, 30.52], ["M9", 78.84, 30.52], ["M9", 154.44, 30.52], ["M9", 165.24, 30.52],
+  ["M9", 240.84, 30.52], ["M9", 251.64, 30.52], ["M9", 327.24, 30.52], ["M9", 338.04, 30.52],
+  ["M9", 24.84, 53.72], ["M9", 35.64, 53.72], ["M9", 111.24, 53.72], ["M9", 122.04, 53.72],
+  ["M9", 197.64, 53.72], ["M9", 208.44, 53.72], ["M9", 284.04, 53.72], ["M9", 294.84, 53.72],
+  ["M9", 24.84, 58.72], ["M9", 35.64, 58.72], ["M9", 111.24, 58.72], ["M9", 122.04, 58.72],
+  ["M9", 197.64, 58.72], ["M9", 208.44, 58.72], ["M9", 284.04, 58.72], ["M9", 294.84, 58.72],
+  ["M9", 24.84, 63.72], ["M9", 35.64, 63.72], ["M9", 111.24, 63.72], ["M9", 122.04, 63.72],
+  ["M9", 197.64, 63.72], ["M9", 208.44, 63.72], ["M9", 284.04, 63.72], ["M9", 294.84, 63.72],
+  ["M9", 24.84, 68.72], ["M9", 35.64, 68.72], ["M9", 111.24, 68.72], ["M9", 122.04, 68.72],
+  ["M9", 197.64, 68.72], ["M9", 208.44, 68.72], ["M9", 284.04, 68.72], ["M9", 294.84, 68.72],
+  ["M9", 24.84, 73.72], ["M9", 35.64, 73.72], ["M9", 111.24, 73.72], ["M9", 122.04, 73.72],
+  ["M9", 197.64, 73.72], ["M9", 208.44, 73.72], ["M9", 284.04, 73.72], ["M9", 294.84, 73.72],
+  ["M9", 68.04, 96.92], ["M9", 78.84, 96.92], ["M9", 154.44, 96.92], ["M9", 165.24, 96.92],
+  ["M9", 240.84, 96.92], ["M9", 251.64, 96.92], ["M9", 327.24, 96.92], ["M9", 338.04, 96.92],
+  ["M9", 68.04, 101.92], ["M9", 78.84, 101.92], ["M9", 154.44, 101.92], ["M9", 165.24, 101.92],
+  ["M9", 240.84, 101.92], ["M9", 251.64, 101.92], ["M9", 327.24, 101.92], ["M9", 338.04, 101.92],
+  ["M9", 68.04, 106.92], ["M9", 78.84, 106.92], ["M9", 154.44, 106.92], ["M9", 165.24, 106.92],
+  ["M9", 240.84, 106.92], ["M9", 251.64, 106.92], ["M9", 327.24, 106.92], ["M9", 338.04, 106.92],
+  ["M9", 68.04, 111.92], ["M9", 78.84, 111.92], ["M9", 154.44, 111.92], ["M9", 165.24, 111.92],
+  ["M9", 240.84, 111.92], ["M9", 251.64, 111.92], ["M9", 327.24, 111.92], ["M9", 338.04, 111.92],
+  ["M9", 68.04, 116.92], ["M9", 78.84, 116.92], ["M9", 154.44, 116.92], ["M9", 165.24, 116.92],
+  ["M9", 240.84, 116.92], ["M9", 251.64, 116.92], ["M9", 327.24, 116.92], ["M9", 338.04, 116.92],
+  ["M9", 24.84, 140.12], ["M9", 35.64, 140.12], ["M9", 111.24, 140.12], ["M9", 122.04, 140.12],
+  ["M9", 197.64, 140.12], ["M9", 208.44, 140.12], ["M9", 284.04, 140.12], ["M9", 294.84, 140.12],
+  ["M9", 24.84, 145.12], ["M9", 35.64, 145.12], ["M9", 111.24, 145.12], ["M9", 122.04, 145.12],
+  ["M9", 197.64, 145.12], ["M9", 208.44, 145.12], ["M9", 284.04, 145.12], ["M9", 294.84, 145.12],
+  ["M9", 24.84, 150.12], ["M9", 35.64, 150.12], ["M9", 111.24, 150.12], ["M9", 122.04, 150.12],
+  ["M9", 197.64, 150.12], ["M9", 208.44, 150.12], ["M9", 284.04, 150.12], ["M9", 294.84, 150.12],
+  ["M9", 24.84, 155.12], ["M9", 35.64, 155.12], ["M9", 111.24, 155.12], ["M9", 122.04, 155.12],
+  ["M9", 197.64, 155.12], ["M9", 208.44, 155.12], ["M9", 284.04, 155.12], ["M9", 294.84, 155.12],
+  ["M9", 24.84, 160.12], ["M9", 35.64, 160.12], ["M9", 111.24, 160.12], ["M9", 122.04, 160.12],
+  ["M9", 197.64, 160.12], ["M9", 208.44, 160.12], ["M9", 284.04, 160.12], ["M9", 294.84, 160.12],
+  ["M9", 68.04, 183.32], ["M9", 78.84, 183.32], ["M9", 154.44, 183.32], ["M9", 165.24, 183.32],
+  ["M9", 240.84, 183.32], ["M9", 251.64, 183.32], ["M9", 327.24, 183.32], ["M9", 338.04, 183.32],
+  ["M9", 68.04, 188.32], ["M9", 78.84, 188.32], ["M9", 154.44, 188.32], ["M9", 165.24, 188.32],
+  ["M9", 240.84, 188.32], ["M9", 251.64, 188.32], ["M9", 327.24, 188.32], ["M9", 338.04, 188.32],
+  ["M9", 68.04, 193.32], ["M9", 78.84, 193.32], ["M9", 154.44, 193.32], ["M9", 165.24, 193.32],
+  ["M9", 240.84, 193.32], ["M9", 251.64, 193.32], ["M9", 327.24, 193.32], ["M9", 338.04, 193.32],
+  ["M9", 68.04, 198.32], ["M9", 78.84, 198.32], ["M9", 154.44, 198.32], ["M9", 165.24, 198.32],
+  ["M9", 240.84, 198.32], ["M9", 251.64, 198.32], ["M9", 327.24, 198.32], ["M9", 338.04, 198.32],
+  ["M9", 68.04, 203.32], ["M9", 78.84, 203.32], ["M9", 154.44, 203.32], ["M9", 165.24, 203.32],
+  ["M9", 240.84, 203.32], ["M9", 251.64, 203.32], ["M9", 327.24, 203.32], ["M9", 338.04, 203.32],
+  ["M9", 24.84, 226.52], ["M9", 35.64, 226.52], ["M9", 111.24, 226.52], ["M9", 122.04, 226.52],
+  ["M9", 197.64, 226.52], ["M9", 208.44, 226.52], ["M9", 284.04, 226.52], ["M9", 294.84, 226.52],
+  ["M9", 24.84, 231.52], ["M9", 35.64, 231.52], ["M9", 111.24, 231.52], ["M9", 122.04, 231.52],
+  ["M9", 197.64, 231.52], ["M9", 208.44, 231.52], ["M9", 284.04, 231.52], ["M9", 294.84, 231.52],
+  ["M9", 24.84, 236.52], ["M9", 35.64, 236.52], ["M9", 111.24, 236.52], ["M9", 122.04, 236.52],
+  ["M9", 197.64, 236.52], ["M9", 208.44, 236.52], ["M9", 284.04, 236.52], ["M9", 294.84, 236.52],
+  ["M9", 24.84, 241.52], ["M9", 35.64, 241.52], ["M9", 111.24, 241.52], ["M9", 122.04, 241.52],
+  ["M9", 197.64, 241.52], ["M9", 208.44, 241.52], ["M9", 284.04, 241.52], ["M9", 294.84, 241.52],
+  ["M9", 24.84, 246.52], ["M9", 35.64, 246.52], ["M9", 111.24, 246.52], ["M9", 122.04, 246.52],
+  ["M9", 197.64, 246.52], ["M9", 208.44, 246.52], ["M9", 284.04, 246.52], ["M9", 294.84, 246.52],
+  ["M9", 68.04, 269.72], ["M9", 78.84, 269.72], ["M9", 154.44, 269.72], ["M9", 165.24, 269.72],
+  ["M9", 240.84, 269.72], ["M9", 251.64, 269.72], ["M9", 327.24, 269.72], ["M9", 338.04, 269.72],
+  ["M9", 68.04, 274.72], ["M9", 78.84, 274.72], ["M9", 154.44, 274.72], ["M9", 165.24, 274.72],
+  ["M9", 240.84, 274.72], ["M9", 251.64, 274.72], ["M9", 327.24, 274.72], ["M9", 338.04, 274.72],
+  ["M9", 68.04, 279.72], ["M9", 78.84, 279.72], ["M9", 154.44, 279.72], ["M9", 165.24, 279.72],
+  ["M9", 240.84, 279.72], ["M9", 251.64, 279.72], ["M9", 327.24, 279.72], ["M9", 338.04, 279.72],
+  ["M9", 68.04, 284.72], ["M9", 78.84, 284.72], ["M9", 154.44, 284.72], ["M9", 165.24, 284.72],
+  ["M9", 240.84, 284.72], ["M9", 251.64, 284.72], ["M9", 327.24, 284.72], ["M9", 338.04, 284.72],
+  ["M9", 68.04, 289.72], ["M9", 78.84, 289.72], ["M9", 154.44, 289.72], ["M9", 165.24, 289.72],
+  ["M9", 240.84, 289.72], ["M9", 251.64, 289.72], ["M9", 327.24, 289.72], ["M9", 338.04, 289.72],
+  ["M9", 24.84, 312.92], ["M9", 35.64, 312.92], ["M9", 111.24, 312.92], ["M9", 122.04, 312.92],
+  ["M9", 197.64, 312.92], ["M9", 208.44, 312.92], ["M9", 284.04, 312.92], ["M9", 294.84, 312.92],
+  ["M9", 24.84, 317.92], ["M9", 35.64, 317.92], ["M9", 111.24, 317.92], ["M9", 122.04, 317.92],
+  ["M9", 197.64, 317.92], ["M9", 208.44, 317.92], ["M9", 284.04, 317.92], ["M9", 294.84, 317.92],
+  ["M9", 24.84, 322.92], ["M9", 35.64, 322.92], ["M9", 111.24, 322.92], ["M9", 122.04, 322.92],
+  ["M9", 197.64, 322.92], ["M9", 208.44, 322.92], ["M9", 284.04, 322.92], ["M9", 294.84, 322.92],
+  ["M9", 24.84, 327.92], ["M9", 35.64, 327.92], ["M9", 111.24, 327.92], ["M9", 122.04, 327.92],
+  ["M9", 197.64, 327.92], ["M9", 208.44, 327.92], ["M9", 284.04, 327.92], ["M9", 294.84, 327.92],
+  ["M9", 24.84, 332.92], ["M9", 35.64, 332.92], ["M9", 111.24, 332.92], ["M9", 122.04, 332.92],
+  ["M9", 197.64, 332.92], ["M9", 208.44, 332.92], ["M9", 284.04, 332.92], ["M9", 294.84, 332.92],
+  ["M9", 68.04, 356.12], ["M9", 78.84, 356.12], ["M9", 154.44, 356.12], ["M9", 165.24, 356.12],
+  ["M9", 240.84, 356.12], ["M9", 251.64, 356.12], ["M9", 327.24, 356.12], ["M9", 338.04, 356.12],
+  ["M9", 68.04, 361.12], ["M9", 78.84, 361.12], ["M9", 154.44, 361.12], ["M9", 165.24, 361.12],
+  ["M9", 240.84, 361.12], ["M9", 251.64, 361.12], ["M9", 327.24, 361.12], ["M9", 338.04, 361.12],
+  ["M9", 68.04, 366.12], ["M9", 78.84, 366.12], ["M9", 154.44, 366.12], ["M9", 165.24, 366.12],
+  ["M9", 240.84, 366.12], ["M9", 251.64, 366.12], ["M9", 327.24, 366.12], ["M9", 338.04, 366.12],
+  ["M9", 68.04, 371.12], ["M9", 78.84, 371.12], ["M9", 154.44, 371.12], ["M9", 165.24, 371.12],
+  ["M9", 240.84, 371.12], ["M9", 251.64, 371.12], ["M9", 327.24, 371.12], ["M9", 338.04, 371.12],
+  ["M9", 68.04, 376.12], ["M9", 78.84, 376.12], ["M9", 154.44, 376.12], ["M9", 165.24, 376.12],
+  ["M9", 240.84, 376.12], ["M9", 251.64, 376.12], ["M9", 327.24, 376.12], ["M9", 338.04, 376.12],
 ]

@@ -12,21 +12,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 feed the cells in the bands and channels through M5 straps. The rails in a
 # channel between two tiles are cut at both ends, so the M5 pitch is chosen to put a strap of
 # each net into every channel. M8 and M9 carry the supply over the whole die and are left to
-# power alone, so signals stop at M7.
+# power alone, so signals stop at M7. The M5 straps are wide because the clock buffers and
+# gates at the array centre draw their current through the few straps of the centre channel.
+# M8 is kept narrower than M9, because the M6 pad of each stack from M5 is as tall as the M8
+# strap, and the deck allows M6 no wider than 0.64 um across its direction.
 set cell_pitch $setting(CELL_STRAP_PITCH)
 set cell_width $setting(CELL_STRAP_WIDTH)
 set power_pitch $setting(POWER_STRAP_PITCH)
-set power_width $setting(POWER_STRAP_WIDTH)
 set half [expr {$power_pitch / 2.0}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $setting(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer M2 -width $setting(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer $setting(CELL_STRAP_LAYER) -width $cell_width \
   -pitch $cell_pitch -spacing [expr {$cell_pitch / 2.0 - $cell_width}] -offset [expr {$cell_pitch / 4.0}]
-add_pdn_stripe -grid core -layer M8 -width $power_width \
-  -pitch $power_pitch -spacing [expr {$half - $power_width}] -offset [expr {$half / 2}]
-add_pdn_stripe -grid core -layer M9 -width $power_width \
-  -pitch $power_pitch -spacing [expr {$half - $power_width}] -offset [expr {$half / 2}]
+foreach layer {M8 M9} width [list $setting(M8_STRAP_WIDTH) $setting(M9_STRAP_WIDTH)] {
+  add_pdn_stripe -grid core -layer $layer -width $width \
+    -pitch $power_pitch -spacing [expr {$half - $width}] -offset [expr {$half / 2}]
+}
 
 # Vias above M5 take a wider cut pitch than pdngen's own, which breaks the via spacing rules of
 # V5 to V8 in the kit's deck.

@@ -2,10 +2,10 @@
 # The RTL threads top chain k from scan_in[k] through its tile segments to scan_out[k]. Each of
 # the top's own scan flops joins the chain of its clock that runs through the tile nearest to
 # it, so that the column, sequencing and gather registers beside a tile go into that tile's
-# chain. Flops nearer the chain's first tile form a head ahead of it, the others a tail after its
-# last tile, each walked from nearest to nearest. The head starts at the flop nearest scan_in and
-# the tail ends at the flop nearest scan_out, because those port paths keep only the part of the
-# period that the port budget leaves, while the hops to and from the tiles have a whole cycle.
+# chain. All of a chain's flops follow its last tile, walked from nearest to nearest, and end at
+# the flop nearest scan_out, because that port path keeps only the part of the period that the
+# port budget leaves. The tiles' scan inputs stay wired as in the RTL, so the functional netlist
+# compares with the RTL at every tile pin.
 proc location_of_iterm {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -171,9 +171,8 @@ proc stitch_top_chains {block chain_clocks report_file} {
     dict set chains $index [dict create entry $entry exit $exit anchors $anchors flops {}]
   }
 
-  # Each chain first takes the flops of its clock nearest its scan_in and scan_out pins, as the
-  # first and the last of the chain. Registers that drive an output port are passed over, so that
-  # the chain adds no load to a port path.
+  # Each chain first takes the flop of its clock nearest its scan_out pin as its last. Registers
+  # that drive an output port are passed over, so that the chain adds no load to a port path.
   set pool {}
   set port_registers {}
   foreach instance [$block getInsts] {
@@ -191,18 +190,16 @@ proc stitch_top_chains {block chain_clocks report_file} {
   }
   dict for {index chain} $chains {
     set clock [lindex $chain_clocks $index]
-    foreach end {first last} port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
-      set candidates [expr {[dict exists $pool $clock] ? [dict get $pool $clock] : {}}]
-      set free {}
-      foreach flop $candidates {
-        if {$flop ni $port_registers} {
-          lappend free $flop
-        }
+    set candidates [expr {[dict exists $pool $clock] ? [dict get $pool $clock] : {}}]
+    set free {}
+    foreach flop $candidates {
+      if {$flop ni $port_registers} {
+        lappend free $flop
       }
-      set nearest [lindex [walk_from [pin_location [$block findBTerm $port]] $free] 0]
-      dict set chains $index $end $nearest
-      dict set pool $clock [lsearch -all -inline -not -exact $candidates $nearest]
     }
+    set nearest [lindex [walk_from [pin_location [$block findBTerm "scan_out\[$index\]"]] $free] 0]
+    dict set chains $index last $nearest
+    dict set pool $clock [lsearch -all -inline -not -exact $candidates $nearest]
   }
 
   # Each other flop joins the nearest chain of its clock; of two equally near, the shorter.
@@ -229,46 +226,14 @@ proc stitch_top_chains {block chain_clocks report_file} {
   puts $report "# chain clock part position instance (every scan flop inverts: SI to QN)"
   set lengths {}
   dict for {index chain} $chains {
-    set entry [dict get $chain entry]
     set exit [dict get $chain exit]
-    set entry_point [location_of_iterm $entry]
-    set exit_point [location_of_iterm $exit]
-    set head {}
-    set tail {}
-    foreach flop [dict get $chain flops] {
-      set location [$flop getLocation]
-      if {[distance $location $entry_point] <= [distance $location $exit_point]} {
-        lappend head $flop
-      } else {
-        lappend tail $flop
-      }
-    }
-    set first [dict get $chain first]
     set last [dict get $chain last]
-    if {$first ne ""} {
-      set head [concat [list $first] [walk_from [$first getLocation] $head]]
-    }
+    set tail [walk_from [location_of_iterm $exit] [dict get $chain flops]]
     if {$last ne ""} {
-      set tail [concat [lreverse [walk_from [$last getLocation] $tail]] [list $last]]
+      lappend tail $last
     }
     set clock [lindex $chain_clocks $index]
     set position 0
-
-    # Head: the scan_in pin drives the head, and the head's last flop drives the first tile.
-    # Buffers that placement put between the pin and the tile go.
-    if {[llength $head]} {
-      set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
-      set old_entry [$entry getNet]
-      $entry disconnect
-      drop_unloaded_buffers $old_entry
-      foreach flop $head {
-        [$flop findITerm SI] connect $previous
-        set previous [output_net $block $flop]
-        puts $report "$index $clock head $position [$flop getName]"
-        incr position
-      }
-      $entry connect $previous
-    }
 
     # Tail: the last tile drives the tail, and the tail's last flop drives the scan_out pin.
     if {[llength $tail]} {
