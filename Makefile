@@ -204,6 +204,44 @@ endif
 -include checks/checks.mk
 -include tools/equivalence.mk
 
+# HAND-OFF VIEWS
+# The top's abstract and one timing view a corner are written like the tile's, each corner in its
+# own session with that corner's tile view. The other views are the final stage's files.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_ENV := LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) SETTINGS=flow/top/$(TOP).cfg \
+  SDC=constraints/$(TOP).func.sdc HOOKS=$(LAYOUT_HOOKS) VIEW_STAGE=6_final \
+  CELL_LEFS="$(CELL_LEFS) $(TILE_LEF)"
+HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+
+$(HANDOFF_DIR)/$(TOP).lef: $(TOP_DIR)/6_final.stamp flow/views/lef.tcl | $(TOP_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	$(HANDOFF_ENV) VIEW_LEF=$@ LIB_FILES="$(LIB_FILES) $(VIEWS_DIR)/$(TILE)_SS.lib" \
+	  $(LAYOUT) flow/views/lef.tcl > $(HANDOFF_DIR)/$(TOP)_lef.log 2>&1
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(TOP_DIR)/6_final.stamp flow/views/liberty.tcl | $(TOP_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	$(HANDOFF_ENV) VIEW_CORNER=$* VIEW_LIB=$@ \
+	  LIB_FILES="$(call corner_libs,$*) $(VIEWS_DIR)/$(TILE)_$*.lib" \
+	  $(LAYOUT) flow/views/liberty.tcl > $(HANDOFF_DIR)/$(TOP)_$*.log 2>&1
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) top-all tile-final
+	cp $(TOP_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(TOP_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(TOP_DIR)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
+	cp $(TILE_DIR)/6_final.v $(HANDOFF_DIR)/$(TILE).v
+	cp $(TILE_DIR)/6_final.spef $(HANDOFF_DIR)/$(TILE).spef
+	cp $(TILE_DIR)/6_final.odb $(HANDOFF_DIR)/$(TILE).odb
+	cp constraints/$(TOP).*.sdc $(HANDOFF_DIR)/
+
+# SIGN-OFF OF EVERY LEVEL
+# One whole sign-off runs at a time: the tile first, since the top's levels check reads its run.
+.PHONY: signoff
+signoff: all
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-top
+	$(MAKE) checks CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final
+
 # CONTINUOUS INTEGRATION
 .PHONY: check
 check:

@@ -28,7 +28,7 @@ generated. It leaves the architecture as it was and is handled by a host rule.
      - high
      - Each per-line top register has a shadow and an active copy on ``clk``, loaded in the same
        swap cycle as the tiles. Window control reads only the active copies.
-     - Bench run ``back_to_back``, with N of 192, 128 and 64, each line loaded during the one
+     - Bench run ``back_to_back``, with N of 64, 48 and 32, each line loaded during the one
        before, and the word count of every line checked.
      - passes
    * - 2
@@ -38,8 +38,8 @@ generated. It leaves the architecture as it was and is handled by a host rule.
      - high
      - Each tile starts its trackers on its first ``seq_frame`` of the window, so snapshot k
        is 32k steps after the seed in all tiles. The model does the same.
-     - Bench runs ``workload`` and ``angle2``, bit exact against the model over 1,200 samples at
-       two steering angles (exit criterion 1). Model unit test ``test_tile_models_agree``, a
+     - Bench run ``workload``, whose two lines are bit exact against the model over 1,200
+       samples each at two steering angles (exit criterion 1). Model unit test ``test_tile_models_agree``, a
        cycle-level tile against the line model at LINE_DEPTH 12 and 24.
      - passes
    * - 3
@@ -65,8 +65,8 @@ generated. It leaves the architecture as it was and is handled by a host rule.
        maximum delay.
      - Sign-off's crossings check at both levels. Bench runs ``control`` and ``back_to_back``,
        in which every armed line starts and every count read over the ring matches the model.
-     - Bench runs pass. The crossings check passed at the tile (tile-route-03) and has not run
-       on the top.
+     - Bench runs pass. The crossings check passed at the tile (tile-signoff-01) and at the top
+       (top-signoff-01).
    * - 5
      - A trigger is accepted at frame 0 with W = 200 and the swap planned at frame 182.
        ``ring_rst_n`` pulses at 1 us and the host reloads from 2 us. The swap copies a mixture of
@@ -102,8 +102,8 @@ generated. It leaves the architecture as it was and is handled by a host rule.
        kept to what leakage allows.
      - The project's idle-power script on the routed top, with the activity of the ``workload``
        run's idle window and sustained window.
-     - Not run. The script is being written and no routed top is on record. The workload run already
-       reports both windows.
+     - passes: idle 2.95 mW against 71.5 mW at full load, 4.1% (``checks/idle_power.py`` on
+       top-route-02 and tile-route-03, SS 100 C).
    * - 8
      - Each line shifted the whole chain, 2,600 bytes or 52 us at 50 MHz, against a transmit gap
        of 10 to 20 us. Loading during the window instead still missed the next trigger and lost
@@ -126,7 +126,9 @@ generated. It leaves the architecture as it was and is handled by a host rule.
        the tile's branch, balanced to its sink latency from its timing view.
      - The project's skew script on the routed top (arrival of the gated nets at each tile pin),
        and flat timing of the top-to-tile paths at SS and FF.
-     - Not run. The script is being written, and no clock tree of the top is on record.
+     - Tile pins within 8.1 ps at SS and 6.1 ps at FF (``checks/clock_skew.py`` on
+       top-route-02). Flat timing of the top-to-tile paths misses by 3.8 ps of setup on
+       top-route-03, one sample-bus input (``signoff/pending``).
    * - 10
      - The plan's 80 ps of flop overhead holds only for SLVT flops. An RVT SDFHx1 at SS needs 130
        to 160 ps with setup, which leaves about 690 ps per stage, and a 10 x 10 multiply with its
@@ -138,8 +140,8 @@ generated. It leaves the architecture as it was and is handled by a host rule.
        derate and the uncertainty, and sign-off's slack check.
      - Tile met at every step. Placed at LINE_DEPTH 16, setup +49.0 ps (tile-place-02). Routed
        at LINE_DEPTH 24, sign-off slack gives setup +56.8 ps at SS and hold +9.1 ps at FF
-       (tile-route-03). The top's placement gives +19.3 ps setup with ideal clocks (its
-       placement report), and no routed top is on record.
+       (tile-signoff-01). The routed top gives +66.3 ps setup at SS and +11.9 ps hold at FF in
+       sign-off (top-signoff-01).
    * - 11
      - The bridge raises armed two ``ring_clk`` edges after the ARM, while the bytes sent just
        ahead of it are still on their way down the chain. The host sends the CORNER packet of
@@ -155,11 +157,12 @@ generated. It leaves the architecture as it was and is handled by a host rule.
        No run drives a trigger inside the gap.
      - Open in the RTL. The host rule is in place.
 
-All eight runs of the top testbench and the three of the tile testbench pass on the RTL in
-Verilator and in the project's four-state simulator (``tools/README.rst``), and the model's 15
-unit tests pass. The tile's runs also pass on its synthesized and routed netlists in sign-off's
-gatesim check (tile-route-03). Every check of the tile passed its own items in that run, and the
-verdict was FAIL only because the pending list still holds rows for checks that now pass. The
-skew and idle-power scripts are being written and have not run. At LINE_DEPTH 24 no routed top is
-on record, so the top's routed timing, crossings check, gate-level runs and the flat timing across
-the hierarchy have not run either.
+All seven runs of the top testbench and the three of the tile testbench pass on the RTL in
+Verilator and in the project's four-state simulator (``tools/README.rst``), and the model's 17
+unit tests pass. The tile's whole sign-off passed (tile-signoff-01), its runs on the
+synthesized and routed netlists included. The top's first whole sign-off (top-signoff-01, on
+top-route-02) passed its bench, coverage, mutants, timing, crossings, gate-level and layout checks,
+and found three faults: 2.69% IR drop against the top's 2%, M6 width markers at the grid's
+M5-to-M8 stacks, and tile scan inputs rewired against the RTL. The layout of top-route-03 fixes
+all three; its whole sign-off is recorded in ``runs/`` when it ends, and until then the fixes rest
+on partial runs and the grid analysis repeated by hand.

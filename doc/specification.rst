@@ -55,6 +55,10 @@ The block therefore holds about 16 x 15,574 + 5,169 = 254,000 synthesized cells,
 395,000 that the requirements estimate for the placed block. The figure of the requirements was an
 estimate, and we add no logic to reach it.
 
+The RTL is frozen as of commit ffa5367. A later change needs a failing test, a report or a
+review finding as its reason. The routed tile measures 3,647 um2 of cell area in 18,352 placed
+cells (tile-signoff-01), which at 60% utilization gives its 80.46 um square die.
+
 
 Data flow
 =========

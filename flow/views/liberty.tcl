@@ -4,7 +4,7 @@ set corner $::env(VIEW_CORNER)
 set block [ord::get_db_block]
 
 # ROUTED OR PLACED
-# A routed tile has its clock tree, so its clocks are propagated and its wires extracted. A placed
+# A routed level has its clock tree, so its clocks are propagated and its wires extracted. A placed
 # one is timed with ideal clocks and wires estimated from the placement.
 set routed 0
 foreach net [$block getNets] {
@@ -31,5 +31,6 @@ if {$routed} {
 }
 
 # VIEW
-write_timing_model -library_name rxbf_tile_$corner -cell_name rxbf_tile $::env(VIEW_LIB)
+set level $::env(LEVEL)
+write_timing_model -library_name ${level}_$corner -cell_name $level $::env(VIEW_LIB)
 report_checks -path_delay min_max > $::env(VIEW_LIB).paths.rpt
