@@ -13,3 +13,4 @@ top-route-02,rxbf_top,final,65.7,0,12.5,0,0,14587,1884.4,uncommitted,tile clock 
 tile-signoff-01,rxbf_tile,signoff,56.8,0,9.1,0,0,18352,3647,b74fce2,whole sign-off PASS
 top-route-03,rxbf_top,final,21.3,0,11.0,0,0,15515,1919.7,uncommitted,scan flops after the last tile; M5 straps 0.6 um; M8 straps 0.6 um; scan entries on M6-M7; tile pin spread 8.6 ps SS and 4.7 ps FF
 top-signoff-01,rxbf_top,signoff,66.3,0,11.9,0,933,14571,1884,90e53c1,whole sign-off FAIL: ir 2.69%, drc M6.W.2, equiv/rtl scan inputs
+top-signoff-02,rxbf_top,signoff,12.5,0,13.3,0,0,15515,1919.7,uncommitted,whole sign-off PASS on top-route-03; IR 1.72% VSS; no DRC rule beyond the stock ones

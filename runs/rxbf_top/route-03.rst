@@ -1,7 +1,7 @@
 top-route-03: scan entries as in the RTL, a stronger grid at the array centre
 =============================================================================
 
-The first whole sign-off of top-route-02 (``signoff-01``) found three faults that the flow had
+The first whole sign-off of top-route-02 (top-signoff-01) found three faults that the flow had
 not seen. We fixed each on a scratch build from a clean checkout before taking them into the
 main build.
 

@@ -42,7 +42,7 @@ power, workload                         58.2 mW
 beam sums per 1,000 cycles              1,000
 ======================================  ==================
 
-The causes and their fixes are in top-route-03: the M5 straps of the grid widened and doubled,
-the M8 straps narrowed to 0.6 um so that the stacks' M6 pads stay under the width limit, feed
-points across each bump, and the top's scan flops placed after the last tile of each chain so
-that every tile input is wired as in the RTL.
+The causes and their fixes are in top-route-03: the M5 straps of the grid widened from 0.12 to
+0.6 um, the M8 straps narrowed to 0.6 um so that the stacks' M6 pads stay under the width limit,
+feed points across each bump, and the top's scan flops placed after the last tile of each chain
+so that every tile input is wired as in the RTL.
