@@ -164,5 +164,4 @@ synthesized and routed netlists included. The top's first whole sign-off (top-si
 top-route-02) passed its bench, coverage, mutants, timing, crossings, gate-level and layout checks,
 and found three faults: 2.69% IR drop against the top's 2%, M6 width markers at the grid's
 M5-to-M8 stacks, and tile scan inputs rewired against the RTL. The layout of top-route-03 fixes
-all three; its whole sign-off is recorded in ``runs/`` when it ends, and until then the fixes rest
-on partial runs and the grid analysis repeated by hand.
+all three, and its whole sign-off (top-signoff-02) passed.

@@ -185,8 +185,8 @@ Known limits
 - The block does not check the 32-cycle spacing of ``smp_strobe``.
 - Writes are dropped while armed, so a line's load can start only after the previous line has
   been taken.
-- The block is not signed off. The tile passed its whole sign-off (tile-signoff-01). The top's
-  first whole sign-off found three faults that top-route-03 fixes, and flat timing across the
+- The block is not signed off as a whole. The tile (tile-signoff-01) and the top
+  (top-signoff-02) each passed their whole sign-off, but flat timing across the
   hierarchy misses by 3.8 ps of setup on one sample-bus input. ``signoff/pending`` and the
   README give the current figures, and ``design_review.rst`` lists what has run for each review
   finding.
