@@ -146,8 +146,9 @@ module four_state_tb;
 
     ring_bytes('{8'h40, 8'h00, 8'(WINDOW_START), 8'h00});
     ring_bytes('{8'h40, 8'h01, 8'(WINDOW_LENGTH), 8'h00});
+    // armed rises once the ARM has come back through the 16 tiles
     ring_bytes('{8'h50, 8'h00});
-    repeat (8) @(posedge ring_clk);
+    repeat (24) @(posedge ring_clk);
 
     frames(1, 1'b1);
     frames(LINE_FRAMES, 1'b0);

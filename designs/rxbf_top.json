@@ -64,6 +64,9 @@
       "+test=control",
       "+test=swap_armed_low",
       "+test=limits",
+      "+test=steep",
+      "+test=idle_swap",
+      "+test=arm_race",
       "+test=workload"
     ]
   },

@@ -7,7 +7,11 @@ only the requirements and the plan. They worked concrete cases through it, recom
 and reported only faults they could show. Findings 1 to 10 changed the plan, and
 ``specification.rst`` describes the design after these fixes. Finding 11 is our own. The
 reference model found it in the line sequence of the RTL while the testbench cases were being
-generated. It leaves the architecture as it was and is handled by a host rule.
+generated, and it was first handled by a host rule.
+
+A second review of the plan, made in the same way after the first full pass, reported three more
+cases. One was finding 11 again, and the RTL now fixes it. Findings 12 and 13 are the other two.
+The specification had already closed both, and a directed bench run now shows each.
 
 .. list-table::
    :header-rows: 1
@@ -143,19 +147,54 @@ generated. It leaves the architecture as it was and is handled by a host rule.
        (tile-signoff-01). The routed top gives +66.3 ps setup at SS and +11.9 ps hold at FF in
        sign-off (top-signoff-01).
    * - 11
-     - The bridge raises armed two ``ring_clk`` edges after the ARM, while the bytes sent just
-       ahead of it are still on their way down the chain. The host sends the CORNER packet of
-       grid point (4, 4), then ARM, and the array fires 4 frames (114 ns) later. Tile 15 (ring
-       position 12) takes the last byte of that seed 12 ``ring_clk`` cycles (240 ns) after armed
-       rises, so the swap loads a seed whose A1[23:18] is still the previous line's, and no flag
-       shows it.
+     - The bridge raised armed two ``ring_clk`` edges after the ARM, while the bytes sent just
+       ahead of it were still on their way down the chain. The host sends the last seed packet,
+       for a corner of ``u_tile_12`` (last in the chain), then ARM, and the array fires a few
+       frames later. ``u_tile_12`` takes the last bytes of that seed up to 15 ``ring_clk`` cycles
+       after armed rises, so the swap loads a seed that is partly the previous line's, and no flag
+       shows it. Tiles have no armed input, so the late write also breaks the rule that qualifies
+       the shadow crossing.
      - high
-     - None in the RTL. The host must leave the gap between ARM and trigger that
-       ``interface.rst`` (Arming) gives. Holding the armed level to the core back until the ARM
-       has passed the chain would remove the rule.
-     - The case generator keeps this gap in every top case, so every bench run obeys the rule.
-       No run drives a trigger inside the gap.
-     - Open in the RTL. The host rule is in place.
+     - The bridge refuses writes from the ARM's acceptance on and forwards the ARM, and sets armed
+       only when that ARM comes back from the last tile. It counts the ARMs in flight, so a
+       refused ARM ahead of it is not taken for its own. A trigger before armed has crossed is
+       ignored and counted.
+     - Bench run ``arm_race``: line 1's load ends on a corner of ``u_tile_12``, the trigger comes
+       in the first frame after the ARM and must be ignored, and the next one starts line 1 bit
+       exact. On the RTL before the fix the early trigger started line 1 and its sums were wrong
+       from the first word.
+     - Fixed in the RTL. ``arm_race`` passes, and failed before the fix.
+   * - 12
+     - The 25 corner points are shared between tiles, so the corner delays cover the steering
+       delay of the whole array, not of one patch. At LINE_DEPTH 16 (delay 1 to 12 samples),
+       steering that adds 8 samples per patch puts the corner columns at 2, 10, 18, 26 and 34
+       samples. Only tile column 0 fits, the others are clamped for most or all of their
+       elements, and the model clamps the same way, so bit-exact tests still pass.
+     - high
+     - Each tile has a coarse offset per beam (OFFSET packet, 64 bytes a line, counted in the
+       ring load), which it subtracts from the interpolated delays before the clamp. The
+       specification had it before the RTL was written.
+     - Model unit test ``test_steep_steering_needs_tile_offsets`` at LINE_DEPTH 16 and 24: at 36
+       degrees no delay is clamped with the tiles' own offsets, and 12,122 of 32,768 are with one
+       offset for all tiles (20,436 at LINE_DEPTH 16). Bench run ``steep`` at 36 degrees, bit exact, whose generator refuses a
+       clamped delay.
+     - Already handled. Both pass.
+   * - 13
+     - The top pulses the tile clocks for one cycle at the swap, but ``seq_swap`` is registered
+       on the same gated branch, so the tile never samples it. With W = 1,000 the swap stays
+       pending until the pre-roll, 28 us later, by which time the host has loaded line k+1 into
+       the shadows, and line k runs with line k+1's seeds. With W near 20 the pre-roll comes
+       first, so short tests pass.
+     - high
+     - The tile clocks run for 8 cycles from the swap. The swap pulse passes the column registers
+       and the tile's input register and loads the active copies within 7, so ``seq_swap`` is 0
+       again in every register of the branch when the clocks stop. The ring can write a shadow
+       only after taken has crossed, armed has cleared and the next write packet has reached a
+       tile, at least 5 ``ring_clk`` edges (100 ns) after the swap.
+     - Bench run ``idle_swap``: line 0 with W = 300, the next line loaded right after the swap
+       and long before line 0's pre-roll, both lines bit exact. With the clock burst cut to one
+       cycle (a trial edit, not kept) line 0's sums are wrong.
+     - Already handled. ``idle_swap`` passes, and fails with the one-cycle burst.
 
 All seven runs of the top testbench and the three of the tile testbench pass on the RTL in
 Verilator and in the project's four-state simulator (``tools/README.rst``), and the model's 17

@@ -360,8 +360,8 @@ The bridge registers the stream at the top's ``ring_in`` and forwards it into ti
 passes it on with one ``ring_clk`` of delay and takes the payload of the packets addressed to it
 as the bytes pass. The bridge drives ``ring_out`` from the output of tile 12, the last in ring
 order, so a byte on ``ring_in`` in cycle c is on ``ring_out`` in cycle c + 19. Bytes come back in
-the order sent, with two changes: write packets dropped while armed do not come back, and the
-payload of a READ comes back filled in.
+the order sent, with two changes: write packets dropped while armed or arming do not come back,
+and the payload of a READ comes back filled in.
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +502,8 @@ A core reset clears them.
      - Meaning
    * - 0
      - armed
-     - set by a successful ARM, cleared when the bridge sees taken or by a ring reset
+     - set by a successful ARM, cleared when the bridge sees taken or by a ring reset. It reads 1
+       from the ARM's acceptance on, while the ARM still travels round the chain (see Arming)
    * - 1
      - taken
      - the core's taken level, as synchronized into ``ring_clk``
@@ -539,7 +540,7 @@ A core reset clears them.
    * - 4
      - refused, CUT or BAD is set
    * - 5
-     - refused, already armed, or taken (synchronized) still high
+     - refused, already armed or arming, or taken (synchronized) still high
 
 Each ARM writes the code. A refused ARM writes the lowest code whose condition holds and leaves
 armed as it was. An ARM for which no condition holds sets armed and writes 0. CLEAR clears CUT,
@@ -548,15 +549,18 @@ BAD, REFUSED and the code. It does not change armed.
 Arming
 ------
 
-The bridge sets armed at the second ``ring_clk`` edge after the ARM's last byte is on
-``ring_in``, and drops write packets from the next byte on. It does not wait for the bytes sent
-ahead of the ARM, which take up to 19 ``ring_clk`` cycles to reach the shadows of the last tile in
-the chain.
+The bridge accepts an ARM at the second ``ring_clk`` edge after its last byte is on ``ring_in``,
+and drops write packets from the next byte on. It forwards the ARM into the chain like any other
+packet and sets armed at the 19th edge, when the same ARM leaves on ``ring_out``. By then every
+byte sent ahead of the ARM has reached the shadows of the last tile in the chain. From acceptance
+to that edge the bridge is arming: STATUS bit 0 reads 1, writes are dropped and another ARM is
+refused with code 5, but armed_s is still low. armed reaches the trigger decision at most three
+``clk`` cycles after it is set.
 
-The host must therefore put the last byte of an ARM on ``ring_in`` at least 24 frames (about
-686 ns) before the cycle of the ``smp_strobe`` that carries the trigger for that line. A trigger
-that comes sooner can start the line with seeds, offsets or weights that are partly from the
-previous configuration, and no flag shows it.
+A trigger before that is ignored and counted in IGNORED, and never starts a line with shadows that
+are still being written. To have a trigger accepted, the host puts the last byte of the ARM on
+``ring_in`` at least 34 ``ring_clk`` cycles and at least 24 frames (686 ns) before the cycle of the
+``smp_strobe`` that carries it.
 
 Reads
 -----
@@ -620,17 +624,19 @@ Where requests meet
    * - Trigger while the core reset is asserted
      - Neither accepted nor counted.
    * - Trigger sooner after an ARM than Arming allows
-     - Not allowed. The line may start with partly old shadows, and no flag shows it.
+     - Ignored and counted in IGNORED while armed_s is still low. The line starts with the next
+       trigger after armed_s has risen.
    * - ARM and a write packet
      - Packets are serial at the bridge, so their order decides. A write ahead of the ARM is
        forwarded and lands in the shadows, and a write after the ARM is dropped.
-   * - Write packet (CORNER, APOD, OFFSET, TOPWR) while armed
+   * - Write packet (CORNER, APOD, OFFSET, TOPWR) while armed or arming
      - Dropped at the bridge. It is not forwarded, does not come back on ``ring_out``, changes no
        register, and sets REFUSED.
    * - Write packet while armed that is also cut
      - Dropped, and sets both REFUSED and CUT.
-   * - ARM while armed, or while taken (synchronized) is high
-     - Refused with code 5. armed stays as it was.
+   * - ARM while armed or arming, or while taken (synchronized) is high
+     - Refused with code 5. armed stays as it was. A refused ARM is still forwarded round the
+       chain, and the bridge does not take its return for that of the accepted ARM.
    * - ARM with more than one failing condition
      - Refused with the lowest code that applies.
    * - Successful ARM while an error code stands

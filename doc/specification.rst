@@ -436,6 +436,11 @@ The weights sum to 64, so S/64 is the element delay in u and S/256 is in eighths
 floor rounds toward minus infinity (an arithmetic shift). O_b is the tile's coarse offset for
 beam b, 8-bit signed, in whole samples.
 
+The 25 corner points are shared by the tiles around them, so the corner delays span the steering
+delay of the whole array and not of one patch. At 36 degrees of azimuth the delay grows by about 8
+samples per patch, 32 samples across the array, while one patch spans about 6. The offsets take
+each tile's coarse part out, so that only the spread within the patch must fit the line.
+
 E1 is T/4 - 8 O_b in eighths of a sample, so the tile reads each element G - O_b samples further
 back than the age of its echo. The host picks O_b per tile and beam to put the patch's delays in
 the middle of the usable range, which makes G - O_b the coarse delay of that patch. The patch sum
@@ -648,9 +653,10 @@ Line sequence
 The host loads the next line's configuration into the shadow registers over the ring and then
 arms. A line then runs as follows.
 
-#. The bridge sets armed as soon as the ARM's last byte arrives, and drops write packets from the
-   next byte on. armed crosses into ``clk`` through a two-flop synchronizer as armed_s. It does
-   not wait for the bytes ahead of the ARM to reach the tiles (see Register ring).
+#. The bridge accepts the ARM when its last byte arrives, drops write packets from the next byte
+   on, and forwards the ARM into the chain. It sets armed only when that ARM comes back from the
+   last tile, since every byte sent ahead of it has then reached its shadows (see Register ring).
+   armed crosses into ``clk`` through a two-flop synchronizer as armed_s.
 #. A frame with both ``smp_strobe`` and ``smp_line`` is a trigger, decided in the cycle after the
    strobe. It is accepted when armed_s is high, taken is low, no accepted line waits for its swap
    and no window is running. A window runs until its last sample (index W + N - 1) has been
@@ -662,7 +668,10 @@ arms. A line then runs as follows.
    tiles with their clocks enabled, copies the W and N shadows into the active copies, raises
    taken and counts LINES. If it is low, the line is not started and DROPPED counts it.
 #. taken crosses into ``ring_clk`` through a two-flop synchronizer. The bridge clears armed when
-   it sees taken, and the core clears taken when it sees armed_s low.
+   it sees taken, and the core clears taken when it sees armed_s low. The tiles take the swap
+   within 7 cycles of it, while their clocks still run, and the ring can't write a shadow until
+   taken has crossed, armed has cleared and the next write packet has reached a tile, which is at
+   least 5 ``ring_clk`` edges later.
 #. The tile clocks run in whole clock frames, each from cycle 6 after a strobe to cycle 5 after
    the next. A line keeps them on from clock frame W - LINE_DEPTH - 2 to W + N + 1, so that the
    delay lines hold ages up to LINE_DEPTH - 2 for the first output sample and the last sum
@@ -701,12 +710,13 @@ serve the bridge. While armed, the bridge drops all write packets. The packet fo
 byte by byte in ``interface.rst``.
 
 A byte passes the bridge's input and chain registers, one register per tile and the bridge's
-output register. armed is set as soon as the ARM reaches the bridge's parser, so with the
-latencies given in ``interface.rst`` (Register ring, Arming) the configuration bytes just ahead of
-the ARM can land in the last tile up to 15 ``ring_clk`` cycles (300 ns, about 11 frames) after
-armed rises. A swap in that time would copy shadows that are partly from the previous
-configuration. The RTL does not hold armed back until the ARM has passed the chain, so the host
-keeps the gap between ARM and trigger that ``interface.rst`` requires.
+output register. A configuration byte lands in the last tile of the chain 17 ``ring_clk`` edges
+after it reached the bridge's parser. The bridge therefore does not set armed when it accepts an
+ARM, but when the same ARM returns from the last tile, 17 edges later, and refuses writes from the
+acceptance on. A swap can then never copy a shadow that is still being written, however soon the
+trigger follows the ARM. A trigger before armed has crossed into ``clk`` is ignored and counted.
+An ARM that was refused just before the accepted one may still be in the chain, so the bridge
+counts the ARMs in flight and waits for its own.
 
 Bytes per line and line period
 ------------------------------
@@ -758,8 +768,8 @@ Bytes per line and line period
 
 The handshake adds about 1.7 us to a load. Armed clears two synchronizer delays after the swap,
 the host reads STATUS to see it clear and reads it again to confirm the arm (each READ returns
-after about 23 ``ring_clk`` cycles), and the ARM must precede the trigger by the gap of
-``interface.rst`` (Arming). A line's load starts when the previous line has been taken, which is
+after about 23 ``ring_clk`` cycles), and a trigger is accepted only from the time given in
+``interface.rst`` (Arming) after the ARM. A line's load starts when the previous line has been taken, which is
 at its trigger, so it overlaps that line's window. The minimum line period is the larger of the
 load time and the window (W + N samples) plus the transmit gap. The load is about 16.2 us, or
 27.7 us with new apodization, which is 567 or 970 samples at 35 MS/s. A line of W = 40 and
@@ -1059,8 +1069,9 @@ synchronizer or is qualified by one, and its maximum delay is bounded to one ``c
      - Gray code, two-flop synchronizer per bit
    * - shadows to active copies and tracker seeds
      - ring to core
-     - qualified by armed, since no write enters the chain while armed, ``seq_swap`` follows
-       armed_s, and the host's gap between ARM and trigger lets the last writes land first
+     - qualified by armed, since armed rises only after the last write ahead of the ARM has
+       landed, no write enters the chain from the ARM until taken clears armed, and ``seq_swap``
+       follows armed_s
 
 
 Threshold voltages and power

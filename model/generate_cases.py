@@ -11,7 +11,8 @@ from rxbf_model.arithmetic import check_line_depth, tile_line
 from rxbf_model.case_files import READ_QUIET, TileCase, TopCase
 from rxbf_model.host import (
     DROPPED, GLOBAL_DELAY, IGNORED, LINES, OFFSET, STATUS, WLEN, WSTART,
-    apod_packet, apodization, arm_packet, beam_direction, centred_offsets, clear_packet, corner_packet,
+    apod_packet, apodization, arm_packet, beam_direction, centred_offsets, clamped_delays, clear_packet,
+    corner_packet,
     flat_seed, line_load, line_seeds, offset_packet, read_packet, tile_corner_points, tile_offsets,
     tile_weights, topwr_packet,
 )
@@ -33,6 +34,7 @@ AMPLITUDES = (380, 260, 330, 210, 300, 240, 350, 280)
 ANGLE0 = (0.0, 0.0)
 ANGLE1 = (20.0, 0.0)
 ANGLE2 = (-25.0, 15.0)
+ANGLE_STEEP = (36.0, 0.0)   # delay grows by about 8 samples per patch
 
 
 def package_line_depth():
@@ -291,6 +293,80 @@ def swap_armed_low(line_depth):
     case.reads(first2 + case.swap_quiet + 4, [LINES, IGNORED, DROPPED, STATUS])
     case.finish(first2 + start + length1 + 8)
     fill_samples(case, 107)
+    return case
+
+
+def steep(line_depth):
+    case = TopCase("steep", line_depth, RING_FAST)
+    start, length = 400, 64
+    seeds, offsets = line_config(ANGLE_STEEP, start, length, line_depth)
+
+    # The 25 shared corner points span the whole array's steering delay. Each tile fits its own
+    # part of it into the line with its coarse offsets, which one offset for all tiles can't do.
+    if clamped_delays(seeds, offsets, length, line_depth):
+        raise ValueError("steep: delays clamped with the tiles' own offsets")
+    common = [[round(sum(pair[beam] for pair in offsets) / 16) for beam in range(2)]] * 16
+    if not clamped_delays(seeds, common, length, line_depth):
+        raise ValueError("steep: the steering fits without per-tile offsets")
+
+    loaded = case.burst(2, full_load(seeds, offsets, apodization("hamming"), (start, length)))
+    first = loaded + case.arm_margin
+    case.trigger(first, echoes(ANGLE_STEEP, start, length))
+    case.finish(first + start + length + 8)
+    fill_samples(case, 109)
+    return case
+
+
+def idle_swap(line_depth):
+    case = TopCase("idle_swap", line_depth, RING_FAST)
+    start0, length0 = 300, 16
+    start1, length1 = line_depth + 4, 16
+    seeds0, offsets0 = line_config(ANGLE1, start0, length0, line_depth)
+    loaded = case.burst(2, full_load(seeds0, offsets0, apodization("hamming"), (start0, length0)))
+    first0 = loaded + case.arm_margin
+    case.trigger(first0, echoes(ANGLE1, start0, length0))
+
+    # The tiles stay stopped from the swap to line 0's pre-roll, and the next line is loaded in
+    # that gap as soon as line 0 is taken. A swap left pending would load it into line 0.
+    seeds1, offsets1 = line_config(ANGLE2, start1, length1, line_depth)
+    packets = full_load(seeds1, offsets1, apodization("tukey"), (start1, length1))
+    armed = case.burst(first0 + case.swap_quiet, packets)
+    if armed >= first0 + start0 - line_depth - 2:
+        raise ValueError("idle_swap: the next line's load must end before line 0's pre-roll")
+
+    first1 = first0 + start0 + length0
+    case.trigger(first1, echoes(ANGLE2, start1, length1))
+    case.reads(first1 + case.swap_quiet + 4, [LINES, IGNORED, DROPPED, STATUS])
+    case.finish(first1 + start1 + length1 + 8)
+    fill_samples(case, 110)
+    return case
+
+
+def arm_race(line_depth):
+    case = TopCase("arm_race", line_depth, RING_FAST)
+    start, length = line_depth + 4, 32
+    seeds0, offsets0 = line_config(ANGLE1, start, length, line_depth)
+    loaded = case.burst(2, full_load(seeds0, offsets0, apodization("hamming"), (start, length)))
+    first0 = loaded + case.arm_margin
+    case.trigger(first0, echoes(ANGLE1, start, length))
+
+    # Line 1 ends its load on a corner of u_tile_12, the last tile in the chain, and is fired
+    # right after its ARM, while those bytes are still on their way. The trigger must be ignored,
+    # and the next one starts the line with every shadow written.
+    seeds1, offsets1 = line_config(ANGLE2, start, length, line_depth)
+    late = (1, 4, 1)
+    packets = line_load(None, offsets1)
+    packets += [corner_packet(*point, seed) for point, seed in sorted(seeds1.items()) if point != late]
+    packets += [corner_packet(*late, seeds1[late]), arm_packet()]
+    armed = case.burst(first0 + case.swap_quiet, packets)
+    if armed <= first0 + start + length + 4:
+        raise ValueError("arm_race: line 0 must have drained before the early trigger")
+    case.trigger(armed)
+    first1 = armed + case.arm_margin
+    case.trigger(first1, echoes(ANGLE2, start, length))
+    case.reads(first1 + case.swap_quiet + 4, [LINES, IGNORED, DROPPED, STATUS])
+    case.finish(first1 + start + length + 8)
+    fill_samples(case, 111)
     return case
 
 
@@ -629,7 +705,8 @@ def check_toggles(case, length=1200):
 
 def build(line_depth, output, names=None):
     check_line_depth(line_depth)
-    top = [workload, core_reset, ring_reset, back_to_back, control, swap_armed_low, limits]
+    top = [workload, core_reset, ring_reset, back_to_back, control, swap_armed_low, limits, steep,
+           idle_swap, arm_race]
     tiles = [tile_workload, tile_limits, tile_ring]
     total_cycles = 0
     for maker in top:

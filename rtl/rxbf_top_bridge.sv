@@ -83,6 +83,8 @@ module rxbf_top_bridge
   assign packet_start = in_valid && expect_opcode;
 
   // REFUSED WRITES
+  // Writes are refused from the accepted ARM on, while it still travels round the chain.
+  logic arming;
   logic write_opcode;
   logic refuse;
   logic dropping;
@@ -90,7 +92,7 @@ module rxbf_top_bridge
 
   assign write_opcode = (in_byte == OPCODE_CORNER) || (in_byte == OPCODE_APOD)
                      || (in_byte == OPCODE_OFFSET) || (in_byte == OPCODE_TOPWR);
-  assign refuse = packet_start && armed && write_opcode;
+  assign refuse = packet_start && (armed || arming) && write_opcode;
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
@@ -193,10 +195,59 @@ module rxbf_top_bridge
       arm_check = 3'd3;
     end else if (cut_flag || bad_flag) begin
       arm_check = 3'd4;
-    end else if (armed || taken_sync) begin
+    end else if (armed || arming || taken_sync) begin
       arm_check = 3'd5;
     end else begin
       arm_check = 3'd0;
+    end
+  end
+
+  // RETURNING ARM
+  // An accepted ARM raises armed only when it comes back from the last tile, since every byte
+  // sent ahead of it has then reached its shadows. ARMs refused just before it may still be in
+  // the chain, so the bridge counts the ARMs in flight and skips those ahead of the accepted one.
+  logic [7:0] return_opcode;
+  logic       return_done;
+  logic       arm_returned;
+  logic [3:0] arms_in_chain;
+  logic [3:0] arms_ahead;
+
+  rxbf_ring_parser u_return_parser (
+    .clk           (ring_clk),
+    .rst_n         (rst_n),
+    .byte_in       (chain_out),
+    .valid_in      (chain_out_valid),
+    .opcode        (return_opcode),
+    .address       (),
+    .payload_valid (),
+    .payload_index (),
+    .packet_done   (return_done),
+    .cut           (),
+    .bad           ()
+  );
+
+  assign arm_returned = return_done && (return_opcode == OPCODE_ARM);
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      arms_in_chain <= 4'd0;
+    end else if (arm_request && !arm_returned) begin
+      arms_in_chain <= arms_in_chain + 4'd1;
+    end else if (arm_returned && !arm_request) begin
+      arms_in_chain <= arms_in_chain - 4'd1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      arming <= 1'b0;
+      arms_ahead <= 4'd0;
+    end else if (arm_request && (arm_check == 3'd0)) begin
+      arming <= 1'b1;
+      arms_ahead <= arms_in_chain - {3'd0, arm_returned};
+    end else if (arming && arm_returned) begin
+      arming <= (arms_ahead != 4'd0);
+      arms_ahead <= arms_ahead - 4'd1;
     end
   end
 
@@ -208,7 +259,7 @@ module rxbf_top_bridge
       refused_flag <= 1'b0;
       arm_code <= 3'd0;
     end else begin
-      if (arm_request && (arm_check == 3'd0)) begin
+      if (arming && arm_returned && (arms_ahead == 4'd0)) begin
         armed <= 1'b1;
       end else if (taken_sync) begin
         armed <= 1'b0;
@@ -243,7 +294,8 @@ module rxbf_top_bridge
   logic        read_low_byte;
   logic        read_high_byte;
 
-  assign status = {8'(LINE_DEPTH), arm_code, refused_flag, bad_flag, cut_flag, taken_sync, armed};
+  // The host sees an accepted ARM as armed at once, before the line can be started.
+  assign status = {8'(LINE_DEPTH), arm_code, refused_flag, bad_flag, cut_flag, taken_sync, armed || arming};
   assign read_low_byte = payload_valid && (opcode == OPCODE_READ) && (payload_index == 5'd0);
   assign read_high_byte = payload_valid && (opcode == OPCODE_READ) && (payload_index == 5'd1);
 

@@ -14,7 +14,7 @@ from rxbf_model.arithmetic import (  # noqa: E402
 )
 from rxbf_model.case_files import TopCase  # noqa: E402
 from rxbf_model.host import (  # noqa: E402
-    WLEN, WSTART, apodization, arm_packet, beam_direction, corner_position,
+    WLEN, WSTART, apodization, arm_packet, beam_direction, clamped_delays, corner_position,
     corner_seed, exact_path, flat_seed, line_load, line_seeds, nearest_path, quantized_geometry,
     tile_corner_points, tile_offsets, topwr_packet,
 )
@@ -290,3 +290,44 @@ def test_ring_reset_inside_the_trigger_frame():
     # At cycle 0 and a 4 ns ring, armed_s can fall before or after the trigger decision.
     with pytest.raises(ValueError, match="depends on RTL timing"):
         run_scenario(swap_with_ring_reset(4000.0, 0))
+
+
+# STEEP STEERING
+
+@pytest.mark.parametrize("line_depth", [16, 24])
+def test_steep_steering_needs_tile_offsets(line_depth):
+    # 36 degrees adds about 8 samples of delay per patch, and the shared corner points carry all of it.
+    directions = [beam_direction(34.5, 0.0), beam_direction(37.5, 0.0)]
+    start, length = 400, 64
+    seeds = line_seeds(directions, start)
+    offsets = tile_offsets(directions, start, length, line_depth)
+    assert clamped_delays(seeds, offsets, length, line_depth) == 0
+    common = [[round(sum(pair[beam] for pair in offsets) / 16) for beam in range(2)]] * 16
+    assert clamped_delays(seeds, common, length, line_depth) > 1000
+
+
+# ARMING
+
+def early_trigger(gap):
+    """A trigger `gap` frames after the ARM's last byte, then another after the arm margin."""
+    line_depth = 24
+    start, length = line_depth + 4, 16
+    directions = [beam_direction(10, 5), beam_direction(13, 5)]
+    seeds = line_seeds(directions, start)
+    offsets = tile_offsets(directions, start, length, line_depth)
+    case = TopCase("early", line_depth, 4000.0)
+    armed = case.burst(2, line_load(seeds, offsets, apodization(), (start, length)) + [arm_packet()], idle=0)
+    case.trigger(armed + gap)
+    case.trigger(armed + case.arm_margin)
+    case.finish(armed + case.arm_margin + start + length + 8)
+    return case.scenario()
+
+
+def test_trigger_waits_for_the_arm_to_return():
+    # The ARM comes back from the chain 19 ring_clk cycles (76 ns at 4 ns) after its last byte.
+    early = run_scenario(early_trigger(0))
+    assert [line.first_frame for line in early.lines] == [early.scenario.triggers[1]]
+    assert early.counters == [1, 1, 0]
+    late = run_scenario(early_trigger(4))
+    assert [line.first_frame for line in late.lines] == [late.scenario.triggers[0]]
+    assert late.counters == [1, 1, 0]

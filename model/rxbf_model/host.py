@@ -182,6 +182,22 @@ def centred_offsets(seeds, window_length, line_depth):
     return offsets
 
 
+def clamped_delays(seeds, offsets, window_length, line_depth):
+    """Element delays of a line outside 1 to LINE_DEPTH - 4 samples, over tiles, beams and samples."""
+    check_line_depth(line_depth)
+    points = sorted(seeds)
+    column = {point: index for index, point in enumerate(points)}
+    snapshots = tracker_snapshots(np.array([seeds[point] for point in points]),
+                                  [32 * k for k in range(window_length)])
+    count = 0
+    for tile in range(16):
+        for beam in range(2):
+            corners = snapshots[:, [column[(gx, gy, beam)] for gx, gy in tile_corner_points(tile)]]
+            delays = ((corners @ ELEMENT_WEIGHTS.T + 128) >> 8) - 8 * offsets[tile][beam]
+            count += int(np.sum((delays < 8) | (delays > 8 * (line_depth - 4) + 7)))
+    return count
+
+
 # APODIZATION
 
 def apodization(kind="hamming", peak=255):

@@ -90,6 +90,8 @@ class Sequencer:
         self.parser = PacketParser()
         self.dropping = False
         self.armed = 0
+        self.arming = 0                    # an accepted ARM still on its way round the chain
+        self.arm_epoch = 0
         self.flags = {"cut": 0, "bad": 0, "refused": 0}
         self.error_code = 0
         self.window_shadow = [None, None]
@@ -201,6 +203,8 @@ class Sequencer:
     def ring_reset(self):
         self.parser.reset()
         self.dropping = False
+        self.arming = 0
+        self.arm_epoch += 1
         self.set_armed(0)
         self.flags = {"cut": 0, "bad": 0, "refused": 0}
         self.error_code = 0
@@ -218,7 +222,7 @@ class Sequencer:
         for event in self.parser.feed(valid, value):
             kind = event[0]
             if kind == "start":
-                self.dropping = self.armed == 1 and event[1] in FORWARDED
+                self.dropping = (self.armed or self.arming) and event[1] in FORWARDED
                 if self.dropping:
                     self.flags["refused"] = 1
             elif kind == "unknown":
@@ -233,7 +237,7 @@ class Sequencer:
                     self.forward(edge, event[1], event[2], event[3], event[4])
             elif kind == "end":
                 if not self.dropping:
-                    self.packet_end(number, event[1], event[2], event[3])
+                    self.packet_end(number, edge, event[1], event[2], event[3])
                 self.dropping = False
             elif kind == "cut":
                 opcode, payload = event[1], event[3]
@@ -255,7 +259,7 @@ class Sequencer:
                 return
         self.shadows[tile].write(target, value)
 
-    def packet_end(self, number, opcode, address, payload):
+    def packet_end(self, number, edge, opcode, address, payload):
         if opcode == TOPWR:
             if address in (WSTART, WLEN):
                 self.window_shadow[address] = payload[0] | payload[1] << 8
@@ -263,9 +267,9 @@ class Sequencer:
             self.flags = {"cut": 0, "bad": 0, "refused": 0}
             self.error_code = 0
         elif opcode == ARM:
-            self.arm(number)
+            self.arm(number, edge)
 
-    def arm(self, number):
+    def arm(self, number, edge):
         start, length = self.window_shadow
         if start is None or length is None:
             raise ValueError("ARM with WSTART or WLEN never written")
@@ -278,7 +282,7 @@ class Sequencer:
             failures.append(3)
         if self.flags["cut"] or self.flags["bad"]:
             failures.append(4)
-        if self.armed:
+        if self.armed or self.arming:
             raise ValueError("ARM while armed: the outcome is left open")
         if self.taken_synced:
             failures.append(5)
@@ -290,8 +294,16 @@ class Sequencer:
             return
         if self.error_code:
             raise ValueError("ARM accepted with an error code standing: CLEAR first")
-        self.set_armed(1)
+        # armed rises when the ARM comes back from the last tile, after the last write ahead of it
+        self.arming = 1
+        returned = edge + len(SNAKE) + self.timing.tile_delay + 1
+        self.schedule(self.ring_edge(returned), self.arm_return, self.arm_epoch)
         self.arms.append((number, self.now, 0))
+
+    def arm_return(self, epoch):
+        if epoch == self.arm_epoch and self.arming:
+            self.arming = 0
+            self.set_armed(1)
 
     def taken_sync(self, value):
         self.taken_synced = value
@@ -312,7 +324,7 @@ class Sequencer:
                 raise ValueError("READ of WSTART or WLEN before it was written")
         elif address == STATUS:
             value = (
-                self.armed
+                (self.armed | self.arming)
                 | self.taken_synced << 1
                 | self.flags["cut"] << 2
                 | self.flags["bad"] << 3
