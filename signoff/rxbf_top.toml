@@ -74,7 +74,7 @@ reason = "The status counters count on clk in Gray code, so at most one bit chan
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.start_shadow*", "u_bridge.length_shadow*"]
-reason = "The window start and length shadows are written on ring_clk only while armed is low, and the sequencer copies them to its active registers on clk only in a swap, which it starts only while the synchronised armed is high."
+reason = "The window start and length shadows are written on ring_clk only while armed is low and no accepted ARM is on its way round the chain, and the sequencer copies them to its active registers on clk only in a swap, which it starts only while the synchronised armed is high."
 
 # SCAN
 [[inserted]]
