@@ -123,6 +123,13 @@ foreach name [concat $spine $roots] {
 set_dont_touch [get_cells [concat $spine $roots]]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $spine] -filter "direction == output"]]
 
+# The sixteen segments of each kind run side by side in the channels. Each gets double width and
+# spacing, so that its resistance and its neighbours' coupling are alike in all spines.
+create_ndr -name spine -width [list [string map {- :} $setting(SPINE_LAYERS)] *2] -spacing [list [string map {- :} $setting(SPINE_LAYERS)] *2]
+foreach net [get_nets -of_objects [get_pins -of_objects [get_cells $spine] -filter "direction == output"]] {
+  assign_ndr -ndr spine -net [get_full_name $net]
+}
+
 # Where the router can hold nets to layers and lengths, the hook keeps each kind of spine segment
 # on the upper clock layers and at one length, so that detours do not undo the symmetry.
 run_hook clock_spines
