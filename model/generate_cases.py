@@ -63,6 +63,14 @@ def full_load(seeds, offsets, weights, window):
     return line_load(seeds, offsets, weights, window) + [arm_packet()]
 
 
+def fire_first_line(case, angle, window, seeds, offsets, weights):
+    """Load and arm a case's first line from frame 2 and fire it; returns its trigger frame."""
+    loaded = case.burst(2, full_load(seeds, offsets, weights, window))
+    first = loaded + case.arm_margin
+    case.trigger(first, echoes(angle, *window))
+    return first
+
+
 def ramp_seed(delay, fraction, span=1 << 20):
     """Seed whose T rises by about `fraction` per step: large increments make the sign test a
     first-order sigma-delta, so s = 0 (T + 1) comes at a nearly fixed rate over a short window."""
@@ -81,9 +89,7 @@ def workload(line_depth):
 
     # line 0: angle 1, with the throughput window
     seeds, offsets = line_config(ANGLE1, start, length, line_depth)
-    loaded = case.burst(2, full_load(seeds, offsets, apodization("tukey"), (start, length)))
-    first0 = loaded + case.arm_margin
-    case.trigger(first0, echoes(ANGLE1, start, length))
+    first0 = fire_first_line(case, ANGLE1, (start, length), seeds, offsets, apodization("tukey"))
     case.throughput_from = first0 + start + 100
 
     # line 1 loads during line 0 and on into the idle gap, where the tile clocks are stopped
@@ -114,9 +120,7 @@ def core_reset(line_depth):
     case = TopCase("core_reset", line_depth, RING_FAST)
     start, length0, length1 = line_depth + 8, 64, 32
     seeds, offsets = line_config(ANGLE1, start, length0, line_depth)
-    loaded = case.burst(2, full_load(seeds, offsets, apodization("hamming"), (start, length0)))
-    first0 = loaded + case.arm_margin
-    case.trigger(first0, echoes(ANGLE1, start, length0))
+    first0 = fire_first_line(case, ANGLE1, (start, length0), seeds, offsets, apodization("hamming"))
 
     # line 1 armed during line 0, so armed survives the core reset
     armed = case.burst(first0 + case.swap_quiet, [topwr_packet(WLEN, length1), arm_packet()])
@@ -141,9 +145,7 @@ def ring_reset(line_depth):
     start1, length1 = line_depth + 12, 32
     seeds0, offsets0 = line_config(ANGLE1, start0, length0, line_depth)
     weights = apodization("hamming")
-    loaded = case.burst(2, full_load(seeds0, offsets0, weights, (start0, length0)))
-    first0 = loaded + case.arm_margin
-    case.trigger(first0, echoes(ANGLE1, start0, length0))
+    first0 = fire_first_line(case, ANGLE1, (start0, length0), seeds0, offsets0, weights)
 
     # line 1: beam 0 steered to ANGLE2, beam 1 kept
     seeds2, offsets2 = line_config(ANGLE2, start1, length1, line_depth)
@@ -180,9 +182,7 @@ def back_to_back(line_depth):
     windows = [(line_depth + 8, 64), (line_depth + 4, 48), (line_depth + 4, 32)]
     seeds, offsets = line_config(ANGLE2, windows[0][0], windows[0][1], line_depth)
     weights = apodization("hamming")
-    loaded = case.burst(2, full_load(seeds, offsets, weights, windows[0]))
-    first = loaded + case.arm_margin
-    case.trigger(first, echoes(ANGLE2, *windows[0]))
+    first = fire_first_line(case, ANGLE2, windows[0], seeds, offsets, weights)
 
     # each next line is loaded during the window before it, with a shorter N
     changes = [apod_packet(5, 0, [255 - weight for weight in tile_weights(weights, 5, 0)]),
@@ -272,9 +272,7 @@ def swap_armed_low(line_depth):
     case = TopCase("swap_armed_low", line_depth, RING_FAST)
     start, length0, length1 = line_depth + 8, 32, 32
     seeds, offsets = line_config(ANGLE1, start, length0, line_depth)
-    loaded = case.burst(2, full_load(seeds, offsets, apodization("hamming"), (start, length0)))
-    first0 = loaded + case.arm_margin
-    case.trigger(first0, echoes(ANGLE1, start, length0))
+    first0 = fire_first_line(case, ANGLE1, (start, length0), seeds, offsets, apodization("hamming"))
     armed = case.burst(first0 + case.swap_quiet, [topwr_packet(WLEN, length1), arm_packet()])
 
     # back-to-back trigger accepted, ring reset in the same frame clears armed before the drain ends
@@ -309,9 +307,7 @@ def steep(line_depth):
     if not clamped_delays(seeds, common, length, line_depth):
         raise ValueError("steep: the steering fits without per-tile offsets")
 
-    loaded = case.burst(2, full_load(seeds, offsets, apodization("hamming"), (start, length)))
-    first = loaded + case.arm_margin
-    case.trigger(first, echoes(ANGLE_STEEP, start, length))
+    first = fire_first_line(case, ANGLE_STEEP, (start, length), seeds, offsets, apodization("hamming"))
     case.finish(first + start + length + 8)
     fill_samples(case, 109)
     return case
@@ -322,9 +318,7 @@ def idle_swap(line_depth):
     start0, length0 = 300, 16
     start1, length1 = line_depth + 4, 16
     seeds0, offsets0 = line_config(ANGLE1, start0, length0, line_depth)
-    loaded = case.burst(2, full_load(seeds0, offsets0, apodization("hamming"), (start0, length0)))
-    first0 = loaded + case.arm_margin
-    case.trigger(first0, echoes(ANGLE1, start0, length0))
+    first0 = fire_first_line(case, ANGLE1, (start0, length0), seeds0, offsets0, apodization("hamming"))
 
     # The tiles stay stopped from the swap to line 0's pre-roll, and the next line is loaded in
     # that gap as soon as line 0 is taken. A swap left pending would load it into line 0.
@@ -346,9 +340,7 @@ def arm_race(line_depth):
     case = TopCase("arm_race", line_depth, RING_FAST)
     start, length = line_depth + 4, 32
     seeds0, offsets0 = line_config(ANGLE1, start, length, line_depth)
-    loaded = case.burst(2, full_load(seeds0, offsets0, apodization("hamming"), (start, length)))
-    first0 = loaded + case.arm_margin
-    case.trigger(first0, echoes(ANGLE1, start, length))
+    first0 = fire_first_line(case, ANGLE1, (start, length), seeds0, offsets0, apodization("hamming"))
 
     # Line 1 ends its load on a corner of u_tile_12, the last tile in the chain, and is fired
     # right after its ARM, while those bytes are still on their way. The trigger must be ignored,
