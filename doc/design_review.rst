@@ -196,11 +196,13 @@ The specification had already closed both, and a directed bench run now shows ea
        cycle (a trial edit, not kept) line 0's sums are wrong.
      - Already handled. ``idle_swap`` passes, and fails with the one-cycle burst.
 
-All seven runs of the top testbench and the three of the tile testbench pass on the RTL in
-Verilator and in the project's four-state simulator (``tools/README.rst``), and the model's 17
-unit tests pass. The tile's whole sign-off passed (tile-signoff-01), its runs on the
-synthesized and routed netlists included. The top's first whole sign-off (top-signoff-01, on
-top-route-02) passed its bench, coverage, mutants, timing, crossings, gate-level and layout checks,
-and found three faults: 2.69% IR drop against the top's 2%, M6 width markers at the grid's
-M5-to-M8 stacks, and tile scan inputs rewired against the RTL. The layout of top-route-03 fixes
-all three, and its whole sign-off (top-signoff-02) passed.
+All ten runs of the top testbench and the three of the tile testbench pass on the RTL in
+Verilator and in the project's four-state simulator (``tools/README.rst``), and the model's 20
+unit tests pass. The tile's whole sign-off passed (tile-signoff-01, and again as tile-signoff-02
+on the same database), its runs on the synthesized and routed netlists included. The top's first
+whole sign-off (top-signoff-01, on top-route-02) passed its bench, coverage, mutants, timing,
+crossings, gate-level and layout checks, and found three faults: 2.69% IR drop against the top's
+2%, M6 width markers at the grid's M5-to-M8 stacks, and tile scan inputs rewired against the RTL.
+The layout of top-route-03 fixed all three, and its whole sign-off (top-signoff-02) passed. After
+the fix of finding 11, top-route-05 passed every check of top-signoff-03 but the record of its
+moved figures, and passed its whole sign-off with them recorded (top-signoff-04).

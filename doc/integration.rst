@@ -54,10 +54,9 @@ The host loads each line over the ring while the previous line runs. Its duty pe
 #. Send ARM.
 #. Read STATUS. If armed is set, the line will start at the next accepted trigger. Otherwise the
    arm error code gives the reason.
-#. Make sure that the trigger for this line comes no sooner after the ARM than ``interface.rst``
-   (Arming) allows. armed rises before the last configuration bytes have reached every tile, and
-   the block does not check the gap, so a trigger that comes too soon can start the line with part
-   of the previous configuration.
+#. Fire the line no sooner after the ARM than ``interface.rst`` (Arming) gives. The block takes
+   the ARM only once it has passed every tile, so an earlier trigger is ignored and counted in
+   IGNORED, and the line waits for the next one.
 
 The bytes per line and the resulting minimum line period are derived in ``specification.rst``
 (Register ring).
@@ -81,7 +80,7 @@ The bytes per line and the resulting minimum line period are derived in ``specif
      - A line was accepted but not started because armed had been cleared, usually by a ring
        reset. Reload and arm again.
    * - IGNORED grows
-     - A trigger came while not armed or inside the running window.
+     - A trigger came while not armed, too soon after the ARM, or inside the running window.
 
 After a ring reset the host rewrites the whole configuration, apodization included, before it
 arms, because a packet in flight at the reset may be partly written without a flag. LINES counts
@@ -176,17 +175,16 @@ ratio has not been measured.
 Known limits
 ============
 
-- The in-patch steering range is set by LINE_DEPTH. An element delay outside the usable range is
-  clamped without a flag, so the host must check it when it picks the offsets.
+- The in-patch steering range is set by LINE_DEPTH. The corner points are shared, so the host
+  picks each tile's coarse offsets to take out the array's steering delay. An element delay
+  outside the usable range is clamped without a flag, so the host must check it when it picks
+  the offsets.
 - ARM refuses a window outside the limits of the arm error codes (``interface.rst``, Top
   registers).
-- The block does not check the gap between ARM and trigger. The host keeps it.
 - The tracker widths hold for corner points within 8,000 u (11 mm) of the beam origin.
 - The block does not check the 32-cycle spacing of ``smp_strobe``.
-- Writes are dropped while armed, so a line's load can start only after the previous line has
-  been taken.
-- The block is not signed off as a whole. The tile (tile-signoff-01) and the top
-  (top-signoff-02) each passed their whole sign-off, but flat timing across the
-  hierarchy misses by 3.8 ps of setup on one sample-bus input. ``signoff/pending`` and the
-  README give the current figures, and ``design_review.rst`` lists what has run for each review
-  finding.
+- Writes are dropped from an accepted ARM until the line is taken, so a line's load can start
+  only after the previous line has been taken.
+- The block is signed off at both levels (tile-signoff-02, top-signoff-04), and flat timing
+  across the hierarchy meets setup and hold. ``design_review.rst`` lists what has run for each
+  review finding.

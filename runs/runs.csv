@@ -14,3 +14,8 @@ tile-signoff-01,rxbf_tile,signoff,56.8,0,9.1,0,0,18352,3647,b74fce2,whole sign-o
 top-route-03,rxbf_top,final,21.3,0,11.0,0,0,15515,1919.7,uncommitted,scan flops after the last tile; M5 straps 0.6 um; M8 straps 0.6 um; scan entries on M6-M7; tile pin spread 8.6 ps SS and 4.7 ps FF
 top-signoff-01,rxbf_top,signoff,66.3,0,11.9,0,933,14571,1884,90e53c1,whole sign-off FAIL: ir 2.69%, drc M6.W.2, equiv/rtl scan inputs
 top-signoff-02,rxbf_top,signoff,12.5,0,13.3,0,0,15515,1919.7,uncommitted,whole sign-off PASS on top-route-03; IR 1.72% VSS; no DRC rule beyond the stock ones
+top-route-04,rxbf_top,final,32.2,0,10.1,0,0,14235,,uncommitted,bridge raises armed when the ARM returns; tile pin spread 17.2 ps SS and 12.1 ps FF (clock skew check failed)
+top-route-05,rxbf_top,final,57.1,0,11.4,0,0,14412,1865.3,c6fd8a1,spine segments with double width and spacing; tile pin spread 10.2 ps SS and 5.7 ps FF; flat timing setup +29.8 ps
+tile-signoff-02,rxbf_tile,signoff,56.8,0,9.1,0,0,18352,3647,c6fd8a1,whole sign-off PASS; same database as tile-signoff-01
+top-signoff-03,rxbf_top,signoff,44.8,0,8.6,0,0,14412,1865.3,c6fd8a1,whole sign-off FAIL on record only: figures moved from top-route-03's
+top-signoff-04,rxbf_top,signoff,44.8,0,8.6,0,0,14412,1865.3,c6fd8a1,whole sign-off PASS on top-route-05 with its figures recorded; IR 1.85% VSS

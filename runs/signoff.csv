@@ -19,16 +19,16 @@ rxbf_top,bench_idle_end_ns,66275
 rxbf_top,bench_idle_start_ns,62589
 rxbf_top,bench_load_end_ns,59502
 rxbf_top,bench_load_start_ns,30927
-rxbf_top,cell_area_um2,1919.66
+rxbf_top,cell_area_um2,1865.34
 rxbf_top,core_area_um2,138871
 rxbf_top,die_area_um2,139678
 rxbf_top,excepted_endpoints,328
 rxbf_top,exceptions,10
-rxbf_top,hold_slack_ns,0.013317
+rxbf_top,hold_slack_ns,0.008611
 rxbf_top,max_delays_ns,0.8928
 rxbf_top,period_ns,0.8928
-rxbf_top,power_mw,58.1121
-rxbf_top,setup_slack_ns,0.012515
-rxbf_top,synth_cells,5153
-rxbf_top,timed_endpoints,8820
-rxbf_top,wire_length_um,255056
+rxbf_top,power_mw,57.8668
+rxbf_top,setup_slack_ns,0.044765
+rxbf_top,synth_cells,5303
+rxbf_top,timed_endpoints,8912
+rxbf_top,wire_length_um,241249
