@@ -19,3 +19,4 @@ top-route-05,rxbf_top,final,57.1,0,11.4,0,0,14412,1865.3,c6fd8a1,spine segments 
 tile-signoff-02,rxbf_tile,signoff,56.8,0,9.1,0,0,18352,3647,c6fd8a1,whole sign-off PASS; same database as tile-signoff-01
 top-signoff-03,rxbf_top,signoff,44.8,0,8.6,0,0,14412,1865.3,c6fd8a1,whole sign-off FAIL on record only: figures moved from top-route-03's
 top-signoff-04,rxbf_top,signoff,44.8,0,8.6,0,0,14412,1865.3,c6fd8a1,whole sign-off PASS on top-route-05 with its figures recorded; IR 1.85% VSS
+rebuild-01,both,signoff,44.8,0,8.6,0,0,,,692e2b4,make signoff from a clean clone: tile and top SIGNOFF PASS with the recorded figures; ten project checks pass; lock not applicable outside the project's folder
