@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# OUTLINE (frozen with the RTL)
+[[goal]]
+figure = "die_area_um2"
+max = 6480                         # square at 60% utilization: 80.46 um a side, 6,474 um2

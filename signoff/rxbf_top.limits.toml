@@ -67,3 +67,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_beam_sums_per_kcycle"
 min = 1000
+
+# OUTLINE (frozen with the RTL)
+[[goal]]
+figure = "die_area_um2"
+max = 140000                       # 4x4 tiles of 80.46 um, 10 um channels and the edge bands: 139,678 um2
