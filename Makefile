@@ -206,33 +206,127 @@ endif
 
 # HAND-OFF VIEWS
 # The top's abstract and one timing view a corner are written like the tile's, each corner in its
-# own session with that corner's tile view. The other views are the final stage's files.
+# own session with that corner's tile view. The SDC of each level and mode is written from the
+# final database, so its port budgets name their reference registers and it needs neither the
+# common file nor the sign-off helper. The other views are copies of the final stages' files, the
+# tile's DEF among them because only the router reads its database.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_MODES := func shift
 HANDOFF_ENV := LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) SETTINGS=flow/top/$(TOP).cfg \
   SDC=constraints/$(TOP).func.sdc HOOKS=$(LAYOUT_HOOKS) VIEW_STAGE=6_final \
   CELL_LEFS="$(CELL_LEFS) $(TILE_LEF)"
 HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_SDCS := $(foreach level,$(TILE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level).$(mode).sdc))
+HANDOFF_TOP_COPIES := $(addprefix $(HANDOFF_DIR)/$(TOP).,gds v spef)
+HANDOFF_TILE_COPIES := $(addprefix $(HANDOFF_DIR)/$(TILE).,odb def gds v spef)
+HANDOFF_TILE_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(notdir $(TILE_LEF) $(TILE_LIBS)))
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_TOP_COPIES) $(HANDOFF_SDCS) \
+  $(HANDOFF_TILE_COPIES) $(HANDOFF_TILE_VIEWS)
 
-$(HANDOFF_DIR)/$(TOP).lef: $(TOP_DIR)/6_final.stamp flow/views/lef.tcl | $(TOP_DIR)/6_final.odb
-	@mkdir -p $(@D)
+$(HANDOFF_DIR)/$(TOP).lef: $(TOP_DIR)/6_final.stamp $(TILE_LEF) flow/views/lef.tcl | $(TOP_DIR)/6_final.odb
+	@mkdir -p $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) VIEW_LEF=$@ LIB_FILES="$(LIB_FILES) $(VIEWS_DIR)/$(TILE)_SS.lib" \
-	  $(LAYOUT) flow/views/lef.tcl > $(HANDOFF_DIR)/$(TOP)_lef.log 2>&1
+	  $(LAYOUT) flow/views/lef.tcl > $(HANDOFF_LOGS)/$(TOP)_lef.log 2>&1
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(TOP_DIR)/6_final.stamp flow/views/liberty.tcl | $(TOP_DIR)/6_final.odb
-	@mkdir -p $(@D)
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(TOP_DIR)/6_final.stamp $(VIEWS_DIR)/$(TILE)_%.lib flow/views/liberty.tcl \
+  | $(TOP_DIR)/6_final.odb
+	@mkdir -p $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) VIEW_CORNER=$* VIEW_LIB=$@ \
 	  LIB_FILES="$(call corner_libs,$*) $(VIEWS_DIR)/$(TILE)_$*.lib" \
-	  $(LAYOUT) flow/views/liberty.tcl > $(HANDOFF_DIR)/$(TOP)_$*.log 2>&1
+	  $(LAYOUT) flow/views/liberty.tcl > $(HANDOFF_LOGS)/$(TOP)_$*.log 2>&1
+
+$(HANDOFF_DIR)/$(TILE).%.sdc: $(TILE_DIR)/6_final.stamp constraints/$(TILE).%.sdc constraints/$(TILE).common.sdc \
+  flow/views/sdc.tcl | $(TILE_DIR)/6_final.odb
+	@mkdir -p $(HANDOFF_LOGS)
+	$(TILE_ROUTE_ENV) SDC=constraints/$(TILE).$*.sdc VIEW_STAGE=6_final VIEW_SDC=$@ \
+	  $(LAYOUT) flow/views/sdc.tcl > $(HANDOFF_LOGS)/$(TILE)_$*_sdc.log 2>&1
+
+$(HANDOFF_DIR)/$(TOP).%.sdc: $(TOP_DIR)/6_final.stamp constraints/$(TOP).%.sdc constraints/$(TOP).common.sdc \
+  flow/views/sdc.tcl | $(TOP_DIR)/6_final.odb
+	@mkdir -p $(HANDOFF_LOGS)
+	$(TOP_ROUTE_ENV) SDC=constraints/$(TOP).$*.sdc VIEW_STAGE=6_final VIEW_SDC=$@ \
+	  $(LAYOUT) flow/views/sdc.tcl > $(HANDOFF_LOGS)/$(TOP)_$*_sdc.log 2>&1
+
+# The final stage writes these beside its database.
+$(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb ;
+$(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb ;
+
+$(HANDOFF_TOP_COPIES): $(HANDOFF_DIR)/$(TOP).%: $(TOP_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TILE_COPIES): $(HANDOFF_DIR)/$(TILE).%: $(TILE_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TILE_VIEWS): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
 
 .PHONY: handoff
-handoff: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) top-all tile-final
-	cp $(TOP_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(TOP_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(TOP_DIR)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
-	cp $(TILE_DIR)/6_final.v $(HANDOFF_DIR)/$(TILE).v
-	cp $(TILE_DIR)/6_final.spef $(HANDOFF_DIR)/$(TILE).spef
-	cp $(TILE_DIR)/6_final.odb $(HANDOFF_DIR)/$(TILE).odb
-	cp constraints/$(TOP).*.sdc $(HANDOFF_DIR)/
+handoff: $(HANDOFF_VIEWS)
+	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS))
+
+# HAND-OFF CHECKS
+# Each check reads the views from CHECKED_VIEWS, as chip integration will, so that a broken copy
+# elsewhere can be checked in their place. The top's SS and FF views, each in a one-instance
+# wrapper, are timed against the flat netlists at every port with the budgets counted from the
+# clock pins. The reset ports are listed but not compared, because their bound ignores clock
+# latency and the view's arcs hold it.
+CHECKED_VIEWS := $(HANDOFF_DIR)
+HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
+HANDOFF_PORT_VIEWS = $(foreach corner,SS FF,--view $(corner) $(CHECKED_VIEWS)/$(TOP)_$(corner).lib)
+HANDOFF_CHECK_TARGETS := handoff-ports handoff-abstract handoff-sdc handoff-gds
+
+handoff-ports: $(HANDOFF_LIBS) $(HANDOFF_TOP_COPIES) $(HANDOFF_TILE_COPIES)
+	SS_LIB_FILES="$(call corner_libs,SS)" FF_LIB_FILES="$(call corner_libs,FF)" \
+	  TOP_NETLIST=$(CHECKED_VIEWS)/$(TOP).v TILE_NETLIST=$(CHECKED_VIEWS)/$(TILE).v \
+	  TOP_SPEF=$(CHECKED_VIEWS)/$(TOP).spef TILE_SPEF=$(CHECKED_VIEWS)/$(TILE).spef \
+	  python3 scripts/view_ports.py --session '$(LAYOUT)' --level $(TOP) --sdc constraints/$(TOP).func.sdc \
+	  $(HANDOFF_PORT_VIEWS) --skip rst_n ring_rst_n --work $(HANDOFF_CHECKS)/ports
+
+handoff-abstract: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; for level in $(TILE) $(TOP); do for corner in $(VIEW_CORNERS); do \
+	  log=$(HANDOFF_CHECKS)/abstract_$${level}_$$corner.log; \
+	  LEVEL=$$level VIEW_CORNER=$$corner DATABASE=$(BUILD)/$$level/6_final.odb \
+	    VIEW_LEF=$(CHECKED_VIEWS)/$$level.lef VIEW_LIB=$(CHECKED_VIEWS)/$${level}_$$corner.lib \
+	    $(LAYOUT) scripts/view_abstract.tcl > $$log 2>&1 || status=1; \
+	  grep '^CHECK ' $$log || { echo "CHECK view_abstract_$${level}_$$corner FAIL no result"; status=1; }; \
+	done; done; exit $$status
+
+# One session a level, mode and corner, with the top's tile view of the same corner.
+handoff_sdc_run = { LEVEL=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(CHECKED_VIEWS)/$(1).v \
+  LIB_FILES="$(call corner_libs,$(3)) $(if $(filter $(TOP),$(1)),$(CHECKED_VIEWS)/$(TILE)_$(3).lib)" \
+  VIEW_SDC=$(CHECKED_VIEWS)/$(1).$(2).sdc SPEF=$(CHECKED_VIEWS)/$(1).spef \
+  $(LAYOUT) scripts/view_sdc.tcl > $(HANDOFF_CHECKS)/sdc/$(1)_$(2)_$(3).log 2>&1; \
+  grep '^CHECK ' $(HANDOFF_CHECKS)/sdc/$(1)_$(2)_$(3).log || echo "CHECK view_sdc_$(1)_$(2)_$(3) FAIL no result"; } \
+  | tee -a $(HANDOFF_CHECKS)/sdc/summary.txt;
+
+handoff-sdc: $(HANDOFF_SDCS) $(HANDOFF_TOP_COPIES) $(HANDOFF_TILE_COPIES) $(HANDOFF_TILE_VIEWS)
+	@mkdir -p $(HANDOFF_CHECKS)/sdc
+	@rm -f $(HANDOFF_CHECKS)/sdc/summary.txt
+	@$(foreach level,$(TILE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,\
+	  $(call handoff_sdc_run,$(level),$(mode),$(corner)))))
+	@! grep -q '^CHECK [^ ]* FAIL' $(HANDOFF_CHECKS)/sdc/summary.txt
+
+# The top's GDS must hold the tile's own layout in each of its 16 places.
+handoff-gds: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TILE).gds $(HANDOFF_DIR)/$(TILE).lef
+	python3 scripts/view_gds.py --top $(TOP) $(CHECKED_VIEWS)/$(TOP).gds $(CHECKED_VIEWS)/$(TOP).lef \
+	  --block $(TILE) $(CHECKED_VIEWS)/$(TILE).gds $(CHECKED_VIEWS)/$(TILE).lef 16
+
+# Every check runs even after one fails, and a make that fails counts as a failed check.
+handoff-checks:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@for target in $(HANDOFF_CHECK_TARGETS); do \
+	  log=$(HANDOFF_CHECKS)/$$target.log; \
+	  $(MAKE) --no-print-directory -s $$target > $$log 2>&1 || echo "CHECK $$target FAIL see $$log" >> $$log; \
+	  grep '^CHECK ' $$log; \
+	done | tee $(HANDOFF_CHECKS)/summary.txt; \
+	! grep -q '^CHECK [^ ]* FAIL' $(HANDOFF_CHECKS)/summary.txt
+
+.PHONY: handoff-checks $(HANDOFF_CHECK_TARGETS)
 
 # SIGN-OFF OF EVERY LEVEL
 # One whole sign-off runs at a time: the tile first, since the top's levels check reads its run.

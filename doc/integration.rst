@@ -3,10 +3,17 @@ Dakar-RXBF integration notes
 ============================
 
 ``rxbf_top`` is a hard block that holds the whole receive beamformer of the chip: sixteen patch
-tiles in a 4 x 4 array with the control top around them. The ADC array connects on its north edge.
-The cable serializer, the register ring host, clocks, resets and scan connect on its south edge.
-With the LINE_DEPTH 24 tile the die is 361.26 x 386.64 um (``specification.rst``, Floorplan).
-The ports and registers are specified in ``interface.rst``.
+tiles in a 4 x 4 array with the control top around them. It is 361.26 x 386.64 um and is routed
+on M1 to M7, with its supply straps on M8 and M9. The ADC array connects on its north edge. The
+cable serializer, the register ring host, clocks, resets and scan connect on its south edge. All
+signal pins are on M5 at the die edge. The ports and registers are specified in Dakar-RXBF
+interface, Ports of rxbf_top, and the design in Dakar-RXBF specification.
+
+The block is routed and signed off. The top ended its whole sign-off in ``SIGNOFF PASS`` in run
+top-signoff-04, on layout top-route-05, and the tile in run tile-signoff-02. The hand-off views
+below were written from a later rebuild of the same sources (commit c6fd8a1, whose RTL, flow and
+constraints are unchanged since), and its final stages report the figures of top-route-05 and
+tile-route-03.
 
 
 Hookup
@@ -17,30 +24,51 @@ Clocks
 
 ``clk`` is the core clock at 1.12 GHz, 32 times the sample rate. The sample bus is synchronous to
 it, so the ADC sample clock must be derived from ``clk`` with one sample per 32 cycles.
-``ring_clk`` runs at 50 MHz and may be asynchronous to ``clk``. The block holds the clock gates
-and builds the clock tree from the ``clk`` pin at the middle of the south edge, so the chip
-delivers ``clk`` to that pin only. In scan shift both clocks run at 10 ns.
+``ring_clk`` runs at 50 MHz and may be asynchronous to ``clk``. The block holds its clock gates
+and builds its clock tree from the ``clk`` pin at the middle of the south edge (x = 180.62 um), so
+the chip delivers ``clk`` to that pin only. In scan shift both clocks run at 10 ns.
+
+The port budgets count from the mean clock arrival at the block's registers, not from its pins.
+The chip's clock tree must therefore deliver the block's clock pins earlier than its own registers
+by the insertion delay that the timing views declare (``min_clock_tree_path`` and ``max_clock_tree_path``). We read these
+from the views at a rising edge with a sharp input slew.
+
+=========  ============  ============  ============
+Clock      SS (ps)       TT (ps)       FF (ps)
+=========  ============  ============  ============
+clk        528 to 618    385 to 448    303 to 351
+ring_clk   479 to 519    347 to 376    271 to 298
+=========  ============  ============  ============
+
+Note that a timer with ideal clocks applies this insertion delay by itself, because it moves the
+view's clock pin ahead of the edge as if the chip's tree were balanced to the registers inside.
+With propagated clocks the chip's tree must provide it.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously. Each goes through
-a synchronizer inside the block. Hold each low for at least four cycles of its clock with
-the clock running. The domains are independent, so either can be reset while the other keeps
-working. The first cycle in which each port accepts a transfer after its reset is defined in
-``interface.rst`` (Resets).
+a synchronizer inside the block, which asserts at once and releases on the second clock edge after
+the pin rises. Hold each low for at least four cycles of its clock with the clock running. The
+domains are independent, so either can be reset while the other keeps working. The first cycle in
+which each port accepts a transfer after its reset is given in Dakar-RXBF interface, Resets. Both
+pins are held high while the scan chains shift.
 
 Sample bus and beam-sum stream
 ------------------------------
 
-The ADC array drives ``smp_data``, ``smp_strobe`` and ``smp_line`` with ``smp_strobe`` in the first
-cycle of each frame and ``smp_line`` with it on the frame of each firing. The cable serializer
-takes ``bsum_data`` when ``bsum_valid`` is high. A sample's 32 words follow one another with
-``bsum_first`` on the first, and a line's samples follow without a gap.
+The ADC array drives ``smp_data``, ``smp_strobe`` and ``smp_line``, with ``smp_strobe`` in the
+first cycle of each 32-cycle frame and ``smp_line`` with it on the frame of each firing. The cable
+serializer takes ``bsum_data`` when ``bsum_valid`` is high. The 32 words of a sample follow one
+another with ``bsum_first`` on the first, and a line's samples follow without a gap, which is
+1,000 beam sums per 1,000 cycles. For a window that starts at input sample W, word 0 of output
+sample k is on the pins 62 cycles after the strobe of input frame W + k.
 
-The patch sums leave the block with each patch's coarse delay G - O_b still to be applied
-(``specification.rst``, Interpolation and offset). The system that adds the 32 patch sums of a
-beam must align them by these lags.
+Each patch sum leaves the block with its patch's coarse delay still to be applied. The tile reads
+each element G - O_b samples further back than the age of its echo, where G is a constant of the
+line (40 in the host model) and O_b is the tile's 8-bit signed offset for beam b. The patch sum
+therefore lags its focus by G - O_b samples, and the system that adds the 32 patch sums of a beam
+must align them by these lags (Dakar-RXBF specification, Interpolation and offset).
 
 Register ring host
 ------------------
@@ -54,12 +82,18 @@ The host loads each line over the ring while the previous line runs. Its duty pe
 #. Send ARM.
 #. Read STATUS. If armed is set, the line will start at the next accepted trigger. Otherwise the
    arm error code gives the reason.
-#. Fire the line no sooner after the ARM than ``interface.rst`` (Arming) gives. The block takes
-   the ARM only once it has passed every tile, so an earlier trigger is ignored and counted in
-   IGNORED, and the line waits for the next one.
+#. Put the last byte of the ARM on ``ring_in`` at least 34 ``ring_clk`` cycles and at least 24
+   frames (686 ns) before the strobe that carries the trigger. An earlier trigger is ignored and
+   counted in IGNORED, and the line waits for the next one.
 
-The bytes per line and the resulting minimum line period are derived in ``specification.rst``
-(Register ring).
+A line takes 724 bytes, which is 14.48 us at 20 ns a byte, and 1,300 bytes (26.00 us) when the
+apodization changes. The handshake adds about 1.7 us, so a load takes about 16.2 us, or 27.7 us
+with new apodization. The load starts when the previous line has been taken, at its trigger, so it
+overlaps that line's window. The minimum line period is the larger of the load time and the window
+(W + N samples, with N the window length) plus the transmit gap. A line of W = 40 and N = 1,200
+lasts 35.4 us, so the window
+sets the line period even when the apodization changes every line (Dakar-RXBF specification,
+Register ring).
 
 .. list-table::
    :header-rows: 1
@@ -89,44 +123,35 @@ started lines, and the three counters wrap at 65,536.
 Scan
 ----
 
-``scan_en`` and ``scan_mode`` are held low in functional operation. No logic reads
-``scan_mode``, which the block keeps for the test interface. The top has sixteen chains, 0 to 11
-on ``clk`` and 12 to 15 on ``ring_clk``, with their composition given in ``interface.rst``
-(Scan) and their lengths in ``specification.rst`` (Modes, scan and resets).
+``scan_en`` and ``scan_mode`` are held low in functional operation. No logic reads ``scan_mode``,
+which the block keeps for the test interface. In shift both are high and both clocks run at 10 ns.
+The top has sixteen chains, 0 to 11 on ``clk`` and 12 to 15 on ``ring_clk``. Each passes four tile
+chains in ring order, with the top's own flops after the last tile (Dakar-RXBF interface, Scan).
+Every scan flop inverts from its scan input to its output, and the four flops of the two reset
+synchronizers are on no chain.
 
+The lengths below come from the stitching reports of the final stages. A tile holds 1,782, 1,782
+and 1,783 flops on its ``clk`` chains and 991 on its ``ring_clk`` chain, and the top adds 1,707 of
+its own. The longest chain takes 73.8 us to load at 10 ns. The scan shift check passed through
+every chain on the routed netlists (``make check-scan-top``, with top-signoff-04).
 
-Hand-off views
-==============
-
-The block is handed over as the top's GDS, abstract, netlists and constraints, the tile's
-database, and the run records in ``runs/``. The tile is built through routing to GDS (run
-tile-route-03). No run of the top past placement is on record, so none of its hand-off views has
-been built.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 25 45
-
-   * - View
-     - Target
-     - State
-   * - Tile database, netlist, SPEF, SDC and GDS
-     - ``make tile-final``
-     - routed, with every sign-off check passing its own items in run tile-route-03, into
-       ``build/rxbf_tile/``
-   * - Tile LEF and Liberty
-     - ``make views``
-     - abstract of ``rxbf_tile`` and its timing views at SS, TT and FF, for the top-level flow
-   * - Top placement
-     - ``make top``
-     - floorplan, grid, placement and scan stitching of ``rxbf_top``
-   * - Top GDS with the tiles merged in, LEF, Liberty at SS and FF, routed netlist, SPEF
-     - not yet recorded
-     - no run of the top past placement is on record
-   * - SDC
-     - none
-     - the files in ``constraints/``, one per level and mode with a common part, and the tile's
-       final SDC that ``make tile-final`` writes
+=========  ============  ==========  =========  ======
+Chain      Clock         Tile flops  Top flops  Length
+=========  ============  ==========  =========  ======
+0, 1       ``clk``       7,129       43         7,172
+2          ``clk``       7,130       28         7,158
+3          ``clk``       7,129       165        7,294
+4          ``clk``       7,129       125        7,254
+5          ``clk``       7,130       115        7,245
+6          ``clk``       7,129       204        7,333
+7          ``clk``       7,129       203        7,332
+8          ``clk``       7,130       251        7,381
+9          ``clk``       7,129       96         7,225
+10         ``clk``       7,129       108        7,237
+11         ``clk``       7,130       107        7,237
+12 to 14   ``ring_clk``  3,964       1          3,965
+15         ``ring_clk``  3,964       216        4,180
+=========  ============  ==========  =========  ======
 
 
 Constraints by mode
@@ -139,37 +164,173 @@ Constraints by mode
    * -
      - ``func``
      - ``shift``
-   * - Files
-     - ``constraints/rxbf_top.func.sdc``, ``constraints/rxbf_tile.func.sdc``
-     - ``constraints/rxbf_top.shift.sdc``, ``constraints/rxbf_tile.shift.sdc``
    * - Clocks
      - ``clk`` 892.8 ps, ``ring_clk`` 20 ns, asynchronous to each other
      - both 10 ns
    * - Mode pins
      - ``scan_en`` = 0, ``scan_mode`` = 0
      - ``scan_en`` = 1, ``scan_mode`` = 1
+   * - Port budgets outside the block
+     - 360 ps on ``smp_*``, 400 ps on ``bsum_*``, 9 ns on ``ring_*``, 357.1 ps on the ``clk``
+       chains' scan ports and 9 ns on the ``ring_clk`` chains'
+     - 4 ns on every port
+   * - Resets
+     - at most 892.8 ps from each pin to its synchronizer, no hold check
+     - same
    * - Corners
      - setup at SS, 0.63 V, 100 C, hold at SS and FF
      - same
 
-Both modes share the uncertainty, the 5% derate and the crossing bounds. The port delays count
-from the mean clock arrival at the block's port registers, and ``specification.rst`` (Timing
-budget) derives them and the crossing rules.
+Both modes share the 27 ps setup and 8 ps hold uncertainty, the 5% derate, a BUFx2 driver on
+every input, a 4 fF load on every output and the bounds on the paths between the two clocks.
+Dakar-RXBF specification, Timing budget derives the budgets and the crossing rules.
+
+Timing at the pins
+------------------
+
+We timed the top's SS and FF views in a one-instance wrapper against flat timing of the handed-off
+netlists and SPEF of both levels, at every port but the clocks, with the ``func`` SDC (``make
+handoff-checks``). For the comparison both sides count the budgets from the clock pins. The view
+and flat timing then agree within 1.5 ps at all 152 compared ports. Counted from the mean clock
+arrival, as in the flat timing check, the same flat timing gives that check's figures (+29.8 ps at
+``scan_in[5]``, +31.9 ps at ``smp_data[52]``). The two bases differ by the clock latency to the
+reference register, 665 ps at SS for setup.
+
+The worst slack of each port group, in ps:
+
+=============  ========  ============  ===============  ===============  ============
+Ports          Check     Mean arrival  Clock pin, flat  Clock pin, view  Difference
+=============  ========  ============  ===============  ===============  ============
+``smp_*``      SS setup  +31.9         +696.7           +696.9           0.2
+``smp_*``      FF hold   +49.9         -268.7           -269.1           0.7
+``bsum_*``     SS setup  +167.2        -412.6           -413.7           1.2
+``bsum_*``     FF hold   +27.1         +390.3           +390.4           0.3
+``ring_in*``   FF hold   +15.1         -260.8           -260.9           0.3
+``ring_out*``  FF hold   +39.2         +338.0           +338.5           0.5
+``scan_in``    SS setup  +29.8         +694.6           +694.3           0.6
+``scan_out``   FF hold   +19.9         +379.3           +379.5           0.5
+``rst_n``      SS setup  +157.2        +822.1           +1,366.2         not compared
+=============  ========  ============  ===============  ===============  ============
+
+The reset pins are not compared. Their bound ignores clock latency, while the view's setup arcs
+from them hold the insertion delay of the synchronizer's clock, so the view reads 544 ps more than
+flat timing at ``rst_n`` and 474 ps more at ``ring_rst_n`` at SS. The chip must time its reset
+nets against its own requirement and not rely on the view for this bound.
 
 
 Power
 =====
 
-The block has one supply pair, VDD and VSS, with its supply pins on M9 straps over the whole die. M8
-and M9 carry power only. We plan 20 um bumps on a 43.2 um grid with VDD and VSS in a checkerboard,
-each feeding the M9 straps of its net under it (``specification.rst``, Floorplan). The chip must
-deliver the supply at these bumps, because the block's 3% static IR-drop limit per rail is used up
-inside it, 1% in the tile and 2% in the top.
+The block has one supply pair, VDD and VSS, with its supply pins on M9 straps 1.6 um wide on a 10.8
+um pitch over the whole die, 33 of VDD and 34 of VSS. M8 and M9 carry power only. We plan 72 bumps of
+20 um on a 43.2 um grid, nine rows of eight with VDD and VSS in a checkerboard, each feeding the
+M9 straps of its own net under it. The top's sign-off takes five points along each strap under a
+bump as the supply sources of its IR analysis. The chip must deliver the supply at these bumps,
+because the block's 3% static drop per rail is used up inside it, 1% in the tile and 2% in the top.
 
-The tile measures 0.21% in its sign-off (run tile-route-03). The top's drop is estimated at about
-0.5% and has not been analysed. Sign-off gives 3.10 mW for one tile under the tile workload, which
-puts full load near 50 mW. Idle power must be at most 15% of full load at SS, 100 C, and the idle
-ratio has not been measured.
+=============================  =======================  ===================
+Figure                         Value                    Run
+=============================  =======================  ===================
+IR drop, tile                  0.21%                    tile-signoff-02
+IR drop, top, VDD              1.17% (7.35 mV)          top-signoff-04
+IR drop, top, VSS              1.85% (11.7 mV)          top-signoff-04
+Power, workload run, SS        57.87 mW                 top-signoff-04
+Idle over full load, SS 100 C  2.98 / 71.2 mW (4.2%)    checks on top-route-05
+=============================  =======================  ===================
+
+The worst drop of both rails lies near the array centre, where the 16 tile clock gates and the
+spine drivers sit. The idle figure comes from the idle power check, which takes the workload run's
+idle and sustained windows, so its full load differs from sign-off's power over the load window.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views into ``build/handoff/`` from the final stages of both levels,
+and ``make handoff-checks`` checks them there. None of them is committed. The checks passed on
+the views listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 22 30
+
+   * - File
+     - Holds
+     - Made by
+     - Checked
+   * - ``rxbf_top.gds`` (55.0 MB)
+     - the top with the tile's own GDS in its 16 places
+     - top GDS merge of the final stage (``flow/top/merge_gds.py``, ``make top-gds``)
+     - 16 copies of ``rxbf_tile`` that match the tile's GDS on every layer, outline of the
+       abstract. DRC and LVS clean in top-signoff-04, on an earlier build of the same sources.
+   * - ``rxbf_top.lef`` (27.8 kB)
+     - abstract of 156 signal pins and two supply pins, with M1 to M9 blocked over the die
+     - ``flow/views/lef.tcl`` on the final stage
+     - outline, and every pin's direction, use and shapes against the final database. Nothing in
+       sign-off reads it.
+   * - ``rxbf_top_SS.lib``, ``_TT.lib``, ``_FF.lib`` (425 kB each)
+     - timing views, each written in its own session with the tile's view of that corner and no
+       input drivers
+     - ``flow/views/liberty.tcl`` on the final stage
+     - SS and FF against flat timing at 152 ports, within 1.5 ps. Pins of all three against the
+       database. The TT view's timing is not compared.
+   * - ``rxbf_top.v``, ``rxbf_top.spef``
+     - routed netlist with its physical cells, and the router's extraction
+     - final stage (``flow/finish.tcl``)
+     - flat timing at the ports as above, and the top's SDCs
+   * - ``rxbf_top.func.sdc``, ``rxbf_top.shift.sdc``
+     - constraints of each mode, with each port budget naming its reference register
+     - ``flow/views/sdc.tcl`` on the final stage and its SPEF
+     - read alone with the netlist and SPEF: ``func`` +52.9 ps setup at SS and +11.4 ps hold at
+       FF, ``shift`` +180.2 and +11.4 ps
+   * - ``rxbf_tile.odb``, ``rxbf_tile.def``
+     - the tile's final database, and its DEF for tools that cannot read the router's database
+     - final stage of the tile
+     - whole sign-off in tile-signoff-02, on an earlier build of the same sources
+   * - ``rxbf_tile.gds`` (24.7 MB)
+     - the tile's layout
+     - tile GDS merge (``make gds``)
+     - equal to the copies in the top's GDS. DRC and LVS clean in tile-signoff-02.
+   * - ``rxbf_tile.lef``
+     - the tile's abstract, M1 to M5 blocked
+     - ``flow/views/lef.tcl`` (``make views``)
+     - sign-off's macros check at the top (0 differences from the LEF that the layout was made
+       with, and none in the Liberty or RTL pins), and against the tile's own database
+   * - ``rxbf_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the tile's timing views
+     - ``flow/views/liberty.tcl`` (``make views``)
+     - pins against the database and sign-off's macros check. Their timing is judged only through
+       flat timing across the hierarchy, +29.8 ps setup and +9.6 ps hold.
+   * - ``rxbf_tile.v``, ``rxbf_tile.spef``
+     - routed netlist and extraction
+     - final stage of the tile
+     - flat timing as above, and the tile's SDCs
+   * - ``rxbf_tile.func.sdc``, ``rxbf_tile.shift.sdc``
+     - the tile's constraints of each mode
+     - ``flow/views/sdc.tcl``
+     - ``func`` +51.2 ps setup at SS and +9.6 ps hold at FF, ``shift`` +618.0 and +9.6 ps
+
+At the top, the written ``func`` SDC gives 4.2 ps less setup slack than the final stage reported
+in top-route-05 (+57.1 ps), because the final stage picked its reference register before
+extraction. The tile's figures equal its final stage's. Sign-off extracts the layout itself at
+each corner's RC and picks its reference registers there, which gives +44.8 ps and +8.6 ps at the
+top and +56.8 ps and +9.1 ps in the tile.
+
+Each check was also run once on a broken copy of its inputs and failed: the TT view offered as
+the SS view (298 port differences), a pin moved by 0.1 um in the abstract, a pin missing from a
+Liberty view, a clock period cut to 800 ps (-39.9 ps setup), an SDC that names a missing register,
+and one shape removed from the tile inside the top's GDS.
+
+What was not checked:
+
+- The GDS, DEF and databases of this rebuild have not been through DRC, LVS or a whole sign-off
+  run. The signed-off runs judged an earlier build of the same sources.
+- The SPEF is the router's extraction with the platform's one set of rules, read at both corners.
+  Sign-off's own extraction at each corner is not handed over.
+- The TT views were compared with nothing but the pin lists. The ``shift`` mode was not compared
+  at the ports.
+- The netlists hold taps, decaps and fill cells, which have no timing model. A timer links them as
+  empty boxes with a warning.
 
 
 Known limits
@@ -179,12 +340,12 @@ Known limits
   picks each tile's coarse offsets to take out the array's steering delay. An element delay
   outside the usable range is clamped without a flag, so the host must check it when it picks
   the offsets.
-- ARM refuses a window outside the limits of the arm error codes (``interface.rst``, Top
+- ARM refuses a window outside the limits of the arm error codes (Dakar-RXBF interface, Top
   registers).
 - The tracker widths hold for corner points within 8,000 u (11 mm) of the beam origin.
 - The block does not check the 32-cycle spacing of ``smp_strobe``.
 - Writes are dropped from an accepted ARM until the line is taken, so a line's load can start
   only after the previous line has been taken.
-- The block is signed off at both levels (tile-signoff-02, top-signoff-04), and flat timing
-  across the hierarchy meets setup and hold. ``design_review.rst`` lists what has run for each
-  review finding.
+- The top's hold margin at FF is +8.6 ps in sign-off, on a scan shift path in the gather. Flat
+  timing across the hierarchy holds by +9.6 ps.
+- Antenna rules are not judged, because the ASAP7 technology files have none.
