@@ -33,7 +33,9 @@ The specification had already closed both, and a directed bench run now shows ea
      - Each per-line top register has a shadow and an active copy on ``clk``, loaded in the same
        swap cycle as the tiles. Window control reads only the active copies.
      - Bench run ``back_to_back``, with N of 64, 48 and 32, each line loaded during the one
-       before, and the word count of every line checked.
+       before, and the word count of every line checked. Sign-off fault
+       ``tests/faults/plain_window.patch`` makes window control read the shadows, and
+       ``back_to_back`` fails on it.
      - passes
    * - 2
      - One ``seq_run`` started all trackers in the same cycle, while tile p takes its snapshot 2p
@@ -44,7 +46,9 @@ The specification had already closed both, and a directed bench run now shows ea
        is 32k steps after the seed in all tiles. The model does the same.
      - Bench run ``workload``, whose two lines are bit exact against the model over 1,200
        samples each at two steering angles (exit criterion 1). Model unit test ``test_tile_models_agree``, a
-       cycle-level tile against the line model at LINE_DEPTH 12 and 24.
+       cycle-level tile against the line model at LINE_DEPTH 12 and 24. Sign-off fault
+       ``tests/faults/common_seq_run.patch`` gives every tile the seq_run of tile 0, and
+       ``workload`` fails on it.
      - passes
    * - 3
      - With W + N filling the line period, tile 15's last word leaves in frame n+2 and the tile
@@ -57,7 +61,9 @@ The specification had already closed both, and a directed bench run now shows ea
        need no gap.
      - Bench run ``back_to_back`` at LINE_DEPTH 24, with W = LINE_DEPTH + 4 and each trigger in
        the frame after the previous window's last sample. Model unit test
-       ``test_back_to_back_lines`` at LINE_DEPTH 12 and 24.
+       ``test_back_to_back_lines`` at LINE_DEPTH 12 and 24. Sign-off fault
+       ``tests/faults/drain_refuses_trigger.patch`` ignores a trigger until the drain ends, and
+       ``back_to_back`` fails on it.
      - passes
    * - 4
      - A done pulse of one ``clk`` cycle is caught by a 50 MHz synchronizer on about 4.5% of
@@ -69,6 +75,8 @@ The specification had already closed both, and a directed bench run now shows ea
        maximum delay.
      - Sign-off's crossings check at both levels. Bench runs ``control`` and ``back_to_back``,
        in which every armed line starts and every count read over the ring matches the model.
+       Sign-off fault ``tests/faults/taken_pulse.patch`` makes taken a one-cycle pulse, and both
+       runs fail on it.
      - Bench runs pass. The crossings check passed at the tile (tile-signoff-01) and at the top
        (top-signoff-01).
    * - 5
@@ -83,7 +91,8 @@ The specification had already closed both, and a directed bench run now shows ea
      - Bench runs ``ring_reset`` (ring reset alone while the next line loads, and a reload from
        the first cycle after it), ``swap_armed_low`` (ring reset in the trigger frame of a
        deferred swap) and ``core_reset`` (core reset alone in mid-window, and a trigger in the
-       first frame after it).
+       first frame after it). Sign-off fault ``tests/faults/swap_ignores_armed.patch`` lets the
+       swap start its line with armed low, and ``swap_armed_low`` fails on it.
      - passes
    * - 6
      - At LINE_DEPTH 24 and W = 16 the clocks would have to start 10 frames before the trigger.
@@ -162,7 +171,8 @@ The specification had already closed both, and a directed bench run now shows ea
      - Bench run ``arm_race``: line 1's load ends on a corner of ``u_tile_12``, the trigger comes
        in the first frame after the ARM and must be ignored, and the next one starts line 1 bit
        exact. On the RTL before the fix the early trigger started line 1 and its sums were wrong
-       from the first word.
+       from the first word. Sign-off fault ``tests/faults/arm_race.patch`` raises armed at the
+       ARM's acceptance again, and line 1 is then wrong from its first word.
      - Fixed in the RTL. ``arm_race`` passes, and failed before the fix.
    * - 12
      - The 25 corner points are shared between tiles, so the corner delays cover the steering
@@ -177,7 +187,8 @@ The specification had already closed both, and a directed bench run now shows ea
      - Model unit test ``test_steep_steering_needs_tile_offsets`` at LINE_DEPTH 16 and 24: at 36
        degrees no delay is clamped with the tiles' own offsets, and 12,122 of 32,768 are with one
        offset for all tiles (20,436 at LINE_DEPTH 16). Bench run ``steep`` at 36 degrees, bit exact, whose generator refuses a
-       clamped delay.
+       clamped delay. Sign-off fault ``tests/faults/shared_offset.patch`` at the tile makes every
+       tile take every OFFSET packet, and ``steep`` and the tile bench's ``tile_ring`` fail on it.
      - Already handled. Both pass.
    * - 13
      - The top pulses the tile clocks for one cycle at the swap, but ``seq_swap`` is registered
@@ -193,7 +204,8 @@ The specification had already closed both, and a directed bench run now shows ea
        tile, at least 5 ``ring_clk`` edges (100 ns) after the swap.
      - Bench run ``idle_swap``: line 0 with W = 300, the next line loaded right after the swap
        and long before line 0's pre-roll, both lines bit exact. With the clock burst cut to one
-       cycle (a trial edit, not kept) line 0's sums are wrong.
+       cycle, as sign-off fault ``tests/faults/swap_clock_burst.patch`` does, line 0's sums are
+       wrong.
      - Already handled. ``idle_swap`` passes, and fails with the one-cycle burst.
 
 All ten runs of the top testbench and the three of the tile testbench pass on the RTL in

@@ -64,3 +64,8 @@ reason = "The scan flops are swapped in after the floorplan and the chains are s
 # POWER
 [power]
 workload = "test=tile_workload"
+
+# DESIGN REVIEW FAULTS
+[[fault]]
+patch = "tests/faults/shared_offset.patch"
+fails = "bench"

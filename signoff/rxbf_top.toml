@@ -277,3 +277,32 @@ sources.VSS = [
   ["M9", 68.04, 376.12], ["M9", 78.84, 376.12], ["M9", 154.44, 376.12], ["M9", 165.24, 376.12],
   ["M9", 240.84, 376.12], ["M9", 251.64, 376.12], ["M9", 327.24, 376.12], ["M9", 338.04, 376.12],
 ]
+
+# DESIGN REVIEW FAULTS
+[[fault]]
+patch = "tests/faults/plain_window.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/common_seq_run.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drain_refuses_trigger.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/taken_pulse.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/swap_ignores_armed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/arm_race.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/swap_clock_burst.patch"
+fails = "bench"
