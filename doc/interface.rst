@@ -650,8 +650,9 @@ Where requests meet
        the line starts with the shadows as loaded. If it sees armed_s low, the line does not
        start and DROPPED counts it. Since no write enters the chain while armed, the line never
        gets a mixture of old and new shadows from a load made after the ARM.
-   * - Swap and core reset in the same cycle
-     - The reset wins. There is no swap, and taken stays low.
+   * - Swap and core reset in the same cycle (``rst_n`` low at the edge that ends the swap cycle)
+     - The reset wins. There is no swap, taken never rises and armed stays set, so the next
+       accepted trigger starts a line with the same configuration.
    * - Core reset within three ``ring_clk`` cycles after a swap
      - Taken may be cleared before the ring has seen it. armed then stays set, and the next
        accepted trigger starts a line with the same configuration.
@@ -736,8 +737,8 @@ one clock domain, and every scan flop inverts from its scan input to its output.
      - ``ring_clk``
      - chain 3 of the tiles at ring positions 4(j - 12) to 4(j - 12) + 3
 
-The top's own scan flops of each clock form a head before the first tile segment and a tail after
-the last, as ``specification.rst`` (Modes, scan and resets) describes. The flops of the two reset
+The top's own scan flops of each clock follow the last tile segment of their chain, as
+``specification.rst`` (Modes, scan and resets) describes. The flops of the two reset
 synchronizers are not on any chain. In the RTL the chains are wired through the tiles' ports only.
 The flow stitches the flops and writes each chain's order to its stitching report, and the scan
-shift simulation is to run on the stitched netlist.
+shift check runs on the stitched netlist.

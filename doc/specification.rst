@@ -677,7 +677,8 @@ arms. A line then runs as follows.
    delay lines hold ages up to LINE_DEPTH - 2 for the first output sample and the last sum
    leaves. The lower limit that ARM puts on W places the pre-roll at frame 2 or later. The clocks
    also run for 8 cycles from the swap, for the clock frame after any frame that has a swap
-   pending at its cycle 18, and throughout a core reset.
+   pending at its cycle 18, and throughout a core reset up to the first edge after its release.
+   In every other cycle they are stopped.
 #. Output sample k, for k = 0 to N - 1, is formed with age 0 = input sample W + k, and the block
    outputs its 32 words as described under Data flow.
 #. The north input register's gate opens only for the input frames that the tiles write. A frame
@@ -857,20 +858,22 @@ tiles at ring positions 4m to 4m + 3.
 After global placement the top flow (``flow/top/scan_chains.tcl``) adds the top's own scan flops
 to these chains by location:
 
-- Each chain starts with the flop of its clock nearest its ``scan_in`` pin and ends with the one
-  nearest its ``scan_out`` pin. Registers that drive an output port are passed over, so the chain
-  adds no load to a port path.
-- Every other flop joins the nearest chain of its clock, measured to the tiles that the chain
-  passes, and of two equally near chains the shorter.
-- Within a chain, the flops nearer the entry of its first tile form a head ahead of it and the
-  others a tail after its last tile, each ordered from nearest neighbour to nearest neighbour.
-  The column, ``seq_`` and gather registers beside a tile therefore join that tile's chain.
+- Every flop joins the chain of its clock that passes the tile nearest to it, and of two equally
+  near chains the shorter. The column, ``seq_`` and gather registers beside a tile therefore join
+  that tile's chain.
+- A chain's own flops all follow its last tile segment, ordered from nearest neighbour to nearest
+  neighbour, and end at the flop nearest its ``scan_out`` pin, because that port path keeps only
+  the part of the period that the port budget leaves. Registers that drive an output port are
+  passed over, so the chain adds no load to a port path.
+- The tiles' scan inputs stay wired as in the RTL, so the functional netlist compares with the RTL
+  at every tile pin.
 
-The four flops of the two reset synchronizers are the only ones left out. The top's placement at
-LINE_DEPTH 24 stitched 1,684 top flops, from 45 to 260 per ``clk`` chain and from 2 to 190 per
-``ring_clk`` chain (its stitching report). With the tile chains of tile-route-03, the top's
-``clk`` chains hold 7,174 to 7,390 flops and its ``ring_clk`` chains 3,966 to 4,154. The scan
-shift simulation through every chain has not been written or run.
+The four flops of the two reset synchronizers are the only ones left out. The routed top
+(top-route-05) stitched 1,707 top flops, from 28 to 251 per ``clk`` chain and from 1 to 216 per
+``ring_clk`` chain (its stitching report). With the tile's chains of 1,782, 1,782, 1,783 and 991
+flops, the top's ``clk`` chains hold 7,158 to 7,381 flops and its ``ring_clk`` chains 3,965 to
+4,180. The project's scan shift check shifts random bits through every chain of both levels'
+stitched netlists (``checks/README.rst``).
 
 Each domain has a reset pin and a synchronizer. No port accepts a transfer while the logic behind
 it is in reset.
@@ -962,10 +965,10 @@ analysis.
 
 Static IR drop is limited to 3% per rail. The drops of the two levels add, so we give 1% to the
 tile (6.3 mV at 0.63 V) and 2% to the top (12.6 mV), each measured from the supply pins of its
-level. The tile reaches 0.21% in its sign-off (tile-route-03). For the top we estimate about 0.5%
-with this bump plan, which stays an estimate until sign-off's ir check runs on the routed top. The
-source points in the top's sign-off configuration were laid out for the smaller die of the
-LINE_DEPTH 16 tile. They stop at y = 324 um and need one more bump row for the present die.
+level. The top's sign-off feeds each rail at five points 5 um apart on each M9 strap under a
+bump, across the bump's width, over the whole die. The tile reaches 0.21% in its sign-off
+(tile-signoff-02), and the top 1.17% on VDD and 1.85% on VSS (top-signoff-04), each within its
+share.
 
 
 Timing budget
@@ -1073,6 +1076,43 @@ synchronizer or is qualified by one, and its maximum delay is bounded to one ``c
        landed, no write enters the chain from the ARM until taken clears armed, and ``seq_swap``
        follows armed_s
 
+Margins
+-------
+
+Each level is closed with slack left over after the uncertainty, 27 ps for setup and 8 ps for
+hold. The 8 ps of hold uncertainty covers the spread of the tile clock pins at the top, which the
+clock skew check holds to 8 ps at FF, so a path between a top register and any tile copy is timed
+against the worst copy. The slack above it covers what a level cannot see alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+     - Run
+   * - ``rxbf_tile``
+     - +56.8 ps
+     - +9.1 ps
+     - tile-signoff-02
+   * - ``rxbf_top`` with the tile views
+     - +44.8 ps
+     - +8.6 ps
+     - top-signoff-04
+   * - Flat, both netlists with each copy's SPEF
+     - +29.8 ps
+     - +9.6 ps
+     - project check on top-route-05
+
+We keep at least 8 ps of hold slack above the uncertainty at each level. Flat timing sees the
+top's clock tree and the real load on each tile pin in place of the view's, so it can read a path
+a few ps worse than its level alone, and 8 ps leaves room for that. The flat figure shows the
+result, +9.6 ps, above both levels' own. The thinnest hold paths are shift paths (the top's is a
+gather column register into the next column's scan input). The timing views are written one corner a session from constraints
+without port drivers, so the FF view carries the fast clock to output and hides no hold miss at
+the top. Later runs keep every figure of this table at or above its value here.
+
 
 Threshold voltages and power
 ============================
@@ -1089,8 +1129,7 @@ sample path is gated. Leakage is the largest idle part. A scan flop (SDFHx1) lea
 RVT, 13 nW in LVT and 81 nW in SLVT, so 10,000 SLVT flops add about 0.8 mW, or 1.6% of full
 load. Leakage, not the 28% cap, therefore limits SLVT.
 
-Sign-off's power check gives 3.10 mW for one routed tile under the tile workload (tile-route-03),
-so sixteen tiles come to about 50 mW, in line with the hand estimate. The ratio is to be measured
-from the routed top with the testbench's activity from the workload run's idle window and its
-sustained window. The script that does this is not written yet, and no routed top is on record,
-so no idle or full-load figure of the block exists.
+Sign-off's power check gives 57.87 mW for the routed top with its sixteen tiles under the top
+workload at the power corner (top-signoff-04). The project's idle power check, on the routed
+netlists of both levels with the activity of the workload run's idle and sustained windows, puts
+idle at 4.2% of full load at SS and 100 C. The routed levels hold no SLVT cell.
