@@ -67,6 +67,7 @@
       "+test=steep",
       "+test=idle_swap",
       "+test=arm_race",
+      "+test=dropped",
       "+test=workload"
     ]
   },

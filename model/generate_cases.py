@@ -28,6 +28,9 @@ RESET_CYCLE = 16         # clk cycle of the trigger frame at which swap_armed_lo
 RAMP_SPAN = (1 << 23) - (1 << 16)   # tracker increments of the limits case, within 24 bits
 RAMP_START = 4096 - 512  # T of the limits ramps, which pass bit 12 in mid-window
 IGNORED_TRIGGERS = 160   # triggers of control while nothing is armed, past bit 7 of IGNORED
+RING_DROPS = 850.0       # ps, faster than clk, so that a ring reset and an ARM fit in a frame
+DROPS = 1025             # lines dropped at their swap, past bit 10 of DROPPED
+SWAP_CYCLE = 5           # clk cycle of the trigger frame that holds the swap
 AMPLITUDES = (380, 260, 330, 210, 300, 240, 350, 280)
 
 # Steering (azimuth, elevation) in degrees of the line; beams sit 1.5 degrees either side
@@ -359,6 +362,33 @@ def arm_race(line_depth):
     case.reads(first1 + case.swap_quiet + 4, [LINES, IGNORED, DROPPED, STATUS])
     case.finish(first1 + start + length + 8)
     fill_samples(case, 111)
+    return case
+
+
+def dropped(line_depth):
+    case = TopCase("dropped", line_depth, RING_DROPS)
+    case.exact_swap = True
+    case.arm_margin = 0
+    end = case.burst(2, [topwr_packet(WSTART, line_depth + 4), topwr_packet(WLEN, 1), arm_packet()])
+
+    # A core reset from the swap cycle wins over the swap, so taken never rises and armed stays set.
+    # The ring samples taken at least once in every clk cycle, so a swap would clear armed.
+    reset = end
+    case.trigger(reset)
+    case.core_reset(reset, 62, SWAP_CYCLE)
+    end = case.reads(reset + 3, [STATUS])
+
+    # A trigger in every frame is accepted, the ring reset right behind it clears armed before the
+    # swap four cycles later, and the ARM after the reset arms again for the next frame. WSTART and
+    # WLEN are kept through the ring resets.
+    frames = list(range(end, end + DROPS))
+    for frame in frames:
+        case.trigger(frame)
+    case.ring_reset(frames[0], 4, count=DROPS)
+    case.rearm(frames)
+    end = case.reads(frames[-1] + 1, [DROPPED, LINES, IGNORED])
+    case.finish(end + 2)
+    case.samples = np.zeros((case.frame_count, 256), dtype=np.int64)
     return case
 
 
@@ -698,7 +728,7 @@ def check_toggles(case, length=1200):
 def build(line_depth, output, names=None):
     check_line_depth(line_depth)
     top = [workload, core_reset, ring_reset, back_to_back, control, swap_armed_low, limits, steep,
-           idle_swap, arm_race]
+           idle_swap, arm_race, dropped]
     tiles = [tile_workload, tile_limits, tile_ring]
     total_cycles = 0
     for maker in top:

@@ -67,10 +67,12 @@ module rxbf_top_tb;
   bit          has_core_reset;
   int          core_reset_frame;
   int          core_reset_cycles;
+  int          core_reset_offset;
   bit          has_ring_reset;
   int          ring_reset_frame;
   int          ring_reset_cycles;
   int          ring_reset_offset;
+  int          ring_reset_count;
   bit          has_cut;
   int          cut_line;
   bit          has_throughput;
@@ -177,8 +179,10 @@ module rxbf_top_tb;
     if ($test$plusargs("ring_period_ns")) report("+ring_period_ns is not taken: the ring period comes from case.txt");
 
     has_core_reset = case_value(case_file, "core_reset", core_reset_frame, core_reset_cycles);
+    void'(case_value(case_file, "core_reset_cycle", core_reset_offset, unused));
     has_ring_reset = case_value(case_file, "ring_reset", ring_reset_frame, ring_reset_cycles);
     void'(case_value(case_file, "ring_reset_cycle", ring_reset_offset, unused));
+    if (!case_value(case_file, "ring_reset_repeat", ring_reset_count, unused)) ring_reset_count = has_ring_reset;
     has_cut = case_value(case_file, "cut", cut_line, unused);
     has_throughput = case_value(case_file, "throughput_from", throughput_frame, unused);
     has_idle = case_value(case_file, "idle_from", idle_from, unused);
@@ -221,7 +225,8 @@ module rxbf_top_tb;
     int     ring_cycles;
     wait (case_ready);
     clk_cycles = RESET_CYCLES + START_CYCLES + 32 * (frames + DRAIN_FRAMES);
-    ring_cycles = ring_lines + RING_DRAIN + RING_RESET_CYCLES + ring_reset_cycles + RELEASE_EDGES;
+    ring_cycles = ring_lines + RING_DRAIN + RING_RESET_CYCLES + RELEASE_EDGES
+                  + ring_reset_count * (ring_reset_cycles + RELEASE_EDGES);
     limit_ps = longint'(clk_cycles) * period_ps + longint'(ring_cycles) * ring_period_ps;
     limit_ps = limit_ps * 2 + 10_000_000;
     #(limit_ps);
@@ -392,8 +397,8 @@ module rxbf_top_tb;
     smp_strobe = slot == 0;
 
     if (has_core_reset) begin
-      if (index == 32 * core_reset_frame) core_reset_active = 1;
-      if (index == 32 * core_reset_frame + core_reset_cycles) begin
+      if (index == 32 * core_reset_frame + core_reset_offset) core_reset_active = 1;
+      if (index == 32 * core_reset_frame + core_reset_offset + core_reset_cycles) begin
         core_reset_active = 0;
         apply_cut();
       end
@@ -438,7 +443,7 @@ module rxbf_top_tb;
   int           ring_reset_edges;
   int           ring_reset_left;
   int           ring_pause_left;
-  bit           ring_reset_started;
+  int           ring_resets_started;
   int           junk_index;
   int           read_count;
   int           reads_checked;
@@ -458,7 +463,7 @@ module rxbf_top_tb;
     ring_reset_edges = 0;
     ring_reset_left = RING_RESET_CYCLES;
     ring_pause_left = RING_RESET_CYCLES + RELEASE_EDGES;
-    ring_reset_started = 0;
+    ring_resets_started = 0;
     junk_index = 0;
     read_count = 0;
     reads_checked = 0;
@@ -564,14 +569,17 @@ module rxbf_top_tb;
       // Inputs of the next rising edge
       ring_tick++;
       frame = frame_at($realtime - ring_period_ps / 2);
-      if (has_ring_reset && !ring_reset_started
-          && cycle_at($realtime - ring_period_ps / 2) >= 32 * longint'(ring_reset_frame) + ring_reset_offset) begin
-        ring_reset_started = 1;
+      // A repeated ring reset falls at the same cycle of each following frame.
+      if (ring_resets_started < ring_reset_count && ring_pause_left == 0
+          && cycle_at($realtime - ring_period_ps / 2)
+             >= 32 * longint'(ring_reset_frame + ring_resets_started) + ring_reset_offset) begin
+        ring_resets_started++;
         ring_reset_left = ring_reset_cycles;
         ring_pause_left = ring_reset_cycles + RELEASE_EDGES;
-        $display("ring reset at %0d ns for %0d ring_clk cycles, ring line %0d", longint'($realtime / 1000.0), ring_reset_cycles, ring_line);
-        if (ring_line < ring_lines && ring_words[ring_line][31:12] < 20'(ring_reset_frame))
-          $display("note: ring lines gated before frame %0d are still playing", ring_reset_frame);
+        if (ring_resets_started == 1)
+          $display("ring reset at %0d ns for %0d ring_clk cycles, ring line %0d", longint'($realtime / 1000.0), ring_reset_cycles, ring_line);
+        if (ring_line < ring_lines && ring_words[ring_line][31:12] < 20'(ring_reset_frame + ring_resets_started - 1))
+          $display("note: ring lines gated before frame %0d are still playing", ring_reset_frame + ring_resets_started - 1);
         // Whatever was in flight may be lost, and the packet being sent is cut.
         // A READ cut here still owns its line in reads.hex.
         if (sent_parser.active && sent_parser.current.data[7:0] == 8'h60) read_count++;
@@ -638,8 +646,11 @@ module rxbf_top_tb;
 
     if (has_throughput && !throughput_done) report("throughput window not reached");
     if (has_idle && !(idle_started && idle_done)) report("idle window not reached");
-    if (has_core_reset && cycle < 32 * core_reset_frame + core_reset_cycles) report("core reset not reached");
-    if (has_ring_reset && !ring_reset_started) report("ring reset not reached");
+    if (has_core_reset && cycle < 32 * core_reset_frame + core_reset_offset + core_reset_cycles) report("core reset not reached");
+    if (ring_resets_started < ring_reset_count)
+      report($sformatf("%0d of %0d ring resets reached", ring_resets_started, ring_reset_count));
+    else if (ring_reset_count > 1)
+      $display("%0d ring resets, one in each frame from frame %0d", ring_reset_count, ring_reset_frame);
 
     $display("FIGURE cycles %0d", cycle);
     finish_run("");

@@ -4,10 +4,10 @@ from pathlib import Path
 import numpy as np
 
 from .arithmetic import tile_line, tracker_snapshots
-from .host import read_packet
+from .host import arm_packet, read_packet
 from .sequencer import (
     ARM_FRAMES, ARM_RING_CYCLES, FRAME_PERIOD, RING_PERIOD, Scenario, check_margins, ring_frames,
-    run_scenario,
+    run_scenario, timing_corners,
 )
 from .stimulus import bus_words, tile_samples
 from .tile_bench import simulate_tile
@@ -41,6 +41,7 @@ class TopCase:
         self.frame_count = None
         self.samples = None
         self.cut = None
+        self.exact_swap = False
 
     # RING
 
@@ -71,6 +72,13 @@ class TopCase:
             end = self.burst(gate, [read_packet(address)], idle=READ_QUIET)
         return end
 
+    def rearm(self, frames):
+        """An ARM gated at each of the frames. Each one plays as soon as that frame's ring reset has
+        ended, so the player needs no frame of slack between them."""
+        for frame in frames:
+            self.ring += [(frame, 1, value) for value in arm_packet()] + [(frame, 0, 0)]
+        self.player_end = max(self.player_end, frames[-1] + 1)
+
     # SAMPLE BUS AND RESETS
 
     def trigger(self, frame, scatterers=None):
@@ -79,18 +87,24 @@ class TopCase:
         if scatterers is not None:
             self.firings.append((frame, list(scatterers)))
 
-    def core_reset(self, frame, cycles):
-        self.core_resets.append((frame, cycles))
+    def core_reset(self, frame, cycles, offset=0):
+        """rst_n low for `cycles` clk cycles from clk cycle `offset` of the frame."""
+        self.core_resets.append((frame, cycles, offset))
         self.keys.append(f"core_reset {frame} {cycles}")
+        if offset:
+            self.keys.append(f"core_reset_cycle {offset}")
 
-    def ring_reset(self, frame, cycles, offset=0):
-        """ring_rst_n for `cycles` ring_clk cycles from clk cycle `offset` of the frame; the player
-        holds its lines until the release."""
-        self.ring_resets.append((frame, cycles, offset))
+    def ring_reset(self, frame, cycles, offset=0, count=1):
+        """ring_rst_n for `cycles` ring_clk cycles from clk cycle `offset` of the frame, and of each of
+        the `count` - 1 frames after it; the player holds its lines until each release."""
+        self.ring_resets += [(frame + index, cycles, offset) for index in range(count)]
         self.keys.append(f"ring_reset {frame} {cycles}")
         if offset:
             self.keys.append(f"ring_reset_cycle {offset}")
-        self.player_end = max(self.player_end, frame + (cycles + 3) * self.ring_cycle_frames + 1)
+        if count > 1:
+            self.keys.append(f"ring_reset_repeat {count}")
+        last = frame + count - 1
+        self.player_end = max(self.player_end, last + (cycles + 3) * self.ring_cycle_frames + 1)
 
     def finish(self, frame):
         """Set the case length: the given frame, or later if the ring is still playing."""
@@ -111,8 +125,8 @@ class TopCase:
 
     def evaluate(self):
         scenario = self.scenario()
-        outcome = run_scenario(scenario)
-        check_margins(scenario, outcome)
+        outcome = run_scenario(scenario, timing_corners(self.ring_period, self.exact_swap))
+        check_margins(scenario, outcome, arm_margin=self.arm_margin)
         self.outcome = outcome
         self.line_words = [line_sums(line, self.samples, self.line_depth) for line in outcome.lines]
         cut_lines = [line.number for line in outcome.lines if line.cut]

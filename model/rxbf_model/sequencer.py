@@ -29,20 +29,27 @@ class Timing:
     tile_delay: int = 1         # extra ring_clk edges from the bridge to a node, beyond its snake position
     sync_edges: int = 2         # destination edges through a two-flop synchroniser
     trigger_delay: int = 1      # clk cycles from the strobe to the trigger decision
+    swap_delay: int = 0         # clk cycles from the decision to a swap that waits for no drain
     drain_delay: int = 62       # clk cycles from cycle 0 of frame W+N to the end of the drain
     read_delay: int = 0         # ring_clk edges from a READ's address byte to the value capture
 
 
-def timing_corners(ring_period=RING_PERIOD):
+def timing_corners(ring_period=RING_PERIOD, exact_swap=False):
+    """Every combination of the open latencies. With exact_swap the trigger decision and the swap
+    take the cycles of the specification's timing table, 1 and 5 after the strobe."""
+    decisions = ((1, 4),) if exact_swap else ((1, 0), (8, 0))
     corners = []
     for phase in (0.0, round(ring_period / 3), round(2 * ring_period / 3), ring_period - 10.0):
         for choice in itertools.product((0, 1), repeat=6):
+            if choice[3] >= len(decisions):
+                continue
             corners.append(Timing(
                 ring_phase=phase,
                 bridge_delay=(1, 2)[choice[0]],
                 tile_delay=(1, 4)[choice[1]],
                 sync_edges=(2, 3)[choice[2]],
-                trigger_delay=(1, 8)[choice[3]],
+                trigger_delay=decisions[choice[3]][0],
+                swap_delay=decisions[choice[3]][1],
                 drain_delay=(62, 128)[choice[4]],
                 read_delay=(0, 24)[choice[5]],
             ))
@@ -55,7 +62,7 @@ class Scenario:
     frame_count: int
     ring: list = field(default_factory=list)          # (gate frame, valid, byte)
     triggers: list = field(default_factory=list)      # frames with smp_line
-    core_resets: list = field(default_factory=list)   # (frame, clk cycles)
+    core_resets: list = field(default_factory=list)   # (frame, clk cycles, clk cycle in the frame)
     ring_resets: list = field(default_factory=list)   # (frame, ring_clk cycles, clk cycle in the frame)
     ring_period: float = RING_PERIOD                  # ps
 
@@ -165,8 +172,9 @@ class Sequencer:
             self.plays.append(index)
             bridge_edge = index + self.timing.bridge_delay
             self.schedule(self.ring_edge(bridge_edge), self.ring_byte, number, bridge_edge, valid, value)
-        for frame, cycles in scenario.core_resets:
-            self.schedule(frame * FRAME_PERIOD - 0.5, self.core_reset, frame, cycles)
+        for frame, cycles, offset in scenario.core_resets:
+            first = 32 * frame + offset
+            self.schedule(first * CLOCK_PERIOD - 0.5, self.core_reset, first, cycles)
         for frame in scenario.triggers:
             self.schedule((32 * frame + self.timing.trigger_delay) * CLOCK_PERIOD, self.trigger, frame)
 
@@ -208,8 +216,6 @@ class Sequencer:
         self.set_armed(0)
         self.flags = {"cut": 0, "bad": 0, "refused": 0}
         self.error_code = 0
-        # Whether WSTART and WLEN survive a ring reset is left open, so cases rewrite them.
-        self.window_shadow = [None, None]
 
     def set_armed(self, value):
         if value != self.armed:
@@ -361,8 +367,8 @@ class Sequencer:
         self.schedule(self.ring_edge_after(self.now, self.timing.sync_edges + 1), self.counters_sync,
                       tuple(self.counters))
 
-    def core_reset(self, frame, cycles):
-        self.core_reset_until = (32 * frame + cycles + 2) * CLOCK_PERIOD
+    def core_reset(self, cycle, cycles):
+        self.core_reset_until = (cycle + cycles + 2) * CLOCK_PERIOD
         if self.line is not None and self.line.drain_end > self.now:
             self.line.cut = True
         self.line = None
@@ -384,6 +390,8 @@ class Sequencer:
             self.pending = (token, frame)
             if self.line is not None and self.line.drain_end > self.now:
                 self.schedule(self.line.drain_end, self.swap, token)
+            elif self.timing.swap_delay:
+                self.schedule(self.now + self.timing.swap_delay * CLOCK_PERIOD, self.swap, token)
             else:
                 self.swap(token)
             return
@@ -401,8 +409,6 @@ class Sequencer:
             self.count(2)
             return
         start, length = self.window_shadow
-        if start is None or length is None:
-            raise ValueError("swap copies WSTART or WLEN that a ring reset left open")
         config = tuple(shadow.active_key() for shadow in self.shadows)
         drain_end = (32 * (frame + start + length) + self.timing.drain_delay) * CLOCK_PERIOD
         line = Line(len(self.lines), frame, start, length, config, drain_end, self.now)
