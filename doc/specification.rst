@@ -677,8 +677,9 @@ arms. A line then runs as follows.
    delay lines hold ages up to LINE_DEPTH - 2 for the first output sample and the last sum
    leaves. The lower limit that ARM puts on W places the pre-roll at frame 2 or later. The clocks
    also run for 8 cycles from the swap, for the clock frame after any frame that has a swap
-   pending at its cycle 18, and throughout a core reset up to the first edge after its release.
-   In every other cycle they are stopped.
+   pending at its cycle 18, and throughout a core reset up to the first ``clk`` edge after the
+   synchronized reset releases, which is the third edge after ``rst_n`` rises. In every other
+   cycle they are stopped.
 #. Output sample k, for k = 0 to N - 1, is formed with age 0 = input sample W + k, and the block
    outputs its 32 words as described under Data flow.
 #. The north input register's gate opens only for the input frames that the tiles write. A frame
