@@ -50,7 +50,8 @@ check_flat_inputs = $(call check_write_netlist,$(TOP),$(CHECK_TOP_STAGE)) && \
   $(call check_write_spef,$(TILE),$(CHECK_TILE_STAGE),$(CHECK_SS_LIBS))
 
 CHECK_TARGETS := check-tile-shape check-channels check-slvt-tile check-slvt-top check-scan-tile \
-  check-scan-top check-four-state check-flat-timing check-clock-skew check-idle-power
+  check-scan-top check-four-state check-clock-activity check-flat-timing check-clock-skew \
+  check-idle-power
 .PHONY: checks $(CHECK_TARGETS)
 
 # ALL CHECKS
@@ -104,9 +105,22 @@ check-scan-top:
 	  --platform-verilog $(CHECK_CELL_MODELS) --simulator '$(SIMULATE)' --work $(CHECKS_DIR)/scan_shift_top
 
 # FOUR-STATE RESET
+CHECK_FOUR_STATE_BENCH ?= checks/four_state_tb.sv
+
 check-four-state:
-	python3 checks/four_state.py --design designs/$(TOP).json --bench checks/four_state_tb.sv \
+	python3 checks/four_state.py --design designs/$(TOP).json --bench $(CHECK_FOUR_STATE_BENCH) \
 	  --cell-model $(CHECK_CLOCK_GATE_MODEL) --simulator '$(SIMULATE)' --work $(CHECKS_DIR)/four_state
+
+# TILE CLOCK ACTIVITY
+# The top bench's core reset run, wrapped by a monitor of the tile clock pins.
+CHECK_CLOCK_ACTIVITY_DESIGN ?= designs/$(TOP).json
+CHECK_CLOCK_ACTIVITY_BENCH ?= checks/clock_activity_tb.sv
+CHECK_CLOCK_ACTIVITY_TEST ?= +test=core_reset
+
+check-clock-activity:
+	python3 checks/clock_activity.py --design $(CHECK_CLOCK_ACTIVITY_DESIGN) --bench $(CHECK_CLOCK_ACTIVITY_BENCH) \
+	  --test $(CHECK_CLOCK_ACTIVITY_TEST) --cell-model $(CHECK_CLOCK_GATE_MODEL) --simulator '$(SIMULATE)' \
+	  --work $(CHECKS_DIR)/clock_activity
 
 # FLAT TIMING
 check-flat-timing:
@@ -137,3 +151,10 @@ check-idle-power:
 	  --tile-netlist $(call check_netlist,$(TILE),$(CHECK_TILE_STAGE)) \
 	  --simulator '$(SIMULATE)' --activity-simulator '$(SIMULATE_ACTIVITY)' --saif-scope rxbf_top_tb/dut \
 	  --session '$(LAYOUT)' --basis '$(strip $(CHECK_BASIS))' --work $(CHECKS_DIR)/idle_power
+
+# BAD INPUTS
+# Every check runs once on a broken copy of its input under $(BUILD)/bad_inputs and must fail on
+# it. This takes as long as the checks themselves, so neither make checks nor CI runs it.
+.PHONY: check-bad-inputs
+check-bad-inputs:
+	LAYOUT='$(LAYOUT)' OPENROAD='$(OPENROAD)' BUILD=$(BUILD) bash checks/bad_inputs.sh $(BAD_INPUTS)

@@ -67,6 +67,8 @@ for level in rxbf_tile rxbf_top; do
     --out "build/ci/$level.bench"
 done
 
+step clock-activity make check-clock-activity
+
 # TILE FLOW THROUGH GLOBAL PLACEMENT
 step tile-global-place make global-place
 step tile-equivalence make equivalence

@@ -32,18 +32,20 @@ def main():
 
     summary = re.findall(r"^FOUR-STATE clk edges (\d+) ring edges (\d+) unknown (\d+) valid (\d+) "
                          r"first (\d+) expected (\d+)$", output, re.M)
-    if status != 0 or len(summary) != 1:
+    if len(summary) != 1:
         print(f"CHECK four_state FAIL the simulation ended with {status} and no summary, "
               f"see {work / 'simulation.log'}")
         return 1
     clk_edges, ring_edges, unknown, valid, first, expected = (int(value) for value in summary[0])
 
-    # A run in which the window never opened would judge the outputs only at rest.
+    # A run in which the window never opened would judge the outputs only at rest. An assertion of
+    # the RTL that failed ends the run with a non-zero status after the summary.
     ran = valid == expected and first == expected // 32
-    passed = unknown == 0 and ran
+    passed = status == 0 and unknown == 0 and ran
+    ending = "" if status == 0 else f"; the simulation ended with {status}, see {work / 'simulation.log'}"
     print(f"CHECK four_state {'PASS' if passed else 'FAIL'} {unknown} unknown control outputs over "
           f"{clk_edges:,} clk and {ring_edges:,} ring_clk edges after reset, {valid} of {expected} "
-          f"valid words and {first} first flags in the window")
+          f"valid words and {first} first flags in the window{ending}")
     return 0 if passed else 1
 
 

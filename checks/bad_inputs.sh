@@ -1,0 +1,275 @@
+#!/usr/bin/env bash
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+# SETTINGS
+# The layout and floorplan sessions and the LEF lists come from the make target.
+BUILD=${BUILD:-build}
+WORK=$BUILD/bad_inputs
+STAGE=6_final
+TRIALS=(tile-shape channels slvt-tile slvt-top scan-tile scan-top four-state clock-activity flat-timing
+  clock-skew idle-power tile-floorplan top-floorplan)
+for variable in LAYOUT OPENROAD TECH_LEF CELL_LEFS; do
+  if [[ -z ${!variable:-} ]]; then
+    echo "$variable is not set; run make check-bad-inputs"
+    exit 1
+  fi
+done
+mkdir -p "$WORK"
+
+# SCRATCH BUILD
+# A folder shaped like the build, with links to the inputs of the stage. A trial removes the link
+# it replaces before it writes there, so the real build is never written.
+scratch() {
+  local folder=$WORK/$1
+  rm -rf "$folder"
+  mkdir -p "$folder/rxbf_tile/reports" "$folder/rxbf_top/reports" "$folder/views"
+  local level file
+  for level in rxbf_tile rxbf_top; do
+    for file in $STAGE.def $STAGE.odb $STAGE.spef reports/scan_chains.txt; do
+      ln -s "$(realpath -e "$BUILD/$level/$file")" "$folder/$level/$file" || return 1
+    done
+  done
+  for file in "$BUILD"/views/rxbf_tile.lef "$BUILD"/views/rxbf_tile_{SS,FF}.lib; do
+    ln -s "$(realpath -e "$file")" "$folder/views/" || return 1
+  done
+}
+
+# The bad copy must differ from the file it was made from.
+changed() {
+  if cmp -s "$1" "$2"; then
+    echo "the edit left $2 unchanged"
+    return 1
+  fi
+}
+
+check() {
+  make -s --no-print-directory "check-$1" BUILD="$2" CHECK_TILE_STAGE=$STAGE CHECK_TOP_STAGE=$STAGE "${@:3}"
+}
+
+damage_database() {
+  env DATABASE="$1" BAD_DATABASE="$2" "${@:3}" $LAYOUT checks/bad_database.tcl
+}
+
+# TRIALS
+# Each sets the bad input's description and the pattern of the failure line that shows the check
+# measured it, then builds the input and runs the check.
+tile_shape() {
+  input="tile DEF with the die 0.54 um wider than high"
+  expect="^CHECK tile_shape FAIL [0-9.]+ x [0-9.]+ um die"
+  local folder=$WORK/tile-shape
+  scratch tile-shape || return 1
+  local def=$folder/rxbf_tile/$STAGE.def
+  rm "$def"
+  awk '/^DIEAREA/ { $7 += 540 } { print }' "$BUILD/rxbf_tile/$STAGE.def" > "$def"
+  changed "$BUILD/rxbf_tile/$STAGE.def" "$def" && check tile-shape "$folder"
+}
+
+channels() {
+  input="top DEF with u_tile_5 moved 0.54 um east"
+  expect="^CHECK channels FAIL 24 channels of"
+  local folder=$WORK/channels
+  scratch channels || return 1
+  local def=$folder/rxbf_top/$STAGE.def
+  rm "$def"
+  awk '$1 == "-" && $2 == "u_tile_5" && $5 == "FIXED" { $7 += 540 } { print }' \
+    "$BUILD/rxbf_top/$STAGE.def" > "$def"
+  changed "$BUILD/rxbf_top/$STAGE.def" "$def" && check channels "$folder"
+}
+
+# Standard cells in DEF order become SLVT until they are 29% of the level's cells.
+slvt() {
+  local level=$1 target=$2
+  input="$level DEF with 29% of its standard cells changed to SLVT"
+  expect="^CHECK slvt_share_${level#rxbf_} FAIL SLVT [0-9,]+ of [0-9,]+ cells \\(2[89]\\.[0-9]%"
+  local folder=$WORK/$target
+  scratch "$target" || return 1
+  local def=$folder/$level/$STAGE.def
+  rm "$def"
+  awk '
+    /^COMPONENTS/ { inside = 1 }
+    /^END COMPONENTS/ { inside = 0 }
+    inside && $1 == "-" && $3 ~ /_ASAP7_75t_(R|L)$/ && $3 !~ /^(TAPCELL|FILLER|DECAP)/ {
+      if (NR == FNR) { cells++; next }
+      if (changed < 0.29 * cells) { sub(/_(R|L)$/, "_SL", $3); changed++ }
+    }
+    NR != FNR { print }
+  ' "$BUILD/$level/$STAGE.def" "$BUILD/$level/$STAGE.def" > "$def"
+  changed "$BUILD/$level/$STAGE.def" "$def" && check "$target" "$folder"
+}
+
+slvt_tile() {
+  slvt rxbf_tile slvt-tile
+}
+
+slvt_top() {
+  slvt rxbf_top slvt-top
+}
+
+scan_tile() {
+  input="tile database with the first flop of chain 0 left out of the chain"
+  expect="^CHECK scan_shift_tile FAIL 3 of 4 chains .*0:[0-9]+ \\([0-9]+ of 64 bits wrong\\)"
+  local folder=$WORK/scan-tile
+  scratch scan-tile || return 1
+  local database=$folder/rxbf_tile/$STAGE.odb
+  rm "$database"
+  damage_database "$BUILD/rxbf_tile/$STAGE.odb" "$database" FAULT=bypass_flop CHAIN=0 &&
+    check scan-tile "$folder"
+}
+
+scan_top() {
+  input="top chain report without the last flop of chain 3"
+  expect="^CHECK scan_shift_top FAIL 15 of 16 chains .*3:[0-9]+ \\([0-9]+ of 64 bits wrong\\)"
+  local folder=$WORK/scan-top
+  scratch scan-top || return 1
+  local report=$folder/rxbf_top/reports/scan_chains.txt
+  rm "$report"
+  awk '$1 == 3 { last = NR } { line[NR] = $0 } END { for (n = 1; n <= NR; n++) if (n != last) print line[n] }' \
+    "$BUILD/rxbf_top/reports/scan_chains.txt" > "$report"
+  changed "$BUILD/rxbf_top/reports/scan_chains.txt" "$report" && check scan-top "$folder"
+}
+
+# The unknown is forced through the first core reset and released with it, as in a register that
+# the reset does not reach. An unknown smp_strobe would not serve, because the sequencer's if
+# statements read it as 0 in the RTL and nothing unknown reaches the outputs.
+four_state() {
+  input="four-state bench that holds the gather's tile 5 valid register unknown through the first core reset"
+  expect="^CHECK four_state FAIL [1-9][0-9,]* unknown control outputs"
+  local folder=$WORK/four-state
+  scratch four-state || return 1
+  local bench=$folder/four_state_tb.sv
+  local register=dut.u_gather.g_tile[5].valid
+  sed "/^endmodule/ i\\
+  initial begin\\
+    force $register = 1'bx;\\
+    wait (dut.core_rst_n === 1'b1);\\
+    release $register;\\
+  end\\
+" checks/four_state_tb.sv > "$bench"
+  changed checks/four_state_tb.sv "$bench" && check four-state "$folder" CHECK_FOUR_STATE_BENCH="$bench"
+}
+
+# The sequencer's clock plan registers lose their reset, as in the mutant that sign-off's bench
+# cannot see. The design description is copied with that one file replaced.
+clock_activity() {
+  input="top RTL whose sequencer clock plan registers (gate_next and the rest) have no reset"
+  expect="^CHECK clock_activity FAIL at most [0-9]+ edges of a tile clock"
+  local folder=$WORK/clock-activity
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  local source=rtl/rxbf_top_sequencer.sv
+  local copy=$folder/rxbf_top_sequencer.sv
+  awk '/^  always_ff @\(posedge clk\) begin$/ { block = NR }
+       NR == block + 1 && /if \(!rst_n\) begin/ && !done { getline next_line; if (next_line ~ /gate_next/) { sub(/!rst_n/, "1'"'"'b0"); done = 1 }
+                                                        print; print next_line; next }
+       { print }' "$source" > "$copy"
+  changed "$source" "$copy" || return 1
+  python3 -c 'import json, sys
+design = json.load(open(sys.argv[1]))
+design["files"] = [sys.argv[3] if path == sys.argv[2] else path for path in design["files"]]
+json.dump(design, open(sys.argv[4], "w"))' designs/rxbf_top.json "$source" "$copy" "$folder/rxbf_top.json" &&
+    check clock-activity "$folder" CHECK_CLOCK_ACTIVITY_DESIGN="$folder/rxbf_top.json"
+}
+
+flat_timing() {
+  input="tile SPEF with every capacitance tripled (*C_UNIT 3 PF)"
+  expect="^CHECK flat_timing FAIL worst setup -[0-9.]+ ps"
+  local folder=$WORK/flat-timing
+  scratch flat-timing || return 1
+  local spef=$folder/rxbf_tile/$STAGE.spef
+  rm "$spef"
+  sed 's/^\*C_UNIT 1 PF$/*C_UNIT 3 PF/' "$BUILD/rxbf_tile/$STAGE.spef" > "$spef"
+  changed "$BUILD/rxbf_tile/$STAGE.spef" "$spef" && check flat-timing "$folder"
+}
+
+clock_skew() {
+  input="top database with two buffers between u_tile_7/clk and its clock net"
+  expect="^CHECK clock_skew FAIL tile clk pins spread"
+  local folder=$WORK/clock-skew
+  scratch clock-skew || return 1
+  local database=$folder/rxbf_top/$STAGE.odb
+  rm "$database"
+  damage_database "$BUILD/rxbf_top/$STAGE.odb" "$database" FAULT=late_clock PATCH=7 BUFFERS=2 &&
+    check clock-skew "$folder"
+}
+
+idle_power() {
+  input="top database with the enables of the 16 tile clock gates tied high"
+  expect="^CHECK idle_power FAIL idle [0-9.]+ mW against full load"
+  local folder=$WORK/idle-power
+  scratch idle-power || return 1
+  local database=$folder/rxbf_top/$STAGE.odb
+  rm "$database"
+  damage_database "$BUILD/rxbf_top/$STAGE.odb" "$database" FAULT=tied_gates && check idle-power "$folder"
+}
+
+# FLOORPLAN CHECKS OF CI
+# Run as CI runs them, on the stages that CI reads.
+tile_floorplan() {
+  input="tile global placement DEF with the clk pin moved to the north edge"
+  expect="^FAIL pins/sides: clk on the north edge, wanted south"
+  local folder=$WORK/tile-floorplan
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  local def=$folder/3_global_place.def
+  local height
+  height=$(awk '/^DIEAREA/ { print $8; exit }' "$BUILD/rxbf_tile/3_global_place.def")
+  sed "/^ *- clk + NET clk /,/;\$/ s/( \([0-9]*\) 42 ) N/( \1 $((height - 42)) ) N/" \
+    "$BUILD/rxbf_tile/3_global_place.def" > "$def"
+  changed "$BUILD/rxbf_tile/3_global_place.def" "$def" &&
+    CHECK_DEF=$def SETTINGS=flow/rxbf_tile.cfg $OPENROAD -no_init -no_splash -exit checks/tile_floorplan.tcl
+}
+
+top_floorplan() {
+  input="top placement DEF with u_tile_5 in R0 instead of R180"
+  expect="^FAIL tiles/order: u_tile_5 is R0, wanted R180"
+  local folder=$WORK/top-floorplan
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  local def=$folder/4_place.def
+  sed 's/^\( *- u_tile_5 rxbf_tile + FIXED ( [0-9]* [0-9]* )\) S ;/\1 N ;/' "$BUILD/rxbf_top/4_place.def" > "$def"
+  changed "$BUILD/rxbf_top/4_place.def" "$def" &&
+    CHECK_DEF=$def SETTINGS=flow/top/rxbf_top.cfg CELL_LEFS="$CELL_LEFS $BUILD/views/rxbf_tile.lef" \
+    $OPENROAD -no_init -no_splash -exit checks/top_floorplan.tcl
+}
+
+# RUN AND JUDGE
+# A trial is caught when the check exits non-zero and prints the expected failure line. An exit
+# of 0 is a miss, and any other failure means that the check did not measure the bad input.
+caught=0
+results=()
+for trial in "${@:-${TRIALS[@]}}"; do
+  if [[ " ${TRIALS[*]} " != *" $trial "* ]]; then
+    echo "no trial $trial; trials: ${TRIALS[*]}"
+    exit 1
+  fi
+  function=${trial//-/_}
+  input=""
+  expect=""
+  log=$WORK/$trial.log
+  "$function" > "$log" 2>&1
+  status=$?
+  line=$(grep -m 1 -E "$expect" "$log")
+  if [[ $status -eq 0 ]]; then
+    verdict=MISSED
+    line=$(grep -m 1 -E '^(CHECK |[0-9]+ passed)' "$log")
+  elif [[ -n $expect && -n $line ]]; then
+    verdict=CAUGHT
+    caught=$((caught + 1))
+  else
+    verdict="NOT RUN"
+    line=$(grep -E '^(CHECK |FAIL |Error|\[ERROR)' "$log" | head -n 1)
+    line=${line:-$(tail -n 1 "$log")}
+  fi
+  if [[ $trial == *-floorplan ]]; then
+    label=checks/$function.tcl
+  else
+    label="make check-$trial"
+  fi
+  results+=("$verdict $label: $input: ${line:-no output}")
+  echo "${results[-1]}"
+done
+
+printf '%s\n' "${results[@]}" > "$WORK/summary.txt"
+echo "$caught of ${#results[@]} bad inputs caught" | tee -a "$WORK/summary.txt"
+[[ $caught -eq ${#results[@]} ]]
