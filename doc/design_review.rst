@@ -5,7 +5,7 @@ Design review
 The plan was reviewed once before any design work, by reviewers who had no part in it and had
 only the requirements and the plan. They worked concrete cases through it, recomputed its budgets
 and reported only faults they could show. Findings 1 to 10 changed the plan, and
-``specification.rst`` describes the design after these fixes. Finding 11 is our own. The
+the Dakar-RXBF specification describes the design after these fixes. Finding 11 is our own. The
 reference model found it in the line sequence of the RTL while the testbench cases were being
 generated, and it was first handled by a host rule.
 
@@ -77,8 +77,8 @@ The specification had already closed both, and a directed bench run now shows ea
        in which every armed line starts and every count read over the ring matches the model.
        Sign-off fault ``tests/faults/taken_pulse.patch`` makes taken a one-cycle pulse, and both
        runs fail on it.
-     - Bench runs pass. The crossings check passed at the tile (tile-signoff-01) and at the top
-       (top-signoff-01).
+     - Bench runs pass. The crossings check passed at the tile and at the top in every whole
+       sign-off, last in tile-signoff-04 and top-signoff-05 (release 1.0).
    * - 5
      - A trigger is accepted at frame 0 with W = 200 and the swap planned at frame 182.
        ``ring_rst_n`` pulses at 1 us and the host reloads from 2 us. The swap copies a mixture of
@@ -115,8 +115,8 @@ The specification had already closed both, and a directed bench run now shows ea
        kept to what leakage allows.
      - The project's idle-power script on the routed top, with the activity of the ``workload``
        run's idle window and sustained window.
-     - passes: idle 2.95 mW against 71.5 mW at full load, 4.1% (``checks/idle_power.py`` on
-       top-route-02 and tile-route-03, SS 100 C).
+     - passes: idle 2.979 mW against 71.246 mW at full load, 4.2% (``checks/idle_power.py`` on
+       top-route-05 and tile-route-03, SS 100 C, in the release 1.0 rebuild).
    * - 8
      - Each line shifted the whole chain, 2,600 bytes or 52 us at 50 MHz, against a transmit gap
        of 10 to 20 us. Loading during the window instead still missed the next trigger and lost
@@ -139,9 +139,10 @@ The specification had already closed both, and a directed bench run now shows ea
        the tile's branch, balanced to its sink latency from its timing view.
      - The project's skew script on the routed top (arrival of the gated nets at each tile pin),
        and flat timing of the top-to-tile paths at SS and FF.
-     - Tile pins within 8.1 ps at SS and 6.1 ps at FF (``checks/clock_skew.py`` on
-       top-route-02). Flat timing of the top-to-tile paths misses by 3.8 ps of setup on
-       top-route-03, one sample-bus input (``signoff/pending``).
+     - Tile pins within 10.2 ps at SS and 5.7 ps at FF (``checks/clock_skew.py`` on
+       top-route-05). Flat timing across the hierarchy meets setup by 29.8 ps and hold by 9.6 ps
+       on top-route-05, both in the release 1.0 rebuild. It had missed by 3.8 ps of setup on
+       top-route-03.
    * - 10
      - The plan's 80 ps of flop overhead holds only for SLVT flops. An RVT SDFHx1 at SS needs 130
        to 160 ps with setup, which leaves about 690 ps per stage, and a 10 x 10 multiply with its
@@ -153,8 +154,8 @@ The specification had already closed both, and a directed bench run now shows ea
        derate and the uncertainty, and sign-off's slack check.
      - Tile met at every step. Placed at LINE_DEPTH 16, setup +49.0 ps (tile-place-02). Routed
        at LINE_DEPTH 24, sign-off slack gives setup +56.8 ps at SS and hold +9.1 ps at FF
-       (tile-signoff-01). The routed top gives +66.3 ps setup at SS and +11.9 ps hold at FF in
-       sign-off (top-signoff-01).
+       (tile-signoff-01 to tile-signoff-04). The routed top of top-route-05 gives +44.8 ps setup
+       at SS and +8.6 ps hold at FF (top-signoff-04 and top-signoff-05).
    * - 11
      - The bridge raised armed two ``ring_clk`` edges after the ARM, while the bytes sent just
        ahead of it were still on their way down the chain. The host sends the last seed packet,
@@ -208,13 +209,11 @@ The specification had already closed both, and a directed bench run now shows ea
        wrong.
      - Already handled. ``idle_swap`` passes, and fails with the one-cycle burst.
 
-All ten runs of the top testbench and the three of the tile testbench pass on the RTL in
-Verilator and in the project's four-state simulator (``tools/README.rst``), and the model's 20
-unit tests pass. The tile's whole sign-off passed (tile-signoff-01, and again as tile-signoff-02
-on the same database), its runs on the synthesized and routed netlists included. The top's first
-whole sign-off (top-signoff-01, on top-route-02) passed its bench, coverage, mutants, timing,
-crossings, gate-level and layout checks, and found three faults: 2.69% IR drop against the top's
-2%, M6 width markers at the grid's M5-to-M8 stacks, and tile scan inputs rewired against the RTL.
-The layout of top-route-03 fixed all three, and its whole sign-off (top-signoff-02) passed. After
-the fix of finding 11, top-route-05 passed every check of top-signoff-03 but the record of its
-moved figures, and passed its whole sign-off with them recorded (top-signoff-04).
+All eleven runs of the top testbench and the three of the tile testbench pass on the RTL and on
+the synthesized and routed netlists, and the model's 20 unit tests pass. The top's first whole
+sign-off (top-signoff-01, on top-route-02) found three faults: 2.69% IR drop against the top's 2%,
+M6 width markers at the grid's M5-to-M8 stacks, and tile scan inputs rewired against the RTL. The
+layout of top-route-03 fixed all three. After the fix of finding 11, top-route-05 passed its whole
+sign-off with its moved figures recorded (top-signoff-04). The release 1.0 rebuild ran the whole
+sign-off and the release run of both levels with the eight planted faults above, and each fault
+failed its bench run as planted (``runs/release-1.0.rst``).

@@ -7,7 +7,7 @@ The beam-sum stream to the cable serializer and the register ring to the host ar
 edge, together with the clocks, resets and scan ports. ``rxbf_tile`` connects only to the top and,
 through the ring and scan ports, to its neighbours in ring order. All ports are sampled or
 launched on the rising edge of their clock. The arithmetic that produces the beam sums, the line
-sequence and the budgets are in ``specification.rst``.
+sequence and the budgets are in the Dakar-RXBF specification.
 
 
 Ports of rxbf_top
@@ -136,7 +136,7 @@ Ports of rxbf_top
 Ports of rxbf_tile
 ==================
 
-The edges are given for a tile in R0. ``specification.rst`` lists how the other orientations move
+The edges are given for a tile in R0. The Dakar-RXBF specification lists how the other orientations move
 them.
 
 .. list-table::
@@ -295,7 +295,7 @@ half.
 ``smp_line`` is sampled only in a cycle with ``smp_strobe``, and is ignored in other cycles.
 A frame with both is a trigger and marks the firing. Input sample n of a line is the sample of the
 n-th frame after the trigger frame, which is sample 0. The rules that accept or ignore a trigger
-are in ``specification.rst`` (Line sequence).
+are in the Dakar-RXBF specification (Line sequence).
 
 
 Beam-sum stream
@@ -481,7 +481,7 @@ address above 5 returns zero.
    * - 4
      - IGNORED
      - r
-     - triggers ignored (see Line sequence in ``specification.rst``)
+     - triggers ignored (see Line sequence in the Dakar-RXBF specification)
    * - 5
      - DROPPED
      - r
@@ -738,7 +738,7 @@ one clock domain, and every scan flop inverts from its scan input to its output.
      - chain 3 of the tiles at ring positions 4(j - 12) to 4(j - 12) + 3
 
 The top's own scan flops of each clock follow the last tile segment of their chain, as
-``specification.rst`` (Modes, scan and resets) describes. The flops of the two reset
+the Dakar-RXBF specification (Modes, scan and resets) describes. The flops of the two reset
 synchronizers are not on any chain. In the RTL the chains are wired through the tiles' ports only.
 The flow stitches the flops and writes each chain's order to its stitching report, and the scan
 shift check runs on the stitched netlist.

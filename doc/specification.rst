@@ -36,8 +36,8 @@ loads the configuration of each receive line.
    * - Size parameter
      - ``LINE_DEPTH`` in ``rxbf_pkg``, delay-line depth in samples, set to 24
 
-The port and register details that verification works from are in ``interface.rst``. The
-hookup for chip integration is in ``integration.rst``.
+The port and register details that verification works from are in the Dakar-RXBF interface. The
+hookup for chip integration is in the Dakar-RXBF integration notes.
 
 
 Size
@@ -68,7 +68,7 @@ per cycle in raster order. ``smp_strobe`` marks cycle 0. Cycle c carries array r
 half of its columns, which is one patch row for each of two adjacent tiles. A tile therefore
 receives its 16 samples as four patch rows spread over the frame. ``smp_line``, sampled with
 ``smp_strobe``, marks the frame of the firing and starts a receive line. The exact bit mapping is
-given in ``interface.rst``.
+given in the Dakar-RXBF interface.
 
 The top registers the bus at the north edge and drives four column buses of 40 bits down the
 array, one per tile column, with one register stage per tile row. Each stage sends its tile the
@@ -114,7 +114,7 @@ Output sample k reads age 0 = input sample W + k. The cycles below come from
    * - ``seq_frame`` at tile p for output sample k
      - t(W + k + 1) + 2p + X, with X = -14
    * - Beam 0 word of tile p at the tile's pins
-     - ``seq_frame`` + L_TILE (``interface.rst``, Tile sequencing)
+     - ``seq_frame`` + L_TILE (Dakar-RXBF interface, Tile sequencing)
    * - The same word on ``bsum_data``
      - 3 cycles later
    * - Last word of the line on ``bsum_data``
@@ -128,7 +128,7 @@ last bank read of the frame comes no later than the first write of the sample af
 lands in the slot of age LINE_DEPTH - 2. The sequencer checks these at elaboration, and they hold
 for X from -20 to -7. We use -14, near the middle. Tile 0 thus takes its frame 18 cycles after the
 strobe of frame W + k, and tile 15 takes it 48 cycles after that strobe. The cycle of
-``bsum_first`` at the pins follows from this table and is stated in ``interface.rst``. The gather
+``bsum_first`` at the pins follows from this table and is stated in the Dakar-RXBF interface. The gather
 does not depend on any of these values.
 
 Each tile starts its corner trackers on its first ``seq_frame`` of the window, and its
@@ -609,7 +609,7 @@ stages in the cycles below, and each stage's result is registered at the end of 
 
 A 10 x 10 multiply with its 20-bit final add does not fit one RVT stage, so the filter sums its
 taps one stage after the multiplies. These cycles give the tile's read latency and output latency,
-which ``interface.rst`` (Tile sequencing) states together with the rules for ``seq_swap``.
+which the Dakar-RXBF interface (Tile sequencing) states together with the rules for ``seq_swap``.
 
 
 Control top
@@ -695,7 +695,7 @@ and the status counters, and keeps the configuration and armed. A ring reset alo
 ring's framing, flags and armed, and keeps all configuration. A swap that then sees armed_s low
 does not start its line. A swap that still sees armed_s high, before the cleared armed has
 crossed into ``clk``, starts the line with the shadows as loaded, since no write reaches them
-while armed. The exact lists and the outcome at the ports are in ``interface.rst`` (Resets).
+while armed. The exact lists and the outcome at the ports are in the Dakar-RXBF interface (Resets).
 
 
 Register ring
@@ -709,7 +709,7 @@ valid bytes with an opcode, an address and a payload whose length the opcode fix
 addressed: a CORNER packet carries the seeds of one grid point and beam and is taken by all tiles
 that have that point as a corner, APOD and OFFSET go to one tile, and TOPWR, READ, ARM and CLEAR
 serve the bridge. While armed, the bridge drops all write packets. The packet formats are given
-byte by byte in ``interface.rst``.
+byte by byte in the Dakar-RXBF interface.
 
 A byte passes the bridge's input and chain registers, one register per tile and the bridge's
 output register. A configuration byte lands in the last tile of the chain 17 ``ring_clk`` edges
@@ -771,7 +771,7 @@ Bytes per line and line period
 The handshake adds about 1.7 us to a load. Armed clears two synchronizer delays after the swap,
 the host reads STATUS to see it clear and reads it again to confirm the arm (each READ returns
 after about 23 ``ring_clk`` cycles), and a trigger is accepted only from the time given in
-``interface.rst`` (Arming) after the ARM. A line's load starts when the previous line has been taken, which is
+the Dakar-RXBF interface (Arming) after the ARM. A line's load starts when the previous line has been taken, which is
 at its trigger, so it overlaps that line's window. The minimum line period is the larger of the
 load time and the window (W + N samples) plus the transmit gap. The load is about 16.2 us, or
 27.7 us with new apodization, which is 567 or 970 samples at 35 MS/s. A line of W = 40 and
