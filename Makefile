@@ -208,7 +208,7 @@ endif
 # The top's abstract and one timing view a corner are written like the tile's, each corner in its
 # own session with that corner's tile view. The SDC of each level and mode is written from the
 # final database, so its port budgets name their reference registers and it needs neither the
-# common file nor the sign-off helper. The other views are copies of the final stages' files, the
+# common file nor the sign-off command's SDC procedures. The other views are copies of the final stages' files, the
 # tile's DEF among them because only the router reads its database.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs

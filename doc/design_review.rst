@@ -215,5 +215,5 @@ sign-off (top-signoff-01, on top-route-02) found three faults: 2.69% IR drop aga
 M6 width markers at the grid's M5-to-M8 stacks, and tile scan inputs rewired against the RTL. The
 layout of top-route-03 fixed all three. After the fix of finding 11, top-route-05 passed its whole
 sign-off with its moved figures recorded (top-signoff-04). The release 1.0 rebuild ran the whole
-sign-off and the release run of both levels with the eight planted faults above, and each fault
-failed its bench run as planted (``runs/release-1.0.rst``).
+sign-off and the release run of both levels with the eight planted faults above, and the bench
+failed on each of them (``runs/release-1.0.rst``).

@@ -9,11 +9,10 @@ cable serializer, the register ring host, clocks, resets and scan connect on its
 signal pins are on M5 at the die edge. The ports and registers are specified in Dakar-RXBF
 interface, Ports of rxbf_top, and the design in Dakar-RXBF specification.
 
-The block is routed and signed off. The top ended its whole sign-off in ``SIGNOFF PASS`` in run
-top-signoff-04, on layout top-route-05, and the tile in run tile-signoff-02. The hand-off views
-below were written from a later rebuild of the same sources (commit c6fd8a1, whose RTL, flow and
-constraints are unchanged since), and its final stages report the figures of top-route-05 and
-tile-route-03.
+The block is routed and signed off as release 1.0. The top ended its whole sign-off and its
+release run in ``SIGNOFF PASS`` in runs top-signoff-05 and top-release-02, on layout
+top-route-05, and the tile in runs tile-signoff-04 and tile-release-02, all in the release 1.0
+rebuild of commit 1718035. The hand-off views below were written from that same build.
 
 
 Hookup
@@ -133,7 +132,7 @@ synchronizers are on no chain.
 The lengths below come from the stitching reports of the final stages. A tile holds 1,782, 1,782
 and 1,783 flops on its ``clk`` chains and 991 on its ``ring_clk`` chain, and the top adds 1,707 of
 its own. The longest chain takes 73.8 us to load at 10 ns. The scan shift check passed through
-every chain on the routed netlists (``make check-scan-top``, with top-signoff-04).
+every chain on the routed netlists (``make check-scan-top``, in the release 1.0 rebuild).
 
 =========  ============  ==========  =========  ======
 Chain      Clock         Tile flops  Top flops  Length
@@ -231,11 +230,11 @@ because the block's 3% static drop per rail is used up inside it, 1% in the tile
 =============================  =======================  ===================
 Figure                         Value                    Run
 =============================  =======================  ===================
-IR drop, tile                  0.21%                    tile-signoff-02
-IR drop, top, VDD              1.17% (7.35 mV)          top-signoff-04
-IR drop, top, VSS              1.85% (11.7 mV)          top-signoff-04
-Power, workload run, SS        57.87 mW                 top-signoff-04
-Idle over full load, SS 100 C  2.98 / 71.2 mW (4.2%)    checks on top-route-05
+IR drop, tile                  0.21%                    tile-signoff-04
+IR drop, top, VDD              1.17% (7.35 mV)          top-signoff-05
+IR drop, top, VSS              1.85% (11.7 mV)          top-signoff-05
+Power, workload run, SS        57.87 mW                 top-signoff-05
+Idle over full load, SS 100 C  2.98 / 71.2 mW (4.2%)    checks, release-1.0
 =============================  =======================  ===================
 
 The worst drop of both rails lies near the array centre, where the 16 tile clock gates and the
@@ -262,7 +261,7 @@ the views listed here.
      - the top with the tile's own GDS in its 16 places
      - top GDS merge of the final stage (``flow/top/merge_gds.py``, ``make top-gds``)
      - 16 copies of ``rxbf_tile`` that match the tile's GDS on every layer, outline of the
-       abstract. DRC and LVS clean in top-signoff-04, on an earlier build of the same sources.
+       abstract. DRC and LVS clean in top-signoff-05, on the same build.
    * - ``rxbf_top.lef`` (27.8 kB)
      - abstract of 156 signal pins and two supply pins, with M1 to M9 blocked over the die
      - ``flow/views/lef.tcl`` on the final stage
@@ -286,11 +285,11 @@ the views listed here.
    * - ``rxbf_tile.odb``, ``rxbf_tile.def``
      - the tile's final database, and its DEF for tools that cannot read the router's database
      - final stage of the tile
-     - whole sign-off in tile-signoff-02, on an earlier build of the same sources
+     - whole sign-off and release run in tile-signoff-04 and tile-release-02, on the same build
    * - ``rxbf_tile.gds`` (24.7 MB)
      - the tile's layout
      - tile GDS merge (``make gds``)
-     - equal to the copies in the top's GDS. DRC and LVS clean in tile-signoff-02.
+     - equal to the copies in the top's GDS. DRC and LVS clean in tile-signoff-04.
    * - ``rxbf_tile.lef``
      - the tile's abstract, M1 to M5 blocked
      - ``flow/views/lef.tcl`` (``make views``)
@@ -323,8 +322,6 @@ and one shape removed from the tile inside the top's GDS.
 
 What was not checked:
 
-- The GDS, DEF and databases of this rebuild have not been through DRC, LVS or a whole sign-off
-  run. The signed-off runs judged an earlier build of the same sources.
 - The SPEF is the router's extraction with the platform's one set of rules, read at both corners.
   Sign-off's own extraction at each corner is not handed over.
 - The TT views were compared with nothing but the pin lists. The ``shift`` mode was not compared

@@ -1096,15 +1096,15 @@ against the worst copy. The slack above it covers what a level cannot see alone.
    * - ``rxbf_tile``
      - +56.8 ps
      - +9.1 ps
-     - tile-signoff-02
+     - tile-signoff-04
    * - ``rxbf_top`` with the tile views
      - +44.8 ps
      - +8.6 ps
-     - top-signoff-04
+     - top-signoff-05
    * - Flat, both netlists with each copy's SPEF
      - +29.8 ps
      - +9.6 ps
-     - project check on top-route-05
+     - project check, release-1.0
 
 We keep at least 8 ps of hold slack above the uncertainty at each level. Flat timing sees the
 top's clock tree and the real load on each tile pin in place of the view's, so it can read a path

@@ -20,3 +20,11 @@ tile-signoff-02,rxbf_tile,signoff,56.8,0,9.1,0,0,18352,3647,c6fd8a1,whole sign-o
 top-signoff-03,rxbf_top,signoff,44.8,0,8.6,0,0,14412,1865.3,c6fd8a1,whole sign-off FAIL on record only: figures moved from top-route-03's
 top-signoff-04,rxbf_top,signoff,44.8,0,8.6,0,0,14412,1865.3,c6fd8a1,whole sign-off PASS on top-route-05 with its figures recorded; IR 1.85% VSS
 rebuild-01,both,signoff,44.8,0,8.6,0,0,,,692e2b4,make signoff from a clean clone: tile and top SIGNOFF PASS with the recorded figures; ten project checks pass; lock not applicable outside the project's folder
+tile-signoff-03,rxbf_tile,signoff,56.8,0,9.1,0,0,18352,3647.3,de27b29,whole sign-off PASS of the rebuilt tile with the locked die-area goal
+tile-release-01,rxbf_tile,signoff,56.8,0,9.1,0,0,18352,3647.3,de27b29,release run PASS and no bar failed; its planted fault was added during the run and committed in 3454d5a
+top-release-01,rxbf_top,signoff,44.8,0,8.6,0,0,14412,1865.3,20548cb,release run PASS in a clone beside the project and no bar failed; no planted fault or dropped run yet
+tile-signoff-04,rxbf_tile,signoff,56.8,0,9.1,0,0,18352,3647.3,1718035,release 1.0 rebuild: whole sign-off PASS; fault 1 of 1 caught
+top-signoff-05,rxbf_top,signoff,44.8,0,8.6,0,0,14412,1865.3,1718035,release 1.0 rebuild: whole sign-off PASS; faults 7 of 7 caught; mutants 30/30 and 19/20
+tile-release-02,rxbf_tile,signoff,56.8,0,9.1,0,0,18352,3647.3,1718035,release 1.0 rebuild: release run PASS
+top-release-02,rxbf_top,signoff,44.8,0,8.6,0,0,14412,1865.3,1718035,release 1.0 rebuild: release run PASS; faults 7 of 7 caught
+release-1.0,both,signoff,44.8,0,8.6,0,0,,,1718035,clean rebuild beside the project: make signoff and the release runs PASS at both levels; eleven checks and sixteen hand-off checks pass

@@ -13,7 +13,8 @@ run_check view_sdc_${level}_${mode}_$corner {
   read_spef [input_file SPEF]
 
   # SLACK
-  # The written SDC must stand alone, with no sign-off helper, and still reach the registers.
+  # The written SDC must stand alone, without the sign-off command's SDC procedures, and still
+  # reach the registers.
   if {[llength [all_clocks]] == 0 || [llength [all_registers -clock_pins]] == 0} {
     error "no clock reaches a register"
   }
