@@ -209,6 +209,13 @@ The specification had already closed both, and a directed bench run now shows ea
        wrong.
      - Already handled. ``idle_swap`` passes, and fails with the one-cycle burst.
 
+Findings 7 and 8 are high but have no planted fault, because no bench run judges them: finding 7
+is a power figure, which the idle power check measures on the routed top, and finding 8 is the
+load time per line, set by the packet format and the host's schedule. The faults of findings 4 and
+5 plant one part of each fix. The Gray-coded counters of finding 4 cannot tear in zero-delay
+simulation, so only sign-off's crossings check covers them, and the shadows and the ring reset of
+finding 5 have no fault of their own.
+
 All eleven runs of the top testbench and the three of the tile testbench pass on the RTL and on
 the synthesized and routed netlists, and the model's 20 unit tests pass. The top's first whole
 sign-off (top-signoff-01, on top-route-02) found three faults: 2.69% IR drop against the top's 2%,
