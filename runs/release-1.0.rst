@@ -91,6 +91,10 @@ and FF views agree with flat timing within 1.5 ps over 152 ports, the six abstra
 match the final databases, each of the eight handed-off SDCs reads alone with its netlist and
 SPEF, and the top's GDS holds 16 copies of the tile that match its own GDS on every layer.
 
+After the release runs, ``make check-bad-inputs`` ran on the same build and printed
+``13 of 13 bad inputs caught``: each project check, and each of the two CI floorplan checks,
+failed on a broken copy of its input.
+
 Hand-off views
 --------------
 
