@@ -203,6 +203,7 @@ endif
 -include flow/top/top.mk
 -include checks/checks.mk
 -include tools/equivalence.mk
+-include eco/eco.mk
 
 # HAND-OFF VIEWS
 # The top's abstract and one timing view a corner are written like the tile's, each corner in its
@@ -212,6 +213,9 @@ endif
 # tile's DEF among them because only the router reads its database.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_TILE_DIR := $(TILE_DIR)
+HANDOFF_VIEWS_DIR := $(VIEWS_DIR)
+HANDOFF_TOP_GDS := $(TOP_DIR)/6_final.gds
 HANDOFF_MODES := func shift
 HANDOFF_ENV := LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) SETTINGS=flow/top/$(TOP).cfg \
   SDC=constraints/$(TOP).func.sdc HOOKS=$(LAYOUT_HOOKS) VIEW_STAGE=6_final \
@@ -221,25 +225,26 @@ HANDOFF_SDCS := $(foreach level,$(TILE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$
 HANDOFF_TOP_COPIES := $(addprefix $(HANDOFF_DIR)/$(TOP).,gds v spef)
 HANDOFF_TILE_COPIES := $(addprefix $(HANDOFF_DIR)/$(TILE).,odb def gds v spef)
 HANDOFF_TILE_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(notdir $(TILE_LEF) $(TILE_LIBS)))
+HANDOFF_TILE_LEF := $(HANDOFF_VIEWS_DIR)/$(notdir $(TILE_LEF))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_TOP_COPIES) $(HANDOFF_SDCS) \
   $(HANDOFF_TILE_COPIES) $(HANDOFF_TILE_VIEWS)
 
-$(HANDOFF_DIR)/$(TOP).lef: $(TOP_DIR)/6_final.stamp $(TILE_LEF) flow/views/lef.tcl | $(TOP_DIR)/6_final.odb
+$(HANDOFF_DIR)/$(TOP).lef: $(TOP_DIR)/6_final.stamp $(HANDOFF_TILE_LEF) flow/views/lef.tcl | $(TOP_DIR)/6_final.odb
 	@mkdir -p $(HANDOFF_LOGS)
-	$(HANDOFF_ENV) VIEW_LEF=$@ LIB_FILES="$(LIB_FILES) $(VIEWS_DIR)/$(TILE)_SS.lib" \
+	$(HANDOFF_ENV) VIEW_LEF=$@ LIB_FILES="$(LIB_FILES) $(HANDOFF_VIEWS_DIR)/$(TILE)_SS.lib" \
 	  $(LAYOUT) flow/views/lef.tcl > $(HANDOFF_LOGS)/$(TOP)_lef.log 2>&1
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(TOP_DIR)/6_final.stamp $(VIEWS_DIR)/$(TILE)_%.lib flow/views/liberty.tcl \
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(TOP_DIR)/6_final.stamp $(HANDOFF_VIEWS_DIR)/$(TILE)_%.lib flow/views/liberty.tcl \
   | $(TOP_DIR)/6_final.odb
 	@mkdir -p $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) VIEW_CORNER=$* VIEW_LIB=$@ \
-	  LIB_FILES="$(call corner_libs,$*) $(VIEWS_DIR)/$(TILE)_$*.lib" \
+	  LIB_FILES="$(call corner_libs,$*) $(HANDOFF_VIEWS_DIR)/$(TILE)_$*.lib" \
 	  $(LAYOUT) flow/views/liberty.tcl > $(HANDOFF_LOGS)/$(TOP)_$*.log 2>&1
 
-$(HANDOFF_DIR)/$(TILE).%.sdc: $(TILE_DIR)/6_final.stamp constraints/$(TILE).%.sdc constraints/$(TILE).common.sdc \
-  flow/views/sdc.tcl | $(TILE_DIR)/6_final.odb
+$(HANDOFF_DIR)/$(TILE).%.sdc: $(HANDOFF_TILE_DIR)/6_final.stamp constraints/$(TILE).%.sdc constraints/$(TILE).common.sdc \
+  flow/views/sdc.tcl | $(HANDOFF_TILE_DIR)/6_final.odb
 	@mkdir -p $(HANDOFF_LOGS)
-	$(TILE_ROUTE_ENV) SDC=constraints/$(TILE).$*.sdc VIEW_STAGE=6_final VIEW_SDC=$@ \
+	$(TILE_ROUTE_ENV) BUILD_DIR=$(HANDOFF_TILE_DIR) SDC=constraints/$(TILE).$*.sdc VIEW_STAGE=6_final VIEW_SDC=$@ \
 	  $(LAYOUT) flow/views/sdc.tcl > $(HANDOFF_LOGS)/$(TILE)_$*_sdc.log 2>&1
 
 $(HANDOFF_DIR)/$(TOP).%.sdc: $(TOP_DIR)/6_final.stamp constraints/$(TOP).%.sdc constraints/$(TOP).common.sdc \
@@ -252,15 +257,19 @@ $(HANDOFF_DIR)/$(TOP).%.sdc: $(TOP_DIR)/6_final.stamp constraints/$(TOP).%.sdc c
 $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb ;
 $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb ;
 
-$(HANDOFF_TOP_COPIES): $(HANDOFF_DIR)/$(TOP).%: $(TOP_DIR)/6_final.%
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_TOP_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TILE_COPIES): $(HANDOFF_DIR)/$(TILE).%: $(TILE_DIR)/6_final.%
+$(filter-out %.gds,$(HANDOFF_TOP_COPIES)): $(HANDOFF_DIR)/$(TOP).%: $(TOP_DIR)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TILE_VIEWS): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
+$(HANDOFF_TILE_COPIES): $(HANDOFF_DIR)/$(TILE).%: $(HANDOFF_TILE_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TILE_VIEWS): $(HANDOFF_DIR)/%: $(HANDOFF_VIEWS_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -290,7 +299,8 @@ handoff-abstract: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@status=0; for level in $(TILE) $(TOP); do for corner in $(VIEW_CORNERS); do \
 	  log=$(HANDOFF_CHECKS)/abstract_$${level}_$$corner.log; \
-	  LEVEL=$$level VIEW_CORNER=$$corner DATABASE=$(BUILD)/$$level/6_final.odb \
+	  LEVEL=$$level VIEW_CORNER=$$corner \
+	    DATABASE=$$([ $$level = $(TILE) ] && echo $(HANDOFF_TILE_DIR) || echo $(TOP_DIR))/6_final.odb \
 	    VIEW_LEF=$(CHECKED_VIEWS)/$$level.lef VIEW_LIB=$(CHECKED_VIEWS)/$${level}_$$corner.lib \
 	    $(LAYOUT) scripts/view_abstract.tcl > $$log 2>&1 || status=1; \
 	  grep '^CHECK ' $$log || { echo "CHECK view_abstract_$${level}_$$corner FAIL no result"; status=1; }; \
@@ -330,11 +340,13 @@ handoff-checks:
 
 # SIGN-OFF OF EVERY LEVEL
 # One whole sign-off runs at a time: the tile first, since the top's levels check reads its run.
+# Release 1.0 is signed off first, then the release 1.1 ECO on its databases.
 .PHONY: signoff
 signoff: all
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
 	$(MAKE) checks CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final
+	$(MAKE) signoff-eco
 
 # CONTINUOUS INTEGRATION
 .PHONY: check

@@ -8,7 +8,7 @@ BUILD=${BUILD:-build}
 WORK=$BUILD/bad_inputs
 STAGE=6_final
 TRIALS=(tile-shape channels slvt-tile slvt-top scan-tile scan-top four-state clock-activity flat-timing
-  clock-skew idle-power tile-floorplan top-floorplan)
+  flat-timing-bound clock-skew idle-power tile-floorplan top-floorplan case-compare)
 for variable in LAYOUT OPENROAD TECH_LEF CELL_LEFS; do
   if [[ -z ${!variable:-} ]]; then
     echo "$variable is not set; run make check-bad-inputs"
@@ -182,6 +182,19 @@ flat_timing() {
   changed "$BUILD/rxbf_tile/$STAGE.spef" "$spef" && check flat-timing "$folder"
 }
 
+# The release 1.0 layout against a setup bound 1 ps above its own flat figure, as the ECO tree is
+# held to the Margins table.
+flat_timing_bound() {
+  input="release 1.0 layout held to 1 ps more setup slack than its flat figure"
+  expect="^CHECK flat_timing FAIL worst setup [0-9.]+ ps .* at least [0-9.]+ and"
+  local folder=$WORK/flat-timing-bound
+  scratch flat-timing-bound || return 1
+  local measured
+  measured=$(check flat-timing "$folder" | sed -n 's/^CHECK flat_timing PASS worst setup \([0-9.]*\) ps.*/\1/p')
+  [[ -n $measured ]] || { echo "no flat setup figure from the unchanged layout"; return 1; }
+  check flat-timing "$folder" CHECK_FLAT_MARGINS="--min-setup $(python3 -c "print($measured + 1)")"
+}
+
 clock_skew() {
   input="top database with two buffers between u_tile_7/clk and its clock net"
   expect="^CHECK clock_skew FAIL tile clk pins spread"
@@ -233,6 +246,32 @@ top_floorplan() {
     $OPENROAD -no_init -no_splash -exit checks/top_floorplan.tcl
 }
 
+# CASE COMPARISON OF THE ECO
+# One expected word of the regenerated workload case is changed in a sum without a clamped
+# element-beam. The ECO's cases must be built first (make eco-cases).
+case_compare() {
+  input="regenerated workload case with one word changed in a sum without a clamp"
+  expect="^CHECK case_compare_clamped FAIL .*workload"
+  local folder=$WORK/case-compare
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  cp -r "$BUILD/eco/cases" "$folder/cases" || return 1
+  local line
+  line=$(python3 -c 'import sys
+mapped = {int(l) for l in open(sys.argv[1]) if not l.startswith("#")}
+print(next(n for n in range(len(mapped) + 1) if n not in mapped))' "$BUILD/eco/clamp_map/workload.txt") || return 1
+  local expect_file=$folder/cases/workload/expect.hex
+  rm "$expect_file"
+  python3 -c 'import sys
+lines = open(sys.argv[1]).read().split("\n")
+number = int(sys.argv[3])
+lines[number] = lines[number][:-1] + ("1" if lines[number][-1] == "0" else "0")
+open(sys.argv[2], "w").write("\n".join(lines))' "$BUILD/eco/cases/workload/expect.hex" "$expect_file" "$line" || return 1
+  changed "$BUILD/eco/cases/workload/expect.hex" "$expect_file" &&
+    python3 checks/compare_cases.py --released tests/cases --regenerated "$folder/cases" \
+      --clamp-map "$BUILD/eco/clamp_map" --changed limits tile_limits --new tile_clamp
+}
+
 # RUN AND JUDGE
 # A trial is caught when the check exits non-zero and prints the expected failure line. An exit
 # of 0 is a miss, and any other failure means that the check did not measure the bad input.
@@ -263,6 +302,8 @@ for trial in "${@:-${TRIALS[@]}}"; do
   fi
   if [[ $trial == *-floorplan ]]; then
     label=checks/$function.tcl
+  elif [[ $trial == case-compare ]]; then
+    label=checks/compare_cases.py
   else
     label="make check-$trial"
   fi

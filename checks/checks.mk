@@ -2,40 +2,48 @@
 # The checks read the stages named here and build nothing of the flow, so the layout must be built
 # first. The sign-off run points them at the routed databases:
 #   make checks CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final
+# Another tree, such as an ECO's, is checked by pointing the folders, the top's design description
+# and the bench runs at it.
 -include tools/simulation.mk
 
-CHECKS_DIR = $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_TILE_DIR ?= $(BUILD)/$(TILE)
+CHECK_TOP_DIR ?= $(BUILD)/$(TOP)
+CHECK_VIEWS_DIR ?= $(BUILD)/views
+CHECK_TOP_DESIGN ?= designs/$(TOP).json
 CHECK_TILE_STAGE ?= 4_place
 CHECK_TOP_STAGE ?= 4_place
 CHECK_WORKLOAD ?= +test=workload
+CHECK_FLAT_MARGINS ?=
 
 CHECK_SS_LIBS = $(call corner_libs,SS)
 CHECK_FF_LIBS = $(call corner_libs,FF)
-CHECK_TILE_LEF = $(BUILD)/views/$(TILE).lef
-CHECK_TILE_VIEW = $(BUILD)/views/$(TILE)_$(1).lib
+CHECK_TILE_LEF = $(CHECK_VIEWS_DIR)/$(TILE).lef
+CHECK_TILE_VIEW = $(CHECK_VIEWS_DIR)/$(TILE)_$(1).lib
 CHECK_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 CHECK_CLOCK_GATE_MODEL = $(CHECK_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # STAGE INPUTS
 # Netlists are written from each stage's database. A stage that has no extracted SPEF beside its
 # database gets the estimates of its placement, and the clocks stay ideal until the top has a tree.
-check_db = $(BUILD)/$(1)/$(2).odb
+check_dir = $(if $(filter $(TILE),$(1)),$(CHECK_TILE_DIR),$(CHECK_TOP_DIR))
+check_db = $(call check_dir,$(1))/$(2).odb
 check_netlist = $(CHECKS_DIR)/netlists/$(1).$(2).v
-check_spef = $(or $(wildcard $(BUILD)/$(1)/$(2).spef),$(CHECKS_DIR)/parasitics/$(1).$(2).spef)
+check_spef = $(or $(wildcard $(call check_dir,$(1))/$(2).spef),$(CHECKS_DIR)/parasitics/$(1).$(2).spef)
 check_fail = { echo "CHECK $(1) FAIL $(2)"; exit 1; }
 
 check_write_netlist = mkdir -p $(CHECKS_DIR)/netlists && DATABASE=$(call check_db,$(1),$(2)) \
   NETLIST=$(call check_netlist,$(1),$(2)) $(LAYOUT) checks/stage_netlist.tcl \
   > $(CHECKS_DIR)/netlists/$(1).$(2).log 2>&1
 
-check_write_spef = $(if $(wildcard $(BUILD)/$(1)/$(2).spef),true,mkdir -p $(CHECKS_DIR)/parasitics && \
+check_write_spef = $(if $(wildcard $(call check_dir,$(1))/$(2).spef),true,mkdir -p $(CHECKS_DIR)/parasitics && \
   DATABASE=$(call check_db,$(1),$(2)) SPEF=$(call check_spef,$(1),$(2)) LIB_FILES="$(3)" \
   RC_FILE=$(RC_FILE) $(LAYOUT) checks/estimate_spef.tcl > $(CHECKS_DIR)/parasitics/$(1).$(2).log 2>&1)
 
 CHECK_CLOCK_TREE = $(if $(filter 3_global_place 4_place,$(CHECK_TOP_STAGE)),0,1)
 CHECK_STAGES = top $(CHECK_TOP_STAGE) and tile $(CHECK_TILE_STAGE), $(if $(wildcard \
-  $(BUILD)/$(TOP)/$(CHECK_TOP_STAGE).spef),extracted,estimated) parasitics at the top and $(if \
-  $(wildcard $(BUILD)/$(TILE)/$(CHECK_TILE_STAGE).spef),extracted,estimated) in the tile
+  $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).spef),extracted,estimated) parasitics at the top and $(if \
+  $(wildcard $(CHECK_TILE_DIR)/$(CHECK_TILE_STAGE).spef),extracted,estimated) in the tile
 CHECK_BASIS = $(CHECK_STAGES), $(if $(filter 1,$(CHECK_CLOCK_TREE)),propagated,ideal) clocks
 
 CHECK_FLAT_ENV = SS_LIB_FILES="$(CHECK_SS_LIBS)" FF_LIB_FILES="$(CHECK_FF_LIBS)" \
@@ -68,23 +76,23 @@ checks:
 # FLOORPLAN
 check-tile-shape:
 	@mkdir -p $(CHECKS_DIR)
-	TILE_DEF=$(BUILD)/$(TILE)/$(CHECK_TILE_STAGE).def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	TILE_DEF=$(CHECK_TILE_DIR)/$(CHECK_TILE_STAGE).def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	  $(LAYOUT) checks/tile_shape.tcl > $(CHECKS_DIR)/tile_shape.log 2>&1; status=$$?; \
 	  grep '^CHECK ' $(CHECKS_DIR)/tile_shape.log || echo "CHECK tile_shape FAIL no result"; exit $$status
 
 check-channels:
 	@mkdir -p $(CHECKS_DIR)
-	TOP_DEF=$(BUILD)/$(TOP)/$(CHECK_TOP_STAGE).def TECH_LEF=$(TECH_LEF) \
+	TOP_DEF=$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).def TECH_LEF=$(TECH_LEF) \
 	  CELL_LEFS="$(CELL_LEFS) $(CHECK_TILE_LEF)" $(LAYOUT) checks/channels.tcl \
 	  > $(CHECKS_DIR)/channels.log 2>&1; status=$$?; \
 	  grep '^CHECK ' $(CHECKS_DIR)/channels.log || echo "CHECK channels FAIL no result"; exit $$status
 
 # THRESHOLD VOLTAGES
 check-slvt-tile:
-	python3 checks/slvt_share.py --name slvt_share_tile $(BUILD)/$(TILE)/$(CHECK_TILE_STAGE).def
+	python3 checks/slvt_share.py --name slvt_share_tile $(CHECK_TILE_DIR)/$(CHECK_TILE_STAGE).def
 
 check-slvt-top:
-	python3 checks/slvt_share.py --name slvt_share_top --macro $(TILE) $(BUILD)/$(TOP)/$(CHECK_TOP_STAGE).def
+	python3 checks/slvt_share.py --name slvt_share_top --macro $(TILE) $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).def
 
 # SCAN SHIFT
 check-scan-tile:
@@ -92,7 +100,7 @@ check-scan-tile:
 	  $(call check_fail,scan_shift_tile,no netlist from $(call check_db,$(TILE),$(CHECK_TILE_STAGE)))
 	python3 checks/scan_shift.py --name scan_shift_tile --level $(TILE) \
 	  --netlist $(call check_netlist,$(TILE),$(CHECK_TILE_STAGE)) \
-	  --tile-chains $(TILE_DIR)/reports/scan_chains.txt --platform-verilog $(CHECK_CELL_MODELS) \
+	  --tile-chains $(CHECK_TILE_DIR)/reports/scan_chains.txt --platform-verilog $(CHECK_CELL_MODELS) \
 	  --simulator '$(SIMULATE)' --work $(CHECKS_DIR)/scan_shift_tile
 
 check-scan-top:
@@ -101,19 +109,19 @@ check-scan-top:
 	python3 checks/scan_shift.py --name scan_shift_top --level $(TOP) \
 	  --netlist $(call check_netlist,$(TOP),$(CHECK_TOP_STAGE)) \
 	  --netlist $(call check_netlist,$(TILE),$(CHECK_TILE_STAGE)) \
-	  --tile-chains $(TILE_DIR)/reports/scan_chains.txt --top-chains $(BUILD)/$(TOP)/reports/scan_chains.txt \
+	  --tile-chains $(CHECK_TILE_DIR)/reports/scan_chains.txt --top-chains $(CHECK_TOP_DIR)/reports/scan_chains.txt \
 	  --platform-verilog $(CHECK_CELL_MODELS) --simulator '$(SIMULATE)' --work $(CHECKS_DIR)/scan_shift_top
 
 # FOUR-STATE RESET
 CHECK_FOUR_STATE_BENCH ?= checks/four_state_tb.sv
 
 check-four-state:
-	python3 checks/four_state.py --design designs/$(TOP).json --bench $(CHECK_FOUR_STATE_BENCH) \
+	python3 checks/four_state.py --design $(CHECK_TOP_DESIGN) --bench $(CHECK_FOUR_STATE_BENCH) \
 	  --cell-model $(CHECK_CLOCK_GATE_MODEL) --simulator '$(SIMULATE)' --work $(CHECKS_DIR)/four_state
 
 # TILE CLOCK ACTIVITY
 # The top bench's core reset run, wrapped by a monitor of the tile clock pins.
-CHECK_CLOCK_ACTIVITY_DESIGN ?= designs/$(TOP).json
+CHECK_CLOCK_ACTIVITY_DESIGN ?= $(CHECK_TOP_DESIGN)
 CHECK_CLOCK_ACTIVITY_BENCH ?= checks/clock_activity_tb.sv
 CHECK_CLOCK_ACTIVITY_TEST ?= +test=core_reset
 
@@ -127,7 +135,7 @@ check-flat-timing:
 	@$(check_flat_inputs) || $(call check_fail,flat_timing,no netlists or parasitics of the top and tile stages)
 	$(CHECK_FLAT_ENV) python3 checks/flat_timing.py --session '$(LAYOUT)' \
 	  --mode func constraints/$(TOP).func.sdc --mode shift constraints/$(TOP).shift.sdc \
-	  --basis '$(strip $(CHECK_BASIS))' --work $(CHECKS_DIR)/flat_timing
+	  --basis '$(strip $(CHECK_BASIS))' $(CHECK_FLAT_MARGINS) --work $(CHECKS_DIR)/flat_timing
 
 # CLOCK SKEW
 check-clock-skew:
@@ -145,7 +153,7 @@ check-clock-skew:
 # IDLE POWER
 check-idle-power:
 	@$(check_flat_inputs) || $(call check_fail,idle_power,no netlists or parasitics of the top and tile stages)
-	$(CHECK_FLAT_ENV) SDC=constraints/$(TOP).func.sdc python3 checks/idle_power.py --design designs/$(TOP).json \
+	$(CHECK_FLAT_ENV) SDC=constraints/$(TOP).func.sdc python3 checks/idle_power.py --design $(CHECK_TOP_DESIGN) \
 	  --workload '$(CHECK_WORKLOAD)' --cell-model $(CHECK_CLOCK_GATE_MODEL) --platform-verilog $(CHECK_CELL_MODELS) \
 	  --top-netlist $(call check_netlist,$(TOP),$(CHECK_TOP_STAGE)) \
 	  --tile-netlist $(call check_netlist,$(TILE),$(CHECK_TILE_STAGE)) \

@@ -69,6 +69,12 @@ done
 
 step clock-activity make check-clock-activity
 
+# RELEASE 1.1 ECO: PATCHED MODEL AND THE TILE'S BENCH ON THE PATCHED RTL
+step eco-model make eco-model-tests
+step eco-tile-cases make eco-cases ECO_CASE_NAMES="tile_workload tile_limits tile_ring tile_clamp"
+step eco-tile-bench signoff_step signoff/rxbf_tile_eco.toml --only lock,design,bench \
+  --out build/ci/rxbf_tile_eco.bench
+
 # TILE FLOW THROUGH GLOBAL PLACEMENT
 step tile-global-place make global-place
 step tile-equivalence make equivalence

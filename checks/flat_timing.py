@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--mode", nargs=2, action="append", metavar=("NAME", "SDC"), required=True)
     parser.add_argument("--basis", required=True, help="what the netlists and parasitics are")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--min-setup", type=float, default=0.0, help="least worst setup slack in ps")
+    parser.add_argument("--min-hold", type=float, default=0.0, help="least worst hold slack in ps")
     arguments = parser.parse_args()
 
     work = pathlib.Path(arguments.work)
@@ -44,10 +46,12 @@ def main():
     setup = min(figures.items(), key=lambda item: item[1][0])
     hold = min(figures.items(), key=lambda item: item[1][2])
     negative = sum(values[1] + values[3] for values in figures.values())
-    passed = setup[1][0] >= 0 and hold[1][2] >= 0
+    # The bounds are compared at the 0.1 ps to which the figures are printed and recorded.
+    passed = round(setup[1][0], 1) >= arguments.min_setup and round(hold[1][2], 1) >= arguments.min_hold
     print(f"CHECK flat_timing {'PASS' if passed else 'FAIL'} worst setup {setup[1][0]:.1f} ps "
           f"({' '.join(setup[0])}), worst hold {hold[1][2]:.1f} ps ({' '.join(hold[0])}), "
-          f"TNS {negative:.1f} ps over {len(figures)} mode-corners; {arguments.basis}")
+          f"TNS {negative:.1f} ps over {len(figures)} mode-corners, at least {arguments.min_setup:.1f} and "
+          f"{arguments.min_hold:.1f} ps wanted; {arguments.basis}")
     return 0 if passed else 1
 
 
