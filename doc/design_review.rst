@@ -13,6 +13,11 @@ A second review of the plan, made in the same way after the first full pass, rep
 cases. One was finding 11 again, and the RTL now fixes it. Findings 12 and 13 are the other two.
 The specification had already closed both, and a directed bench run now shows each.
 
+The plan of release 1.1, which mutes clamped element-beams by an ECO on the release 1.0
+databases, was reviewed in the same way against the requirements, the specification, the tile
+RTL, the model, the flow and the sign-off configurations. Findings 14 to 18 changed that plan.
+Finding 19 is our own. The patched model found it when the cases were written again.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 26 7 23 22 18
@@ -208,6 +213,76 @@ The specification had already closed both, and a directed bench run now shows ea
        cycle, as sign-off fault ``tests/faults/swap_clock_burst.patch`` does, line 0's sums are
        wrong.
      - Already handled. ``idle_swap`` passes, and fails with the one-cycle burst.
+
+   * - 14
+     - The ECO copied the new fan-in cone of the weight register and swept the old one, so every
+       gate of the 1.0 weight select left the database. The frozen check counts a removed start
+       cell, and the except entries for the new flops matched no change and failed as unused. At
+       the top, a start byte-identical to the final layout is refused.
+     - high
+     - The ECO adds cells only: the three flag flops, the flag's compare, and one AND gate on each
+       weight D input. The clock tree is kept, with the new flops under except as added sinks.
+       The top's start is its 1.0 database and its files name the DEF, with nothing under except.
+     - The ECO's sign-off at both levels: frozen passes with cells_removed and cells_moved at
+       zero, and goals bound cells_added to the ECO's 20 at the tile and 0 at the top.
+     - passes
+   * - 15
+     - ``tile_limits`` and ``limits`` clamp on purpose, and their expected data came from the 1.0
+       model, so on the 1.1 RTL both fail by up to about 2,036 LSB in bench, gate simulation and
+       mutants. Keeping the 1.0 design description at the top would simulate the 1.0 tile there
+       and pass without running the mute.
+     - high
+     - The cases are written again by the patched model into the ECO tree, and both ECO design
+       descriptions list the patched tile RTL and the regenerated cases.
+     - The case comparison (``make eco-compare-cases``), and the ECO's bench at both levels with
+       the regenerated cases.
+     - bench passes at both levels; the comparison as planned fails (finding 19)
+   * - 16
+     - Phase loads at the end of stage 3 and the weight register at the end of stage 6. With two
+       flag flops, the flag seen at stage 6 belongs to element-beam j + 1, so element 5 clamping
+       on beam 1 only would mute element 5 of beam 0 and keep the clamped sample of beam 1.
+     - high
+     - The flag is registered at the ends of stages 3, 4 and 5.
+     - Bench run ``tile_clamp`` (clamps at both ends, on one beam only and on both, some elements
+       for part of the window), bit exact against the patched model. The case generator refuses
+       the case unless it catches the mute landing one element-beam early or late. Sign-off fault
+       ``tests/faults/clamp_unmuted.patch`` removes the mute, and the bench fails on it.
+     - passes
+   * - 17
+     - The plan's goals covered only cells added and moved, and the flow's ECO round repairs hold
+       to 5 ps. New scan links repaired only that far would pass sign-off but leave the tile near
+       +5 ps and flat hold near zero, below the specification's Margins table.
+     - medium
+     - The new paths are padded to the flow's 10 ps hold margin, and each ECO configuration holds
+       setup and hold slack at or above the Margins table. The flat timing check on the ECO tree
+       is held to +29.8 and +9.6 ps.
+     - Goals of both ECO sign-offs and the flat timing check on the ECO tree.
+     - passes
+   * - 18
+     - The checks read chain lengths from the tile's chain report and the views from one folder.
+       With three flops added to tile chain 0 (1,785 against 1,782) the scan shift check would see
+       each bit three cycles late and inverted, and overwriting the report and views in place
+       would break the 1.0 checks and the 1.0 top sign-off.
+     - high
+     - The ECO is built in its own tree (``build/eco``) with its own chain report, views, tile
+       GDS and merged top GDS. The checks run on it by pointing them at that tree, and the 1.0
+       tree is never written by it.
+     - ``make signoff`` of release 1.0 and the checks on the ECO tree in one clean rebuild.
+     - passes
+   * - 19
+     - The plan expected every case but ``limits`` and ``tile_limits`` to come out byte-identical
+       under the mute. Eight more cases of release 1.0 (``workload``, ``core_reset``,
+       ``ring_reset``, ``back_to_back``, ``control``, ``swap_armed_low``, ``arm_race`` and
+       ``tile_ring``) clamp a few element-beams, most in the first output samples of windows that
+       start near the minimum W, so their expected data change too. The 1.0 host model never
+       checked the span, against the specification.
+     - medium
+     - None to the design. The comparison as planned stays in and fails, and is listed in
+       ``signoff/pending``. A second comparison reads a clamp map that the patched generator
+       writes for each case, and requires every changed word to be a sum with a clamped
+       element-beam and every other file to be byte-identical.
+     - ``make eco-compare-cases``, which runs both comparisons.
+     - as planned fails; word by word passes
 
 Findings 7 and 8 are high but have no planted fault, because no bench run judges them: finding 7
 is a power figure, which the idle power check measures on the routed top, and finding 8 is the

@@ -311,6 +311,13 @@ Let t(f) be the cycle in which ``smp_strobe`` of input frame f of the line is at
 that is dropped or ignored delivers no words. Whenever ``bsum_valid`` is low, ``bsum_data`` and
 ``bsum_first`` are zero.
 
+An element whose delay leaves the usable range at output sample k adds nothing to its beam's word
+of that sample (Dakar-RXBF specification, Usable delay range and clamping). This is the behaviour
+of release 1.1. Release 1.0 added the element's sample at the clamped delay with its full weight,
+and its host had to keep every delay of a line inside the range. A line whose delays stay inside
+the range gets the same words from both releases, and every port, register, packet and latency is
+the same in both.
+
 
 Tile sequencing
 ===============

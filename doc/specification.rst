@@ -455,8 +455,18 @@ Sample n + 1 is written while sample n is read, so taps Dint - 1 to Dint + 2 mus
 LINE_DEPTH - 2. The integer delay is therefore 1 to LINE_DEPTH - 4, and E runs from 8 to
 8(LINE_DEPTH - 4) + 7 eighths. At LINE_DEPTH 24 that is 1 to 20 7/8 samples, a span of 19 7/8
 samples or 636 u (875 um of path). A delay outside the range is clamped to its nearest end, with
-phase 0 at the low end and phase 7 at the high end. No flag is raised, and the model clamps in the
-same way.
+phase 0 at the low end and phase 7 at the high end, so the bank read stays in range. The
+element-beam is then muted: it adds nothing to its beam's sum for that output sample, as if its
+weight were zero. A delay of exactly 8 or 8(LINE_DEPTH - 4) + 7 eighths is in range and is not
+muted, and a muted first element leaves its sum at the rounding constant. The model clamps and
+mutes in the same way.
+
+Release 1.0 added the element's filtered sample at the clamped delay with its full weight. That
+sample comes from the wrong depth, so it added clutter, and the host had to refuse any line whose
+delays left the span at any output sample of the window. With muting, an element that leaves the
+span for part of the window drops out of the aperture while it is out of range, as with a dynamic
+aperture, so the host can run a steeper line or a nearer focus. Wherever no delay clamps, every
+beam sum is the same as in release 1.0, bit for bit.
 
 All delays of a patch must fit this span together over the whole window. In the far field the
 outer element centres of a patch, three pitches apart, differ by ``3 d (|u_x| + |u_y|) / c`` in
@@ -464,7 +474,8 @@ time, where d is the element pitch. At 150 um that is ``327 u (|u_x| + |u_y|)``,
 any steering direction. At LINE_DEPTH 24 this leaves at least 173 u (5.4 samples) for the
 near-field curvature and the depth drift of T over the window. At 16 (380 u) only steering in one
 plane would have fitted, and at 12 (252 u) only up to ``|u_x| + |u_y| = 0.77``. The host checks
-the span when it computes the seeds and picks O_b.
+the span at every output sample of the window when it computes the seeds and picks O_b, and
+decides how many element-beams it lets the mute take out of the aperture.
 
 Filter
 ------
@@ -540,7 +551,7 @@ Apodization, accumulation and output
 
 ::
 
-    P   = Y w[b][i]                        w = 8-bit unsigned weight, 0 to 255
+    P   = Y w[b][i]                        w = 8-bit unsigned weight, 0 to 255, and 0 if E was clamped
     acc = sum over i = 0..15 of P          per beam, exact
     out = sat16(floor((acc + 32) / 64))    round half up, saturate to -32768..32767
 
@@ -593,13 +604,13 @@ stages in the cycles below, and each stage's result is registered at the end of 
    * - t + 3 + j
      - 2, row weights and the shift to eighths of a sample
    * - t + 4 + j
-     - 3, clamp and tap slots
+     - 3, clamp and tap slots, and the clamp flag
    * - t + 5 + j
      - 4, bank read and coefficient rotation
    * - t + 6 + j
      - 5, filter multiply
    * - t + 7 + j
-     - 6, tap sum and rounding, apodization weight select
+     - 6, tap sum and rounding, apodization weight select, forced to zero by the flag
    * - t + 8 + j
      - 7, apodization multiply
    * - t + 9 + j
@@ -608,7 +619,10 @@ stages in the cycles below, and each stage's result is registered at the end of 
      - 9, round and saturate into the output register (j = 30 and 31)
 
 A 10 x 10 multiply with its 20-bit final add does not fit one RVT stage, so the filter sums its
-taps one stage after the multiplies. These cycles give the tile's read latency and output latency,
+taps one stage after the multiplies. The clamp flag is registered with the phase at the end of
+stage 3 and again at the ends of stages 4 and 5, so it reaches the weight register of stage 6
+with its own element-beam. With one flop fewer it would mute the next element-beam, which is the
+other beam of the same element or the next element. No latency changes. These cycles give the tile's read latency and output latency,
 which the Dakar-RXBF interface (Tile sequencing) states together with the rules for ``seq_swap``.
 
 
