@@ -340,13 +340,16 @@ handoff-checks:
 
 # SIGN-OFF OF EVERY LEVEL
 # One whole sign-off runs at a time: the tile first, since the top's levels check reads its run.
-# Release 1.0 is signed off first, then the release 1.1 ECO on its databases.
-.PHONY: signoff
+# The project's checks run beside the top's sign-off, which is mostly its DRC. Release 1.0 is
+# signed off first, then the release 1.1 ECO on its databases.
+.PHONY: signoff checks-final
 signoff: all
 	$(MAKE) signoff-tile
-	$(MAKE) signoff-top
-	$(MAKE) checks CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final
+	$(MAKE) -j 2 --output-sync=target signoff-top checks-final
 	$(MAKE) signoff-eco
+
+checks-final:
+	$(MAKE) checks CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final
 
 # CONTINUOUS INTEGRATION
 .PHONY: check

@@ -184,12 +184,13 @@ ECO_BUILT := eco-all $(ECO_CASES).written
 .PHONY: eco signoff-eco signoff-eco-tile signoff-eco-top release-eco-tile release-eco-top
 eco: $(ECO_BUILT)
 
-# Every step runs even after one fails, and the target fails if any did.
-ECO_SIGNOFF_STEPS := signoff-eco-tile signoff-eco-top eco-checks eco-model-tests eco-compare-cases
+# Every step runs even after one fails, and the target fails if any did. The checks on the ECO
+# tree run beside the top's sign-off.
+ECO_SIGNOFF_STEPS := signoff-eco-tile "signoff-eco-top eco-checks" eco-model-tests eco-compare-cases
 
 signoff-eco: $(ECO_BUILT)
 	@status=0; for step in $(ECO_SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || { echo "ECO step $$step failed"; status=1; }; \
+	  $(MAKE) --no-print-directory -j 2 --output-sync=target $$step || { echo "ECO step $$step failed"; status=1; }; \
 	done; exit $$status
 
 signoff-eco-tile: $(ECO_BUILT)

@@ -210,11 +210,11 @@ set flag_6 [add_cell "clamped_6\$_DFF_P_" SDFHx1_ASAP7_75t_R [list \
 for {set bit 0} {$bit < 8} {incr bit} {
   set weight [find_instance "u_accumulator.weight\\\[$bit\\\]\$_DFF_P_"]
   set select [pin_net $weight D]
-  set muted [new_net "eco_weight_d\[$bit\]"]
+  set muted [new_net "eco_weight_d_$bit"]
   [$weight findITerm D] disconnect
   [$weight findITerm D] connect $muted
   touch $select
-  add_cell "eco_gate_weight_mute\[$bit\]" AND2x2_ASAP7_75t_R [list A $select B $clamped_6_n Y $muted]
+  add_cell "eco_gate_weight_mute_$bit" AND2x2_ASAP7_75t_R [list A $select B $clamped_6_n Y $muted]
 }
 
 # SCAN

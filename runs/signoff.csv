@@ -13,6 +13,20 @@ rxbf_tile,setup_slack_ns,0.056775
 rxbf_tile,synth_cells,15574
 rxbf_tile,timed_endpoints,25870
 rxbf_tile,wire_length_um,91534.3
+rxbf_tile_eco,bench_cycles,15232
+rxbf_tile_eco,cell_area_um2,3649.84
+rxbf_tile_eco,core_area_um2,6130.89
+rxbf_tile_eco,die_area_um2,6473.81
+rxbf_tile_eco,excepted_endpoints,4328
+rxbf_tile_eco,exceptions,8
+rxbf_tile_eco,hold_slack_ns,0.009216
+rxbf_tile_eco,max_delays_ns,5.8928
+rxbf_tile_eco,period_ns,0.8928
+rxbf_tile_eco,power_mw,3.10258
+rxbf_tile_eco,setup_slack_ns,0.05758
+rxbf_tile_eco,synth_cells,15640
+rxbf_tile_eco,timed_endpoints,25882
+rxbf_tile_eco,wire_length_um,91695
 rxbf_top,bench_beam_sums_per_kcycle,1000
 rxbf_top,bench_cycles,115264
 rxbf_top,bench_idle_end_ns,66275
@@ -32,3 +46,22 @@ rxbf_top,setup_slack_ns,0.044765
 rxbf_top,synth_cells,5303
 rxbf_top,timed_endpoints,8912
 rxbf_top,wire_length_um,241249
+rxbf_top_eco,bench_beam_sums_per_kcycle,1000
+rxbf_top_eco,bench_cycles,115264
+rxbf_top_eco,bench_idle_end_ns,66275
+rxbf_top_eco,bench_idle_start_ns,62589
+rxbf_top_eco,bench_load_end_ns,59502
+rxbf_top_eco,bench_load_start_ns,30927
+rxbf_top_eco,cell_area_um2,1865.34
+rxbf_top_eco,core_area_um2,138871
+rxbf_top_eco,die_area_um2,139678
+rxbf_top_eco,excepted_endpoints,328
+rxbf_top_eco,exceptions,10
+rxbf_top_eco,hold_slack_ns,0.008611
+rxbf_top_eco,max_delays_ns,0.8928
+rxbf_top_eco,period_ns,0.8928
+rxbf_top_eco,power_mw,57.9487
+rxbf_top_eco,setup_slack_ns,0.044835
+rxbf_top_eco,synth_cells,5303
+rxbf_top_eco,timed_endpoints,8912
+rxbf_top_eco,wire_length_um,241249
