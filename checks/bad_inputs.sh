@@ -304,6 +304,8 @@ for trial in "${@:-${TRIALS[@]}}"; do
     label=checks/$function.tcl
   elif [[ $trial == case-compare ]]; then
     label=checks/compare_cases.py
+  elif [[ $trial == flat-timing-bound ]]; then
+    label="make check-flat-timing, with bounds"
   else
     label="make check-$trial"
   fi
