@@ -9,10 +9,35 @@ cable serializer, the register ring host, clocks, resets and scan connect on its
 signal pins are on M5 at the die edge. The ports and registers are specified in Dakar-RXBF
 interface, Ports of rxbf_top, and the design in Dakar-RXBF specification.
 
-The block is routed and signed off as release 1.0. The top ended its whole sign-off and its
-release run in ``SIGNOFF PASS`` in runs top-signoff-05 and top-release-02, on layout
-top-route-05, and the tile in runs tile-signoff-04 and tile-release-02, all in the release 1.0
-rebuild of commit 1718035. The hand-off views below were written from that same build.
+The block is at release 1.1, which mutes clamped element-beams (Dakar-RXBF specification, Usable
+delay range and clamping). Release 1.1 is an ECO on the signed-off release 1.0 databases: the
+tile gained 20 cells and moved or removed none, and the top's own database is that of release
+1.0. Release 1.1 below lists what changed for chip integration. The figures in these notes are
+those of release 1.1 unless a run of release 1.0 is named.
+
+
+Release 1.1
+===========
+
+What changed:
+
+- Function. An element whose delay leaves the usable range adds nothing to its beam's sum for
+  that output sample, where release 1.0 added its sample at the clamped delay. Lines whose delays
+  stay in range give the same beam sums in both releases (Dakar-RXBF interface, Beam-sum stream).
+- Tile layout. Three flag flops, their compare, two inverters and eight AND gates were added to
+  the release 1.0 tile, 43 nets were routed again, and no cell was moved or removed
+  (``runs/rxbf_tile/mute-eco.rst``). The tile GDS, netlist, SPEF and timing views are new, and so
+  are the top's GDS, which holds the new tile in its 16 places, and the top's timing views, which
+  are written with the new tile views.
+- Scan. Tile chain 0 holds 1,785 flops instead of 1,782, so each top chain grows by 3 flops for
+  each tile chain 0 that it passes: chains 1, 2, 4, 5, 7, 8, 10 and 11 by 3 and chains 0, 3, 6
+  and 9 by 6. The table in Scan gives the new lengths. The three flops sit in the middle of tile
+  chain 0, so a test pattern of release 1.0 does not apply.
+
+What did not change: the ports, pins and abstract of the top and of the tile, the top's
+netlist, SPEF, SDCs and layout, the power grid, the constraints, and every latency, register and
+packet. The top's timing views moved by at most 0.27 ps at SS and 0.06 ps at FF on any arc, and
+the hand-off checks passed on the release 1.1 views (``make handoff-checks-eco``).
 
 
 Hookup
@@ -129,28 +154,30 @@ chains in ring order, with the top's own flops after the last tile (Dakar-RXBF i
 Every scan flop inverts from its scan input to its output, and the four flops of the two reset
 synchronizers are on no chain.
 
-The lengths below come from the stitching reports of the final stages. A tile holds 1,782, 1,782
-and 1,783 flops on its ``clk`` chains and 991 on its ``ring_clk`` chain, and the top adds 1,707 of
-its own. The longest chain takes 73.8 us to load at 10 ns. The scan shift check passed through
-every chain on the routed netlists (``make check-scan-top``, in the release 1.0 rebuild).
+The lengths below come from the stitching reports of the final stages, the tile's as the ECO
+rewrote it. A tile holds 1,785, 1,782 and 1,783 flops on its ``clk`` chains and 991 on its
+``ring_clk`` chain, and the top adds 1,707 of its own. The longest chain takes 73.8 us to load at
+10 ns. The scan shift check passed through every chain on the routed netlists of release 1.1
+(``make eco-checks``). Release 1.0's lengths are 3 or 6 flops shorter on chains 0 to 11.
 
-=========  ============  ==========  =========  ======
-Chain      Clock         Tile flops  Top flops  Length
-=========  ============  ==========  =========  ======
-0, 1       ``clk``       7,129       43         7,172
-2          ``clk``       7,130       28         7,158
-3          ``clk``       7,129       165        7,294
-4          ``clk``       7,129       125        7,254
-5          ``clk``       7,130       115        7,245
-6          ``clk``       7,129       204        7,333
-7          ``clk``       7,129       203        7,332
-8          ``clk``       7,130       251        7,381
-9          ``clk``       7,129       96         7,225
-10         ``clk``       7,129       108        7,237
-11         ``clk``       7,130       107        7,237
-12 to 14   ``ring_clk``  3,964       1          3,965
-15         ``ring_clk``  3,964       216        4,180
-=========  ============  ==========  =========  ======
+=========  ============  ==========  =========  ======  ===========
+Chain      Clock         Tile flops  Top flops  Length  Release 1.0
+=========  ============  ==========  =========  ======  ===========
+0          ``clk``       7,135       43         7,178   7,172
+1          ``clk``       7,132       43         7,175   7,172
+2          ``clk``       7,133       28         7,161   7,158
+3          ``clk``       7,135       165        7,300   7,294
+4          ``clk``       7,132       125        7,257   7,254
+5          ``clk``       7,133       115        7,248   7,245
+6          ``clk``       7,135       204        7,339   7,333
+7          ``clk``       7,132       203        7,335   7,332
+8          ``clk``       7,133       251        7,384   7,381
+9          ``clk``       7,135       96         7,231   7,225
+10         ``clk``       7,132       108        7,240   7,237
+11         ``clk``       7,133       107        7,240   7,237
+12 to 14   ``ring_clk``  3,964       1          3,965   3,965
+15         ``ring_clk``  3,964       216        4,180   4,180
+=========  ============  ==========  =========  ======  ===========
 
 
 Constraints by mode
@@ -335,8 +362,8 @@ Known limits
 
 - The in-patch steering range is set by LINE_DEPTH. The corner points are shared, so the host
   picks each tile's coarse offsets to take out the array's steering delay. An element delay
-  outside the usable range is clamped without a flag, so the host must check it when it picks
-  the offsets.
+  outside the usable range is muted (release 1.1), so the host decides how much of the aperture
+  it lets the mute take out when it picks the offsets.
 - ARM refuses a window outside the limits of the arm error codes (Dakar-RXBF interface, Top
   registers).
 - The tracker widths hold for corner points within 8,000 u (11 mm) of the beam origin.

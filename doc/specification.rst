@@ -1124,7 +1124,9 @@ We keep at least 8 ps of hold slack above the uncertainty at each level. Flat ti
 top's clock tree and the real load on each tile pin in place of the view's, so it can read a path
 a few ps worse than its level alone, and 8 ps leaves room for that. The flat figure shows the
 result, +9.6 ps, above both levels' own. The thinnest hold paths are shift paths (the top's is a
-gather column register into the next column's scan input). The timing views are written one corner a session from constraints
+gather column register into the next column's scan input). The release 1.1 ECO keeps every figure
+of the table: +57.6 and +9.2 ps in the tile (tile-eco-signoff-02), +44.8 and +8.6 ps at the top
+with the new tile views, and +29.8 and +9.7 ps flat (checks on the ECO tree). The timing views are written one corner a session from constraints
 without port drivers, so the FF view carries the fast clock to output and hides no hold miss at
 the top. Later runs keep every figure of this table at or above its value here.
 
