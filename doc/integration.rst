@@ -257,11 +257,11 @@ because the block's 3% static drop per rail is used up inside it, 1% in the tile
 =============================  =======================  ===================
 Figure                         Value                    Run
 =============================  =======================  ===================
-IR drop, tile                  0.21%                    tile-signoff-04
-IR drop, top, VDD              1.17% (7.35 mV)          top-signoff-05
-IR drop, top, VSS              1.85% (11.7 mV)          top-signoff-05
-Power, workload run, SS        57.87 mW                 top-signoff-05
-Idle over full load, SS 100 C  2.98 / 71.2 mW (4.2%)    checks, release-1.0
+IR drop, tile                  0.21%                    tile-eco-signoff-03
+IR drop, top, VDD              1.17% (7.35 mV)          top-eco-signoff-01
+IR drop, top, VSS              1.85% (11.7 mV)          top-eco-signoff-01
+Power, workload run, SS        57.95 mW                 top-eco-signoff-01
+Idle over full load, SS 100 C  2.98 / 71.3 mW (4.2%)    checks on the ECO tree, release-1.1
 =============================  =======================  ===================
 
 The worst drop of both rails lies near the array centre, where the 16 tile clock gates and the
@@ -272,9 +272,13 @@ idle and sustained windows, so its full load differs from sign-off's power over 
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/handoff/`` from the final stages of both levels,
-and ``make handoff-checks`` checks them there. None of them is committed. The checks passed on
-the views listed here.
+``make handoff-eco`` writes the release 1.1 views into ``build/eco/handoff/``, with the ECO tile's
+database, GDS, netlist, SPEF and timing views, the top's GDS merged with it, and the top's timing
+views written with the new tile views. ``make handoff-checks-eco`` checks them there, and
+``make handoff`` and ``make handoff-checks`` do the same for release 1.0 in ``build/handoff/``.
+None of them is committed. The table describes the views of both releases. The checks passed on
+the release 1.1 views in the rebuild of ``runs/release-1.1.rst``, with the figures below, and on
+the release 1.0 views in ``runs/release-1.0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +292,8 @@ the views listed here.
      - the top with the tile's own GDS in its 16 places
      - top GDS merge of the final stage (``flow/top/merge_gds.py``, ``make top-gds``)
      - 16 copies of ``rxbf_tile`` that match the tile's GDS on every layer, outline of the
-       abstract. DRC and LVS clean in top-signoff-05, on the same build.
+       abstract. DRC and LVS clean in top-eco-signoff-01 (release 1.0: top-signoff-05), on the
+       same build.
    * - ``rxbf_top.lef`` (27.8 kB)
      - abstract of 156 signal pins and two supply pins, with M1 to M9 blocked over the die
      - ``flow/views/lef.tcl`` on the final stage
@@ -307,16 +312,18 @@ the views listed here.
    * - ``rxbf_top.func.sdc``, ``rxbf_top.shift.sdc``
      - constraints of each mode, with each port budget naming its reference register
      - ``flow/views/sdc.tcl`` on the final stage and its SPEF
-     - read alone with the netlist and SPEF: ``func`` +52.9 ps setup at SS and +11.4 ps hold at
-       FF, ``shift`` +180.2 and +11.4 ps
+     - read alone with the netlist and SPEF: ``func`` +53.0 ps setup at SS and +11.4 ps hold at
+       FF, ``shift`` +180.2 and +11.4 ps (release 1.0: +52.9 ps setup in ``func``)
    * - ``rxbf_tile.odb``, ``rxbf_tile.def``
      - the tile's final database, and its DEF for tools that cannot read the router's database
      - final stage of the tile
-     - whole sign-off and release run in tile-signoff-04 and tile-release-02, on the same build
-   * - ``rxbf_tile.gds`` (24.7 MB)
+     - whole sign-off and release run in tile-eco-signoff-03 and tile-eco-release-01 (release
+       1.0: tile-signoff-04 and tile-release-02), each on the same build as its views
+   * - ``rxbf_tile.gds`` (24.8 MB)
      - the tile's layout
-     - tile GDS merge (``make gds``)
-     - equal to the copies in the top's GDS. DRC and LVS clean in tile-signoff-04.
+     - tile GDS merge (``make gds``; ``make eco`` for release 1.1)
+     - equal to the copies in the top's GDS. DRC and LVS clean in tile-eco-signoff-03 (release
+       1.0: tile-signoff-04).
    * - ``rxbf_tile.lef``
      - the tile's abstract, M1 to M5 blocked
      - ``flow/views/lef.tcl`` (``make views``)
@@ -334,13 +341,14 @@ the views listed here.
    * - ``rxbf_tile.func.sdc``, ``rxbf_tile.shift.sdc``
      - the tile's constraints of each mode
      - ``flow/views/sdc.tcl``
-     - ``func`` +51.2 ps setup at SS and +9.6 ps hold at FF, ``shift`` +618.0 and +9.6 ps
+     - ``func`` +52.5 ps setup at SS and +9.7 ps hold at FF, ``shift`` +618.0 and +9.7 ps (release
+       1.0: +51.2, +9.6, +618.0 and +9.6 ps)
 
 At the top, the written ``func`` SDC gives 4.2 ps less setup slack than the final stage reported
 in top-route-05 (+57.1 ps), because the final stage picked its reference register before
 extraction. The tile's figures equal its final stage's. Sign-off extracts the layout itself at
 each corner's RC and picks its reference registers there, which gives +44.8 ps and +8.6 ps at the
-top and +56.8 ps and +9.1 ps in the tile.
+top and +57.6 ps and +9.2 ps in the tile of release 1.1 (+56.8 ps and +9.1 ps in release 1.0).
 
 Each check was also run once on a broken copy of its inputs and failed: the TT view offered as
 the SS view (298 port differences), a pin moved by 0.1 um in the abstract, a pin missing from a

@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
 
-# EDIT HELPERS
+# EDIT PROCEDURES
 set added {}
 set touched_nets {}
 

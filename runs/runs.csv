@@ -12,7 +12,7 @@ top-route-01,rxbf_top,final,79.8,0,13.3,0,0,14455,1857.7,uncommitted,tree builde
 top-route-02,rxbf_top,final,65.7,0,12.5,0,0,14587,1884.4,uncommitted,tile clock spines and register roots; tile pin spread 8.7 ps SS and 6.6 ps FF; sign-off setup +66.3 ps hold +11.9 ps
 tile-signoff-01,rxbf_tile,signoff,56.8,0,9.1,0,0,18352,3647,b74fce2,whole sign-off PASS
 top-route-03,rxbf_top,final,21.3,0,11.0,0,0,15515,1919.7,uncommitted,scan flops after the last tile; M5 straps 0.6 um; M8 straps 0.6 um; scan entries on M6-M7; tile pin spread 8.6 ps SS and 4.7 ps FF
-top-signoff-01,rxbf_top,signoff,66.3,0,11.9,0,933,14571,1884,90e53c1,whole sign-off FAIL: ir 2.69%, drc M6.W.2, equiv/rtl scan inputs
+top-signoff-01,rxbf_top,signoff,66.3,0,11.9,0,933,14571,1884,90e53c1,"whole sign-off FAIL: ir 2.69%, drc M6.W.2, equiv/rtl scan inputs"
 top-signoff-02,rxbf_top,signoff,12.5,0,13.3,0,0,15515,1919.7,uncommitted,whole sign-off PASS on top-route-03; IR 1.72% VSS; no DRC rule beyond the stock ones
 top-route-04,rxbf_top,final,32.2,0,10.1,0,0,14235,,uncommitted,bridge raises armed when the ARM returns; tile pin spread 17.2 ps SS and 12.1 ps FF (clock skew check failed)
 top-route-05,rxbf_top,final,57.1,0,11.4,0,0,14412,1865.3,c6fd8a1,spine segments with double width and spacing; tile pin spread 10.2 ps SS and 5.7 ps FF; flat timing setup +29.8 ps
@@ -28,3 +28,16 @@ top-signoff-05,rxbf_top,signoff,44.8,0,8.6,0,0,14412,1865.3,1718035,release 1.0 
 tile-release-02,rxbf_tile,signoff,56.8,0,9.1,0,0,18352,3647.3,1718035,release 1.0 rebuild: release run PASS
 top-release-02,rxbf_top,signoff,44.8,0,8.6,0,0,14412,1865.3,1718035,release 1.0 rebuild: release run PASS; faults 7 of 7 caught
 release-1.0,both,signoff,44.8,0,8.6,0,0,,,1718035,clean rebuild beside the project: make signoff and the release runs PASS at both levels; eleven checks and sixteen hand-off checks pass
+tile-eco-01,rxbf_tile,eco,50.6,0,9.6,,0,18372,3649.8,uncommitted,release 1.1 ECO: the stage 3 flag flop joined the launch leaf of the worst setup path; flow setup 51.2 to 50.6 ps
+tile-eco-02,rxbf_tile,eco,52.5,0,9.7,,0,18372,3649.8,1706287,"flag flops on the clock leaves with the most launch slack; 20 cells added, 0 hold buffers, 43 nets routed again"
+tile-eco-signoff-01,rxbf_tile,signoff,57.6,0,9.2,0,0,18372,3649.8,uncommitted,"whole sign-off FAIL: parasitics, power and IR; the mute ANDs and their nets had unescaped brackets in their names"
+tile-eco-signoff-02,rxbf_tile,signoff,57.6,0,9.2,0,0,18372,3649.8,3b8ecbf,whole sign-off PASS with plain names; figures recorded; mutants 29/30 and 20/20; faults 2 of 2
+top-eco-record-01,rxbf_top,signoff,44.8,0,8.6,0,,14412,1865.3,3b8ecbf,partial run to record the ECO top's figures; power and IR could not run while the tile's run was writing its report
+top-eco-record-02,rxbf_top,signoff,44.8,0,8.6,0,,14412,1865.3,3b8ecbf,"power, IR and levels PASS on the ECO tile's run; power recorded"
+tile-signoff-05,rxbf_tile,signoff,56.8,0,9.1,0,0,18352,3647.3,3b8ecbf,release 1.1 rebuild: release 1.0 tile whole sign-off PASS
+top-signoff-06,rxbf_top,signoff,44.8,0,8.6,0,0,14412,1865.3,3b8ecbf,release 1.1 rebuild: release 1.0 top whole sign-off PASS; faults 7 of 7
+tile-eco-signoff-03,rxbf_tile,signoff,57.6,0,9.2,0,0,18372,3649.8,3b8ecbf,release 1.1 rebuild: ECO tile whole sign-off PASS; frozen 0 removed 0 moved; goals pass
+top-eco-signoff-01,rxbf_top,signoff,44.8,0,8.6,0,0,14412,1865.3,3b8ecbf,release 1.1 rebuild: ECO top whole sign-off PASS; frozen unchanged; faults 7 of 7; mutants 30/30 and 19/20
+tile-eco-release-01,rxbf_tile,signoff,57.6,0,9.2,0,0,18372,3649.8,3b8ecbf,release 1.1 rebuild: ECO tile release run PASS
+top-eco-release-01,rxbf_top,signoff,44.8,0,8.6,0,0,14412,1865.3,3b8ecbf,release 1.1 rebuild: ECO top release run PASS; faults 7 of 7
+release-1.1,both,signoff,44.8,0,8.6,0,0,,,3b8ecbf,clean rebuild beside the project: release 1.0 and the ECO PASS at both levels (whole and release); eleven checks pass on each tree; case comparison as planned fails (pending)
