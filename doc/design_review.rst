@@ -298,4 +298,6 @@ M6 width markers at the grid's M5-to-M8 stacks, and tile scan inputs rewired aga
 layout of top-route-03 fixed all three. After the fix of finding 11, top-route-05 passed its whole
 sign-off with its moved figures recorded (top-signoff-04). The release 1.0 rebuild ran the whole
 sign-off and the release run of both levels with the eight planted faults above, and the bench
-failed on each of them (``runs/release-1.0.rst``).
+failed on each of them (``runs/release-1.0.rst``). The release 1.1 rebuild ran the ECO's whole sign-off and release run of
+both levels with the same faults and the removed mute of finding 16, and the bench failed on each
+of them (``runs/release-1.1.rst``).
