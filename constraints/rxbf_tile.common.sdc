@@ -13,8 +13,8 @@ set_load 4 [all_outputs]
 # leave 40% of the period outside. The top's side of such a path is a register's clock to output
 # (80 ps at SS), a buffer driving up to 100 um of M4 or M5 from the channel to the pin (85 ps with
 # the wire), 5% derate and the skew between the top's register and the tile's mean clock arrival
-# (30 ps): about 200 ps, against 357 ps at 892.8 ps. The tile keeps 60% less uncertainty (508 ps)
-# for its input or output register and its wire.
+# (30 ps): about 200 ps, against 357 ps at 892.8 ps and 312 ps at 781.25 ps. The tile keeps the
+# other 60%, less uncertainty, for its input or output register and its wire.
 # Ports that pass straight from tile to tile (ring_, scan_) share one period between the sending
 # and the receiving tile, so the input and output delays must add up to more than the period.
 # Each is 55%, which leaves each tile 45% and the channel 10% for its wire and the skew between
@@ -60,6 +60,6 @@ set_false_path -hold -from [get_ports {ring_node[*]}]
 # The shadow registers on ring_clk reach the active copies and tracker seeds on clk only through
 # seq_swap, which the top raises after the synchronised armed level, and the ring writes no shadow
 # while armed. The data is stable whenever it is sampled, so it is held to one clk period.
-set_max_delay 892.8 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $mission_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Same crossing: the shadows are stable at the swap, so there is no hold check.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -26,7 +26,7 @@ set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
 # Asynchronous resets into their synchronisers: the synchronisers sit by the south pins, and one
 # core clock period bounds their wire in either mode.
-set_max_delay 892.8 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $mission_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Asynchronous resets: release is synchronised, so there is no hold check.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -34,11 +34,11 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # From the ring into the core: armed passes a two-flop synchroniser, and the shadow registers it
 # qualifies (window start and length, tile seeds) are written only while armed is low and sampled
 # only at the swap that follows it. Both are held to one clk period.
-set_max_delay 892.8 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $mission_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # From the ring into the core, as above: no hold check between the two clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # From the core into the ring: taken passes a two-flop synchroniser and the status counters cross
 # as Gray code. One clk period keeps the bits of a count within one step of each other.
-set_max_delay 892.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $mission_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # From the core into the ring, as above: no hold check between the two clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
