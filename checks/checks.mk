@@ -10,7 +10,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 CHECK_TILE_DIR ?= $(BUILD)/$(TILE)
 CHECK_TOP_DIR ?= $(BUILD)/$(TOP)
 CHECK_VIEWS_DIR ?= $(BUILD)/views
-CHECK_TOP_DESIGN ?= designs/$(TOP).json
+CHECK_TOP_DESIGN ?= $(TOP_DESIGN)
 CHECK_TILE_STAGE ?= 4_place
 CHECK_TOP_STAGE ?= 4_place
 CHECK_WORKLOAD ?= +test=workload
@@ -134,7 +134,7 @@ check-clock-activity:
 check-flat-timing:
 	@$(check_flat_inputs) || $(call check_fail,flat_timing,no netlists or parasitics of the top and tile stages)
 	$(CHECK_FLAT_ENV) python3 checks/flat_timing.py --session '$(LAYOUT)' \
-	  --mode func constraints/$(TOP).func.sdc --mode shift constraints/$(TOP).shift.sdc \
+	  --mode func $(TOP_SDC).func.sdc --mode shift $(TOP_SDC).shift.sdc \
 	  --basis '$(strip $(CHECK_BASIS))' $(CHECK_FLAT_MARGINS) --work $(CHECKS_DIR)/flat_timing
 
 # CLOCK SKEW
@@ -147,13 +147,13 @@ check-clock-skew:
 	  TOP_VIEWS="$(call CHECK_TILE_VIEW,SS) $(call CHECK_TILE_VIEW,FF)" \
 	  TILE_DB=$(call check_db,$(TILE),$(CHECK_TILE_STAGE)) \
 	  TILE_SPEF=$(call check_spef,$(TILE),$(CHECK_TILE_STAGE)) \
-	  python3 checks/clock_skew.py --session '$(LAYOUT)' --top-sdc constraints/$(TOP).func.sdc \
-	  --tile-sdc constraints/$(TILE).func.sdc --basis '$(strip $(CHECK_STAGES))' --work $(CHECKS_DIR)/clock_skew
+	  python3 checks/clock_skew.py --session '$(LAYOUT)' --top-sdc $(TOP_SDC).func.sdc \
+	  --tile-sdc $(TILE_SDC).func.sdc --basis '$(strip $(CHECK_STAGES))' --work $(CHECKS_DIR)/clock_skew
 
 # IDLE POWER
 check-idle-power:
 	@$(check_flat_inputs) || $(call check_fail,idle_power,no netlists or parasitics of the top and tile stages)
-	$(CHECK_FLAT_ENV) SDC=constraints/$(TOP).func.sdc python3 checks/idle_power.py --design $(CHECK_TOP_DESIGN) \
+	$(CHECK_FLAT_ENV) SDC=$(TOP_SDC).func.sdc python3 checks/idle_power.py --design $(CHECK_TOP_DESIGN) \
 	  --workload '$(CHECK_WORKLOAD)' --cell-model $(CHECK_CLOCK_GATE_MODEL) --platform-verilog $(CHECK_CELL_MODELS) \
 	  --top-netlist $(call check_netlist,$(TOP),$(CHECK_TOP_STAGE)) \
 	  --tile-netlist $(call check_netlist,$(TILE),$(CHECK_TILE_STAGE)) \
@@ -166,3 +166,35 @@ check-idle-power:
 .PHONY: check-bad-inputs
 check-bad-inputs:
 	LAYOUT='$(LAYOUT)' OPENROAD='$(OPENROAD)' BUILD=$(BUILD) bash checks/bad_inputs.sh $(BAD_INPUTS)
+
+# RELEASED CONSTRAINTS
+# The 35 MS/s SDCs must give the constraints of release 1.1, whose files are taken from git with
+# their sourced paths made absolute. Both sets are written back from the routed layouts, as the
+# hand-off writes them, and compared without comments.
+SDC_RELEASE ?= 3b8ecbf
+SDC_RELEASE_DIR = $(CHECKS_DIR)/sdc_release
+
+.PHONY: check-sdc-release
+check-sdc-release:
+	@rm -rf $(SDC_RELEASE_DIR) && mkdir -p $(SDC_RELEASE_DIR)/released $(SDC_RELEASE_DIR)/written
+	@git archive $(SDC_RELEASE) constraints | tar -x -C $(SDC_RELEASE_DIR)/released
+	@sed -i 's|^source constraints/|source $(abspath $(SDC_RELEASE_DIR))/released/constraints/|' \
+	  $(SDC_RELEASE_DIR)/released/constraints/*.sdc
+	@status=0; for level in $(TILE) $(TOP); do for mode in func shift; do \
+	  name=$$level.$$mode; \
+	  if [ $$level = $(TILE) ]; then env=( $(TILE_ROUTE_ENV) ); else env=( $(TOP_ROUTE_ENV) ); fi; \
+	  for side in released current; do \
+	    sdc=constraints/$$name.sdc; [ $$side = released ] && sdc=$(SDC_RELEASE_DIR)/released/$$sdc; \
+	    out=$(SDC_RELEASE_DIR)/written/$$name.$$side.sdc; \
+	    env "$${env[@]}" SDC=$$sdc VIEW_STAGE=6_final VIEW_SDC=$$out $(LAYOUT) flow/views/sdc.tcl > $$out.log 2>&1 \
+	      && [ -s $$out ] || { echo "CHECK sdc_release FAIL $$name: no constraints written from $$sdc"; status=1; continue 2; }; \
+	    grep -v '^#' $$out > $$out.bare; \
+	  done; \
+	  if cmp -s $(SDC_RELEASE_DIR)/written/$$name.released.sdc.bare $(SDC_RELEASE_DIR)/written/$$name.current.sdc.bare; then \
+	    echo "CHECK sdc_release PASS $$name: $$(wc -l < $(SDC_RELEASE_DIR)/written/$$name.current.sdc.bare) lines as in $(SDC_RELEASE)"; \
+	  else \
+	    echo "CHECK sdc_release FAIL $$name: differs from $(SDC_RELEASE)"; \
+	    diff $(SDC_RELEASE_DIR)/written/$$name.released.sdc.bare $(SDC_RELEASE_DIR)/written/$$name.current.sdc.bare | head -n 8; \
+	    status=1; \
+	  fi; \
+	done; done; exit $$status

@@ -12,7 +12,7 @@ diff -ruN a/model/README.rst b/model/README.rst
  host           the host's seed calculator: probe geometry, quantized k4 and x2_4, seeds, coarse
                 offsets, apodization windows and ring packet encoding
  ring           packet framing of the bridge and the ring nodes, and a tile's shadows
-@@ -53,6 +53,20 @@
+@@ -54,6 +54,20 @@
  number of samples that puts the middle of its element delays at mid-window (D0 + 32 floor(N/2))
  in the middle of the usable range of 1 to LINE_DEPTH - 4 samples.
  
@@ -30,18 +30,29 @@ diff -ruN a/model/README.rst b/model/README.rst
 +``tile_line`` for the top cases and from the literal tile model for the tile cases. The format is
 +in the File formats section of Testbench cases.
 +
- What the model does not cover
- -----------------------------
+ Speed grades
+ ------------
  
+@@ -66,7 +80,8 @@
+ The 40 MS/s grade runs clk at 781.25 ps. Its cases are written by the release 1.1 model, which
+ ``make eco-src`` patches into ``build/eco/src``, into ``build/g40/cases``::
+ 
+-    python3 build/eco/src/model/generate_cases.py --core-period-ps 781.25 --output build/g40/cases
++    python3 build/eco/src/model/generate_cases.py --core-period-ps 781.25 --output build/g40/cases \
++      --clamp-map build/g40/clamp_map
+ 
+ The sample rate sets the distance unit, so the seeds and the echoes of the stimulus follow it. At
+ 40 MS/s the pitch is 124.68 units and abs(E) reaches about 1,410 units, where the figures above
 diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 --- a/model/generate_cases.py
 +++ b/model/generate_cases.py
-@@ -8,13 +8,13 @@
+@@ -9,14 +9,14 @@
  import numpy as np
  
  from rxbf_model.arithmetic import check_line_depth, tile_line
 -from rxbf_model.case_files import READ_QUIET, TileCase, TopCase
 +from rxbf_model.case_files import READ_QUIET, TileCase, TopCase, write_clamp_map
+ from rxbf_model.grade import Grade
  from rxbf_model.host import (
      DROPPED, GLOBAL_DELAY, IGNORED, LINES, OFFSET, STATUS, WLEN, WSTART,
      apod_packet, apodization, arm_packet, beam_direction, centred_offsets, clamped_delays, clear_packet,
@@ -51,8 +62,8 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +    tile_seed_array, tile_weights, topwr_packet,
  )
  from rxbf_model.ring import node_stream
- from rxbf_model.sequencer import FRAME_PERIOD, RING_PERIOD
-@@ -511,6 +511,71 @@
+ from rxbf_model.stimulus import echo_frames, limit_samples, scatterers_along, tile_samples
+@@ -513,6 +513,71 @@
      return case
  
  
@@ -75,7 +86,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +    return counts, [" ".join([key] + [str(value) for value in values]) for key, values in counts.items()]
 +
 +
-+def tile_clamp(line_depth):
++def tile_clamp(line_depth, grade):
 +    node, start, length = 10, line_depth + 8, 96
 +    span = 8 * (line_depth - 4)
 +    column, row = tile_corner_points(node)[0]
@@ -93,13 +104,13 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +    offsets = {node: [GLOBAL_DELAY, GLOBAL_DELAY]}
 +    weights = apodization("flat")
 +
-+    load_frames = math.ceil((len(sum(tile_load(node, seeds, offsets, weights), [])) + 1) * RING_CYCLES / 32) + 6
++    load_frames = math.ceil((len(sum(tile_load(node, seeds, offsets, weights), [])) + 1) * grade.ring_cycles / 32) + 6
 +    first = load_frames + 4
 +    frame_count = first + length + 4
 +
 +    # full-scale noise, so that every muted element-beam moves its sum
 +    frames = echo_frames(frame_count, [], 204, noise=200.0)
-+    schedule = TileSchedule(node, line_depth, frame_count)
++    schedule = TileSchedule(node, line_depth, frame_count, grade.clock_period, grade.ring_period)
 +    schedule.samples(tile_samples(frames, node))
 +    schedule.burst(64, tile_load(node, seeds, offsets, weights))
 +    swap = 32 * (first - 1) + 16
@@ -121,10 +132,10 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +    return case
 +
 +
- def tile_ring_runs(line_depth, start):
+ def tile_ring_runs(line_depth, start, grade):
      """Valid runs of tile_ring (lists of packets, node 0) and the alternatives its window must tell apart."""
-     seeds, offsets = line_config(ANGLE1, start, 48, line_depth)
-@@ -617,6 +682,29 @@
+     seeds, offsets = line_config(ANGLE1, start, 48, line_depth, grade)
+@@ -620,6 +685,29 @@
      return len(alternatives)
  
  
@@ -154,7 +165,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
  # CHECKS
  
  def coverage(details, line_depth):
-@@ -671,17 +759,22 @@
+@@ -674,17 +762,22 @@
              value = (int(schedule.data[cycle]) >> (10 * column)) & 0x3FF
              frames[frame, 4 * row + column] = value - 1024 if value >= 512 else value
      expected = []
@@ -178,12 +189,12 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
  
  
  def check_idle(case):
-@@ -725,11 +818,11 @@
+@@ -728,11 +821,11 @@
  
  # MAIN
  
--def build(line_depth, output, names=None):
-+def build(line_depth, output, names=None, clamp_map=None):
+-def build(line_depth, grade, output, names=None):
++def build(line_depth, grade, output, names=None, clamp_map=None):
      check_line_depth(line_depth)
      top = [workload, core_reset, ring_reset, back_to_back, control, swap_armed_low, limits, steep,
             idle_swap, arm_race, dropped]
@@ -192,7 +203,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
      total_cycles = 0
      for maker in top:
          if names and maker.__name__ not in names:
-@@ -747,6 +840,8 @@
+@@ -750,6 +843,8 @@
          started = len(case.outcome.lines)
          print(f"{case.name:16s} frames {case.frame_count:5d}  lines {started}  words {words:6d}  "
                f"reads {len(case.outcome.reads):2d}  counters {case.outcome.counters}")
@@ -201,7 +212,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
      if not names:
          print(f"{'top total':16s} cycles {total_cycles}")
      for maker in tiles:
-@@ -766,19 +861,25 @@
+@@ -769,9 +864,13 @@
              require_coverage(case.name, coverage(details, line_depth))
          if getattr(case, "alternatives", None):
              print(f"{case.name:16s} {check_alternatives(case, line_depth)} packet decisions visible in the sums")
@@ -215,16 +226,21 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
  
  
  def main():
-     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
-     parser.add_argument("--line-depth", type=int, default=None, help="default: LINE_DEPTH of rtl/rxbf_pkg.sv")
-     parser.add_argument("--output", type=Path, default=ROOT / "tests" / "cases")
+@@ -782,6 +881,8 @@
+                         help="clk period of the speed grade (default: 892.8 ps at 35 MS/s)")
+     parser.add_argument("--sample-rate-mhz", type=float, default=None,
+                         help="sample rate of the speed grade (default: 1 / (32 clk periods))")
 +    parser.add_argument("--clamp-map", type=Path, default=None,
 +                        help="also write NAME.txt here per case, listing the expect.hex lines with a clamped delay")
      parser.add_argument("cases", nargs="*", help="case names (default: all)")
      arguments = parser.parse_args()
      line_depth = arguments.line_depth or package_line_depth()
--    build(line_depth, arguments.output, set(arguments.cases))
-+    build(line_depth, arguments.output, set(arguments.cases), arguments.clamp_map)
+@@ -793,7 +894,7 @@
+         grade = replace(grade, sample_rate=arguments.sample_rate_mhz * 1e6)
+     print(f"{'grade':16s} clk {grade.clock_period:g} ps  sample rate {grade.sample_rate / 1e6:g} MS/s  "
+           f"ring_clk {grade.ring_period:g} ps, {grade.dropped_ring_period:g} ps in dropped")
+-    build(line_depth, grade, arguments.output, set(arguments.cases))
++    build(line_depth, grade, arguments.output, set(arguments.cases), arguments.clamp_map)
  
  
  if __name__ == "__main__":
@@ -262,7 +278,7 @@ diff -ruN a/model/rxbf_model/arithmetic.py b/model/rxbf_model/arithmetic.py
 diff -ruN a/model/rxbf_model/case_files.py b/model/rxbf_model/case_files.py
 --- a/model/rxbf_model/case_files.py
 +++ b/model/rxbf_model/case_files.py
-@@ -128,7 +128,9 @@
+@@ -131,7 +131,9 @@
          outcome = run_scenario(scenario, timing_corners(self.ring_period, self.exact_swap))
          check_margins(scenario, outcome, arm_margin=self.arm_margin)
          self.outcome = outcome
@@ -273,7 +289,7 @@ diff -ruN a/model/rxbf_model/case_files.py b/model/rxbf_model/case_files.py
          cut_lines = [line.number for line in outcome.lines if line.cut]
          if cut_lines != ([] if self.cut is None else [self.cut]):
              raise ValueError(f"{self.name}: lines cut by a reset {cut_lines}, expected {self.cut}")
-@@ -141,13 +143,7 @@
+@@ -144,13 +146,7 @@
          smp_line = set(self.triggers)
          write_lines(directory / "lines.hex", ["1" if frame in smp_line else "0" for frame in range(self.frame_count)])
          write_lines(directory / "ring.hex", [f"{gate:05x}{valid:01x}{value:02x}" for gate, valid, value in self.ring])
@@ -288,7 +304,7 @@ diff -ruN a/model/rxbf_model/case_files.py b/model/rxbf_model/case_files.py
          write_lines(directory / "expect.hex", expect)
          write_lines(directory / "reads.hex", [f"{value:04x}" for value in self.outcome.reads])
          keys = [
-@@ -163,9 +159,22 @@
+@@ -166,9 +162,22 @@
          write_lines(directory / "case.txt", keys)
          return len(expect)
  
@@ -312,7 +328,7 @@ diff -ruN a/model/rxbf_model/case_files.py b/model/rxbf_model/case_files.py
      first = line.first_frame
      start, length = line.window_start, line.window_length
      window = np.asarray(frames[first:first + start + length])
-@@ -176,14 +185,16 @@
+@@ -179,14 +188,16 @@
      column = {seed: index for index, seed in enumerate(unique)}
      snapshots = tracker_snapshots(np.array(unique), [32 * k for k in range(length)])
      sums = np.zeros((length, 16, 2), dtype=np.int64)
@@ -332,7 +348,7 @@ diff -ruN a/model/rxbf_model/case_files.py b/model/rxbf_model/case_files.py
  
  
  class TileCase:
-@@ -192,9 +203,11 @@
+@@ -195,9 +206,11 @@
      def __init__(self, name, schedule):
          self.name = name
          self.schedule = schedule
@@ -345,7 +361,7 @@ diff -ruN a/model/rxbf_model/case_files.py b/model/rxbf_model/case_files.py
          return self.words
  
      def write(self, directory):
-@@ -203,12 +216,30 @@
+@@ -206,12 +219,30 @@
          schedule = self.schedule
          write_lines(directory / "cycles.hex", [f"{word:012x}" for word in schedule.cycle_words()])
          write_lines(directory / "ring.hex", [f"{gate:05x}{valid:01x}{value:02x}" for gate, valid, value in schedule.ring])
@@ -433,7 +449,7 @@ diff -ruN a/model/rxbf_model/tile_bench.py b/model/rxbf_model/tile_bench.py
 diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -42,8 +42,8 @@
+@@ -46,8 +46,8 @@
  swap_armed_low 4 ns        389     2 back-to-back trigger accepted, ring reset in the trigger frame, the
                                       deferred swap sees armed low (DROPPED), then a normal line
  limits         4 ns        410     1 apodization 255, full-scale samples, saturation at both rails, rounding
@@ -444,7 +460,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  steep          4 ns        682     1 azimuth 36 degrees (about 8 samples of delay per patch), W 400, N 64,
                                       every tile on its own coarse offsets with no delay clamped, which one
                                       offset for all tiles can't give (checked by the generator)
-@@ -82,6 +82,18 @@
+@@ -86,6 +86,18 @@
  reaches, and its delay rises from clamped low to clamped high during the window. The coarse offsets
  of about 120 samples bring these delays into the usable range.
  
@@ -463,7 +479,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  Tile-level cases
  ----------------
  
-@@ -93,6 +105,9 @@
+@@ -97,6 +109,9 @@
  tile_limits     8,832   15  flat beam 0 at phase 4 on a delay rounding tie and saturating at both
                              rails, beam 1 delays rising about 0.2 samples per output sample from
                              clamped low through all phases to clamped high
@@ -473,7 +489,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  tile_ring       9,472    0  every packet kind, packets for other points and nodes, a corner packet after
                              an unknown opcode in the same valid run, cut CORNER, APOD and OFFSET packets
  ============== ====== ===== ==============================================================================
-@@ -100,6 +115,13 @@
+@@ -104,6 +119,13 @@
  For tile_ring the generator also checks that each of 16 packet decisions (taken, ignored,
  skipped, cut) changes the beam sums of the window if it goes the other way.
  
@@ -487,7 +503,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  The tile schedule writes input sample f in cycles 0 to 3 of frame f (rows 0 to 3), pulses
  seq_frame in cycle 8 of frame f for the output whose age 0 is sample f, holds seq_run high from
  the first seq_frame through the 32 cycles of the last frame, and pulses seq_swap at least 24
-@@ -139,7 +161,23 @@
+@@ -143,7 +165,23 @@
  The testbench reads ``case.txt`` with ``$fscanf``. Its first line is a comment that starts with
  ``#``. Every other line is a key followed by one or two decimal values. ``frames``,
  ``ring_lines``, ``words``, ``reads`` and ``ring_period_ps`` (top) or ``cycles``, ``ring_lines``,
@@ -512,7 +528,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  
  =============================== ==================================================================
  key                             meaning
-@@ -161,6 +199,17 @@
+@@ -165,6 +203,17 @@
  The line number L in expect.hex counts the lines that start (swap with armed high) from 0. A line
  that is dropped or ignored has no number. A cut line keeps all N x 32 of its words in expect.hex.
  

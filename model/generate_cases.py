@@ -3,12 +3,14 @@ import argparse
 import math
 import re
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
 
 from rxbf_model.arithmetic import check_line_depth, tile_line
 from rxbf_model.case_files import READ_QUIET, TileCase, TopCase
+from rxbf_model.grade import Grade
 from rxbf_model.host import (
     DROPPED, GLOBAL_DELAY, IGNORED, LINES, OFFSET, STATUS, WLEN, WSTART,
     apod_packet, apodization, arm_packet, beam_direction, centred_offsets, clamped_delays, clear_packet,
@@ -17,9 +19,8 @@ from rxbf_model.host import (
     tile_weights, topwr_packet,
 )
 from rxbf_model.ring import node_stream
-from rxbf_model.sequencer import FRAME_PERIOD, RING_PERIOD
 from rxbf_model.stimulus import echo_frames, limit_samples, scatterers_along, tile_samples
-from rxbf_model.tile_bench import RING_CYCLES, SETTLE, TileSchedule
+from rxbf_model.tile_bench import SETTLE, TileSchedule
 
 ROOT = Path(__file__).resolve().parents[1]
 RING_FAST = 4000.0       # ps, ring_clk of every top case but workload
@@ -28,7 +29,6 @@ RESET_CYCLE = 16         # clk cycle of the trigger frame at which swap_armed_lo
 RAMP_SPAN = (1 << 23) - (1 << 16)   # tracker increments of the limits case, within 24 bits
 RAMP_START = 4096 - 512  # T of the limits ramps, which pass bit 12 in mid-window
 IGNORED_TRIGGERS = 160   # triggers of control while nothing is armed, past bit 7 of IGNORED
-RING_DROPS = 850.0       # ps, faster than clk, so that a ring reset and an ARM fit in a frame
 DROPS = 1025             # lines dropped at their swap, past bit 10 of DROPPED
 SWAP_CYCLE = 5           # clk cycle of the trigger frame that holds the swap
 AMPLITUDES = (380, 260, 330, 210, 300, 240, 350, 280)
@@ -53,24 +53,25 @@ def directions(angle, spread=1.5):
     return [beam_direction(azimuth - spread, elevation), beam_direction(azimuth + spread, elevation)]
 
 
-def line_config(angle, window_start, window_length, line_depth):
+def line_config(angle, window_start, window_length, line_depth, grade):
     beams = directions(angle)
-    return line_seeds(beams, window_start), tile_offsets(beams, window_start, window_length, line_depth)
+    return (line_seeds(beams, window_start, sample_rate=grade.sample_rate),
+            tile_offsets(beams, window_start, window_length, line_depth, sample_rate=grade.sample_rate))
 
 
-def echoes(angle, window_start, window_length):
-    return scatterers_along(directions(angle), window_start, window_length, 4, AMPLITUDES)
+def echoes(angle, window_start, window_length, grade):
+    return scatterers_along(directions(angle), window_start, window_length, 4, AMPLITUDES, grade.sample_rate)
 
 
 def full_load(seeds, offsets, weights, window):
     return line_load(seeds, offsets, weights, window) + [arm_packet()]
 
 
-def fire_first_line(case, angle, window, seeds, offsets, weights):
+def fire_first_line(case, angle, window, seeds, offsets, weights, grade):
     """Load and arm a case's first line from frame 2 and fire it; returns its trigger frame."""
     loaded = case.burst(2, full_load(seeds, offsets, weights, window))
     first = loaded + case.arm_margin
-    case.trigger(first, echoes(angle, *window))
+    case.trigger(first, echoes(angle, *window, grade))
     return first
 
 
@@ -80,24 +81,24 @@ def ramp_seed(delay, fraction, span=1 << 20):
     return (delay, -1, -round(span * (1 - fraction)), round(span * fraction))
 
 
-def fill_samples(case, seed):
-    case.samples = echo_frames(case.frame_count, case.firings, seed)
+def fill_samples(case, seed, grade):
+    case.samples = echo_frames(case.frame_count, case.firings, seed, sample_rate=grade.sample_rate)
 
 
 # TOP-LEVEL CASES
 
-def workload(line_depth):
-    case = TopCase("workload", line_depth, RING_PERIOD)
+def workload(line_depth, grade):
+    case = TopCase("workload", line_depth, grade.ring_period, grade.clock_period)
     start, length = line_depth + 16, 1200
 
     # line 0: angle 1, with the throughput window
-    seeds, offsets = line_config(ANGLE1, start, length, line_depth)
-    first0 = fire_first_line(case, ANGLE1, (start, length), seeds, offsets, apodization("tukey"))
+    seeds, offsets = line_config(ANGLE1, start, length, line_depth, grade)
+    first0 = fire_first_line(case, ANGLE1, (start, length), seeds, offsets, apodization("tukey"), grade)
     case.throughput_from = first0 + start + 100
 
     # line 1 loads during line 0 and on into the idle gap, where the tile clocks are stopped
     idle_from = first0 + start + length + 8
-    seeds, offsets = line_config(ANGLE2, start, length, line_depth)
+    seeds, offsets = line_config(ANGLE2, start, length, line_depth, grade)
     packets = full_load(seeds, offsets, apodization("hamming"), (start, length))
     load_frames = math.ceil((len(sum(packets, [])) + 1) * case.ring_cycle_frames) + 1
     gate = idle_from + IDLE_FRAMES - load_frames
@@ -107,7 +108,7 @@ def workload(line_depth):
 
     # line 1: angle 2
     first1 = idle_to + case.arm_margin
-    case.trigger(first1, echoes(ANGLE2, start, length))
+    case.trigger(first1, echoes(ANGLE2, start, length, grade))
     case.reads(first1 + start + 200, [LINES, IGNORED, DROPPED, STATUS])
 
     case.keys.append(f"throughput_from {case.throughput_from}")
@@ -115,15 +116,15 @@ def workload(line_depth):
     case.keys.append(f"idle_to {idle_to}")
     case.idle = (idle_from, idle_to)
     case.finish(first1 + start + length + 8)
-    fill_samples(case, 101)
+    fill_samples(case, 101, grade)
     return case
 
 
-def core_reset(line_depth):
-    case = TopCase("core_reset", line_depth, RING_FAST)
+def core_reset(line_depth, grade):
+    case = TopCase("core_reset", line_depth, RING_FAST, grade.clock_period)
     start, length0, length1 = line_depth + 8, 64, 32
-    seeds, offsets = line_config(ANGLE1, start, length0, line_depth)
-    first0 = fire_first_line(case, ANGLE1, (start, length0), seeds, offsets, apodization("hamming"))
+    seeds, offsets = line_config(ANGLE1, start, length0, line_depth, grade)
+    first0 = fire_first_line(case, ANGLE1, (start, length0), seeds, offsets, apodization("hamming"), grade)
 
     # line 1 armed during line 0, so armed survives the core reset
     armed = case.burst(first0 + case.swap_quiet, [topwr_packet(WLEN, length1), arm_packet()])
@@ -134,24 +135,24 @@ def core_reset(line_depth):
     # rst_n low for 62 cycles: the synchronised reset ends at cycle 0 of frame reset + 2
     case.core_reset(reset, 62)
     case.trigger(reset + 1)
-    case.trigger(reset + 2, echoes(ANGLE1, start, length1))
+    case.trigger(reset + 2, echoes(ANGLE1, start, length1, grade))
     case.cut = 0
     case.reads(reset + 2 + 8, [LINES, IGNORED, DROPPED, STATUS])
     case.finish(reset + 2 + start + length1 + 8)
-    fill_samples(case, 103)
+    fill_samples(case, 103, grade)
     return case
 
 
-def ring_reset(line_depth):
-    case = TopCase("ring_reset", line_depth, RING_FAST)
+def ring_reset(line_depth, grade):
+    case = TopCase("ring_reset", line_depth, RING_FAST, grade.clock_period)
     start0, length0 = line_depth + 8, 96
     start1, length1 = line_depth + 12, 32
-    seeds0, offsets0 = line_config(ANGLE1, start0, length0, line_depth)
+    seeds0, offsets0 = line_config(ANGLE1, start0, length0, line_depth, grade)
     weights = apodization("hamming")
-    first0 = fire_first_line(case, ANGLE1, (start0, length0), seeds0, offsets0, weights)
+    first0 = fire_first_line(case, ANGLE1, (start0, length0), seeds0, offsets0, weights, grade)
 
     # line 1: beam 0 steered to ANGLE2, beam 1 kept
-    seeds2, offsets2 = line_config(ANGLE2, start1, length1, line_depth)
+    seeds2, offsets2 = line_config(ANGLE2, start1, length1, line_depth, grade)
     seeds1 = {point: seed for point, seed in seeds2.items() if point[2] == 0}
     offsets1 = [[offsets2[tile][0], offsets0[tile][1]] for tile in range(16)]
     corners = [corner_packet(gx, gy, beam, seed) for (gx, gy, beam), seed in sorted(seeds1.items())]
@@ -172,20 +173,20 @@ def ring_reset(line_depth):
     loaded = case.reads(loaded, [STATUS])
     loaded = case.burst(loaded, [arm_packet()])
     first1 = max(loaded + case.arm_margin, first0 + start0 + length0)
-    scatterers = echoes(ANGLE2, start1, length1)[:4] + echoes(ANGLE1, start1, length1)[4:]
+    scatterers = echoes(ANGLE2, start1, length1, grade)[:4] + echoes(ANGLE1, start1, length1, grade)[4:]
     case.trigger(first1, scatterers)
     case.reads(first1 + case.swap_quiet + 4, [LINES, STATUS])
     case.finish(first1 + start1 + length1 + 8)
-    fill_samples(case, 104)
+    fill_samples(case, 104, grade)
     return case
 
 
-def back_to_back(line_depth):
-    case = TopCase("back_to_back", line_depth, RING_FAST)
+def back_to_back(line_depth, grade):
+    case = TopCase("back_to_back", line_depth, RING_FAST, grade.clock_period)
     windows = [(line_depth + 8, 64), (line_depth + 4, 48), (line_depth + 4, 32)]
-    seeds, offsets = line_config(ANGLE2, windows[0][0], windows[0][1], line_depth)
+    seeds, offsets = line_config(ANGLE2, windows[0][0], windows[0][1], line_depth, grade)
     weights = apodization("hamming")
-    first = fire_first_line(case, ANGLE2, windows[0], seeds, offsets, weights)
+    first = fire_first_line(case, ANGLE2, windows[0], seeds, offsets, weights, grade)
 
     # each next line is loaded during the window before it, with a shorter N
     changes = [apod_packet(5, 0, [255 - weight for weight in tile_weights(weights, 5, 0)]),
@@ -201,18 +202,18 @@ def back_to_back(line_depth):
 
         # armed, but the frame of the running window's last sample: ignored
         case.trigger(first - 1)
-        case.trigger(first, echoes(ANGLE2, start, length))
+        case.trigger(first, echoes(ANGLE2, start, length, grade))
 
     case.reads(first + case.swap_quiet + 4, [LINES, IGNORED, DROPPED, WLEN])
     case.finish(first + windows[2][0] + windows[2][1] + 8)
-    fill_samples(case, 105)
+    fill_samples(case, 105, grade)
     return case
 
 
-def control(line_depth):
-    case = TopCase("control", line_depth, RING_FAST)
+def control(line_depth, grade):
+    case = TopCase("control", line_depth, RING_FAST, grade.clock_period)
     start, length = line_depth + 4, 32
-    seeds, offsets = line_config(ANGLE1, start, length, line_depth)
+    seeds, offsets = line_config(ANGLE1, start, length, line_depth, grade)
     weights = apodization("hamming")
     load = line_load(seeds, offsets, weights)
     apod = [load[0:32:2], load[1:32:2]]
@@ -263,26 +264,26 @@ def control(line_depth):
 
     # a trigger during the window is ignored
     first = end + case.arm_margin
-    case.trigger(first, echoes(ANGLE1, start, length))
+    case.trigger(first, echoes(ANGLE1, start, length, grade))
     case.trigger(first + start + 8)
     case.reads(first + start + 12, [STATUS, LINES, IGNORED, DROPPED])
     case.finish(first + start + length + 8)
-    fill_samples(case, 106)
+    fill_samples(case, 106, grade)
     return case
 
 
-def swap_armed_low(line_depth):
-    case = TopCase("swap_armed_low", line_depth, RING_FAST)
+def swap_armed_low(line_depth, grade):
+    case = TopCase("swap_armed_low", line_depth, RING_FAST, grade.clock_period)
     start, length0, length1 = line_depth + 8, 32, 32
-    seeds, offsets = line_config(ANGLE1, start, length0, line_depth)
-    first0 = fire_first_line(case, ANGLE1, (start, length0), seeds, offsets, apodization("hamming"))
+    seeds, offsets = line_config(ANGLE1, start, length0, line_depth, grade)
+    first0 = fire_first_line(case, ANGLE1, (start, length0), seeds, offsets, apodization("hamming"), grade)
     armed = case.burst(first0 + case.swap_quiet, [topwr_packet(WLEN, length1), arm_packet()])
 
     # back-to-back trigger accepted, ring reset in the same frame clears armed before the drain ends
     first1 = first0 + start + length0
     if armed + case.arm_margin > first1:
         raise ValueError("swap_armed_low: ARM too late")
-    case.trigger(first1, echoes(ANGLE1, start, length1))
+    case.trigger(first1, echoes(ANGLE1, start, length1, grade))
     case.ring_reset(first1, 8, RESET_CYCLE)
 
     # the host rewrites W and N, checks status and arms again
@@ -290,17 +291,17 @@ def swap_armed_low(line_depth):
     end = case.reads(end, [STATUS, DROPPED])
     end = case.burst(end, [arm_packet()])
     first2 = end + case.arm_margin
-    case.trigger(first2, echoes(ANGLE1, start, length1))
+    case.trigger(first2, echoes(ANGLE1, start, length1, grade))
     case.reads(first2 + case.swap_quiet + 4, [LINES, IGNORED, DROPPED, STATUS])
     case.finish(first2 + start + length1 + 8)
-    fill_samples(case, 107)
+    fill_samples(case, 107, grade)
     return case
 
 
-def steep(line_depth):
-    case = TopCase("steep", line_depth, RING_FAST)
+def steep(line_depth, grade):
+    case = TopCase("steep", line_depth, RING_FAST, grade.clock_period)
     start, length = 400, 64
-    seeds, offsets = line_config(ANGLE_STEEP, start, length, line_depth)
+    seeds, offsets = line_config(ANGLE_STEEP, start, length, line_depth, grade)
 
     # The 25 shared corner points span the whole array's steering delay. Each tile fits its own
     # part of it into the line with its coarse offsets, which one offset for all tiles can't do.
@@ -310,45 +311,45 @@ def steep(line_depth):
     if not clamped_delays(seeds, common, length, line_depth):
         raise ValueError("steep: the steering fits without per-tile offsets")
 
-    first = fire_first_line(case, ANGLE_STEEP, (start, length), seeds, offsets, apodization("hamming"))
+    first = fire_first_line(case, ANGLE_STEEP, (start, length), seeds, offsets, apodization("hamming"), grade)
     case.finish(first + start + length + 8)
-    fill_samples(case, 109)
+    fill_samples(case, 109, grade)
     return case
 
 
-def idle_swap(line_depth):
-    case = TopCase("idle_swap", line_depth, RING_FAST)
+def idle_swap(line_depth, grade):
+    case = TopCase("idle_swap", line_depth, RING_FAST, grade.clock_period)
     start0, length0 = 300, 16
     start1, length1 = line_depth + 4, 16
-    seeds0, offsets0 = line_config(ANGLE1, start0, length0, line_depth)
-    first0 = fire_first_line(case, ANGLE1, (start0, length0), seeds0, offsets0, apodization("hamming"))
+    seeds0, offsets0 = line_config(ANGLE1, start0, length0, line_depth, grade)
+    first0 = fire_first_line(case, ANGLE1, (start0, length0), seeds0, offsets0, apodization("hamming"), grade)
 
     # The tiles stay stopped from the swap to line 0's pre-roll, and the next line is loaded in
     # that gap as soon as line 0 is taken. A swap left pending would load it into line 0.
-    seeds1, offsets1 = line_config(ANGLE2, start1, length1, line_depth)
+    seeds1, offsets1 = line_config(ANGLE2, start1, length1, line_depth, grade)
     packets = full_load(seeds1, offsets1, apodization("tukey"), (start1, length1))
     armed = case.burst(first0 + case.swap_quiet, packets)
     if armed >= first0 + start0 - line_depth - 2:
         raise ValueError("idle_swap: the next line's load must end before line 0's pre-roll")
 
     first1 = first0 + start0 + length0
-    case.trigger(first1, echoes(ANGLE2, start1, length1))
+    case.trigger(first1, echoes(ANGLE2, start1, length1, grade))
     case.reads(first1 + case.swap_quiet + 4, [LINES, IGNORED, DROPPED, STATUS])
     case.finish(first1 + start1 + length1 + 8)
-    fill_samples(case, 110)
+    fill_samples(case, 110, grade)
     return case
 
 
-def arm_race(line_depth):
-    case = TopCase("arm_race", line_depth, RING_FAST)
+def arm_race(line_depth, grade):
+    case = TopCase("arm_race", line_depth, RING_FAST, grade.clock_period)
     start, length = line_depth + 4, 32
-    seeds0, offsets0 = line_config(ANGLE1, start, length, line_depth)
-    first0 = fire_first_line(case, ANGLE1, (start, length), seeds0, offsets0, apodization("hamming"))
+    seeds0, offsets0 = line_config(ANGLE1, start, length, line_depth, grade)
+    first0 = fire_first_line(case, ANGLE1, (start, length), seeds0, offsets0, apodization("hamming"), grade)
 
     # Line 1 ends its load on a corner of u_tile_12, the last tile in the chain, and is fired
     # right after its ARM, while those bytes are still on their way. The trigger must be ignored,
     # and the next one starts the line with every shadow written.
-    seeds1, offsets1 = line_config(ANGLE2, start, length, line_depth)
+    seeds1, offsets1 = line_config(ANGLE2, start, length, line_depth, grade)
     late = (1, 4, 1)
     packets = line_load(None, offsets1)
     packets += [corner_packet(*point, seed) for point, seed in sorted(seeds1.items()) if point != late]
@@ -358,15 +359,15 @@ def arm_race(line_depth):
         raise ValueError("arm_race: line 0 must have drained before the early trigger")
     case.trigger(armed)
     first1 = armed + case.arm_margin
-    case.trigger(first1, echoes(ANGLE2, start, length))
+    case.trigger(first1, echoes(ANGLE2, start, length, grade))
     case.reads(first1 + case.swap_quiet + 4, [LINES, IGNORED, DROPPED, STATUS])
     case.finish(first1 + start + length + 8)
-    fill_samples(case, 111)
+    fill_samples(case, 111, grade)
     return case
 
 
-def dropped(line_depth):
-    case = TopCase("dropped", line_depth, RING_DROPS)
+def dropped(line_depth, grade):
+    case = TopCase("dropped", line_depth, grade.dropped_ring_period, grade.clock_period)
     case.exact_swap = True
     case.arm_margin = 0
     end = case.burst(2, [topwr_packet(WSTART, line_depth + 4), topwr_packet(WLEN, 1), arm_packet()])
@@ -420,15 +421,15 @@ def limit_config(line_depth, start, length):
     return seeds, offsets, weights
 
 
-def limits(line_depth):
-    case = TopCase("limits", line_depth, RING_FAST)
+def limits(line_depth, grade):
+    case = TopCase("limits", line_depth, RING_FAST, grade.clock_period)
     start, length = line_depth + 8, 160
     seeds, offsets, weights = limit_config(line_depth, start, length)
     loaded = case.burst(2, full_load(seeds, offsets, weights, (start, length)))
     first = loaded + case.arm_margin
     case.trigger(first, [])
     case.finish(first + start + length + 8)
-    fill_samples(case, 108)
+    fill_samples(case, 108, grade)
     case.samples[first + start - line_depth:first + start + length] = limit_samples(length + line_depth, 208)
     case.coverage = True
     return case
@@ -447,28 +448,29 @@ def tile_load(node, seeds, offsets, weights):
 
 def ring_done(schedule):
     """First clk cycle by which every ring byte listed so far has reached the shadows."""
-    return math.ceil(schedule.ring_window()[-1][1] + SETTLE * RING_CYCLES)
+    return math.ceil(schedule.ring_window()[-1][1] + SETTLE * schedule.ring_cycles)
 
 
-def tile_workload(line_depth):
+def tile_workload(line_depth, grade):
     node, start = 5, line_depth + 8
     length1, length2 = 256, 64
-    seeds1, offsets1 = line_config(ANGLE1, start, length1, line_depth)
-    seeds2, offsets2 = line_config(ANGLE2, start, length2, line_depth)
+    seeds1, offsets1 = line_config(ANGLE1, start, length1, line_depth, grade)
+    seeds2, offsets2 = line_config(ANGLE2, start, length2, line_depth, grade)
 
     # timeline in frames, fixed before the schedule is built
     load_gate = 64
     load_frames = math.ceil((len(sum(tile_load(node, seeds1, offsets1, apodization("hamming")), [])) + 1)
-                            * RING_CYCLES / 32) + 6
+                            * grade.ring_cycles / 32) + 6
     first1 = load_frames + 4
     fire1 = first1 - start
     fire2 = first1 + length1
     first2 = fire2 + start
     frame_count = first2 + length2 + 4
 
-    frames = echo_frames(frame_count, [(fire1, echoes(ANGLE1, start, length1)),
-                                       (fire2, echoes(ANGLE2, start, length2))], 201)
-    schedule = TileSchedule(node, line_depth, frame_count)
+    frames = echo_frames(frame_count, [(fire1, echoes(ANGLE1, start, length1, grade)),
+                                       (fire2, echoes(ANGLE2, start, length2, grade))], 201,
+                          sample_rate=grade.sample_rate)
+    schedule = TileSchedule(node, line_depth, frame_count, grade.clock_period, grade.ring_period)
     schedule.samples(tile_samples(frames, node))
     schedule.burst(load_gate, tile_load(node, seeds1, offsets1, apodization("hamming")))
     swap1 = 32 * (first1 - 1) + 16
@@ -485,21 +487,21 @@ def tile_workload(line_depth):
     return TileCase("tile_workload", schedule)
 
 
-def tile_limits(line_depth):
+def tile_limits(line_depth, grade):
     node, start, length = 15, line_depth + 8, 160
-    seeds = line_seeds(directions(ANGLE2), start)
+    seeds = line_seeds(directions(ANGLE2), start, sample_rate=grade.sample_rate)
     for corner, (gx, gy) in enumerate(tile_corner_points(node)):
         seeds[(gx, gy, 0)] = flat_seed(32 * GLOBAL_DELAY + 14, 32 * start)
         seeds[(gx, gy, 1)] = ramp_seed(32 * GLOBAL_DELAY - 6 * 32, 0.16 + 0.03 * corner)
     offsets = centred_offsets(seeds, length, line_depth)
     offsets[node] = [GLOBAL_DELAY - 6, GLOBAL_DELAY]
     weights = apodization("flat")
-    load_frames = math.ceil((len(sum(tile_load(node, seeds, offsets, weights), [])) + 1) * RING_CYCLES / 32) + 6
+    load_frames = math.ceil((len(sum(tile_load(node, seeds, offsets, weights), [])) + 1) * grade.ring_cycles / 32) + 6
     first = load_frames + 4
     frame_count = first + length + 4
     frames = echo_frames(frame_count, [], 202)
     frames[first - line_depth:first + length] = limit_samples(length + line_depth, 302)
-    schedule = TileSchedule(node, line_depth, frame_count)
+    schedule = TileSchedule(node, line_depth, frame_count, grade.clock_period, grade.ring_period)
     schedule.samples(tile_samples(frames, node))
     schedule.burst(64, tile_load(node, seeds, offsets, weights))
     swap = 32 * (first - 1) + 16
@@ -511,11 +513,11 @@ def tile_limits(line_depth):
     return case
 
 
-def tile_ring_runs(line_depth, start):
+def tile_ring_runs(line_depth, start, grade):
     """Valid runs of tile_ring (lists of packets, node 0) and the alternatives its window must tell apart."""
-    seeds, offsets = line_config(ANGLE1, start, 48, line_depth)
-    other, _ = line_config(ANGLE2, start, 48, line_depth)
-    third, _ = line_config(ANGLE0, start, 48, line_depth)
+    seeds, offsets = line_config(ANGLE1, start, 48, line_depth, grade)
+    other, _ = line_config(ANGLE2, start, 48, line_depth, grade)
+    third, _ = line_config(ANGLE0, start, 48, line_depth, grade)
     node = 0
     runs = [tile_load(node, seeds, offsets, apodization("hamming"))]
     alternatives = []
@@ -579,17 +581,18 @@ def run_lines(runs):
     return [line for run in runs for line in [(1, value) for packet in run for value in packet] + [(0, 0)]]
 
 
-def tile_ring(line_depth):
+def tile_ring(line_depth, grade):
     node, start, length = 0, line_depth + 8, 48
-    runs, alternatives = tile_ring_runs(line_depth, start)
+    runs, alternatives = tile_ring_runs(line_depth, start, grade)
     stream = run_lines(runs)
     longest = max(len(run_lines(change(runs))) for _, change in alternatives)
-    load_frames = math.ceil(max(len(stream), longest) * RING_CYCLES / 32) + 6
+    load_frames = math.ceil(max(len(stream), longest) * grade.ring_cycles / 32) + 6
     first = load_frames + 4
     fire = first - start
     frame_count = first + length + 4
-    frames = echo_frames(frame_count, [(fire, echoes(ANGLE1, start, length))], 203)
-    schedule = TileSchedule(node, line_depth, frame_count)
+    frames = echo_frames(frame_count, [(fire, echoes(ANGLE1, start, length, grade))], 203,
+                          sample_rate=grade.sample_rate)
+    schedule = TileSchedule(node, line_depth, frame_count, grade.clock_period, grade.ring_period)
     schedule.samples(tile_samples(frames, node))
     schedule.raw(64, stream)
     swap = 32 * (first - 1) + 16
@@ -689,7 +692,7 @@ def check_idle(case):
     idle_from, idle_to = case.idle
     for line in case.outcome.lines:
         on_from = line.first_frame + line.window_start - case.line_depth - 2
-        on_to = math.ceil(line.drain_end / FRAME_PERIOD)
+        on_to = math.ceil(line.drain_end / case.frame_period)
         if on_from <= idle_to and idle_from <= on_to:
             raise ValueError("workload: tile clocks on inside the idle window")
     line = case.outcome.lines[0]
@@ -725,7 +728,7 @@ def check_toggles(case, length=1200):
 
 # MAIN
 
-def build(line_depth, output, names=None):
+def build(line_depth, grade, output, names=None):
     check_line_depth(line_depth)
     top = [workload, core_reset, ring_reset, back_to_back, control, swap_armed_low, limits, steep,
            idle_swap, arm_race, dropped]
@@ -734,7 +737,7 @@ def build(line_depth, output, names=None):
     for maker in top:
         if names and maker.__name__ not in names:
             continue
-        case = maker(line_depth)
+        case = maker(line_depth, grade)
         case.evaluate()
         if maker is workload:
             check_toggles(case)
@@ -752,7 +755,7 @@ def build(line_depth, output, names=None):
     for maker in tiles:
         if names and maker.__name__ not in names:
             continue
-        case = maker(line_depth)
+        case = maker(line_depth, grade)
         case.evaluate()
         tile_cross_check(case, line_depth)
         if getattr(case, "coverage", None):
@@ -775,10 +778,22 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
     parser.add_argument("--line-depth", type=int, default=None, help="default: LINE_DEPTH of rtl/rxbf_pkg.sv")
     parser.add_argument("--output", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--core-period-ps", type=float, default=None,
+                        help="clk period of the speed grade (default: 892.8 ps at 35 MS/s)")
+    parser.add_argument("--sample-rate-mhz", type=float, default=None,
+                        help="sample rate of the speed grade (default: 1 / (32 clk periods))")
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     arguments = parser.parse_args()
     line_depth = arguments.line_depth or package_line_depth()
-    build(line_depth, arguments.output, set(arguments.cases))
+
+    grade = Grade()
+    if arguments.core_period_ps is not None:
+        grade = Grade.from_clock_period(arguments.core_period_ps)
+    if arguments.sample_rate_mhz is not None:
+        grade = replace(grade, sample_rate=arguments.sample_rate_mhz * 1e6)
+    print(f"{'grade':16s} clk {grade.clock_period:g} ps  sample rate {grade.sample_rate / 1e6:g} MS/s  "
+          f"ring_clk {grade.ring_period:g} ps, {grade.dropped_ring_period:g} ps in dropped")
+    build(line_depth, grade, arguments.output, set(arguments.cases))
 
 
 if __name__ == "__main__":

@@ -6,7 +6,7 @@ import numpy as np
 from .arithmetic import tile_line, tracker_snapshots
 from .host import arm_packet, read_packet
 from .sequencer import (
-    ARM_FRAMES, ARM_RING_CYCLES, FRAME_PERIOD, RING_PERIOD, Scenario, check_margins, ring_frames,
+    ARM_FRAMES, ARM_RING_CYCLES, CLOCK_PERIOD, RING_PERIOD, Scenario, check_margins, ring_frames,
     run_scenario, timing_corners,
 )
 from .stimulus import bus_words, tile_samples
@@ -24,13 +24,15 @@ def write_lines(path, lines):
 class TopCase:
     """Stimulus and expectations of one top-level testbench run."""
 
-    def __init__(self, name, line_depth, ring_period=RING_PERIOD):
+    def __init__(self, name, line_depth, ring_period=RING_PERIOD, clock_period=CLOCK_PERIOD):
         self.name = name
         self.line_depth = line_depth
         self.ring_period = ring_period
-        self.ring_cycle_frames = ring_period / FRAME_PERIOD  # frames per ring_clk cycle
-        self.arm_margin = ring_frames(ARM_RING_CYCLES, ring_period, ARM_FRAMES)
-        self.swap_quiet = ring_frames(SWAP_QUIET_CYCLES, ring_period, 4)
+        self.clock_period = clock_period
+        self.frame_period = 32 * clock_period
+        self.ring_cycle_frames = ring_period / self.frame_period  # frames per ring_clk cycle
+        self.arm_margin = ring_frames(ARM_RING_CYCLES, ring_period, ARM_FRAMES, self.frame_period)
+        self.swap_quiet = ring_frames(SWAP_QUIET_CYCLES, ring_period, 4, self.frame_period)
         self.ring = []
         self.triggers = []
         self.firings = []
@@ -119,6 +121,7 @@ class TopCase:
             core_resets=list(self.core_resets),
             ring_resets=list(self.ring_resets),
             ring_period=self.ring_period,
+            clock_period=self.clock_period,
         )
 
     # MODEL

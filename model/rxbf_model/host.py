@@ -6,9 +6,7 @@ from .arithmetic import DELAY_BITS, ELEMENT_WEIGHTS, TRACK_BITS, check_line_dept
 
 PITCH = 150e-6                                   # m
 SOUND_SPEED = 1540.0                             # m/s
-SAMPLE_RATE = 35e6                               # Hz
-DISTANCE_UNIT = SOUND_SPEED / (32 * SAMPLE_RATE)  # m per u of travel
-PITCH_UNITS = PITCH / DISTANCE_UNIT
+SAMPLE_RATE = 35e6                               # Hz, default grade
 GLOBAL_DELAY = 40                                # G, samples
 
 # Packet opcodes
@@ -44,9 +42,15 @@ def beam_direction(azimuth, elevation):
     )
 
 
-def corner_position(gx, gy):
+def pitch_units(sample_rate=SAMPLE_RATE):
+    """Element pitch in distance units c / (32 fs)."""
+    return PITCH / (SOUND_SPEED / (32 * sample_rate))
+
+
+def corner_position(gx, gy, sample_rate=SAMPLE_RATE):
     """Corner point relative to the array centre, in distance units (x east, y south)."""
-    return ((4 * gx - 8) * PITCH_UNITS, (4 * gy - 8) * PITCH_UNITS)
+    pitch = pitch_units(sample_rate)
+    return ((4 * gx - 8) * pitch, (4 * gy - 8) * pitch)
 
 
 def element_position(element):
@@ -105,21 +109,21 @@ def flat_seed(delay, focus):
     return (delay, -2 * focus - 1, -4 * focus - 2, -2)
 
 
-def line_geometry(directions):
+def line_geometry(directions, sample_rate=SAMPLE_RATE):
     """Quantized (k4, x2_4) per corner point and beam for the beam directions of a line."""
     geometry = {}
     for beam, direction in enumerate(directions):
         for gy in range(5):
             for gx in range(5):
-                geometry[(gx, gy, beam)] = quantized_geometry(corner_position(gx, gy), direction)
+                geometry[(gx, gy, beam)] = quantized_geometry(corner_position(gx, gy, sample_rate), direction)
     return geometry
 
 
-def line_seeds(directions, window_start, global_delay=GLOBAL_DELAY):
+def line_seeds(directions, window_start, global_delay=GLOBAL_DELAY, sample_rate=SAMPLE_RATE):
     focus = 32 * window_start
     return {
         point: corner_seed(k4, x2_4, focus, global_delay)
-        for point, (k4, x2_4) in line_geometry(directions).items()
+        for point, (k4, x2_4) in line_geometry(directions, sample_rate).items()
     }
 
 
@@ -139,10 +143,11 @@ def usable_centre(line_depth):
     return (8 + 8 * (line_depth - 4) + 7) / 2
 
 
-def tile_offsets(directions, window_start, window_length, line_depth, global_delay=GLOBAL_DELAY):
+def tile_offsets(directions, window_start, window_length, line_depth, global_delay=GLOBAL_DELAY,
+                 sample_rate=SAMPLE_RATE):
     """O_b per tile so that element delays at mid-window sit in the middle of 1..LD-4 samples."""
     check_line_depth(line_depth)
-    geometry = line_geometry(directions)
+    geometry = line_geometry(directions, sample_rate)
     focus = 32 * window_start + 32 * (window_length // 2)
     offsets = []
     for tile in range(16):

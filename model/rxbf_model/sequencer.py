@@ -10,7 +10,7 @@ from .host import (
 )
 from .ring import PacketParser, TileShadow, payload_target
 
-CLOCK_PERIOD = 892.8            # ps
+CLOCK_PERIOD = 892.8            # ps, clk of the 35 MS/s grade
 RING_PERIOD = 20000.0           # ps, the specification's ring_clk
 FRAME_PERIOD = 32 * CLOCK_PERIOD
 SNAKE = (0, 1, 2, 3, 7, 6, 5, 4, 8, 9, 10, 11, 15, 14, 13, 12)
@@ -65,6 +65,7 @@ class Scenario:
     core_resets: list = field(default_factory=list)   # (frame, clk cycles, clk cycle in the frame)
     ring_resets: list = field(default_factory=list)   # (frame, ring_clk cycles, clk cycle in the frame)
     ring_period: float = RING_PERIOD                  # ps
+    clock_period: float = CLOCK_PERIOD                # ps
 
 
 @dataclass
@@ -90,6 +91,8 @@ class Sequencer:
         self.scenario = scenario
         self.timing = timing
         self.ring_period = scenario.ring_period
+        self.clock_period = scenario.clock_period
+        self.frame_period = 32 * scenario.clock_period
         self.queue = []
         self.order = itertools.count()
 
@@ -134,8 +137,8 @@ class Sequencer:
         return self.ring_edge(index)
 
     def clock_edge_after(self, time, count):
-        index = math.floor(time / CLOCK_PERIOD + 1e-9) + count
-        return index * CLOCK_PERIOD
+        index = math.floor(time / self.clock_period + 1e-9) + count
+        return index * self.clock_period
 
     def schedule(self, time, action, *arguments):
         heapq.heappush(self.queue, (time, next(self.order), action, arguments))
@@ -153,7 +156,7 @@ class Sequencer:
         # player waits for both.
         paused = []
         for frame, cycles, offset in scenario.ring_resets:
-            start = self.ring_index_at_or_after((32 * frame + offset) * CLOCK_PERIOD)
+            start = self.ring_index_at_or_after((32 * frame + offset) * self.clock_period)
             paused.append((start, start + cycles + 2))
             window = (start + 1, start + cycles + 2)
             self.ring_resets.append(window)
@@ -164,7 +167,7 @@ class Sequencer:
         index = None
         self.plays = []
         for number, (gate, valid, value) in enumerate(scenario.ring):
-            earliest = self.ring_index_at_or_after(gate * FRAME_PERIOD)
+            earliest = self.ring_index_at_or_after(gate * self.frame_period)
             index = earliest if index is None else max(index + 1, earliest)
             for first, end in paused:
                 if first <= index < end:
@@ -174,11 +177,11 @@ class Sequencer:
             self.schedule(self.ring_edge(bridge_edge), self.ring_byte, number, bridge_edge, valid, value)
         for frame, cycles, offset in scenario.core_resets:
             first = 32 * frame + offset
-            self.schedule(first * CLOCK_PERIOD - 0.5, self.core_reset, first, cycles)
+            self.schedule(first * self.clock_period - 0.5, self.core_reset, first, cycles)
         for frame in scenario.triggers:
-            self.schedule((32 * frame + self.timing.trigger_delay) * CLOCK_PERIOD, self.trigger, frame)
+            self.schedule((32 * frame + self.timing.trigger_delay) * self.clock_period, self.trigger, frame)
 
-        end = scenario.frame_count * FRAME_PERIOD
+        end = scenario.frame_count * self.frame_period
         while self.queue:
             time, _, action, arguments = heapq.heappop(self.queue)
             if time > end:
@@ -368,7 +371,7 @@ class Sequencer:
                       tuple(self.counters))
 
     def core_reset(self, cycle, cycles):
-        self.core_reset_until = (cycle + cycles + 2) * CLOCK_PERIOD
+        self.core_reset_until = (cycle + cycles + 2) * self.clock_period
         if self.line is not None and self.line.drain_end > self.now:
             self.line.cut = True
         self.line = None
@@ -379,7 +382,7 @@ class Sequencer:
             self.set_taken(0)
 
     def trigger(self, frame):
-        if 32 * frame * CLOCK_PERIOD < self.core_reset_until:
+        if 32 * frame * self.clock_period < self.core_reset_until:
             return
         running = self.pending is not None or (
             self.line is not None
@@ -391,7 +394,7 @@ class Sequencer:
             if self.line is not None and self.line.drain_end > self.now:
                 self.schedule(self.line.drain_end, self.swap, token)
             elif self.timing.swap_delay:
-                self.schedule(self.now + self.timing.swap_delay * CLOCK_PERIOD, self.swap, token)
+                self.schedule(self.now + self.timing.swap_delay * self.clock_period, self.swap, token)
             else:
                 self.swap(token)
             return
@@ -410,7 +413,7 @@ class Sequencer:
             return
         start, length = self.window_shadow
         config = tuple(shadow.active_key() for shadow in self.shadows)
-        drain_end = (32 * (frame + start + length) + self.timing.drain_delay) * CLOCK_PERIOD
+        drain_end = (32 * (frame + start + length) + self.timing.drain_delay) * self.clock_period
         line = Line(len(self.lines), frame, start, length, config, drain_end, self.now)
         self.lines.append(line)
         self.swaps.append(self.now)
@@ -454,30 +457,31 @@ def describe_difference(first, second):
     return "none"
 
 
-def ring_frames(cycles, ring_period, minimum):
+def ring_frames(cycles, ring_period, minimum, frame_period=FRAME_PERIOD):
     """Whole frames that cover the given ring_clk cycles, and at least `minimum`."""
-    return max(minimum, math.ceil(cycles * ring_period / FRAME_PERIOD - 1e-9))
+    return max(minimum, math.ceil(cycles * ring_period / frame_period - 1e-9))
 
 
 def check_margins(scenario, outcome, arm_margin=None, swap_quiet=None):
     """Host rules that keep a case clear of the handshake edges."""
+    frame_period = 32 * scenario.clock_period
     if arm_margin is None:
-        arm_margin = ring_frames(ARM_RING_CYCLES, scenario.ring_period, ARM_FRAMES)
+        arm_margin = ring_frames(ARM_RING_CYCLES, scenario.ring_period, ARM_FRAMES, frame_period)
     if swap_quiet is None:
-        swap_quiet = ring_frames(SWAP_RING_CYCLES, scenario.ring_period, 2)
+        swap_quiet = ring_frames(SWAP_RING_CYCLES, scenario.ring_period, 2, frame_period)
     problems = []
     play_time = [outcome.ring_edge(index) for index in outcome.plays]
     accepted = sorted([line.first_frame for line in outcome.lines] + list(outcome.drops))
     for frame in accepted:
         earlier = [outcome.arms_time(number) for number, _, code in outcome.arms if code == 0]
-        earlier = [time for time in earlier if time < frame * FRAME_PERIOD]
-        if earlier and max(earlier) > (frame - arm_margin) * FRAME_PERIOD:
+        earlier = [time for time in earlier if time < frame * frame_period]
+        if earlier and max(earlier) > (frame - arm_margin) * frame_period:
             problems.append(f"ARM less than {arm_margin} frames before the trigger in frame {frame}")
     for swap in outcome.swaps:
         for number, (_, valid, _) in enumerate(scenario.ring):
-            if valid and swap - 2 * FRAME_PERIOD <= play_time[number] <= swap + swap_quiet * FRAME_PERIOD:
+            if valid and swap - 2 * frame_period <= play_time[number] <= swap + swap_quiet * frame_period:
                 problems.append(f"ring byte {number} within {swap_quiet} frames of the swap at "
-                                f"frame {swap / FRAME_PERIOD:.1f}")
+                                f"frame {swap / frame_period:.1f}")
                 break
     if problems:
         raise ValueError("; ".join(problems))

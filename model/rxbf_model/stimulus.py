@@ -12,27 +12,27 @@ SAMPLE_MAX = 511
 ELEMENT_POSITIONS = np.array([element_position(element) + (0.0,) for element in range(256)])
 
 
-def scatterers_along(directions, window_start, window_length, per_beam, amplitudes):
+def scatterers_along(directions, window_start, window_length, per_beam, amplitudes, sample_rate=SAMPLE_RATE):
     """Point scatterers spread along each beam so that their echoes fall inside the window."""
     scatterers = []
     for beam, direction in enumerate(directions):
         for index in range(per_beam):
             sample = window_start + window_length * (index + 0.35 + 0.5 * beam) / (per_beam + 0.2)
-            depth = sample * SOUND_SPEED / (2 * SAMPLE_RATE)
+            depth = sample * SOUND_SPEED / (2 * sample_rate)
             amplitude = amplitudes[(beam * per_beam + index) % len(amplitudes)]
             scatterers.append((np.array(direction) * depth, amplitude))
     return scatterers
 
 
-def arrival_samples(position):
+def arrival_samples(position, sample_rate=SAMPLE_RATE):
     """Round-trip arrival of a point echo at every element, in samples after the firing."""
     receive = np.linalg.norm(ELEMENT_POSITIONS - position, axis=1)
-    return (np.linalg.norm(position) + receive) * SAMPLE_RATE / SOUND_SPEED
+    return (np.linalg.norm(position) + receive) * sample_rate / SOUND_SPEED
 
 
-def add_echoes(signal, firing_frame, end_frame, scatterers):
+def add_echoes(signal, firing_frame, end_frame, scatterers, sample_rate=SAMPLE_RATE):
     for position, amplitude in scatterers:
-        arrival = arrival_samples(position)
+        arrival = arrival_samples(position, sample_rate)
         first = max(0, int(math.floor(arrival.min() - 6 * PULSE_SIGMA)))
         last = int(math.ceil(arrival.max() + 6 * PULSE_SIGMA))
         first_frame = firing_frame + first
@@ -40,18 +40,18 @@ def add_echoes(signal, firing_frame, end_frame, scatterers):
         if last_frame <= first_frame:
             continue
         time = np.arange(first_frame - firing_frame, last_frame - firing_frame).reshape(-1, 1) - arrival
-        pulse = np.cos(2 * np.pi * PULSE_FREQUENCY / SAMPLE_RATE * time) * np.exp(-0.5 * (time / PULSE_SIGMA) ** 2)
+        pulse = np.cos(2 * np.pi * PULSE_FREQUENCY / sample_rate * time) * np.exp(-0.5 * (time / PULSE_SIGMA) ** 2)
         signal[first_frame:last_frame] += amplitude * pulse
 
 
-def echo_frames(frame_count, firings, seed, noise=3.0):
+def echo_frames(frame_count, firings, seed, noise=3.0, sample_rate=SAMPLE_RATE):
     """Quantised element samples (frames x 256) for firings [(frame, scatterers)]."""
     generator = np.random.default_rng(seed)
     signal = generator.normal(0.0, noise, size=(frame_count, 256))
     firings = sorted(firings, key=lambda firing: firing[0])
     for index, (frame, scatterers) in enumerate(firings):
         end = firings[index + 1][0] if index + 1 < len(firings) else frame_count
-        add_echoes(signal, frame, end, scatterers)
+        add_echoes(signal, frame, end, scatterers, sample_rate)
     return quantise(signal)
 
 

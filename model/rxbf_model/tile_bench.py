@@ -6,7 +6,6 @@ from .arithmetic import (
 from .ring import PacketParser, TileShadow, payload_target
 from .sequencer import CLOCK_PERIOD, RING_PERIOD
 
-RING_CYCLES = RING_PERIOD / CLOCK_PERIOD       # clk cycles per ring_clk cycle
 WRITE_CYCLE = 0                                # rows 0..3 written in cycles 0..3 of a frame
 FRAME_CYCLE = 8                                # seq_frame in cycle 8 of a frame
 SETTLE = 4                                     # ring_clk cycles from a played byte to the shadow
@@ -15,9 +14,10 @@ SETTLE = 4                                     # ring_clk cycles from a played b
 class TileSchedule:
     """Cycle-by-cycle stimulus of one tile in isolation."""
 
-    def __init__(self, node, line_depth, frame_count):
+    def __init__(self, node, line_depth, frame_count, clock_period=CLOCK_PERIOD, ring_period=RING_PERIOD):
         self.node = node
         self.line_depth = check_line_depth(line_depth)
+        self.ring_cycles = ring_period / clock_period
         self.cycle_count = 32 * frame_count
         self.run = np.zeros(self.cycle_count, dtype=np.int64)
         self.swap = np.zeros(self.cycle_count, dtype=np.int64)
@@ -66,8 +66,8 @@ class TileSchedule:
         windows = []
         low = high = None
         for gate, _, _ in self.ring:
-            low = gate if low is None else max(low + RING_CYCLES, gate)
-            high = gate + RING_CYCLES if high is None else max(high + RING_CYCLES, gate + RING_CYCLES)
+            low = gate if low is None else max(low + self.ring_cycles, gate)
+            high = gate + self.ring_cycles if high is None else max(high + self.ring_cycles, gate + self.ring_cycles)
             windows.append((low, high))
         return windows
 
@@ -100,7 +100,7 @@ def simulate_tile(schedule, margin=32):
     position = 0
     for swap in swaps:
         for number, (low, high) in enumerate(windows):
-            if low - margin <= swap <= high + SETTLE * RING_CYCLES + margin:
+            if low - margin <= swap <= high + SETTLE * schedule.ring_cycles + margin:
                 raise ValueError(f"ring line {number} lands within {margin} cycles of the swap at {swap}")
         while position < len(schedule.ring) and windows[position][0] < swap:
             _, valid, value = schedule.ring[position]
