@@ -7,10 +7,28 @@ BUILD := build
 TILE := rxbf_tile
 TOP := rxbf_top
 
+# GRADE
+# A speed grade is a configuration of this flow, built in a tree of its own (make GRADE=g40 ...,
+# or make g40-TARGET). Its file sets the libraries, constraints, settings and design descriptions
+# that differ from the 35 MS/s grade, whose values these are.
+GRADE ?=
+VTS := RVT LVT
+SYNTH_VTS = $(VTS)
+TILE_SDC = constraints/$(TILE)
+TOP_SDC = constraints/$(TOP)
+TILE_SETTINGS = flow/$(TILE).cfg
+TOP_SETTINGS = flow/top/$(TOP).cfg
+TILE_DESIGN = designs/$(TILE).json
+TOP_DESIGN = designs/$(TOP).json
+TILE_SIGNOFF = signoff/$(TILE).toml
+TOP_SIGNOFF = signoff/$(TOP).toml
+ifneq ($(GRADE),)
+include grades/$(GRADE).mk
+endif
+
 # PLATFORM
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-VTS := RVT LVT
 corner_libs = $(foreach vt,$(VTS),\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -18,8 +36,9 @@ corner_libs = $(foreach vt,$(VTS),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 export LIB_FILES := $(strip $(call corner_libs,SS))
+SYNTH_LIB_FILES := $(strip $(foreach lib,$(LIB_FILES),$(if $(filter $(SYNTH_VTS),$(subst _, ,$(notdir $(lib)))),$(lib))))
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-export CELL_LEFS := $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export CELL_LEFS := $(foreach vt,$(patsubst %VT,%,$(VTS)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export RC_FILE := $(PLATFORM_DIR)/setRC.tcl
 
 include tools/tools.mk
@@ -27,8 +46,10 @@ include tools/tools.mk
 # SOURCES
 # The RTL file lists are those of the design descriptions that sign-off reads.
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-TILE_RTL := $(call design_files,designs/$(TILE).json)
-TOP_RTL := $(if $(wildcard designs/$(TOP).json),$(call design_files,designs/$(TOP).json))
+TILE_RTL := $(call design_files,$(TILE_DESIGN))
+TOP_RTL := $(if $(wildcard $(TOP_DESIGN)),$(call design_files,$(TOP_DESIGN)))
+TILE_SDC_FILES := $(sort $(wildcard constraints/$(TILE).*.sdc $(TILE_SDC).*.sdc))
+TOP_SDC_FILES := $(sort $(wildcard constraints/$(TOP).*.sdc $(TOP_SDC).*.sdc))
 
 # CONTENT STAMPS
 # A stamp holds the hash of its inputs and of the words given, and is rewritten only when that
@@ -46,20 +67,20 @@ FORCE:
 SYNTH_TILE_DIR := $(BUILD)/synth/$(TILE)
 SYNTH_TOP_DIR := $(BUILD)/synth/$(TOP)
 
-$(SYNTH_TILE_DIR)/stamp: $(TILE_RTL) constraints/$(TILE).func.sdc constraints/$(TILE).common.sdc tools/synth.tcl FORCE
-	$(call stamp,$(SYNTH) $(LIB_FILES) $(CELL_LEFS))
+$(SYNTH_TILE_DIR)/stamp: $(TILE_RTL) $(TILE_SDC).func.sdc constraints/$(TILE).common.sdc tools/synth.tcl FORCE
+	$(call stamp,$(SYNTH) $(SYNTH_LIB_FILES) $(CELL_LEFS))
 
 $(SYNTH_TILE_DIR)/$(TILE).v: $(SYNTH_TILE_DIR)/stamp
 	printf '%s\n' $(TILE_RTL) > $(SYNTH_TILE_DIR)/files.f
-	$(SYNTH) $(TILE) $(SYNTH_TILE_DIR) constraints/$(TILE).func.sdc $(SYNTH_TILE_DIR)/files.f \
+	LIB_FILES="$(SYNTH_LIB_FILES)" $(SYNTH) $(TILE) $(SYNTH_TILE_DIR) $(TILE_SDC).func.sdc $(SYNTH_TILE_DIR)/files.f \
 	  > $(SYNTH_TILE_DIR)/synth.log 2>&1
 
-$(SYNTH_TOP_DIR)/stamp: $(TOP_RTL) $(wildcard constraints/$(TOP).*.sdc) tools/synth.tcl FORCE
-	$(call stamp,$(SYNTH) $(LIB_FILES) $(CELL_LEFS))
+$(SYNTH_TOP_DIR)/stamp: $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl FORCE
+	$(call stamp,$(SYNTH) $(SYNTH_LIB_FILES) $(CELL_LEFS))
 
 $(SYNTH_TOP_DIR)/$(TOP).v: $(SYNTH_TOP_DIR)/stamp
 	printf '%s\n' $(TOP_RTL) > $(SYNTH_TOP_DIR)/files.f
-	$(SYNTH) $(TOP) $(SYNTH_TOP_DIR) constraints/$(TOP).func.sdc $(SYNTH_TOP_DIR)/files.f $(TILE) \
+	LIB_FILES="$(SYNTH_LIB_FILES)" $(SYNTH) $(TOP) $(SYNTH_TOP_DIR) $(TOP_SDC).func.sdc $(SYNTH_TOP_DIR)/files.f $(TILE) \
 	  > $(SYNTH_TOP_DIR)/synth.log 2>&1
 
 .PHONY: synth-tile synth-top
@@ -68,9 +89,9 @@ synth-top: $(SYNTH_TOP_DIR)/$(TOP).v
 
 # TILE LAYOUT
 TILE_DIR := $(BUILD)/$(TILE)
-TILE_ENV := LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) SETTINGS=flow/$(TILE).cfg \
-  NETLIST=$(SYNTH_TILE_DIR)/$(TILE).v SDC=constraints/$(TILE).func.sdc HOOKS=$(LAYOUT_HOOKS)
-LAYOUT_COMMON := flow/load.tcl flow/$(TILE).cfg $(wildcard constraints/$(TILE).*.sdc) $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+TILE_ENV := LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) SETTINGS="$(TILE_SETTINGS)" \
+  NETLIST=$(SYNTH_TILE_DIR)/$(TILE).v SDC=$(TILE_SDC).func.sdc HOOKS=$(LAYOUT_HOOKS)
+LAYOUT_COMMON := flow/load.tcl $(TILE_SETTINGS) $(TILE_SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 $(TILE_DIR)/1_floorplan.stamp: $(SYNTH_TILE_DIR)/$(TILE).v flow/floorplan.tcl scripts/scan_swap.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(LAYOUT) $(TILE_ENV))
@@ -153,7 +174,7 @@ $(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_final.stamp | $(TILE_DIR)/$(TILE_ROUTED_S
 # The platform's technology file is rewritten with LEF paths relative to the DEF's folder, as the
 # flow's GDS merge expects, and the merge fails on any cell without a layout.
 KLAYOUT_LYT := $(TILE_DIR)/klayout.lyt
-CELL_GDS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_GDS := $(foreach vt,$(patsubst %VT,%,$(VTS)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(KLAYOUT_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) $(CELL_LEFS)
 	@mkdir -p $(@D)
@@ -184,19 +205,19 @@ SIGNOFF_DIR := $(BUILD)/signoff
 
 .PHONY: signoff-tile slack-tile
 signoff-tile: tile-final
-	signoff run signoff/$(TILE).toml --out $(SIGNOFF_DIR)/$(TILE).full
+	signoff run $(TILE_SIGNOFF) --out $(SIGNOFF_DIR)/$(TILE).full
 
 slack-tile: tile-final
-	signoff run signoff/$(TILE).toml --only slack,electrical --out $(SIGNOFF_DIR)/$(TILE).slack
+	signoff run $(TILE_SIGNOFF) --only slack,electrical --out $(SIGNOFF_DIR)/$(TILE).slack
 
 # SIGN-OFF BEFORE ROUTING
 .PHONY: early-tile
 early-tile: $(TILE_DIR)/4_place.odb
-	signoff run signoff/$(TILE).toml --early $(TILE_DIR)/4_place.def
+	signoff run $(TILE_SIGNOFF) --early $(TILE_DIR)/4_place.def
 
 # TOP LEVEL
 # The top's floorplan, grid and placement add their own targets and append to ALL_TARGETS here.
-ALL_TARGETS := tile tile-final
+ALL_TARGETS := tile tile-final $(GRADE_TARGETS)
 ifneq ($(wildcard rtl/$(TOP).sv),)
 ALL_TARGETS += synth-top
 endif
@@ -217,8 +238,8 @@ HANDOFF_TILE_DIR := $(TILE_DIR)
 HANDOFF_VIEWS_DIR := $(VIEWS_DIR)
 HANDOFF_TOP_GDS := $(TOP_DIR)/6_final.gds
 HANDOFF_MODES := func shift
-HANDOFF_ENV := LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) SETTINGS=flow/top/$(TOP).cfg \
-  SDC=constraints/$(TOP).func.sdc HOOKS=$(LAYOUT_HOOKS) VIEW_STAGE=6_final \
+HANDOFF_ENV := LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) SETTINGS="$(TOP_SETTINGS)" \
+  SDC=$(TOP_SDC).func.sdc HOOKS=$(LAYOUT_HOOKS) VIEW_STAGE=6_final \
   CELL_LEFS="$(CELL_LEFS) $(TILE_LEF)"
 HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 HANDOFF_SDCS := $(foreach level,$(TILE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level).$(mode).sdc))
@@ -241,16 +262,16 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(TOP_DIR)/6_final.stamp $(HANDOFF_VIEWS_DIR)/$(TIL
 	  LIB_FILES="$(call corner_libs,$*) $(HANDOFF_VIEWS_DIR)/$(TILE)_$*.lib" \
 	  $(LAYOUT) flow/views/liberty.tcl > $(HANDOFF_LOGS)/$(TOP)_$*.log 2>&1
 
-$(HANDOFF_DIR)/$(TILE).%.sdc: $(HANDOFF_TILE_DIR)/6_final.stamp constraints/$(TILE).%.sdc constraints/$(TILE).common.sdc \
+$(HANDOFF_DIR)/$(TILE).%.sdc: $(HANDOFF_TILE_DIR)/6_final.stamp $(TILE_SDC).%.sdc constraints/$(TILE).common.sdc \
   flow/views/sdc.tcl | $(HANDOFF_TILE_DIR)/6_final.odb
 	@mkdir -p $(HANDOFF_LOGS)
-	$(TILE_ROUTE_ENV) BUILD_DIR=$(HANDOFF_TILE_DIR) SDC=constraints/$(TILE).$*.sdc VIEW_STAGE=6_final VIEW_SDC=$@ \
+	$(TILE_ROUTE_ENV) BUILD_DIR=$(HANDOFF_TILE_DIR) SDC=$(TILE_SDC).$*.sdc VIEW_STAGE=6_final VIEW_SDC=$@ \
 	  $(LAYOUT) flow/views/sdc.tcl > $(HANDOFF_LOGS)/$(TILE)_$*_sdc.log 2>&1
 
-$(HANDOFF_DIR)/$(TOP).%.sdc: $(TOP_DIR)/6_final.stamp constraints/$(TOP).%.sdc constraints/$(TOP).common.sdc \
+$(HANDOFF_DIR)/$(TOP).%.sdc: $(TOP_DIR)/6_final.stamp $(TOP_SDC).%.sdc constraints/$(TOP).common.sdc \
   flow/views/sdc.tcl | $(TOP_DIR)/6_final.odb
 	@mkdir -p $(HANDOFF_LOGS)
-	$(TOP_ROUTE_ENV) SDC=constraints/$(TOP).$*.sdc VIEW_STAGE=6_final VIEW_SDC=$@ \
+	$(TOP_ROUTE_ENV) SDC=$(TOP_SDC).$*.sdc VIEW_STAGE=6_final VIEW_SDC=$@ \
 	  $(LAYOUT) flow/views/sdc.tcl > $(HANDOFF_LOGS)/$(TOP)_$*_sdc.log 2>&1
 
 # The final stage writes these beside its database.
@@ -292,7 +313,7 @@ handoff-ports: $(HANDOFF_LIBS) $(HANDOFF_TOP_COPIES) $(HANDOFF_TILE_COPIES)
 	SS_LIB_FILES="$(call corner_libs,SS)" FF_LIB_FILES="$(call corner_libs,FF)" \
 	  TOP_NETLIST=$(CHECKED_VIEWS)/$(TOP).v TILE_NETLIST=$(CHECKED_VIEWS)/$(TILE).v \
 	  TOP_SPEF=$(CHECKED_VIEWS)/$(TOP).spef TILE_SPEF=$(CHECKED_VIEWS)/$(TILE).spef \
-	  python3 scripts/view_ports.py --session '$(LAYOUT)' --level $(TOP) --sdc constraints/$(TOP).func.sdc \
+	  python3 scripts/view_ports.py --session '$(LAYOUT)' --level $(TOP) --sdc $(TOP_SDC).func.sdc \
 	  $(HANDOFF_PORT_VIEWS) --skip rst_n ring_rst_n --work $(HANDOFF_CHECKS)/ports
 
 handoff-abstract: $(HANDOFF_VIEWS)
@@ -346,10 +367,17 @@ handoff-checks:
 signoff: all
 	$(MAKE) signoff-tile
 	$(MAKE) -j 2 --output-sync=target signoff-top checks-final
-	$(MAKE) signoff-eco
+	$(if $(GRADE),,$(MAKE) signoff-eco)
 
 checks-final:
 	$(MAKE) checks CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final
+
+# SPEED GRADES
+# make g40-TARGET makes TARGET of the 40 MS/s grade in build/g40. The grade builds from release
+# 1.1's patched sources, which this tree writes first.
+g40-%:
+	$(MAKE) eco-src
+	$(MAKE) GRADE=g40 $*
 
 # CONTINUOUS INTEGRATION
 .PHONY: check

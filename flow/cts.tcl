@@ -32,7 +32,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin $setting(SETUP_MARGIN)
+repair_setup $setting(SETUP_MARGIN)
 repair_timing -hold -hold_margin $setting(HOLD_MARGIN)
 
 # DETAILED PLACEMENT

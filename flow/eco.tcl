@@ -50,7 +50,7 @@ if {[llength $misses]} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setting(ECO_SETUP_MARGIN)
+  repair_setup $setting(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $setting(ECO_HOLD_MARGIN)
   detailed_placement
   check_placement -verbose
@@ -72,6 +72,45 @@ if {[llength $misses]} {
   }
   puts $report "misses after the round: [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
 }
+
+# LEAKAGE RECOVERY
+# A grade can swap cells back to the next higher threshold voltage, SLVT to LVT and LVT to RVT,
+# wherever setup keeps LEAKAGE_SETUP_MARGIN and hold the ECO margin. The threshold voltages share
+# footprints and pins, so nothing is routed again. Clock cells keep theirs, to leave the skew as
+# built.
+if {[info exists setting(LEAKAGE_SETUP_MARGIN)] && ![llength $misses]} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set tried 0
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    foreach instance [$block getInsts] {
+      set master [$instance getMaster]
+      set name [$master getName]
+      if {![string match *$from $name] || [$instance isDoNotTouch]} {
+        continue
+      }
+      set clock_cell 0
+      foreach iterm [$instance getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      set other [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+      if {$clock_cell || $other eq "NULL" || [$other getWidth] != [$master getWidth]} {
+        continue
+      }
+      incr tried
+      replace_cell [$instance getName] [$other getName]
+      if {[worst_slack -max] < $setting(LEAKAGE_SETUP_MARGIN) || [worst_slack -min] < $setting(ECO_HOLD_MARGIN)} {
+        replace_cell [$instance getName] $name
+      } else {
+        incr swapped
+      }
+    }
+  }
+  puts $report "threshold voltage swaps for leakage: $swapped of $tried tried"
+}
+
 close $report
 if {[llength $misses]} {
   error "the routed tile still misses: [join $misses {, }]"

@@ -32,6 +32,11 @@ set core_margin $setting(CORE_MARGIN)
 # symmetric about the die's centre lines.
 set core_side [expr {$setting(SIDE_STEP) * ceil(sqrt($core_area) / $setting(SIDE_STEP))}]
 set side [expr {$core_side + 2 * $core_margin}]
+
+# A fixed die keeps another grade's outline, and its utilization is then only reported.
+if {[info exists setting(DIE_SIDE)]} {
+  set side $setting(DIE_SIDE)
+}
 set inner [expr {$side - $core_margin}]
 
 initialize_floorplan -site asap7sc7p5t \
@@ -117,7 +122,8 @@ set core_real [expr {[$core_box dx] * [$core_box dy] / double($dbu * $dbu)}]
 puts $report [format "synthesized cell area   %10.1f um2" $cell_area]
 puts $report [format "after scan swap         %10.1f um2" $swap_area]
 puts $report [format "growth margin           %10d %%" $setting(GROWTH_MARGIN)]
-puts $report [format "die                     %10.2f x %.2f um" $side $side]
+puts $report [format "die                     %10.2f x %.2f um%s" $side $side \
+  [expr {[info exists setting(DIE_SIDE)] ? " (fixed)" : ""}]]
 puts $report [format "core                    %10.2f x %.2f um" [expr {[$core_box dx] / double($dbu)}] [expr {[$core_box dy] / double($dbu)}]]
 puts $report [format "cells with taps         %10.1f um2" $placed_area]
 puts $report [format "utilization now         %10.1f %%" [expr {100.0 * $placed_area / $core_real}]]

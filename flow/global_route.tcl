@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setting(SETUP_MARGIN)
+repair_setup $setting(SETUP_MARGIN)
 repair_timing -hold -hold_margin $setting(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -3,13 +3,16 @@ set build_dir $::env(BUILD_DIR)
 file mkdir $build_dir/reports
 
 # SETTINGS
-set settings_channel [open $::env(SETTINGS)]
-foreach line [split [read $settings_channel] "\n"] {
-  if {[regexp {^\s*([A-Z][A-Z0-9_]*)\s*=\s*(.*?)\s*$} $line -> name value]} {
-    set setting($name) $value
+# A grade's own file follows the level's, and its values replace those before it.
+foreach settings_file $::env(SETTINGS) {
+  set settings_channel [open $settings_file]
+  foreach line [split [read $settings_channel] "\n"] {
+    if {[regexp {^\s*([A-Z][A-Z0-9_]*)\s*=\s*(.*?)\s*$} $line -> name value]} {
+      set setting($name) $value
+    }
   }
+  close $settings_channel
 }
-close $settings_channel
 
 # LIBRARIES
 read_lef $::env(TECH_LEF)
@@ -37,6 +40,22 @@ proc load_constraints {} {
   source $::env(RC_FILE)
   set_routing_layers -signal $::setting(ROUTING_LAYERS) -clock $::setting(CLOCK_ROUTING_LAYERS)
   set_dont_use $::setting(DONT_USE)
+  if {[info exists ::setting(SETUP_RESCUE_CELLS)]} {
+    set_dont_use $::setting(SETUP_RESCUE_CELLS)
+  }
+}
+
+# SETUP REPAIR
+# Cells that a grade holds back, such as SLVT, are released only for a second round on the paths
+# that still miss after the first.
+proc repair_setup {margin} {
+  repair_timing -setup -setup_margin $margin
+  if {[info exists ::setting(SETUP_RESCUE_CELLS)] && [worst_slack -max] < $margin} {
+    unset_dont_use $::setting(SETUP_RESCUE_CELLS)
+    set_dont_use $::setting(DONT_USE)
+    repair_timing -setup -setup_margin $margin
+    set_dont_use $::setting(SETUP_RESCUE_CELLS)
+  }
 }
 
 proc run_hook {name} {

@@ -153,6 +153,84 @@ foreach name $spine {
   }
 }
 
+# TOP REGISTERS
+# The builder balances each gate's registers to the tile's shortest clock path in its view, which
+# leaves the top's registers about 40 ps ahead of the tiles' flops at SS. A grade can add buffers
+# ahead of them, at each gate's register root and at the trunk of the ungated registers, so that
+# the top's own mean arrival, from which its port budgets count, is near the tiles' as well.
+if {[info exists setting(REGISTER_CLOCK_BUFFERS)]} {
+  set gate_buffer [lindex $spine end]
+  set trunk [get_nets -of_objects [get_pins $gate_buffer/A]]
+  set trunk_pins [lsearch -all -inline -not -exact \
+    [lmap pin [get_pins -of_objects $trunk -filter "direction == input"] {get_full_name $pin}] $gate_buffer/A]
+  set groups [list $trunk_pins]
+  foreach root $roots {
+    lappend groups [list $root/A]
+  }
+  set delay_buffers {}
+  unset_dont_touch [get_cells $roots]
+  foreach pins $groups {
+    for {set index 0} {$index < $setting(REGISTER_CLOCK_BUFFERS)} {incr index} {
+      set name register_clock_[llength $delay_buffers]
+      lappend delay_buffers [get_full_name [insert_buffer -buffer_cell $setting(REGISTER_CLOCK_BUFFER) \
+        -load_pins [get_pins $pins] -buffer_name $name -net_name $name]]
+    }
+  }
+  set_dont_touch [get_cells [concat $roots $delay_buffers]]
+  detailed_placement
+  puts "register clock buffers: [llength $delay_buffers]"
+}
+
+# NORTH INPUT REGISTERS
+# A grade can clock the north input registers early by moving their clock pins, or their gate's,
+# up the built tree until the late arrival at FF is NORTH_CLOCK_ADVANCE ps sooner. Their ports
+# keep a zero minimum delay at the mean arrival, and with the clock paths they do not share with
+# that register derated at both ends, a register clocked at the mean needs several hold buffers
+# on each port path, which then cost the sample bus its setup. Only the ports feed input_data,
+# and the reset that line and strobe also take has time to spare.
+proc late_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no clk arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+if {[info exists setting(NORTH_CLOCK_ADVANCE)]} {
+  set ::clock_tree_built 1
+  load_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set moves {}
+  foreach pattern $setting(NORTH_CLOCK_SINKS) {
+    foreach pin [get_pins $pattern] {
+      set start [late_arrival $pin FF]
+      set net [get_nets -of_objects $pin]
+      while {1} {
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1 || ![string match BUF* [get_property [$driver instance] ref_name]]} {
+          break
+        }
+        set input [get_pins [get_full_name [$driver instance]]/A]
+        set net [get_nets -of_objects $input]
+        if {$start - [late_arrival $input FF] >= $setting(NORTH_CLOCK_ADVANCE)} {
+          break
+        }
+      }
+      lappend moves [list [get_full_name $pin] [get_full_name $net]]
+    }
+  }
+  foreach move $moves {
+    lassign $move pin_name net_name
+    regexp {^(.*)/([^/]+)$} $pin_name -> instance_name terminal
+    set iterm [[$block findInst $instance_name] findITerm $terminal]
+    $iterm disconnect
+    $iterm connect [$block findNet $net_name]
+    puts "north clock: $pin_name moved to $net_name"
+  }
+  estimate_parasitics -placement
+}
+
 # SMALL CLOCK NETS
 # The builder can leave a net of a few registers behind a gate or a port with no tree at all,
 # and sign-off counts such a net as unbuilt, so each gets one buffer of its own.
@@ -189,7 +267,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin $setting(SETUP_MARGIN)
+repair_setup $setting(SETUP_MARGIN)
 repair_timing -hold -hold_margin $setting(HOLD_MARGIN)
 
 # DETAILED PLACEMENT

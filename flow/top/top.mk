@@ -7,11 +7,11 @@ VIEW_STAGE ?= 6_final
 VIEW_CORNERS := SS TT FF
 TILE_LEF := $(VIEWS_DIR)/$(TILE).lef
 TILE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TILE)_$(corner).lib)
-VIEW_ENV := LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) SETTINGS=flow/$(TILE).cfg \
-  SDC=constraints/$(TILE).func.sdc HOOKS=$(LAYOUT_HOOKS) VIEW_STAGE=$(VIEW_STAGE)
+VIEW_ENV := LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) SETTINGS="$(TILE_SETTINGS)" \
+  SDC=$(TILE_SDC).func.sdc HOOKS=$(LAYOUT_HOOKS) VIEW_STAGE=$(VIEW_STAGE)
 
 $(VIEWS_DIR)/stamp: $(TILE_DIR)/$(VIEW_STAGE).stamp flow/views/lef.tcl flow/views/liberty.tcl \
-  flow/load.tcl flow/$(TILE).cfg $(wildcard constraints/$(TILE).*.sdc) FORCE
+  flow/load.tcl $(TILE_SETTINGS) $(TILE_SDC_FILES) FORCE
 	$(call stamp,$(LAYOUT) $(VIEW_ENV))
 
 $(TILE_LEF): $(VIEWS_DIR)/stamp | $(TILE_DIR)/$(VIEW_STAGE).odb
@@ -32,10 +32,10 @@ $(TOP_DIR)/%: private PLACE_THREADS := 6
 $(TOP_DIR)/%: private ROUTE_THREADS := 6
 # The tile's abstract and SS view join the cell libraries, so the tile's stage scripts serve the
 # top as they are where no top script of its own is needed.
-TOP_ENV := LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) SETTINGS=flow/top/$(TOP).cfg \
-  NETLIST=$(SYNTH_TOP_DIR)/$(TOP).v SDC=constraints/$(TOP).func.sdc HOOKS=$(LAYOUT_HOOKS) \
+TOP_ENV := LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) SETTINGS="$(TOP_SETTINGS)" \
+  NETLIST=$(SYNTH_TOP_DIR)/$(TOP).v SDC=$(TOP_SDC).func.sdc HOOKS=$(LAYOUT_HOOKS) \
   CELL_LEFS="$(CELL_LEFS) $(TILE_LEF)" LIB_FILES="$(LIB_FILES) $(VIEWS_DIR)/$(TILE)_SS.lib"
-TOP_COMMON := flow/load.tcl flow/top/$(TOP).cfg $(wildcard constraints/$(TOP).*.sdc) \
+TOP_COMMON := flow/load.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES) \
   $(TILE_LEF) $(VIEWS_DIR)/$(TILE)_SS.lib $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 $(TOP_DIR)/1_floorplan.stamp: $(SYNTH_TOP_DIR)/$(TOP).v flow/top/floorplan.tcl scripts/scan_swap.tcl \
@@ -158,10 +158,10 @@ top-all: top-final top-clocks top-gds top-image
 # The whole run includes the DRC of the merged GDS, the longest check at this level.
 .PHONY: signoff-top slack-top
 signoff-top: top-all
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR)/$(TOP).full
+	signoff run $(TOP_SIGNOFF) --out $(SIGNOFF_DIR)/$(TOP).full
 
 slack-top: top-all
-	signoff run signoff/$(TOP).toml --only slack,electrical --out $(SIGNOFF_DIR)/$(TOP).slack
+	signoff run $(TOP_SIGNOFF) --only slack,electrical --out $(SIGNOFF_DIR)/$(TOP).slack
 
 ifneq ($(wildcard rtl/$(TOP).sv),)
 ALL_TARGETS += views top top-all
