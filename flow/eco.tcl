@@ -41,6 +41,39 @@ proc extracted_misses {} {
 
 set misses [extracted_misses]
 set report [open $reports/6_3_eco.rpt w]
+
+# TILE CLOCK PINS
+# A top can narrow the spread of its tile clock pins at FF, which the spines' routes leave, by
+# swapping the spine buffers of the latest pin to LVT, from the pin back, until the spread is
+# within TILE_CLOCK_SPREAD. A swap keeps the footprint, so nothing is routed again.
+if {[info exists setting(TILE_CLOCK_SPREAD)]} {
+  set trimmed {}
+  while {1} {
+    set arrivals [lsort -real -index 1 [lmap pin [get_pins u_tile_*/clk] {
+      list [get_full_name [$pin instance]] [clock_late_arrival $pin FF]}]]
+    set spread [expr {[lindex $arrivals end 1] - [lindex $arrivals 0 1]}]
+    regexp {u_tile_(\d+)} [lindex $arrivals end 0] -> patch
+    set candidates {}
+    foreach kind {near turn drive} {
+      set cell [get_cells tile_${patch}_clock_${kind}*]
+      if {[string match *_ASAP7_75t_R [get_property $cell ref_name]]} {
+        lappend candidates [get_full_name $cell]
+      }
+    }
+    if {$spread <= $setting(TILE_CLOCK_SPREAD) || ![llength $candidates]} {
+      break
+    }
+    set cell [lindex $candidates 0]
+    set master [get_property [get_cells $cell] ref_name]
+    unset_dont_touch [get_cells $cell]
+    replace_cell $cell [string range $master 0 end-1]L
+    set_dont_touch [get_cells $cell]
+    lappend trimmed $cell
+  }
+  puts $report [format "tile clock pins at FF: spread %.1f ps after %d spine buffers to LVT: %s" \
+    $spread [llength $trimmed] $trimmed]
+  set misses [extracted_misses]
+}
 puts $report "misses on the routed layout: [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
 
 # ECO ROUND
@@ -75,11 +108,13 @@ if {[llength $misses]} {
 
 # LEAKAGE RECOVERY
 # A grade can swap cells back to the next higher threshold voltage, SLVT to LVT and LVT to RVT,
-# wherever setup keeps LEAKAGE_SETUP_MARGIN and hold the ECO margin. The threshold voltages share
-# footprints and pins, so nothing is routed again. Clock cells keep theirs, to leave the skew as
-# built.
+# where every path through the cell keeps LEAKAGE_SETUP_MARGIN of setup, the worst path loses
+# nothing below that, and hold keeps the ECO margin. The threshold voltages share footprints and
+# pins, so nothing is routed again. Clock cells keep theirs, to leave the skew as built.
 if {[info exists setting(LEAKAGE_SETUP_MARGIN)] && ![llength $misses]} {
   set block [ord::get_db_block]
+  set margin $setting(LEAKAGE_SETUP_MARGIN)
+  set floor [expr {min($margin, [worst_slack -max])}]
   set swapped 0
   set tried 0
   foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
@@ -89,19 +124,24 @@ if {[info exists setting(LEAKAGE_SETUP_MARGIN)] && ![llength $misses]} {
       if {![string match *$from $name] || [$instance isDoNotTouch]} {
         continue
       }
+      set outputs {}
       set clock_cell 0
       foreach iterm [$instance getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          set clock_cell 1
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend outputs [get_pins [$instance getName]/[[$iterm getMTerm] getName]]
+          if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock_cell 1
+          }
         }
       }
       set other [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
-      if {$clock_cell || $other eq "NULL" || [$other getWidth] != [$master getWidth]} {
+      if {$clock_cell || ![llength $outputs] || $other eq "NULL" || [$other getWidth] != [$master getWidth]} {
         continue
       }
       incr tried
       replace_cell [$instance getName] [$other getName]
-      if {[worst_slack -max] < $setting(LEAKAGE_SETUP_MARGIN) || [worst_slack -min] < $setting(ECO_HOLD_MARGIN)} {
+      set path_slack [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+      if {$path_slack < $margin || [worst_slack -max] < $floor || [worst_slack -min] < $setting(ECO_HOLD_MARGIN)} {
         replace_cell [$instance getName] $name
       } else {
         incr swapped

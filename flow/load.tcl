@@ -58,6 +58,16 @@ proc repair_setup {margin} {
   }
 }
 
+# CLOCK ARRIVAL
+# The late arrival of a rising clk edge at a pin, at one corner.
+proc clock_late_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no clk arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
 proc run_hook {name} {
   set hook $::env(HOOKS)/$name.tcl
   if {[file exists $hook]} {

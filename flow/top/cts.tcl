@@ -157,7 +157,9 @@ foreach name $spine {
 # The builder balances each gate's registers to the tile's shortest clock path in its view, which
 # leaves the top's registers about 40 ps ahead of the tiles' flops at SS. A grade can add buffers
 # ahead of them, at each gate's register root and at the trunk of the ungated registers, so that
-# the top's own mean arrival, from which its port budgets count, is near the tiles' as well.
+# the top's own mean arrival, from which its port budgets count, is near the tiles' as well. They
+# sit where their loads sit, so that each tile gate keeps the load it had, and the gates' delays
+# match as before.
 if {[info exists setting(REGISTER_CLOCK_BUFFERS)]} {
   set gate_buffer [lindex $spine end]
   set trunk [get_nets -of_objects [get_pins $gate_buffer/A]]
@@ -170,10 +172,12 @@ if {[info exists setting(REGISTER_CLOCK_BUFFERS)]} {
   set delay_buffers {}
   unset_dont_touch [get_cells $roots]
   foreach pins $groups {
+    lassign [[$block findInst [get_full_name [[lindex [get_pins $pins] 0] instance]]] getLocation] x y
     for {set index 0} {$index < $setting(REGISTER_CLOCK_BUFFERS)} {incr index} {
       set name register_clock_[llength $delay_buffers]
       lappend delay_buffers [get_full_name [insert_buffer -buffer_cell $setting(REGISTER_CLOCK_BUFFER) \
-        -load_pins [get_pins $pins] -buffer_name $name -net_name $name]]
+        -load_pins [get_pins $pins] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name $name]]
     }
   }
   set_dont_touch [get_cells [concat $roots $delay_buffers]]
@@ -188,14 +192,6 @@ if {[info exists setting(REGISTER_CLOCK_BUFFERS)]} {
 # that register derated at both ends, a register clocked at the mean needs several hold buffers
 # on each port path, which then cost the sample bus its setup. Only the ports feed input_data,
 # and the reset that line and strobe also take has time to spare.
-proc late_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "no clk arrival at [get_full_name $pin]"
-  }
-  return $late
-}
-
 if {[info exists setting(NORTH_CLOCK_ADVANCE)]} {
   set ::clock_tree_built 1
   load_constraints
@@ -204,7 +200,7 @@ if {[info exists setting(NORTH_CLOCK_ADVANCE)]} {
   set moves {}
   foreach pattern $setting(NORTH_CLOCK_SINKS) {
     foreach pin [get_pins $pattern] {
-      set start [late_arrival $pin FF]
+      set start [clock_late_arrival $pin FF]
       set net [get_nets -of_objects $pin]
       while {1} {
         set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -213,7 +209,7 @@ if {[info exists setting(NORTH_CLOCK_ADVANCE)]} {
         }
         set input [get_pins [get_full_name [$driver instance]]/A]
         set net [get_nets -of_objects $input]
-        if {$start - [late_arrival $input FF] >= $setting(NORTH_CLOCK_ADVANCE)} {
+        if {$start - [clock_late_arrival $input FF] >= $setting(NORTH_CLOCK_ADVANCE)} {
           break
         }
       }
