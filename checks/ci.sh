@@ -75,6 +75,12 @@ step eco-tile-cases make eco-cases ECO_CASE_NAMES="tile_workload tile_limits til
 step eco-tile-bench signoff_step signoff/rxbf_tile_eco.toml --only lock,design,bench \
   --out build/ci/rxbf_tile_eco.bench
 
+# 40 MS/s GRADE: MODEL TIMING AND THE TILE'S BENCH ON THE GRADE'S CASES
+step grade-model python3 -m pytest -q tests/test_grade_timing.py
+step grade-tile-cases make g40-cases GRADE_CASE_NAMES="tile_workload tile_limits tile_ring tile_clamp"
+step grade-tile-bench signoff_step signoff/rxbf_tile_g40.toml --only lock,design,bench \
+  --out build/ci/rxbf_tile_g40.bench
+
 # TILE FLOW THROUGH GLOBAL PLACEMENT
 step tile-global-place make global-place
 step tile-equivalence make equivalence

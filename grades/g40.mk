@@ -16,17 +16,19 @@ TOP_SIGNOFF = signoff/$(TOP)_g40.toml
 
 # CASES
 # The release 1.1 model writes every case, with its clamp map, at the grade's clock.
+# GRADE_CASE_NAMES picks some cases only, as CI does for the tile's bench.
 GRADE_PERIOD_PS := 781.25
 GRADE_CASES := $(BUILD)/cases
+GRADE_CASE_NAMES ?=
 GRADE_TARGETS := $(GRADE_CASES).written
 
 $(GRADE_CASES).stamp: build/eco/src/stamp FORCE
-	$(call stamp,cases $(GRADE_PERIOD_PS))
+	$(call stamp,cases $(GRADE_PERIOD_PS) $(GRADE_CASE_NAMES))
 
 $(GRADE_CASES).written: $(GRADE_CASES).stamp
 	rm -rf $(GRADE_CASES) $(GRADE_CASES).new $(BUILD)/clamp_map $(BUILD)/clamp_map.new
 	python3 build/eco/src/model/generate_cases.py --core-period-ps $(GRADE_PERIOD_PS) \
-	  --output $(GRADE_CASES).new --clamp-map $(BUILD)/clamp_map.new > $(BUILD)/cases.log 2>&1
+	  --output $(GRADE_CASES).new --clamp-map $(BUILD)/clamp_map.new $(GRADE_CASE_NAMES) > $(BUILD)/cases.log 2>&1
 	mv $(GRADE_CASES).new $(GRADE_CASES)
 	mv $(BUILD)/clamp_map.new $(BUILD)/clamp_map
 	touch $@
