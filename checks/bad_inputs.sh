@@ -8,7 +8,7 @@ BUILD=${BUILD:-build}
 WORK=$BUILD/bad_inputs
 STAGE=6_final
 TRIALS=(tile-shape channels slvt-tile slvt-top scan-tile scan-top four-state clock-activity flat-timing
-  flat-timing-bound clock-skew idle-power tile-floorplan top-floorplan case-compare)
+  flat-timing-bound clock-skew idle-power tile-floorplan top-floorplan case-compare sdc-release)
 for variable in LAYOUT OPENROAD TECH_LEF CELL_LEFS; do
   if [[ -z ${!variable:-} ]]; then
     echo "$variable is not set; run make check-bad-inputs"
@@ -272,6 +272,20 @@ open(sys.argv[2], "w").write("\n".join(lines))' "$BUILD/eco/cases/workload/expec
       --clamp-map "$BUILD/eco/clamp_map" --changed limits tile_limits --new tile_clamp
 }
 
+sdc_release() {
+  input="release 1.1 constraints with the tile's setup uncertainty at 28 ps in place of 27"
+  expect="^CHECK sdc_release FAIL rxbf_tile\.func: differs"
+  local folder=$WORK/sdc-release
+  rm -rf "$folder"
+  mkdir -p "$folder/released" "$folder/bad/constraints"
+  git archive 3b8ecbf constraints | tar -x -C "$folder/released" || return 1
+  cp "$folder"/released/constraints/*.sdc "$folder/bad/constraints/" || return 1
+  sed 's/-setup 27/-setup 28/' "$folder/released/constraints/rxbf_tile.func.sdc" \
+    > "$folder/bad/constraints/rxbf_tile.func.sdc"
+  changed "$folder/released/constraints/rxbf_tile.func.sdc" "$folder/bad/constraints/rxbf_tile.func.sdc" &&
+    make -s --no-print-directory check-sdc-release BUILD="$BUILD" SDC_RELEASE_TREE="$folder/bad"
+}
+
 # RUN AND JUDGE
 # A trial is caught when the check exits non-zero and prints the expected failure line. An exit
 # of 0 is a miss, and any other failure means that the check did not measure the bad input.
@@ -304,6 +318,8 @@ for trial in "${@:-${TRIALS[@]}}"; do
     label=checks/$function.tcl
   elif [[ $trial == case-compare ]]; then
     label=checks/compare_cases.py
+  elif [[ $trial == sdc-release ]]; then
+    label="make check-sdc-release"
   elif [[ $trial == flat-timing-bound ]]; then
     label="make check-flat-timing, with bounds"
   else

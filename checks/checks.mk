@@ -168,16 +168,19 @@ check-bad-inputs:
 	LAYOUT='$(LAYOUT)' OPENROAD='$(OPENROAD)' BUILD=$(BUILD) bash checks/bad_inputs.sh $(BAD_INPUTS)
 
 # RELEASED CONSTRAINTS
-# The 35 MS/s SDCs must give the constraints of release 1.1, whose files are taken from git with
-# their sourced paths made absolute. Both sets are written back from the routed layouts, as the
+# The 35 MS/s SDCs must give the constraints of release 1.1, whose files are taken from git (or
+# from SDC_RELEASE_TREE) with their sourced paths made absolute. Both sets are written back from the routed layouts, as the
 # hand-off writes them, and compared without comments.
 SDC_RELEASE ?= 3b8ecbf
+SDC_RELEASE_TREE ?=
 SDC_RELEASE_DIR = $(CHECKS_DIR)/sdc_release
+SDC_RELEASE_NAME = $(or $(SDC_RELEASE_TREE),$(SDC_RELEASE))
 
 .PHONY: check-sdc-release
 check-sdc-release:
 	@rm -rf $(SDC_RELEASE_DIR) && mkdir -p $(SDC_RELEASE_DIR)/released $(SDC_RELEASE_DIR)/written
-	@git archive $(SDC_RELEASE) constraints | tar -x -C $(SDC_RELEASE_DIR)/released
+	@if [ -n "$(SDC_RELEASE_TREE)" ]; then cp -r $(SDC_RELEASE_TREE)/constraints $(SDC_RELEASE_DIR)/released/; \
+	  else git archive $(SDC_RELEASE) constraints | tar -x -C $(SDC_RELEASE_DIR)/released; fi
 	@sed -i 's|^source constraints/|source $(abspath $(SDC_RELEASE_DIR))/released/constraints/|' \
 	  $(SDC_RELEASE_DIR)/released/constraints/*.sdc
 	@status=0; for level in $(TILE) $(TOP); do for mode in func shift; do \
@@ -191,9 +194,9 @@ check-sdc-release:
 	    grep -v '^#' $$out > $$out.bare; \
 	  done; \
 	  if cmp -s $(SDC_RELEASE_DIR)/written/$$name.released.sdc.bare $(SDC_RELEASE_DIR)/written/$$name.current.sdc.bare; then \
-	    echo "CHECK sdc_release PASS $$name: $$(wc -l < $(SDC_RELEASE_DIR)/written/$$name.current.sdc.bare) lines as in $(SDC_RELEASE)"; \
+	    echo "CHECK sdc_release PASS $$name: $$(wc -l < $(SDC_RELEASE_DIR)/written/$$name.current.sdc.bare) lines as in $(SDC_RELEASE_NAME)"; \
 	  else \
-	    echo "CHECK sdc_release FAIL $$name: differs from $(SDC_RELEASE)"; \
+	    echo "CHECK sdc_release FAIL $$name: differs from $(SDC_RELEASE_NAME)"; \
 	    diff $(SDC_RELEASE_DIR)/written/$$name.released.sdc.bare $(SDC_RELEASE_DIR)/written/$$name.current.sdc.bare | head -n 8; \
 	    status=1; \
 	  fi; \
