@@ -127,7 +127,7 @@ CHECK_CLOCK_ACTIVITY_TEST ?= +test=core_reset
 
 check-clock-activity:
 	python3 checks/clock_activity.py --design $(CHECK_CLOCK_ACTIVITY_DESIGN) --bench $(CHECK_CLOCK_ACTIVITY_BENCH) \
-	  --test $(CHECK_CLOCK_ACTIVITY_TEST) --cell-model $(CHECK_CLOCK_GATE_MODEL) --simulator '$(SIMULATE)' \
+	  --test '$(CHECK_CLOCK_ACTIVITY_TEST)' --cell-model $(CHECK_CLOCK_GATE_MODEL) --simulator '$(SIMULATE)' \
 	  --work $(CHECKS_DIR)/clock_activity
 
 # FLAT TIMING

@@ -29,7 +29,7 @@ def main():
         for path in sources:
             if not path.is_file():
                 raise FileNotFoundError(f"no source {path}")
-        plusargs = [arguments.test, f"+period_ns={design['clocks'][0]['period_ns']}"]
+        plusargs = arguments.test.split() + [f"+period_ns={design['clocks'][0]['period_ns']}"]
         status, output = simulate(arguments.simulator, sources, "clock_activity_tb", work, "simulation",
                                   plusargs=plusargs, cwd=repo)
     except (OSError, ValueError, KeyError) as error:
