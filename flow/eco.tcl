@@ -12,6 +12,20 @@ set reports $build_dir/reports
 # EXTRACTED TIMING
 # Both corners read the one SPEF that the platform's rules give. A miss is slack under the ECO
 # margins at either corner, or any slew, capacitance or fanout violation.
+# A grade can lift the case analysis of its scan ports (DESIGN_RULE_PORTS) for the design-rule
+# count and repair, because the mission mode holds them constant and the timer then gives the
+# scan enable tree no slew, which sign-off still judges.
+proc design_rule_scope {lifted} {
+  if {![info exists ::setting(DESIGN_RULE_PORTS)]} {
+    return
+  }
+  if {$lifted} {
+    unset_case_analysis [get_ports $::setting(DESIGN_RULE_PORTS)]
+  } else {
+    set_case_analysis 0 [get_ports $::setting(DESIGN_RULE_PORTS)]
+  }
+}
+
 proc extracted_misses {} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::build_dir/6_3_eco.spef
@@ -29,8 +43,10 @@ proc extracted_misses {} {
       lappend misses [format "%s hold %.1f ps" $corner $hold]
     }
   }
+  design_rule_scope 1
   set limits [list slew [sta::max_slew_violation_count] capacitance \
     [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]]
+  design_rule_scope 0
   foreach {kind count} $limits {
     if {$count > 0} {
       lappend misses "$count $kind violations"
@@ -82,9 +98,13 @@ puts $report "misses on the routed layout: [expr {[llength $misses] ? [join $mis
 if {[llength $misses]} {
   remove_fillers
   global_route -start_incremental
+  design_rule_scope 1
   repair_design
-  repair_setup $setting(ECO_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $setting(ECO_HOLD_MARGIN)
+  design_rule_scope 0
+  # The round repairs 2 ps beyond the margins, so that the check after it, on a new extraction,
+  # does not land just under them.
+  repair_setup [expr {$setting(ECO_SETUP_MARGIN) + 2}]
+  repair_timing -hold -hold_margin [expr {$setting(ECO_HOLD_MARGIN) + 2}]
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
@@ -110,7 +130,9 @@ if {[llength $misses]} {
 # A grade can swap cells back to the next higher threshold voltage, SLVT to LVT and LVT to RVT,
 # where every path through the cell keeps LEAKAGE_SETUP_MARGIN of setup, the worst path loses
 # nothing below that, and hold keeps the ECO margin. The threshold voltages share footprints and
-# pins, so nothing is routed again. Clock cells keep theirs, to leave the skew as built.
+# pins, so nothing is routed again. Clock cells keep theirs, to leave the skew as built, and so do
+# cells on nets that the mission mode holds constant (the scan enable tree), whose slew no path of
+# this mode would show.
 if {[info exists setting(LEAKAGE_SETUP_MARGIN)] && ![llength $misses]} {
   set block [ord::get_db_block]
   set margin $setting(LEAKAGE_SETUP_MARGIN)
@@ -136,6 +158,11 @@ if {[info exists setting(LEAKAGE_SETUP_MARGIN)] && ![llength $misses]} {
       }
       set other [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
       if {$clock_cell || ![llength $outputs] || $other eq "NULL" || [$other getWidth] != [$master getWidth]} {
+        continue
+      }
+      set before [lmap pin $outputs {get_property $pin slack_max}]
+      if {[llength [lsearch -all -not -regexp $before {^-?[0-9.]+(e[-+]?[0-9]+)?$}]] || \
+          [tcl::mathfunc::max {*}$before] > 1e6} {
         continue
       }
       incr tried

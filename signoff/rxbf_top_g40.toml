@@ -38,6 +38,11 @@ modes = ["func"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+# NORTH INPUT REGISTERS
+[[timing.offset]]
+name = ["input_data*", "line*", "strobe*"]
+reason = "The north input registers take the sample bus, which keeps a zero minimum input delay at the mean clock arrival. Clocked at the mean they need hold buffers for the derate on the clock path they do not share with the reference register, and those buffers cost the bus its setup. The flow moves their clock pins, and their gate's, up the built tree until they arrive 110 ps sooner at FF (about 140 ps at SS). Their paths into the columns keep positive slack, which sign-off's slack groups and the flat timing check judge."
+
 # TILE
 [[macro]]
 name = "rxbf_tile"

@@ -156,7 +156,8 @@ foreach name $spine {
 # TOP REGISTERS
 # The builder balances each gate's registers to the tile's shortest clock path in its view, which
 # leaves the top's registers about 40 ps ahead of the tiles' flops at SS. A grade can add buffers
-# ahead of them, at each gate's register root and at the trunk of the ungated registers, so that
+# ahead of them, REGISTER_CLOCK_BUFFERS at each gate's register root and TRUNK_CLOCK_BUFFERS at the
+# trunk of the ungated registers, whose big first buffers make each one slower, so that
 # the top's own mean arrival, from which its port budgets count, is near the tiles' as well. They
 # sit where their loads sit, so that each tile gate keeps the load it had, and the gates' delays
 # match as before.
@@ -165,15 +166,15 @@ if {[info exists setting(REGISTER_CLOCK_BUFFERS)]} {
   set trunk [get_nets -of_objects [get_pins $gate_buffer/A]]
   set trunk_pins [lsearch -all -inline -not -exact \
     [lmap pin [get_pins -of_objects $trunk -filter "direction == input"] {get_full_name $pin}] $gate_buffer/A]
-  set groups [list $trunk_pins]
+  set groups [list $setting(TRUNK_CLOCK_BUFFERS) $trunk_pins]
   foreach root $roots {
-    lappend groups [list $root/A]
+    lappend groups $setting(REGISTER_CLOCK_BUFFERS) [list $root/A]
   }
   set delay_buffers {}
   unset_dont_touch [get_cells $roots]
-  foreach pins $groups {
+  foreach {count pins} $groups {
     lassign [[$block findInst [get_full_name [[lindex [get_pins $pins] 0] instance]]] getLocation] x y
-    for {set index 0} {$index < $setting(REGISTER_CLOCK_BUFFERS)} {incr index} {
+    for {set index 0} {$index < $count} {incr index} {
       set name register_clock_[llength $delay_buffers]
       lappend delay_buffers [get_full_name [insert_buffer -buffer_cell $setting(REGISTER_CLOCK_BUFFER) \
         -load_pins [get_pins $pins] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
