@@ -18,6 +18,10 @@ databases, was reviewed in the same way against the requirements, the specificat
 RTL, the model, the flow and the sign-off configurations. Findings 14 to 18 changed that plan.
 Finding 19 is our own. The patched model found it when the cases were written again.
 
+The plan of the 40 MS/s grade (release 1.2) was reviewed in the same way against the
+requirements, the specification, release 1.1's RTL, model, bench, constraints, flow and
+sign-off configurations. Findings 20 to 24 changed that plan.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 26 7 23 22 18
@@ -283,6 +287,63 @@ Finding 19 is our own. The patched model found it when the cases were written ag
        element-beam and every other file to be byte-identical.
      - ``make eco-compare-cases``, which runs both comparisons.
      - as planned fails; word by word passes
+   * - 20
+     - The model's sequencer, the tile bench's ring cycles and the seeds were set for 1.12 GHz and
+       35 MS/s, and the generator had no clock option. At 781.25 ps the 20 ns ring is 25.6
+       cycles, so the tile workload's load would still be on the ring at its 1.12 GHz swap, and
+       the top workload's first load would outlast its frames, ignoring line 0.
+     - high
+     - The model's timing and geometry are parameters with the 35 MS/s values as defaults, and
+       ``--core-period-ps`` writes the grade's cases into ``build/g40/cases``. Arming margins,
+       swap points and ring loads follow from the clock (the 680 ns term binds at 1.28 GHz: 28
+       frames). Both releases' cases come out byte-identical with the defaults.
+     - The grade's bench at both levels on its cases (the grade's sign-off runs); the strict case
+       comparison of both releases; ``tests/test_grade_timing.py``.
+     - passes
+   * - 21
+     - The top's SDC held the clk-chain scan ports to a fixed 357.1 ps and bounded the crossings
+       and reset pins to a fixed 892.8 ps. At 781.25 ps the scan entries into the north tiles and
+       the sample bus behind its hold buffers missed at the top, and worse in flat timing.
+     - high
+     - Every period-based number is derived from ``mission_period``, and the 35 MS/s constraints
+       are unchanged in content. The tile takes its clk inputs with a 10% minimum input delay, so
+       it adds no hold buffers that cost the top's paths their setup. At the top, the registers
+       get two clock buffers toward the tiles' flops, the north input registers are clocked 110 ps
+       sooner at FF so that the sample bus needs no hold buffer, and the core reset synchroniser
+       sits by its pin. No register was added on a scan path.
+     - ``make check-sdc-release``; the grade's top sign-off and flat timing check at 781.25 ps.
+     - passes
+   * - 22
+     - The floorplan sizes the die from the netlist, and the grade's netlist after the scan swap
+       (3,362 um2) lies above the 3,344 um2 that 80.46 um allows, so the tile and the top would
+       have grown and every pin moved.
+     - medium
+     - ``DIE_SIDE = 80.46`` in the grade's tile settings keeps the outline, and the routed tile
+       lies within 58 to 62%. Threshold-voltage swaps come before upsizing. The outline is a
+       die-area goal of both grade configurations.
+     - The tile-shape check on the grade's tree, and the goals of both grade sign-offs.
+     - passes
+   * - 23
+     - The plan's power goals did not add up the way sign-off adds them: sixteen tiles at 3.9 mW
+       and the top's own cells scaled to 10.25 mW give 72.65 mW against 72 mW.
+     - medium
+     - One budget: tile at most 3.85 mW and top at most 72 mW, each measured as release 1.1
+       measures it, with the sustained full-load figure stated beside them. The IR split is 0.5%
+       for the tile and 2.5% for the top.
+     - The power goals and the IR check of both grade sign-offs, and the idle power check at
+       1.28 GHz.
+     - passes
+   * - 24
+     - The dropped-line case runs its ring at 850 ps, which fits 892.8 ps but not 781.25 ps, so
+       at the grade the case would ignore lines that it should drop, and the two mutants that
+       only it catches (bit 10 of DROPPED, the core reset synchroniser without its reset) would
+       survive.
+     - high
+     - The generator derives that ring period from the clock, the largest multiple of 10 ps
+       within 0.96 of the period: 750 ps at 781.25 ps.
+     - The grade's top bench with the dropped-line run, and the top's mutants at the grade's
+       clock, in which both mutants are caught only by that run.
+     - passes
 
 Findings 7 and 8 are high but have no planted fault, because no bench run judges them: finding 7
 is a power figure, which the idle power check measures on the routed top, and finding 8 is the

@@ -41,3 +41,28 @@ top-eco-signoff-01,rxbf_top,signoff,44.8,0,8.6,0,0,14412,1865.3,3b8ecbf,release 
 tile-eco-release-01,rxbf_tile,signoff,57.6,0,9.2,0,0,18372,3649.8,3b8ecbf,release 1.1 rebuild: ECO tile release run PASS
 top-eco-release-01,rxbf_top,signoff,44.8,0,8.6,0,0,14412,1865.3,3b8ecbf,release 1.1 rebuild: ECO top release run PASS; faults 7 of 7
 release-1.1,both,signoff,44.8,0,8.6,0,0,,,3b8ecbf,clean rebuild beside the project: release 1.0 and the ECO PASS at both levels (whole and release); eleven checks pass on each tree; case comparison as planned fails (pending)
+tile-g40-route-01,rxbf_tile,final,28.6,0,8.4,0,0,18425,3668.4,uncommitted,40 MS/s grade first pass at 781.25 ps; die fixed at 80.46 um; no SLVT; sign-off slack groups
+tile-g40-signoff-01,rxbf_tile,signoff,28.1,0,8.7,0,0,18425,3668.4,uncommitted,"whole sign-off PASS on tile-g40-route-01 (recorded, not kept); 3.50 mW"
+tile-g40-route-02,rxbf_tile,final,28.1,0,-26.8,0,0,18425,3668.4,uncommitted,clk inputs at a 10% minimum delay in func only; sign-off hold fails in shift at smp_data[37]
+tile-g40-route-03,rxbf_tile,final,28.1,0,8.7,0,0,18425,3668.4,uncommitted,minimum input delay in both modes; same layout
+tile-g40-route-04,rxbf_tile,final,20.2,0,8.7,0,0,18425,3668.4,uncommitted,"leakage recovery held on the worst path only: 3,369 cells to RVT"
+tile-g40-signoff-02,rxbf_tile,signoff,20.2,0,8.7,0,0,18425,3668.4,uncommitted,whole sign-off PASS on tile-g40-route-04; 3.465 mW
+tile-g40-route-05,rxbf_tile,final,28.1,0,8.7,0,0,18425,3668.4,de057c1,"leakage recovery held at 25 ps on every path through a swapped cell: 1,156 of 2,375 LVT cells to RVT"
+tile-g40-signoff-03,rxbf_tile,signoff,28.1,0,8.7,0,0,18425,3668.4,de057c1,"whole sign-off: every check passed but record, run without --record; 3.468 mW"
+top-g40-route-01,rxbf_top,global_route,-56.6,-308.8,10.0,,,,,uncommitted,first pass; scan entries and sample bus into the tiles miss
+top-g40-route-02,rxbf_top,final,12.7,0,12.4,0,0,,,uncommitted,tile inputs without hold buffers; sign-off slack groups; flat -25.2 ps
+top-g40-route-03,rxbf_top,final,5.0,0,6.3,0,0,,,uncommitted,north registers two clock buffers later; flat -31.7 ps
+top-g40-route-04,rxbf_top,final,,,,0,0,,,uncommitted,north clock pins 40 ps sooner at FF; flat -32.1 ps
+top-g40-route-05,rxbf_top,final,8.0,0,12.4,0,0,,,uncommitted,north clock 75 ps sooner; flat -24.9 ps
+top-g40-route-06,rxbf_top,global_route,-30.2,,,,,,,uncommitted,top registers two buffers later; rst_n bound misses the global route floor
+top-g40-route-07,rxbf_top,final,,,,0,0,,,uncommitted,north clock 110 ps sooner; flat -15.0 ps at the scan entries
+top-g40-route-08,rxbf_top,global_route,-24.9,,,,,,,uncommitted,setup repaired to 45 ps; rst_n bound misses the global route floor
+top-g40-route-09,rxbf_top,final,2.1,0,-0.4,0,0,,,uncommitted,register buffers and the core reset synchroniser by its pin; flat +3.4 / +4.2 ps
+top-g40-route-10,rxbf_top,final,13.2,0,13.6,0,0,,,uncommitted,ECO margins 25 / 10 ps; flat +13.0 / +4.2 ps; tile clock pins 8.6 ps apart at FF
+top-g40-route-11,rxbf_top,final,,,,0,0,,,uncommitted,register buffers at their loads; tile clock pins 8.3 ps apart at FF
+top-g40-route-12,rxbf_top,final,12.5,0,12.6,0,0,15610,,de057c1,spine trim to 6 ps; tile clock pins 4.8 ps at FF; flat +12.6 / +3.9 ps; SLVT 0.3%
+top-g40-signoff-01,rxbf_top,signoff,,,,0,,,,66d9311,clean rebuild: whole sign-off of top-g40-route-12 stopped after clocks failed (port registers 97 of 112 over 5% of the period); drc not reached
+top-g40-route-13,rxbf_top,final,7.4,0,16.4,0,0,,,uncommitted,one trunk delay buffer; flat +8.3 / +0.5 ps; sign-off slew fails on the scan enable tree (38 pins)
+top-g40-route-14,rxbf_top,eco,,,,0,0,,,uncommitted,ECO hold margin 15 ps; stopped at the ECO stage with hold 15.0 ps after the round
+top-g40-route-15,rxbf_top,final,,,,0,0,,,uncommitted,ECO round repairs 2 ps beyond its margins; flat +8.1 / +3.5 ps; slew still fails
+top-g40-route-16,rxbf_top,final,7.4,0,16.6,0,0,,,4bdcd12,"design rules counted and repaired with the scan ports free; slack, electrical and clocks pass; flat +8.3 / +3.5 ps"
