@@ -40,6 +40,72 @@ packet. The top's timing views moved by at most 0.27 ps at SS and 0.06 ps at FF 
 the hand-off checks passed on the release 1.1 views (``make handoff-checks-eco``).
 
 
+Release 1.2, the 40 MS/s grade
+==============================
+
+Release 1.2 adds a second speed grade of the same block, for the probe's 40 MS/s ADC option. The
+35 MS/s grade of release 1.1 stays as released, and a chip takes one grade or the other. The
+grade's views are written by ``make g40-handoff`` into ``build/g40/handoff`` with the same names
+as release 1.1's, and ``make g40-handoff-checks`` checks them as below.
+
+What differs between the grades:
+
+- Clock. ``clk`` runs at 1.28 GHz (781.25 ps), 32 times the 40 MS/s sample rate, and the ADC
+  sample clock must be derived from it as before. ``ring_clk`` stays at 50 MHz, which is 25.6
+  ``clk`` cycles, so the host's ring loads and arming margin change in ``clk`` cycles and frames
+  (Dakar-RXBF interface, Host timing at 40 MS/s).
+- Timing views. Every view is new. The top's clock insertion delay differs, because the north
+  input registers are clocked early for the sample bus and the top's other registers later,
+  toward the tiles' flops (Dakar-RXBF specification, 40 MS/s grade, Closing the top). The
+  views give this insertion delay at a rising edge with a sharp input slew:
+
+  =========  ============  ============  ============
+  Clock      SS (ps)       TT (ps)       FF (ps)
+  =========  ============  ============  ============
+  clk        391 to 624    283 to 462    222 to 368
+  ring_clk   525 to 565    388 to 420    306 to 339
+  =========  ============  ============  ============
+
+  The sample bus budget of 360 ps and the beam-sum budget of 400 ps are those of the
+  requirements in both grades, so they leave the chip less of the shorter period.
+- Scan. The flops are those of release 1.1 on each clock, but both levels were stitched again,
+  so the chains have new orders and lengths, and chip-level patterns must be generated again. A
+  tile holds 1,783, 1,783 and 1,784 flops on its ``clk`` chains and 991 on its ``ring_clk``
+  chain, and the top adds 1,707 of its own:
+
+  =========  ============  ==========  =========  ======  ===========
+  Chain      Clock         Tile flops  Top flops  Length  Release 1.1
+  =========  ============  ==========  =========  ======  ===========
+  0          ``clk``       7,133       36         7,169   7,178
+  1          ``clk``       7,133       39         7,172   7,175
+  2          ``clk``       7,134       38         7,172   7,161
+  3          ``clk``       7,133       162        7,295   7,300
+  4          ``clk``       7,133       123        7,256   7,257
+  5          ``clk``       7,134       103        7,237   7,248
+  6          ``clk``       7,133       211        7,344   7,339
+  7          ``clk``       7,133       214        7,347   7,335
+  8          ``clk``       7,134       262        7,396   7,384
+  9          ``clk``       7,133       94         7,227   7,231
+  10         ``clk``       7,133       103        7,236   7,240
+  11         ``clk``       7,134       103        7,237   7,240
+  12 to 14   ``ring_clk``  3,964       1          3,965   3,965
+  15         ``ring_clk``  3,964       216        4,180   4,180
+  =========  ============  ==========  =========  ======  ===========
+
+- Power. Sign-off gives 65.29 mW for the top with its sixteen tiles over the workload's load
+  window at SS (top-g40-signoff-02), each tile at the 3.47 mW of its own run
+  (tile-g40-signoff-05), against the grade's goals of 72 and 3.85 mW. The project's idle power
+  check puts idle at 2.67 mW against a full load of 82.1 mW (3.3%). The static IR drop is 0.24% in
+  the tile and 1.65% (VDD) and 2.15% (VSS) at the top, within the grade's split of 0.5% and 2.5%.
+- Threshold voltages. The grade's cells are mostly RVT, with LVT where timing needs it and SLVT
+  on a few of the top's paths (none in the tile, 30 of the top's 16,137 cells), and its leakage
+  is recovered after routing.
+
+What does not change: the outline (80.46 um tiles, a 361.26 x 386.64 um top), the pins, their
+order and sides, the layers, the power grid and bumps, the ports, registers, packets and
+latencies in cycles, and the function of release 1.1. The chip's clock tree must still deliver
+``clk`` to the single pin at the middle of the south edge.
+
 Hookup
 ======
 

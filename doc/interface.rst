@@ -569,6 +569,67 @@ are still being written. To have a trigger accepted, the host puts the last byte
 ``ring_in`` at least 34 ``ring_clk`` cycles and at least 24 frames (686 ns) before the cycle of the
 ``smp_strobe`` that carries it.
 
+Host timing at 40 MS/s
+----------------------
+
+In the 40 MS/s grade (release 1.2) ``clk`` runs at 1.28 GHz (781.25 ps) and ``ring_clk`` stays at
+50 MHz. One ``ring_clk`` cycle is then 25.6 ``clk`` cycles, or 0.8 frames, in place of 22.4 cycles
+or 0.7 frames. The rules of this interface that count ``clk`` cycles or ``ring_clk`` cycles hold in
+both grades as written, and the packets are the same. Times in nanoseconds elsewhere in this
+interface, and the ``clk`` frequency in the port table, are those of the 35 MS/s grade. The host
+computes the CORNER seeds at the grade's distance unit (Dakar-RXBF specification, 40 MS/s grade).
+
+A ring load of a given length takes the same time in both grades, but 8/7 as many ``clk`` cycles
+and frames at 40 MS/s. A host that fits its loads into the idle gap between receive windows and
+counts that gap in ``clk`` cycles or frames must allow for this. The loads below are those of the
+specification (Bytes per line and line period), whose handshake adds about 1.7 us in both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Ring load
+     - Time
+     - 35 MS/s, ``clk`` cycles and frames
+     - 40 MS/s, ``clk`` cycles and frames
+   * - One byte
+     - 20 ns
+     - 22.4, 0.7
+     - 25.6, 0.8
+   * - Every line, 724 bytes
+     - 14.48 us
+     - 16,219, 506.8
+     - 18,534, 579.2
+   * - Line with new apodization, 1,300 bytes
+     - 26.00 us
+     - 29,122, 910.1
+     - 33,280, 1,040
+   * - Every line, with the handshake
+     - 16.2 us
+     - 18,145, 567
+     - 20,736, 648
+   * - Line with new apodization, with the handshake
+     - 27.7 us
+     - 31,026, 970
+     - 35,456, 1,108
+
+A line of W = 40 and N = 1,200 lasts 1,240 frames, which is 35.4 us at 35 MS/s and 31.0 us at
+40 MS/s. The window still sets the line period at 40 MS/s when the apodization changes every line,
+with about 3.3 us to spare in place of 7.7 us. The ring sets it for a line whose window and
+transmit gap add up to fewer than about 1,108 frames with new apodization, or about 648 frames
+without.
+
+The arming rule above holds in both grades. At 35 MS/s its 24 frames (686 ns) are the longer term.
+At 40 MS/s 24 frames last only 600 ns, and the 34 ``ring_clk`` cycles (680 ns, 870.4 ``clk``
+cycles or 27.2 frames) bind. A host that places its trigger a whole number of frames after the ARM
+must therefore wait at least 28 frames (700 ns). A trigger 24 frames after the ARM, as a 35 MS/s
+host may place it, is not sure to be accepted. If armed_s has not yet risen, the trigger is ignored
+and counted in IGNORED.
+
+After a swap, the first shadow write can reach a tile no earlier than 5 ``ring_clk`` edges later
+(Dakar-RXBF specification, Line sequence). That is 128 ``clk`` cycles at 40 MS/s and 112 at 35 MS/s,
+against the 7 cycles in which the tiles take the swap.
+
 Reads
 -----
 

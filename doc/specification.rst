@@ -1135,8 +1135,9 @@ Threshold voltages and power
 ============================
 
 Both levels use RVT by default, LVT where timing needs it, and SLVT only on paths that fail
-without it, with SLVT at most 28% of the cells at each level. Leakage is recovered after routing by
-swapping cells back to a higher threshold where slack allows. The routed tile of tile-route-03 has
+without it, with SLVT at most 28% of the cells at each level. The 35 MS/s layouts hold no SLVT
+cell and have no step that recovers leakage after routing. The 40 MS/s grade has one (40 MS/s
+grade, Threshold voltages). The routed tile of tile-route-03 has
 2,055 LVT cells (11.2%) and no SLVT cell.
 
 Idle is the gap between receive windows. The tile gates and the north input gate are off and the
@@ -1150,3 +1151,409 @@ Sign-off's power check gives 57.87 mW for the routed top with its sixteen tiles 
 workload at the power corner (top-signoff-04). The project's idle power check, on the routed
 netlists of both levels with the activity of the workload run's idle and sustained windows, puts
 idle at 4.2% of full load at SS and 100 C. The routed levels hold no SLVT cell.
+
+
+40 MS/s grade
+=============
+
+Release 1.2 adds a faster speed grade of the same block for the probe's faster ADC option.
+Samples arrive at 40 MS/s per element, and the core clock runs at 32 times that rate, 1.28 GHz
+(781.25 ps). The register ring keeps its 50 MHz clock. The function is that of release 1.1, with
+clamped element-beams muted, and the ports, registers, packets and latencies in cycles are those
+of release 1.1. The 35 MS/s grade stays as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock
+     - 35 MS/s (release 1.1)
+     - 40 MS/s (release 1.2)
+   * - ``clk`` in ``func``
+     - 1.12 GHz, 892.8 ps
+     - 1.28 GHz, 781.25 ps
+   * - Frame (one sample period, 32 cycles)
+     - 28.57 ns
+     - 25.00 ns
+   * - ``ring_clk``
+     - 20 ns
+     - 20 ns
+   * - ``ring_clk`` period in ``clk`` cycles
+     - 22.4
+     - 25.6
+   * - Both clocks in ``shift``
+     - 10 ns
+     - 10 ns
+
+The grade is a configuration of the same flow and not a copy of it. ``make g40-TARGET`` builds
+TARGET from release 1.1's patched sources in a separate tree, ``build/g40``. These files hold
+what differs from the 35 MS/s grade:
+
+- ``grades/g40.mk`` selects the grade's files and threshold voltages and writes its cases
+- ``constraints/rxbf_tile_g40.*.sdc`` and ``constraints/rxbf_top_g40.*.sdc`` set the period,
+  source the 35 MS/s mode files and add the tile's input hold budget
+- ``grades/g40_tile.cfg`` and ``grades/g40_top.cfg`` are read after each level's layout
+  settings
+- ``designs/rxbf_*_g40.json`` and ``signoff/rxbf_*_g40.toml`` name the grade's sources, cases
+  and limits
+
+The testbench is the same. It runs at the grade's clock on cases that the model writes for
+1.28 GHz and 40 MS/s, with the seeds and echoes computed at the grade's distance unit.
+
+Stage budget
+------------
+
+A stage inside a tile is budgeted as follows at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 781.25
+   * - Setup uncertainty
+     - -27
+   * - RVT scan flop, clock to output plus setup
+     - -130 to -160
+   * - Left for logic and wire
+     - 594 to 624
+   * - After 5% late derate on the data path
+     - 566 to 595
+
+We budget about 580 ps of logic and wire per stage inside a tile, 110 ps less than at 1.12 GHz.
+Top-to-tile paths also pay about 30 ps of derate on the clock latency below the tile gate, which
+leaves about 550 ps. The tile's worst path in release 1.1 runs from the filter's coefficient into
+the product register and has +57.6 ps at 892.8 ps. With the period 111.55 ps shorter it would miss
+by about 54 ps as it stands. The trackers must still take one step per cycle in all 128 copies.
+
+We close the grade by these means, in this order:
+
+- placement, sizing and buffering with the grade's clock from the first run
+- threshold-voltage swaps before upsizing, since a swap keeps the cell's footprint in ASAP7
+- LVT, and then SLVT only on paths that fail without it (see Threshold voltages below)
+- RTL changes only for a path that the above cannot close. Such a change keeps the cycle-level
+  behaviour at the functional ports, and a register added on a scan path lengthens its chain by
+  one, which must be stated with the chain lengths.
+
+Port budgets
+------------
+
+Each number in the constraints that follows from the period is derived from it. The grade's mode
+files set ``mission_period`` to 781.25 ps before they source the 35 MS/s mode files, which otherwise
+set it to 892.8 ps. The crossing bounds, the reset-pin bounds and the top's scan-port budget on
+``clk`` are taken from it, in ``func`` and in ``shift``. The tile's shares were already percentages
+of the period. The budgets that the requirements give in picoseconds or nanoseconds stay absolute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 26 18 18
+
+   * - Constraint
+     - Rule
+     - 892.8 ps
+     - 781.25 ps
+   * - Top, ``smp_*`` input delay
+     - absolute, requirements
+     - 360 ps
+     - 360 ps
+   * - Top, ``bsum_*`` output delay
+     - absolute, requirements
+     - 400 ps
+     - 400 ps
+   * - Top, ``ring_*`` and the ``ring_clk`` chains' ``scan_*``, in ``func``
+     - absolute, on ``ring_clk``
+     - 9 ns
+     - 9 ns
+   * - Top, the ``clk`` chains' ``scan_*``, in ``func``
+     - 40% of the period, to 0.1 ps
+     - 357.1 ps
+     - 312.5 ps
+   * - Top, all ports in ``shift``
+     - absolute, at 10 ns
+     - 4 ns
+     - 4 ns
+   * - Top, ``rst_n`` and ``ring_rst_n`` to their synchronizers, both modes
+     - one ``clk`` period of ``func``
+     - 892.8 ps
+     - 781.25 ps
+   * - Both levels, crossings between ``ring_clk`` and ``clk``, both modes
+     - one ``clk`` period of ``func``
+     - 892.8 ps
+     - 781.25 ps
+   * - Tile, ``smp_*``, ``seq_*`` and ``rst_n`` in, ``bsum_*`` out, in ``func``
+     - 40% of the period
+     - 357.1 ps
+     - 312.5 ps
+   * - Tile, ``scan_in[2:0]`` and ``scan_out[2:0]``, in ``func``
+     - 55% of the period
+     - 491.0 ps
+     - 429.7 ps
+   * - Tile, ``ring_*``, ``scan_in[3]`` and ``scan_out[3]``, in ``func``
+     - 55% of 20 ns
+     - 11 ns
+     - 11 ns
+   * - Tile, minimum input delay of ``smp_*``, ``seq_*``, ``rst_n`` and ``scan_in[2:0]``, both
+       modes
+     - 10% of the ``func`` period, in the grade only
+     - 0
+     - 78.1 ps
+
+In ``shift`` the budgets are taken at the 10 ns shift period and are the same in both grades,
+apart from the reset and crossing bounds and the tile's minimum input delay in the table.
+
+Because the sample bus and beam-sum delays stay absolute, the part left inside the top shrinks by
+the whole 111.55 ps. It leaves 394 ps for the wire and setup at the north input register and 354 ps
+for the clock to output and the wire from the south output register, each less derate, against 506
+and 466 ps at 892.8 ps. At the tile's ports the top's side needs about 200 ps, which 312.5 ps still
+covers. The tile keeps 442 ps (60% of the period less uncertainty) for its input or output register
+and its wire.
+
+Input hold budget
+-----------------
+
+At 1.12 GHz the tile takes its ``clk`` inputs with a zero minimum input delay, and its hold
+repair pads the input paths that are short of hold. Those hold buffers lie at the end of the top's
+scan-entry and sample-bus paths into the tiles, where they cost about 100 ps of setup at SS, and
+these paths are among the top's worst at 781.25 ps.
+
+In the grade, the tile's ``clk`` inputs (``smp_*``, ``seq_*``, ``rst_n`` and ``scan_in[0]`` to
+``scan_in[2]``) have a minimum input delay of 10% of the period, 78.1 ps. Each of them is driven by
+a register of the top or of a tile, or at the start of a top chain by a scan input of the top, over
+a wire across the channel or longer. The launching register's clock to output and the wire delay the
+data after the tile's mean clock arrival, and the 10% stands for that delay. The wires are the same
+in ``shift``, so the bound keeps the ``func`` period's 78.1 ps in both modes. The tile then adds no
+hold buffers on these inputs. Where a path of the top is shorter, the top's hold repair pads it on
+the top's side, because the tile's timing views carry the hold requirement at the pins. The flat
+timing check times both netlists together with each copy's parasitics and verifies hold across the
+boundary at FF. Outputs keep a zero minimum, as does the 35 MS/s grade on all ports.
+
+Closing the top
+---------------
+
+The grade closed without an RTL change, so no chain is longer and every functional port behaves
+as in release 1.1. The top's worst paths at 781.25 ps are wires into the tiles and the sample bus,
+and flat timing reads them worse than the top alone. We closed them with the clock plan and the
+flow's margins, in this order:
+
+- The tree builder balances each gate's registers to the shortest clock path of the tile's view,
+  which leaves the top's registers about 40 ps ahead of the tiles' flops at SS. The top's port
+  budgets count from the mean arrival of its own registers, and flat timing counts them from the
+  mean of all registers, the tiles' flops included, so every input port read about 40 ps worse
+  flat. Two buffers ahead of each gate's register root, and one ahead of the ungated trunk, whose
+  big first buffers make it slower, now clock the top's registers near the tiles' flops. Sign-off
+  holds the registers at ports within 5% of the period of their mean, and these stay within it.
+- The north input registers take the sample bus with a zero minimum delay at the mean arrival.
+  Clocked at the mean, they need hold buffers for the derate on the clock path that they do not
+  share with the reference register, and those buffers cost the bus its setup. The flow moves
+  their clock pins, and their gate's, up the built tree until they arrive 110 ps sooner at FF.
+  Their paths into the columns had about 100 ps to spare. Being about 140 ps ahead of the mean at
+  SS, they are listed under ``[[timing.offset]]`` of the grade's top configuration with this
+  reason.
+- The reset pins' bound counts from the mean arrival too, which leaves the wire from ``rst_n`` to
+  its synchronizer about 80 ps at 781.25 ps. The core reset synchronizer is held in the south
+  band, next to its pin.
+- The top's extracted layout is repaired to 25 ps of setup and 15 ps of hold, because sign-off
+  reads the scan entries and the sample bus into the tiles up to about 13 ps worse than the flow,
+  and flat timing reads the ring inputs into the bridge about 10 ps worse in hold.
+- The mission mode holds ``scan_en`` constant, so the timer gave the scan enable tree no slew and
+  the flow never saw a BUFx2 that drove 37 scan enable pins at 374 ps, against 320. The top's
+  extracted check and its ECO round count and repair design rules with the scan ports free.
+- The spines' routes left the tile clock pins up to 9 ps apart at FF. The spine buffers of the
+  latest pins are swapped to LVT, which keeps their footprint, until 6 ps is left.
+
+Threshold voltages
+------------------
+
+Synthesis maps the grade to RVT and LVT only, as at 1.12 GHz. Each setup repair of the layout, at
+both levels, first runs with SLVT held back. If setup still misses after that round, SLVT is
+released for a second round on the remaining paths (``SETUP_RESCUE_CELLS`` in the grade's
+settings, used by ``repair_setup`` in ``flow/load.tcl``) and held back again after it.
+
+After routing, leakage is recovered at both levels: a cell goes back to the next higher threshold
+voltage wherever every path through it keeps 25 ps of setup and hold keeps the flow's margin.
+Clock cells keep their threshold voltage.
+
+SLVT stays capped at 28% of the cells at each level. The 8% that the tile's power goal allows
+beyond its scaled power is about 0.28 mW. At the leakage figures under Threshold voltages and
+power, an SLVT flop in place of an RVT one adds about 79 nW, and that margin would pay for about
+3,500 SLVT flops if nothing else used it. The cap is about 5,100 cells of the tile (28% of release
+1.1's 18,372). In this grade too, leakage and not the cap limits SLVT. The routed tile holds no
+SLVT cell and the top 30 (0.2% of its cells), with LVT at 6.6% and 1.5% of the cells after the
+leakage recovery (project checks, release-1.2).
+
+Power and IR drop
+-----------------
+
+The grade delivers 32 beam sums every 32 cycles, as the 35 MS/s grade does, so at the same energy
+per beam sum its power is 8/7 of release 1.1's. We add 8% for the SLVT leakage and the upsizing that
+the shorter period needs. Sign-off counts each tile copy at the power of the tile's run (16 x 3.10
+mW of the top's 57.9 mW), which leaves 8.3 mW for the top's own cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Power at the power corner (SS)
+     - Release 1.1
+     - x 8/7 x 1.08
+     - Goal of the grade
+   * - Tile, over its whole tile workload run
+     - 3.10 mW
+     - 3.83 mW
+     - at most 3.85 mW
+   * - Top's own cells
+     - 8.3 mW
+     - 10.25 mW
+     -
+   * - Top with its sixteen tiles, over the load window of the top workload run
+     - 57.9 mW
+     - 71.5 mW
+     - at most 72 mW
+
+Both goals are measured as release 1.1 measures power. The tile's figure is an average over its
+whole run, idle stretches included, and the top counts each tile at that average. With each tile
+at its goal the top comes to 16 x 3.85 + 10.25 = 71.85 mW, inside 72 mW.
+
+Sign-off gives 3.47 mW for the tile (tile-g40-signoff-05) and 65.29 mW for the top with its
+sixteen tiles (top-g40-signoff-02), within both goals.
+
+The project's sustained full-load figure is higher. The idle power check, on both routed
+netlists with the workload run's sustained window, puts full load at 71.3 mW at 1.12 GHz (release
+1.1) and 82.1 mW at 1.28 GHz, with idle at 2.67 mW (3.3%) (project checks, release-1.2).
+
+Static IR drop stays at most 3% per rail, split as 0.5% for the tile (3.15 mV) and 2.5% for the
+top (15.75 mV) in place of 1% and 2%. Static drop scales with the current. The top's VSS drop of
+1.85% at sign-off's 57.9 mW becomes about 2.3% at 72 mW and its VDD drop of 1.17% about 1.5%. The
+tile's 0.21% at 3.10 mW becomes about 0.26% at 3.85 mW. Sign-off measured 0.24% in the tile and
+1.65% (VDD) and 2.15% (VSS) at the top.
+
+Area
+----
+
+The grade keeps the 1.12 GHz outline. The tile is 80.46 um square (core 78.30 um) and the top
+361.26 x 386.64 um (139,678 um2), with the same array, channels, pins and layers. The floorplan's
+sizing rule (Floorplan) gives the 78.30 um core for 3,298 to 3,344 um2 of cells after the scan
+swap. The grade's netlist has 3,362 um2 after the scan swap, 18 um2 above that ceiling, and the
+rule would give an 81.00 um tile and move all pins of the top. The grade's tile settings therefore
+fix the die with ``DIE_SIDE = 80.46``, and the floorplan then only reports the utilization.
+
+The tile-shape check still holds the routed tile to 58 to 62% of its 6,131 um2 core. Release 1.1
+routed at 60.0% (about 3,679 um2 of cells and taps), and 62% is 3,801 um2. This leaves the grade
+about 123 um2, or 3.3%, for all upsizing, restructuring and hold buffers, which is one more reason
+to swap threshold voltages before upsizing. The first routed tile of the grade came out at about
+60%. A grade tile that does not fit would become the 60% square of its cell area, and the top's
+array and pins would follow.
+
+Steering range
+--------------
+
+The tracker's unit is 1/32 sample, which is c/(32 fs) of path, 1.375 um at 35 MS/s and 1.203 um
+at 40 MS/s. The usable span of the delay line stays 1 to 20 7/8 samples (636 u) at LINE_DEPTH 24,
+but covers 765 um of path in place of 875 um. A given angle therefore needs 14% more delay in
+samples, and the in-patch steering range in angle is smaller. The figures below follow Usable
+delay range and clamping with the 150 um pitch of the host model. For the same usable range we
+keep 173 u (5.4 samples) for the near-field curvature and the depth drift in both grades, which
+is what the steepest direction leaves at 35 MS/s, and give the other 463 u to the steering spread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - 35 MS/s
+     - 40 MS/s
+   * - Distance unit c/(32 fs)
+     - 1.375 um
+     - 1.203 um
+   * - Element pitch
+     - 109.09 u
+     - 124.68 u
+   * - Far-field spread of a patch, three pitches
+     - ``327 u (|u_x| + |u_y|)``
+     - ``374 u (|u_x| + |u_y|)``
+   * - Spread at ``|u_x| + |u_y| = 1.41``, the steepest direction
+     - 463 u
+     - 529 u
+   * - Left of 636 u for curvature and drift at that spread
+     - 173 u (5.4 samples)
+     - 107 u (3.3 samples)
+   * - Largest ``|u_x| + |u_y|`` with 173 u kept
+     - 1.41, any direction
+     - 1.24
+   * - Largest angle from broadside in azimuth or elevation alone, 173 u kept
+     - any angle
+     - any angle
+   * - Largest angle from broadside in the plane of the array's diagonal, 173 u kept
+     - any angle
+     - 61 degrees
+
+At 36 degrees of azimuth the delay grows by about 9.2 samples per patch and 37 samples across the
+array at 40 MS/s, against 8 and 32, and one patch spans about 6.9 samples in place of 6. A steep
+line in the diagonal plane thus leaves less of the span for curvature and drift, and the mute takes
+element-beams out of the aperture at a farther focus than at 35 MS/s. The host checks the span at
+every output sample of the window, as at 35 MS/s. The grid's corner points lie at most 1,410 u from
+the beam origin (1,234 u at 35 MS/s), so T stays within 32G +/- 1,410 and the tracker widths, which
+hold for a point within 8,000 u (9.6 mm at 40 MS/s), still cover the array. W + N below 16,384
+samples is 410 us of window at 40 MS/s, against 468 us.
+
+Scan chains
+-----------
+
+No register is added on a scan path, and each level has the flops of release 1.1 on each clock,
+5,350 on ``clk`` and 991 on ``ring_clk`` in the tile, and 1,707 in the top itself. The chains are
+stitched again by location at both levels. The tile's ``clk`` flops split evenly into chains of
+1,783, 1,783 and 1,784 (the release 1.1 ECO left 1,785, 1,782 and 1,783), and the top's flops
+fall on its chains as the grade's placement decides. The stitching reports give each chain's order
+and length. Chip-level scan patterns must be generated again for the grade.
+
+Margins of the grade
+--------------------
+
+The grade keeps the hold rule of 1.12 GHz: at least 8 ps of hold slack above the uncertainty at
+each level (Margins), with flat timing at no negative slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+     - Run
+   * - ``rxbf_tile``
+     - +28.1 ps
+     - +8.7 ps
+     - tile-g40-signoff-05
+   * - ``rxbf_top`` with the tile views
+     - +7.4 ps
+     - +16.6 ps
+     - top-g40-signoff-02
+   * - Flat, both netlists with each copy's SPEF
+     - +8.3 ps
+     - +3.5 ps
+     - project check, release-1.2
+
+The top's setup is thinner than at 1.12 GHz. Its worst paths are the scan entries into the north
+tiles and the sample bus, wires that the grade's shorter period leaves little room, and sign-off
+reads them a few ps worse than the flow's repair. Flat hold reads the ring inputs into the bridge
+13 ps worse than the top alone, because its mean arrival on ``ring_clk`` takes in the tiles' ring
+flops, which the top's own timing sees only as views.
+
+Same as at 1.12 GHz
+-------------------
+
+- the RTL of release 1.1 at LINE_DEPTH 24, and its beam sums bit for bit for the same seeds and
+  samples
+- ports, registers and packets, and the latencies in ``clk`` or ``ring_clk`` cycles
+- 32 beam sums every 32 cycles, which the workload run measures as 1,000 per 1,000 cycles
+- SS, 0.63 V and 100 C with 5% OCV, hold also at FF, 27 ps of setup and 8 ps of hold uncertainty
+- ``ring_clk`` at 50 MHz, both clocks at 100 MHz in ``shift``, and the absolute port budgets above
+- SLVT at most 28% of the cells at each level, idle power at most 15% of full load, and static IR
+  drop at most 3% per rail
+- the outline, tile array, channels, pin sides and order, routing layers and power grid, and the
+  clock plan of gates at the root and matched spines, with the changes of Closing the top
+
+The host's ring loads and arming margin at 40 MS/s are given in the Dakar-RXBF interface (Host
+timing at 40 MS/s).
