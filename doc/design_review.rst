@@ -361,4 +361,6 @@ sign-off with its moved figures recorded (top-signoff-04). The release 1.0 rebui
 sign-off and the release run of both levels with the eight planted faults above, and the bench
 failed on each of them (``runs/release-1.0.rst``). The release 1.1 rebuild ran the ECO's whole sign-off and release run of
 both levels with the same faults and the removed mute of finding 16, and the bench failed on each
-of them (``runs/release-1.1.rst``).
+of them (``runs/release-1.1.rst``). The release 1.2 rebuild ran the 40 MS/s grade's whole sign-off
+at both levels with the same nine faults on the grade's cases at 1.28 GHz, and the bench failed on
+each of them too (``runs/release-1.2.rst``).

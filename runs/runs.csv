@@ -66,3 +66,9 @@ top-g40-route-13,rxbf_top,final,7.4,0,16.4,0,0,,,uncommitted,one trunk delay buf
 top-g40-route-14,rxbf_top,eco,,,,0,0,,,uncommitted,ECO hold margin 15 ps; stopped at the ECO stage with hold 15.0 ps after the round
 top-g40-route-15,rxbf_top,final,,,,0,0,,,uncommitted,ECO round repairs 2 ps beyond its margins; flat +8.1 / +3.5 ps; slew still fails
 top-g40-route-16,rxbf_top,final,7.4,0,16.6,0,0,,,4bdcd12,"design rules counted and repaired with the scan ports free; slack, electrical and clocks pass; flat +8.3 / +3.5 ps"
+tile-g40-signoff-04,rxbf_tile,signoff,28.1,0,8.7,0,0,18425,3668.4,66d9311,"clean rebuild, first clone: whole sign-off PASS (recorded)"
+tile-g40-signoff-05,rxbf_tile,signoff,28.1,0,8.7,0,0,18425,3668.4,4bdcd12,"clean rebuild: whole sign-off PASS, recorded; 3.468 mW; IR 0.24%; mutants 29/30 and 20/20; faults 2 of 2"
+top-g40-signoff-02,rxbf_top,signoff,7.4,0,16.6,0,0,16137,2014.6,4bdcd12,"clean rebuild: whole sign-off PASS, recorded; 65.29 mW; IR 1.65% / 2.15%; mutants 30/30 and 19/20; faults 7 of 7; checks 11 of 11 beside"
+tile-g40-release-01,rxbf_tile,signoff,28.1,0,8.7,0,0,18425,3668.4,4bdcd12,clean rebuild: release run PASS
+top-g40-release-01,rxbf_top,signoff,7.4,0,16.6,0,0,16137,2014.6,4bdcd12,clean rebuild: release run PASS; record 21 of 21; faults 7 of 7; hand-off checks 16 of 16 beside
+release-1.2,both,signoff,7.4,0,8.7,0,0,,,4bdcd12,clean rebuild: 40 MS/s grade PASS at both levels (whole and release); eleven checks pass on its tree; releases 1.0 and 1.1 byte-identical to 3b8ecbf's build

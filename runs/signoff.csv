@@ -27,6 +27,20 @@ rxbf_tile_eco,setup_slack_ns,0.05758
 rxbf_tile_eco,synth_cells,15640
 rxbf_tile_eco,timed_endpoints,25882
 rxbf_tile_eco,wire_length_um,91695
+rxbf_tile_g40,bench_cycles,15680
+rxbf_tile_g40,cell_area_um2,3668.44
+rxbf_tile_g40,core_area_um2,6130.89
+rxbf_tile_g40,die_area_um2,6473.81
+rxbf_tile_g40,excepted_endpoints,4328
+rxbf_tile_g40,exceptions,8
+rxbf_tile_g40,hold_slack_ns,0.008671
+rxbf_tile_g40,max_delays_ns,5.78125
+rxbf_tile_g40,period_ns,0.78125
+rxbf_tile_g40,power_mw,3.46794
+rxbf_tile_g40,setup_slack_ns,0.028085
+rxbf_tile_g40,synth_cells,15784
+rxbf_tile_g40,timed_endpoints,25882
+rxbf_tile_g40,wire_length_um,94203.2
 rxbf_top,bench_beam_sums_per_kcycle,1000
 rxbf_top,bench_cycles,115264
 rxbf_top,bench_idle_end_ns,66275
@@ -65,3 +79,22 @@ rxbf_top_eco,setup_slack_ns,0.044835
 rxbf_top_eco,synth_cells,5303
 rxbf_top_eco,timed_endpoints,8912
 rxbf_top_eco,wire_length_um,241249
+rxbf_top_g40,bench_beam_sums_per_kcycle,1000
+rxbf_top_g40,bench_cycles,119680
+rxbf_top_g40,bench_idle_end_ns,61324
+rxbf_top_g40,bench_idle_start_ns,58100
+rxbf_top_g40,bench_load_end_ns,55400
+rxbf_top_g40,bench_load_start_ns,30409
+rxbf_top_g40,cell_area_um2,2014.64
+rxbf_top_g40,core_area_um2,138871
+rxbf_top_g40,die_area_um2,139678
+rxbf_top_g40,excepted_endpoints,328
+rxbf_top_g40,exceptions,10
+rxbf_top_g40,hold_slack_ns,0.016607
+rxbf_top_g40,max_delays_ns,0.78125
+rxbf_top_g40,period_ns,0.78125
+rxbf_top_g40,power_mw,65.293
+rxbf_top_g40,setup_slack_ns,0.007367
+rxbf_top_g40,synth_cells,5302
+rxbf_top_g40,timed_endpoints,8912
+rxbf_top_g40,wire_length_um,250222
