@@ -1557,3 +1557,54 @@ Same as at 1.12 GHz
 
 The host's ring loads and arming margin at 40 MS/s are given in the Dakar-RXBF interface (Host
 timing at 40 MS/s).
+
+
+Low-power build
+===============
+
+Release 1.3 implements the 35 MS/s block again from synthesis for power, at 1.12 GHz, with release
+1.1's function, ports and cycle-level behaviour. The probe carries nine of these chips and its
+surface heating sets their power budget, so the figure that counts is the flat sustained full
+load of the project's idle power check: at most 64.2 mW, 90% of release 1.1's 71.3 mW, with idle
+still at most 15% of full load. Sign-off's figures on release 1.1's workload, with release 1.1's
+cases, are goals beside it: at most 2.79 mW for the tile and 52.1 mW for the top with its sixteen
+tiles. Every other target of the 35 MS/s block holds as written.
+
+Margins of the low-power build
+------------------------------
+
+Power is bought with slack and cells, so the margins that the build may spend are fixed before it
+starts. The Margins table of release 1.1 (Timing budget, Margins) binds releases 1.0 and 1.1 and is
+not lowered. The low-power build keeps at least these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+     - Reason
+   * - ``rxbf_tile``
+     - +30 ps
+     - +8 ps
+     - a tile path also pays the top's view of it
+   * - ``rxbf_top`` with the tile views
+     - +30 ps
+     - +8 ps
+     - flat setup reads about 15 ps under the top (+29.8 against +44.8 in release 1.1)
+   * - Flat, both netlists with each copy's SPEF
+     - +20 ps
+     - +8 ps
+     - the chip's own figure, which no level sees alone
+
+The reasons:
+
+- Flat setup read about 15 ps under the top in release 1.1, so the top keeps +30 ps for the flat
+  figure to keep +20 ps or so; the flat floor itself is checked.
+- Flat hold read 13 ps under the top at 40 MS/s, on the ring inputs into the bridge, so the flat
+  floor is checked itself and not inferred from the levels'.
+- The flow repairs hold before routing with its 10 ps margin. The repair on the routed layout, the
+  ECO round, repairs to its own margin plus 2 ps, so its hold margin is set at 8 ps or more at
+  each level, not at the 5 ps of release 1.1, and sign-off then keeps these figures.
+- Leakage recovery and downsizing run last and stop at these floors.
