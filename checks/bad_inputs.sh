@@ -8,7 +8,7 @@ BUILD=${BUILD:-build}
 WORK=$BUILD/bad_inputs
 STAGE=6_final
 TRIALS=(tile-shape channels slvt-tile slvt-top scan-tile scan-top four-state clock-activity flat-timing
-  flat-timing-bound clock-skew idle-power tile-floorplan top-floorplan case-compare sdc-release)
+  flat-timing-bound clock-skew idle-power full-load-bound tile-floorplan top-floorplan case-compare sdc-release)
 for variable in LAYOUT OPENROAD TECH_LEF CELL_LEFS; do
   if [[ -z ${!variable:-} ]]; then
     echo "$variable is not set; run make check-bad-inputs"
@@ -216,6 +216,16 @@ idle_power() {
   damage_database "$BUILD/rxbf_top/$STAGE.odb" "$database" FAULT=tied_gates && check idle-power "$folder"
 }
 
+# The release 1.0 layout against the low-power build's bound on full load, which its own full load
+# of about 71 mW exceeds.
+full_load_bound() {
+  input="release 1.0 layout held to the low-power build's full load of at most 64.2 mW"
+  expect="^CHECK idle_power FAIL idle [0-9.]+ mW against full load [0-9.]+ mW, .*full load at most 64.2 mW"
+  local folder=$WORK/full-load-bound
+  scratch full-load-bound || return 1
+  check idle-power "$folder" CHECK_FULL_LOAD_LIMIT_MW=64.2
+}
+
 # FLOORPLAN CHECKS OF CI
 # Run as CI runs them, on the stages that CI reads.
 tile_floorplan() {
@@ -322,6 +332,8 @@ for trial in "${@:-${TRIALS[@]}}"; do
     label="make check-sdc-release"
   elif [[ $trial == flat-timing-bound ]]; then
     label="make check-flat-timing, with bounds"
+  elif [[ $trial == full-load-bound ]]; then
+    label="make check-idle-power, with a full-load bound"
   else
     label="make check-$trial"
   fi

@@ -151,6 +151,8 @@ check-clock-skew:
 	  --tile-sdc $(TILE_SDC).func.sdc --basis '$(strip $(CHECK_STAGES))' --work $(CHECKS_DIR)/clock_skew
 
 # IDLE POWER
+# A build with a power goal bounds full load itself with CHECK_FULL_LOAD_LIMIT_MW.
+CHECK_FULL_LOAD_LIMIT_MW ?=
 check-idle-power:
 	@$(check_flat_inputs) || $(call check_fail,idle_power,no netlists or parasitics of the top and tile stages)
 	$(CHECK_FLAT_ENV) SDC=$(TOP_SDC).func.sdc python3 checks/idle_power.py --design $(CHECK_TOP_DESIGN) \
@@ -158,7 +160,8 @@ check-idle-power:
 	  --top-netlist $(call check_netlist,$(TOP),$(CHECK_TOP_STAGE)) \
 	  --tile-netlist $(call check_netlist,$(TILE),$(CHECK_TILE_STAGE)) \
 	  --simulator '$(SIMULATE)' --activity-simulator '$(SIMULATE_ACTIVITY)' --saif-scope rxbf_top_tb/dut \
-	  --session '$(LAYOUT)' --basis '$(strip $(CHECK_BASIS))' --work $(CHECKS_DIR)/idle_power
+	  --session '$(LAYOUT)' --basis '$(strip $(CHECK_BASIS))' --work $(CHECKS_DIR)/idle_power \
+	  $(if $(CHECK_FULL_LOAD_LIMIT_MW),--full-load-limit-mw $(CHECK_FULL_LOAD_LIMIT_MW))
 
 # BAD INPUTS
 # Every check runs once on a broken copy of its input under $(BUILD)/bad_inputs and must fail on

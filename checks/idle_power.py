@@ -147,9 +147,12 @@ def pin_activity(saif, netlists):
 def power(arguments, work, name, saif):
     report = work / f"{name}_power.json"
     report.unlink(missing_ok=True)
-    variables = {"SAIF": str(saif), "SAIF_SCOPE": arguments.saif_scope, "REPORT": str(report)}
+    instances = work / f"{name}_instances.tsv"
+    instances.unlink(missing_ok=True)
+    variables = {"SAIF": str(saif), "SAIF_SCOPE": arguments.saif_scope, "REPORT": str(report),
+                 "INSTANCES": str(instances)}
     status, output = run_session(arguments.session, "checks/power.tcl", variables, work / f"{name}_power.log")
-    if status != 0 or not report.exists():
+    if status != 0 or not report.exists() or not instances.exists():
         raise CheckError(f"the {name} power session ended with {status}, see {work / (name + '_power.log')}")
     annotated = re.search(r"^Annotated (\d+) pin activities\.$", output, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)$", output, re.M)
@@ -177,6 +180,8 @@ def main():
     parser.add_argument("--session", required=True, help="the timer's command, which takes a Tcl script")
     parser.add_argument("--basis", required=True, help="what the netlists and parasitics are")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--full-load-limit-mw", type=float,
+                        help="a bound on full load itself, for a build with a power goal")
     arguments = parser.parse_args()
 
     try:
@@ -200,9 +205,13 @@ def main():
 
     ratio = 100.0 * results["idle"][0] / results["load"][0]
     passed = ratio <= LIMIT_PERCENT
+    bound = ""
+    if arguments.full_load_limit_mw is not None:
+        passed = passed and 1e3 * results["load"][0] <= arguments.full_load_limit_mw
+        bound = f", full load at most {arguments.full_load_limit_mw:g} mW"
     print(f"CHECK idle_power {'PASS' if passed else 'FAIL'} idle {1e3 * results['idle'][0]:.3f} mW "
           f"against full load {1e3 * results['load'][0]:.3f} mW, {ratio:.1f}% (at most "
-          f"{LIMIT_PERCENT:.0f}%); SS 100 C, standard cells of the top and 16 tiles, "
+          f"{LIMIT_PERCENT:.0f}%{bound}); SS 100 C, standard cells of the top and 16 tiles, "
           f"{min(results['idle'][1], results['load'][1]):.1f}% of pins annotated; {arguments.basis}")
     return 0 if passed else 1
 
