@@ -12,12 +12,58 @@ set reports $build_dir/reports
 set_wire_rc -clock -layer $setting(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
+# CLOCK GATES AT THEIR GROUPS
+# Where CLOCK_GATES_AT_GROUPS is set, each clock gate moves to the centre of the registers that it
+# drives, so that its own net and the tree behind it stay short, and the placement is legalised.
+set block [ord::get_db_block]
+if {[info exists setting(CLOCK_GATES_AT_GROUPS)]} {
+  set moved 0
+  foreach instance [$block getInsts] {
+    if {![string match ICG* [[$instance getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$instance findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {[$iterm getInst] ne $instance} {
+          lassign [$iterm getAvgXY] found x y
+          if {$found} {
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+    }
+    if {[llength $xs]} {
+      set box [$instance getBBox]
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$box getDX] / 2.0)}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$box getDY] / 2.0)}]
+      $instance setLocation $x $y
+      $instance setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "clock gates: $moved moved to their groups"
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+
 # CLOCK TREE
 # Both trees are built from their ports, clk from the south-east corner and ring_clk from the south
 # edge. No clock gate is copied, so each gated group keeps its one gate, and the builder balances
-# the gated branches against the free ones.
+# the gated branches against the free ones. A build for power may set the slew that the leaves aim
+# at (CTS_MAX_SLEW, ps at SS) and the size and span of the sink clusters.
 set gates_before [llength [get_cells -hierarchical -filter "ref_name =~ ICG*"]]
-clock_tree_synthesis -max_skew $setting(CTS_MAX_SKEW) -buf_list $setting(CTS_BUFFERS) -no_gate_clones
+set tree_options {}
+foreach {name option} {CTS_MAX_SLEW -max_slew CTS_SINK_CLUSTER_SIZE -sink_clustering_size
+                       CTS_SINK_CLUSTER_DIAMETER -sink_clustering_max_diameter} {
+  if {[info exists setting($name)]} {
+    lappend tree_options $option $setting($name)
+  }
+}
+clock_tree_synthesis -max_skew $setting(CTS_MAX_SKEW) -buf_list $setting(CTS_BUFFERS) -no_gate_clones {*}$tree_options
 set gates_after [llength [get_cells -hierarchical -filter "ref_name =~ ICG*"]]
 if {$gates_after != $gates_before} {
   error "the tree changed the clock gates from $gates_before to $gates_after"
