@@ -379,6 +379,13 @@ g40-%:
 	$(MAKE) eco-src
 	$(MAKE) GRADE=g40 $*
 
+# LOW-POWER BUILD
+# make lp-TARGET makes TARGET of the low-power build in build/lp, from release 1.1's patched
+# sources and with release 1.1's cases, which this tree writes first.
+lp-%:
+	$(MAKE) eco-src eco-cases
+	$(MAKE) GRADE=lp $*
+
 # CONTINUOUS INTEGRATION
 .PHONY: check
 check:
