@@ -202,18 +202,21 @@ tile-final: final gds final-image
 # TILE SIGN-OFF
 # A whole run of the tile takes about a quarter of an hour, the timing groups alone a few minutes.
 SIGNOFF_DIR := $(BUILD)/signoff
+# Sign-off starts clean of this make's variables: a planted fault's build step runs make again, and
+# a GRADE given here would send that step's sources into the build's own tree.
+SIGNOFF := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u GRADE signoff
 
 .PHONY: signoff-tile slack-tile
 signoff-tile: tile-final
-	signoff run $(TILE_SIGNOFF) --out $(SIGNOFF_DIR)/$(TILE).full
+	$(SIGNOFF) run $(TILE_SIGNOFF) --out $(SIGNOFF_DIR)/$(TILE).full
 
 slack-tile: tile-final
-	signoff run $(TILE_SIGNOFF) --only slack,electrical --out $(SIGNOFF_DIR)/$(TILE).slack
+	$(SIGNOFF) run $(TILE_SIGNOFF) --only slack,electrical --out $(SIGNOFF_DIR)/$(TILE).slack
 
 # SIGN-OFF BEFORE ROUTING
 .PHONY: early-tile
 early-tile: $(TILE_DIR)/4_place.odb
-	signoff run $(TILE_SIGNOFF) --early $(TILE_DIR)/4_place.def
+	$(SIGNOFF) run $(TILE_SIGNOFF) --early $(TILE_DIR)/4_place.def
 
 # TOP LEVEL
 # The top's floorplan, grid and placement add their own targets and append to ALL_TARGETS here.

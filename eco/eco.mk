@@ -194,16 +194,16 @@ signoff-eco: $(ECO_BUILT)
 	done; exit $$status
 
 signoff-eco-tile: $(ECO_BUILT)
-	signoff run signoff/$(TILE)_eco.toml --out $(ECO_SIGNOFF_DIR)/$(TILE).full
+	$(SIGNOFF) run signoff/$(TILE)_eco.toml --out $(ECO_SIGNOFF_DIR)/$(TILE).full
 
 signoff-eco-top: $(ECO_BUILT)
-	signoff run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_DIR)/$(TOP).full
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_DIR)/$(TOP).full
 
 release-eco-tile: $(ECO_BUILT)
-	signoff run signoff/$(TILE)_eco.toml --release --out $(ECO_SIGNOFF_DIR)/$(TILE).release
+	$(SIGNOFF) run signoff/$(TILE)_eco.toml --release --out $(ECO_SIGNOFF_DIR)/$(TILE).release
 
 release-eco-top: $(ECO_BUILT)
-	signoff run signoff/$(TOP)_eco.toml --release --out $(ECO_SIGNOFF_DIR)/$(TOP).release
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --release --out $(ECO_SIGNOFF_DIR)/$(TOP).release
 
 # CHECKS ON THE ECO TREE
 # The project's checks read the ECO tile, its views and chain report, the release 1.0 top, and the
@@ -216,6 +216,18 @@ ECO_CHECK_VARS := CHECKS_DIR=$(ECO_DIR)/checks CHECK_TILE_DIR=$(ECO_TILE_DIR) CH
 .PHONY: eco-checks
 eco-checks: $(ECO_BUILT)
 	$(MAKE) checks $(ECO_CHECK_VARS)
+
+# POWER BREAKDOWN OF RELEASE 1.1
+# Release 1.1's power by class, the baseline of the low-power build: the ECO tile's sign-off power
+# run alone (its own folder, since a run empties its folder), the idle power check on the ECO tree,
+# and the breakdown of both. The idle check runs without a full-load bound here.
+.PHONY: eco-power-run eco-power-breakdown
+eco-power-run: $(ECO_BUILT)
+	$(SIGNOFF) run signoff/$(TILE)_eco.toml --only power --out $(ECO_SIGNOFF_DIR)/$(TILE).power
+
+eco-power-breakdown:
+	$(MAKE) power-breakdown $(ECO_CHECK_VARS) BREAKDOWN_DIR=$(ECO_DIR)/breakdown \
+	  BREAKDOWN_TILE_RUN=$(ECO_SIGNOFF_DIR)/$(TILE).power BREAKDOWN_NAME="release 1.1"
 
 # HAND-OFF OF THE ECO
 # The release 1.0 hand-off rules, pointed at the ECO tile, its views and the merged top GDS.

@@ -39,10 +39,10 @@ cases: $(GRADE_CASES).written
 # RELEASE RUNS
 .PHONY: release-tile release-top
 release-tile:
-	signoff run $(TILE_SIGNOFF) --release --out $(SIGNOFF_DIR)/$(TILE).release
+	$(SIGNOFF) run $(TILE_SIGNOFF) --release --out $(SIGNOFF_DIR)/$(TILE).release
 
 release-top:
-	signoff run $(TOP_SIGNOFF) --release --out $(SIGNOFF_DIR)/$(TOP).release
+	$(SIGNOFF) run $(TOP_SIGNOFF) --release --out $(SIGNOFF_DIR)/$(TOP).release
 
 # CHECKS
 # The bench runs of the checks take the grade's cases.

@@ -18,10 +18,10 @@ LP_CASES := build/eco/cases
 # RELEASE RUNS
 .PHONY: release-tile release-top
 release-tile:
-	signoff run $(TILE_SIGNOFF) --release --out $(SIGNOFF_DIR)/$(TILE).release
+	$(SIGNOFF) run $(TILE_SIGNOFF) --release --out $(SIGNOFF_DIR)/$(TILE).release
 
 release-top:
-	signoff run $(TOP_SIGNOFF) --release --out $(SIGNOFF_DIR)/$(TOP).release
+	$(SIGNOFF) run $(TOP_SIGNOFF) --release --out $(SIGNOFF_DIR)/$(TOP).release
 
 # CHECKS
 # The bench runs of the checks take release 1.1's cases, and the idle power check bounds full
