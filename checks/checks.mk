@@ -163,6 +163,27 @@ check-idle-power:
 	  --session '$(LAYOUT)' --basis '$(strip $(CHECK_BASIS))' --work $(CHECKS_DIR)/idle_power \
 	  $(if $(CHECK_FULL_LOAD_LIMIT_MW),--full-load-limit-mw $(CHECK_FULL_LOAD_LIMIT_MW))
 
+# POWER BREAKDOWN
+# Power by class (checks/power_breakdown.py) of a tile's sign-off run, from the instance table that
+# its power check writes, and of the flat full-load window of the idle power check, from the
+# check's own table. Both runs must have been made first; a missing table fails the target.
+BREAKDOWN_DIR ?= $(BUILD)/breakdown
+BREAKDOWN_TILE_RUN ?= $(SIGNOFF_DIR)/$(TILE).full
+BREAKDOWN_NAME ?= $(or $(GRADE),35 MS/s)
+BREAKDOWN_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib*))
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(BREAKDOWN_DIR)
+	python3 checks/power_breakdown.py --table $(BREAKDOWN_TILE_RUN)/power/instances.tsv \
+	  --tile-netlist $(call check_netlist,$(TILE),6_final) --liberty $(BREAKDOWN_LIBS) \
+	  --title "$(BREAKDOWN_NAME): tile, sign-off's power run ($(BREAKDOWN_TILE_RUN))" \
+	  --json $(BREAKDOWN_DIR)/tile_signoff.json --text $(BREAKDOWN_DIR)/tile_signoff.txt
+	python3 checks/power_breakdown.py --table $(CHECKS_DIR)/idle_power/load_instances.tsv \
+	  --tile-netlist $(call check_netlist,$(TILE),6_final) --top-netlist $(call check_netlist,$(TOP),6_final) \
+	  --liberty $(BREAKDOWN_LIBS) --title "$(BREAKDOWN_NAME): flat full load of the idle power check" \
+	  --json $(BREAKDOWN_DIR)/flat_load.json --text $(BREAKDOWN_DIR)/flat_load.txt
+
 # BAD INPUTS
 # Every check runs once on a broken copy of its input under $(BUILD)/bad_inputs and must fail on
 # it. This takes as long as the checks themselves, so neither make checks nor CI runs it.

@@ -211,12 +211,15 @@ def breakdown(rows, levels, copies):
         if match and "tile" in levels:
             scope, name = "tile", match.group(2)
         classes, cells, drivers = levels[scope]
-        if name not in classes:
+        if FILL.match(cell):
+            # Fill, decap and tap cells are physical only and some netlists leave them out; their
+            # power, if any, keeps a line of its own so that the lines add up to the table's total.
+            kind, detail = "physical cells", "fill, decap, tap"
+        elif name not in classes:
             unmatched.append(instance)
             continue
-        kind, detail = classes[name]
-        if kind == "fill":
-            continue
+        else:
+            kind, detail = classes[name]
         key = (scope, kind, detail)
         entry = lines.setdefault(key, [0, 0.0, 0.0, 0.0, 0.0])
         entry[0] += 1
@@ -242,7 +245,7 @@ def breakdown(rows, levels, copies):
 
 
 ORDER = ["clock tree buffers, free", "clock tree buffers, gated", "clock gates", "registers, free clock",
-         "registers, gated clock", "hold buffers", "port buffers", "combinational"]
+         "registers, gated clock", "hold buffers", "port buffers", "combinational", "physical cells"]
 
 
 def write_text(result, leakage_lines, title, stream):
