@@ -72,3 +72,15 @@ top-g40-signoff-02,rxbf_top,signoff,7.4,0,16.6,0,0,16137,2014.6,4bdcd12,"clean r
 tile-g40-release-01,rxbf_tile,signoff,28.1,0,8.7,0,0,18425,3668.4,4bdcd12,clean rebuild: release run PASS
 top-g40-release-01,rxbf_top,signoff,7.4,0,16.6,0,0,16137,2014.6,4bdcd12,clean rebuild: release run PASS; record 21 of 21; faults 7 of 7; hand-off checks 16 of 16 beside
 release-1.2,both,signoff,7.4,0,8.7,0,0,,,4bdcd12,clean rebuild: 40 MS/s grade PASS at both levels (whole and release); eleven checks pass on its tree; releases 1.0 and 1.1 byte-identical to 3b8ecbf's build
+tile-eco-power-01,rxbf_tile,signoff,,,,,,,,763f937,"release 1.1 tile, sign-off power alone (make eco-power-run, run before that target was committed): 3.103 mW, the baseline of the breakdown"
+tile-lp-route-01,rxbf_tile,final,,,,0,0,,,uncommitted,release 1.1 RTL synthesized again with release 1.1's tree settings: 2.906 mW in sign-off's power
+tile-lp-route-02,rxbf_tile,final,,,,0,0,,,uncommitted,"designed tree: BUFx4 to BUFx8, 64-sink clusters within 40 um, 55 ps leaves, 40 ps skew: 2.622 mW"
+tile-lp-route-03,rxbf_tile,final,,,,0,0,,,uncommitted,tracker registers behind three clock gates each: 2.364 mW
+tile-lp-route-04,rxbf_tile,final,,,,0,0,,,uncommitted,clock gates placed at the centres of their registers: 2.356 mW
+tile-lp-route-05,rxbf_tile,final,,,,0,0,,,uncommitted,"leakage recovered above 40 ps of setup: 2.326 mW; rejected beside it: BUFx12f root 2.411 mW, ICGx4 driving registers directly (131 to 246 ps slew)"
+tile-lp-route-06,rxbf_tile,final,38.1,0,10.1,0,0,18060,3576.4,2dd554f,"committed build: 1,187 of 2,061 LVT cells to RVT; hold buffers 3 clk inputs, 1,499 shift, 15 functional"
+tile-lp-signoff-01,rxbf_tile,signoff,44.0,0,9.6,0,0,18060,3576.4,2dd554f,"whole sign-off in the project's folder PASS with --record (rows not kept; the clean rebuild recorded them); 2.326 mW; faults 2 of 2 after the make fix of 0d76c1f"
+top-lp-route-01,rxbf_top,place,,,,,,,,uncommitted,top tree may take BUFx4 to BUFx8: top clock power 3.96 to 2.70 mW in a quick estimate; not routed to the end
+top-lp-route-02,rxbf_top,final,,,,0,0,,,uncommitted,"flat full load 54.96 mW; flat +35.3 / +11.6 ps; clock_skew failed: tile clock pins 9.5 ps apart at FF"
+top-lp-route-03,rxbf_top,final,47.2,0,9.6,0,0,,,2dd554f,"latest spines to LVT until 6 ps: tile clock pins 5.1 ps at FF; flat +38.1 / +9.6 ps; full load 54.21 mW; checks 11 of 11"
+top-lp-signoff-01,rxbf_top,signoff,40.8,0,9.4,0,0,,1934.6,2dd554f,"partial sign-off in the project's folder, all groups but drc, mutants, gatesim, coverage, rtl, faults: 24 passed; 44.29 mW; IR 0.95% / 1.21%"
