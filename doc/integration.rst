@@ -106,6 +106,71 @@ order and sides, the layers, the power grid and bumps, the ports, registers, pac
 latencies in cycles, and the function of release 1.1. The chip's clock tree must still deliver
 ``clk`` to the single pin at the middle of the south edge.
 
+
+Release 1.3, the low-power build
+================================
+
+Release 1.3 is the 35 MS/s block implemented again from synthesis for power, at 1.12 GHz, with
+release 1.1's function, ports and cycle-level behaviour. A chip takes it in place of release 1.1.
+Its views are written by ``make lp-handoff`` into ``build/lp/handoff`` with the same names as
+release 1.1's, and ``make lp-handoff-checks`` checks them as below.
+
+What differs from release 1.1:
+
+- Power. Sign-off gives 44.29 mW for the top with its sixteen tiles over the workload's load
+  window at SS, each tile at 2.326 mW, against release 1.1's 57.95 and 3.10 mW. The flat sustained
+  full load of the project's idle power check is 54.21 mW (release 1.1: 71.3 mW) with idle at
+  2.46 mW (4.5%). The static IR drop is 0.16% in the tile and 0.95% (VDD) and 1.21% (VSS) at the top. The
+  power by class is in Dakar-RXBF specification, Low-power build, Power by class.
+- Timing views. Every view is new. The top's insertion delay, read from the views as in Clocks
+  below:
+
+  =========  ============  ============  ============
+  Clock      SS (ps)       TT (ps)       FF (ps)
+  =========  ============  ============  ============
+  clk        525 to 627    379 to 449    295 to 349
+  ring_clk   493 to 573    355 to 411    277 to 318
+  =========  ============  ============  ============
+
+  Release 1.1's are 528 to 618, 385 to 448 and 303 to 351 ps for ``clk`` and 479 to 519, 347 to
+  376 and 271 to 298 ps for ``ring_clk``: the spread grew, most on ``ring_clk``, whose trees in
+  the tile and the top now take the small buffers too.
+- Scan. The flops on each chain are release 1.1's, but both levels were synthesized and stitched
+  again, so the chains have new orders and lengths, and chip-level patterns must be generated
+  again. A tile holds 1,783, 1,783 and 1,784 flops on its ``clk`` chains and 991 on its
+  ``ring_clk`` chain, and the top adds 1,707 of its own:
+
+  =========  ============  ==========  =========  ======  ===========
+  Chain      Clock         Tile flops  Top flops  Length  Release 1.1
+  =========  ============  ==========  =========  ======  ===========
+  0          ``clk``       7,133       42         7,175   7,178
+  1          ``clk``       7,133       41         7,174   7,175
+  2          ``clk``       7,134       31         7,165   7,161
+  3          ``clk``       7,133       162        7,295   7,300
+  4          ``clk``       7,133       123        7,256   7,257
+  5          ``clk``       7,134       122        7,256   7,248
+  6          ``clk``       7,133       200        7,333   7,339
+  7          ``clk``       7,133       200        7,333   7,335
+  8          ``clk``       7,134       253        7,387   7,384
+  9          ``clk``       7,133       97         7,230   7,231
+  10         ``clk``       7,133       109        7,242   7,240
+  11         ``clk``       7,134       108        7,242   7,240
+  12 to 14   ``ring_clk``  3,964       1          3,965   3,965
+  15         ``ring_clk``  3,964       216        4,180   4,180
+  =========  ============  ==========  =========  ======  ===========
+
+- Clock gates. Each tile has 245 clock gates, 16 more than release 1.1: each corner tracker clocks
+  its recursion registers behind three gates instead of one. No flop was added or removed.
+- Threshold voltages. The tile has 874 LVT cells of 18,060 and the top 1,735 of 16,416, no SLVT,
+  and leakage is recovered after routing.
+
+What does not change: the clock frequency, the outline (80.46 um tiles, a 361.26 x 386.64 um
+top), the pins, their order and sides, the layers, the power grid and bumps, the top's SDCs, the
+port budgets, the ports, registers, packets and latencies in cycles, and the function of release
+1.1, which the locked benches show on release 1.1's cases at both levels. The tile's own SDC of
+this build takes a 10% minimum input delay on its ``clk`` inputs, as the 40 MS/s grade does; that
+is a budget inside the block, and flat timing checks it.
+
 Hookup
 ======
 

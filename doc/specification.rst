@@ -1608,3 +1608,149 @@ The reasons:
   ECO round, repairs to its own margin plus 2 ps, so its hold margin is set at 8 ps or more at
   each level, not at the 5 ps of release 1.1, and sign-off then keeps these figures.
 - Leakage recovery and downsizing run last and stop at these floors.
+
+Power by class
+--------------
+
+The power of release 1.1 and of the low-power build, by what each cell does, at SS on the
+workload's activity. The tile's figures are sign-off's power runs on the tile workload over the
+whole run (``make eco-power-run`` for release 1.1, the build's whole sign-off for release 1.3),
+and the flat figures are the full-load window of the idle power check, in which every tile runs
+lines back to back, given per tile copy and for the top's own cells. ``checks/power_breakdown.py``
+reads the instance tables of both and sorts each cell by its netlist: the clock tree's buffers
+behind a clock gate or not, the clock gates, the registers by their clock (their internal power
+is mostly their clock pin's), hold buffers by the class of their endpoint, and the other cells by
+the unit of the first register that they feed. Leakage is inside each line and given apart by
+threshold voltage. Glitch power is not counted, since the activity comes from simulation without
+cell delays, and no change below is credited with it. All figures are in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Line
+     - Tile, 1.1
+     - Tile, 1.3
+     - Tile under load, 1.1
+     - Tile under load, 1.3
+     - Top's own, 1.1
+     - Top's own, 1.3
+   * - clock tree buffers, free (clk)
+     - 0.773
+     - 0.408
+     - 0.781
+     - 0.413
+     - 0.446
+     - 0.327
+   * - clock tree buffers, gated (clk)
+     - 0.263
+     - 0.105
+     - 0.397
+     - 0.156
+     - 3.868
+     - 2.658
+   * - clock gates (clk)
+     - 0.045
+     - 0.057
+     - 0.049
+     - 0.062
+     - 0.057
+     - 0.043
+   * - registers, free clock (clk)
+     - 0.541
+     - 0.531
+     - 0.603
+     - 0.590
+     - 0.285
+     - 0.285
+   * - registers, gated clock (clk)
+     - 0.661
+     - 0.449
+     - 0.951
+     - 0.622
+     - 1.527
+     - 1.521
+   * - hold buffers, clk inputs
+     - 0.006
+     - 0.000
+     - 0.013
+     - 0.000
+     - 0.216
+     - 0.198
+   * - hold buffers, shift and functional paths
+     - 0.005
+     - 0.011
+     - 0.007
+     - 0.016
+     - 0.193
+     - 0.223
+   * - combinational and port buffers
+     - 0.775
+     - 0.742
+     - 1.096
+     - 1.058
+     - 1.757
+     - 1.869
+   * - ring_clk network and registers
+     - 0.034
+     - 0.023
+     - 0.037
+     - 0.026
+     - 0.029
+     - 0.028
+   * - **total**
+     - **3.103**
+     - **2.326**
+     - **3.935**
+     - **2.941**
+     - **8.378**
+     - **7.150**
+   * - leakage within the total
+     - 0.060
+     - 0.051
+     - 0.062
+     - 0.051
+     - 0.044
+     - 0.046
+
+The runs: tile-eco-power-01 and tile-lp-signoff-01 for the tile columns, and the idle power check
+on release 1.1's tree and on the build's tree for the flat columns. The flat full load is sixteen
+times the tile under load plus the top's own cells: 71.34 mW for release 1.1 and 54.21 mW
+for release 1.3, against the bound of 64.2 mW. The records are ``runs/rxbf_tile/lp-route.rst``
+and ``runs/rxbf_top/lp-route.rst``.
+
+Where the power went
+--------------------
+
+Each change names the line it reduces, in the order the breakdown ranked them.
+
+- Tile clock tree (free and gated tree buffers, 1.04 mW in release 1.1). The builder is given
+  small buffers (BUFx4 to BUFx8), clusters of up to 64 registers within 40 um, leaves aimed at
+  55 ps of slew at SS and a 40 ps skew target, and each clock gate is placed at the centre of its
+  registers before the tree is built. The free tree fell from 139 to 49 buffers and both lines
+  from 1.04 to 0.51 mW. The tile's insertion delay for ``clk`` is 238 to 305 ps at SS and 124 to
+  160 ps at FF in the views (release 1.1: 246 to 286 and 134 to 155 ps): the tree spends its skew
+  target on fewer, smaller buffers, not on a shorter trunk.
+- Tracker registers (part of the gated registers, 0.66 mW). Each step changes M and one of A0 and
+  A1, and T only with A1 (Corner trackers), so the low-power build gives M, A0 and A1 with T a
+  clock gate each, opened on the steps that change them (``rtl/lp/rxbf_tracker.sv``). The values
+  are the same in every cycle, no flop is added or removed, and each tile has 16 more clock gates
+  (245). The gated registers fell from 0.66 to 0.45 mW. The locked benches of both levels pass on
+  release 1.1's cases with it.
+- Hold buffers (0.011 mW in the tile). The breakdown counts 137 on clk inputs, 1,055 on shift
+  paths and 13 on functional paths in release 1.1. The build's own tile SDC takes a minimum input
+  delay of 10% of the period on the clk inputs, as the 40 MS/s grade does
+  (``constraints/rxbf_tile_lp.inputs.sdc``), with the 1.12 GHz files unchanged in content
+  (``make check-sdc-release``), and flat hold at FF checks the boundary. The inputs then need 3;
+  the shift paths took 1,499 with the wider cluster skew. The line was small either way.
+- Top clock (the top's gated tree, 3.868 mW in release 1.1). The top's tree builder may take
+  the small buffers too, which give the balancing delay toward the tiles' flops for less power
+  than large ones, and the latest spines get LVT cells until the sixteen tile clock pins lie
+  within 6 ps at FF (the clock-pin spread check allows 8). The gated tree fell to 2.66 mW.
+- Leakage, last (0.06 mW in the tile, about 2%). After routing, an LVT cell goes back to RVT
+  where every path through it keeps 40 ps of setup, 10 ps above the Margins floor: 1,187 of 2,061
+  cells, 0.010 mW.
+
+None of these stops a clock outside a line that the chip would not already stop, so the tile's
+whole-run saving and its saving under load agree in kind: 0.78 mW in the whole run, 0.99 mW
+under load.
