@@ -22,6 +22,10 @@ The plan of the 40 MS/s grade (release 1.2) was reviewed in the same way against
 requirements, the specification, release 1.1's RTL, model, bench, constraints, flow and
 sign-off configurations. Findings 20 to 24 changed that plan.
 
+The plan of release 1.3, which implements the 35 MS/s block again from synthesis for power, was
+reviewed in the same way against the requirements, the released specification, flow, sign-off
+configurations, checks, cases and run records. Findings 25 to 28 changed that plan.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 26 7 23 22 18
@@ -343,6 +347,57 @@ sign-off configurations. Findings 20 to 24 changed that plan.
        within 0.96 of the period: 750 ps at 781.25 ps.
      - The grade's top bench with the dropped-line run, and the top's mutants at the grade's
        clock, in which both mutants are caught only by that run.
+     - passes
+   * - 25
+     - The goals could be met with savings that only the tile bench sees. Sign-off's tile figure
+       (3.10 mW) is the average of a run in which the tile clock runs freely and a line runs in
+       10,240 of 14,976 cycles, while in the chip the top stops the tile clock outside a line. A
+       gate that stops the free flops outside a line would be credited over a third of the run,
+       sixteen times at the top, and save almost nothing in the chip, where a tile under load
+       draws about 3.9 mW.
+     - high
+     - The flat sustained full load of the idle power check is a failing bound of the release at
+       64.2 mW (90% of release 1.1's 71.3 mW), with idle still at most 15% of it
+       (``CHECK_FULL_LOAD_LIMIT_MW`` in ``grades/lp.mk``). The breakdown gives each tile copy's
+       power under that load beside the tile's whole-run figure, and no change stops a clock
+       outside a line.
+     - The idle power check on the build's tree (``make lp-checks-final``); the bad-input trial
+       ``full-load-bound``, in which release 1.0's layout (71.25 mW) fails the bound.
+     - passes: 54.21 mW
+   * - 26
+     - The plan's margin floors gave away the specification's Margins: setup could fall to +25 ps
+       at each level, which reads about +10 ps flat, flat hold to anything positive, and the ECO
+       round repaired hold only to its 5 ps margin plus 2 ps.
+     - high
+     - The specification's Margins of the low-power build, written before any change: setup at
+       SS at least +30 ps at each level and +20 ps flat, hold at FF at least +8 ps at each level
+       and flat. Release 1.1's table is not lowered. Hold is repaired before routing with the
+       flow's 10 ps margin, and the ECO round repairs to 35 and 8 ps at the tile and 30 and 8 ps
+       at the top. The flat timing check holds the build to 20 and 8 ps.
+     - The build's sign-off slack (tile +44.0 / +9.6 ps, top +40.8 / +9.4 ps) and the
+       flat timing check (+38.1 / +9.6 ps).
+     - passes
+   * - 27
+     - Leakage was counted as a large part of the saving. The 40 MS/s grade's recovery after
+       routing saved 0.03 mW of a tile, and a tile leaks under 0.19 mW against the 0.31 mW it
+       had to lose.
+     - medium
+     - Leakage is struck from the large parts. Recovery runs last, after routing, and stops 10
+       ps above the Margins floor; it is counted at its measured size.
+     - The breakdown's leakage line before and after: 0.060 and 0.051 mW in the tile's sign-off
+       run, 1,187 of 2,061 LVT cells back to RVT (``runs/rxbf_tile/lp-route.rst``).
+     - passes
+   * - 28
+     - The hold-buffer premise used the wrong corner and missed the boundary: hold is judged at
+       FF, where the tree's delay and its derate are about 57% of SS, and the clk inputs took
+       three hold buffers each for a zero minimum input delay, which a shorter tree alone leaves.
+     - medium
+     - The breakdown counts hold buffers by endpoint class. Release 1.1's tile had 137 on clk
+       inputs, 1,055 on shift paths and 13 on functional paths. The build takes its own input hold
+       budget in its own SDC, a 10% minimum input delay on the clk inputs, with the 1.12 GHz files
+       unchanged in content, and flat hold at FF checks the boundary.
+     - Hold buffer counts by class in ``runs/rxbf_tile/lp-route.rst`` (3, 1,499 and 15 in the
+       build); ``make check-sdc-release``; flat hold at FF +9.6 ps.
      - passes
 
 Findings 7 and 8 are high but have no planted fault, because no bench run judges them: finding 7
