@@ -81,9 +81,12 @@ step grade-tile-cases make g40-cases GRADE_CASE_NAMES="tile_workload tile_limits
 step grade-tile-bench signoff_step signoff/rxbf_tile_g40.toml --only lock,design,bench \
   --out build/ci/rxbf_tile_g40.bench
 
-# LOW-POWER BUILD: THE TILE'S BENCH ON ITS RTL WITH RELEASE 1.1'S CASES (WRITTEN ABOVE)
+# LOW-POWER BUILD: THE TILE'S BENCH ON ITS RTL WITH RELEASE 1.1'S CASES (WRITTEN ABOVE), AND ITS
+# TRACKER AGAINST RELEASE 1.1'S, WHICH MUST ALSO FAIL ON THE TOP'S SURVIVING TRACKER MUTANT
 step lp-tile-bench signoff_step signoff/rxbf_tile_lp.toml --only lock,design,bench \
   --out build/ci/rxbf_tile_lp.bench
+step lp-tracker-equivalence make lp-tracker-equivalence
+step lp-tracker-mutant make lp-tracker-equivalence-mutant
 
 # TILE FLOW THROUGH GLOBAL PLACEMENT
 step tile-global-place make global-place

@@ -31,3 +31,18 @@ CHECK_CLOCK_ACTIVITY_TEST = +test=core_reset +cases=$(LP_CASES)
 CHECK_FULL_LOAD_LIMIT_MW = 64.2
 # Flat timing is held to the build's Margins table: 20 ps of setup and 8 ps of hold.
 CHECK_FLAT_MARGINS = --min-setup 20 --min-hold 8
+
+# TRACKER EQUIVALENCE
+# The build's tracker against release 1.1's, cycle by cycle on random seeds, loads and steps
+# (tests/lp). tracker-equivalence-mutant runs it on survivor 6 of the top's mutant draw and must
+# fail.
+TRACKER_TEST = python3 tests/lp/tracker_equivalence.py --simulator '$(SIMULATE)' \
+  --package build/eco/src/rtl/rxbf_pkg.sv --clock-gate build/eco/src/rtl/rxbf_clock_gate.sv \
+  --cell-model $(CHECK_CLOCK_GATE_MODEL) --reference build/eco/src/rtl/rxbf_tracker.sv \
+  --design rtl/lp/rxbf_tracker.sv
+.PHONY: tracker-equivalence tracker-equivalence-mutant
+tracker-equivalence:
+	$(TRACKER_TEST) --work $(BUILD)/tests/tracker
+
+tracker-equivalence-mutant:
+	! $(TRACKER_TEST) --work $(BUILD)/tests/tracker_mutant --mutant seed_m_bit12
