@@ -418,4 +418,6 @@ failed on each of them (``runs/release-1.0.rst``). The release 1.1 rebuild ran t
 both levels with the same faults and the removed mute of finding 16, and the bench failed on each
 of them (``runs/release-1.1.rst``). The release 1.2 rebuild ran the 40 MS/s grade's whole sign-off
 at both levels with the same nine faults on the grade's cases at 1.28 GHz, and the bench failed on
-each of them too (``runs/release-1.2.rst``).
+each of them too (``runs/release-1.2.rst``). The release 1.3 rebuild ran the low-power build's whole
+sign-off and release run of both levels with release 1.1's nine faults on release 1.1's cases, and
+the bench failed on each of them (``runs/release-1.3.rst``).

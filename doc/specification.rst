@@ -1736,7 +1736,8 @@ Each change names the line it reduces, in the order the breakdown ranked them.
   clock gate each, opened on the steps that change them (``rtl/lp/rxbf_tracker.sv``). The values
   are the same in every cycle, no flop is added or removed, and each tile has 16 more clock gates
   (245). The gated registers fell from 0.66 to 0.45 mW. The locked benches of both levels pass on
-  release 1.1's cases with it.
+  release 1.1's cases with it, and ``make lp-tracker-equivalence`` runs it beside release 1.1's
+  tracker on random seeds, loads and steps and finds the four registers equal in every cycle.
 - Hold buffers (0.011 mW in the tile). The breakdown counts 137 on clk inputs, 1,055 on shift
   paths and 13 on functional paths in release 1.1. The build's own tile SDC takes a minimum input
   delay of 10% of the period on the clk inputs, as the 40 MS/s grade does

@@ -77,8 +77,9 @@ shorter trunk.
 After: the release 1.3 tile
 ---------------------------
 
-Sign-off's whole run (tile-lp-signoff-01) gives 2.326 mW, broken down the same way
-(``make lp-power-breakdown``):
+Sign-off's whole run (tile-lp-signoff-01, and tile-lp-signoff-02 of the clean rebuild with the
+same figures) gives 2.326 mW, broken down the same way (``make lp-power-breakdown``; the full
+tables are in ``runs/lp-breakdown.rst``):
 
 =====================================  ==============  ==============  ========
 Line                                   Release 1.1     Release 1.3     Change

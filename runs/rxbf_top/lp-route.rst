@@ -85,7 +85,9 @@ coverage, RTL and faults (top-lp-signoff-01, partial)::
 
 The IR drop was 0.95% on VDD and 1.21% on VSS (at most 2%).
 
-The whole runs and release runs are those of the clean rebuild (``runs/release-1.3.rst``).
+The whole runs and release runs are those of the clean rebuild (``runs/release-1.3.rst``): the
+top's whole run there (top-lp-signoff-02) passed with the same figures, and the full breakdown
+tables are in ``runs/lp-breakdown.rst``.
 
 ==============================  ===============  ==================
 Figure                          release 1.1      top-lp-route-03
