@@ -84,3 +84,8 @@ top-lp-route-01,rxbf_top,place,,,,,,,,uncommitted,top tree may take BUFx4 to BUF
 top-lp-route-02,rxbf_top,final,,,,0,0,,,uncommitted,"flat full load 54.96 mW; flat +35.3 / +11.6 ps; clock_skew failed: tile clock pins 9.5 ps apart at FF"
 top-lp-route-03,rxbf_top,final,47.2,0,9.6,0,0,,,2dd554f,"latest spines to LVT until 6 ps: tile clock pins 5.1 ps at FF; flat +38.1 / +9.6 ps; full load 54.21 mW; checks 11 of 11"
 top-lp-signoff-01,rxbf_top,signoff,40.8,0,9.4,0,0,,1934.6,2dd554f,"partial sign-off in the project's folder, all groups but drc, mutants, gatesim, coverage, rtl, faults: 24 passed; 44.29 mW; IR 0.95% / 1.21%"
+tile-lp-signoff-02,rxbf_tile,signoff,44.0,0,9.6,0,0,18060,3576.4,763f937,"clean rebuild: whole sign-off PASS, recorded; 2.326 mW (goal 2.79); IR 0.13% / 0.16%; mutants 29/30 and 20/20; faults 2 of 2"
+top-lp-signoff-02,rxbf_top,signoff,40.8,0,9.4,0,0,16416,1934.6,763f937,"clean rebuild: whole sign-off PASS, recorded; 44.29 mW (goal 52.1); IR 0.95% / 1.21%; mutants 29/30 and 19/20 (new survivor 6, tracker seed bit); faults 7 of 7; checks 11 of 11 beside, full load 54.21 mW"
+tile-lp-release-01,rxbf_tile,signoff,44.0,0,9.6,0,0,18060,3576.4,763f937,clean rebuild: release run PASS; record 16 of 16; faults 2 of 2
+top-lp-release-01,rxbf_top,signoff,40.8,0,9.4,0,0,16416,1934.6,763f937,clean rebuild: release run PASS; record 21 of 21; faults 7 of 7; hand-off checks 16 of 16 beside
+release-1.3,both,signoff,40.8,0,9.4,0,0,,,763f937,"clean rebuild: low-power build PASS at both levels (whole and release); eleven checks pass with full load 54.21 mW (at most 64.2); releases 1.0, 1.1 and 1.2 byte-identical to 3b8ecbf's and 4bdcd12's builds"

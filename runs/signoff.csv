@@ -41,6 +41,20 @@ rxbf_tile_g40,setup_slack_ns,0.028085
 rxbf_tile_g40,synth_cells,15784
 rxbf_tile_g40,timed_endpoints,25882
 rxbf_tile_g40,wire_length_um,94203.2
+rxbf_tile_lp,bench_cycles,15232
+rxbf_tile_lp,cell_area_um2,3576.42
+rxbf_tile_lp,core_area_um2,6130.89
+rxbf_tile_lp,die_area_um2,6473.81
+rxbf_tile_lp,excepted_endpoints,4328
+rxbf_tile_lp,exceptions,8
+rxbf_tile_lp,hold_slack_ns,0.009618
+rxbf_tile_lp,max_delays_ns,5.8928
+rxbf_tile_lp,period_ns,0.8928
+rxbf_tile_lp,power_mw,2.32587
+rxbf_tile_lp,setup_slack_ns,0.044021
+rxbf_tile_lp,synth_cells,14966
+rxbf_tile_lp,timed_endpoints,25914
+rxbf_tile_lp,wire_length_um,90665.2
 rxbf_top,bench_beam_sums_per_kcycle,1000
 rxbf_top,bench_cycles,115264
 rxbf_top,bench_idle_end_ns,66275
@@ -98,3 +112,22 @@ rxbf_top_g40,setup_slack_ns,0.007367
 rxbf_top_g40,synth_cells,5302
 rxbf_top_g40,timed_endpoints,8912
 rxbf_top_g40,wire_length_um,250222
+rxbf_top_lp,bench_beam_sums_per_kcycle,1000
+rxbf_top_lp,bench_cycles,115264
+rxbf_top_lp,bench_idle_end_ns,66275
+rxbf_top_lp,bench_idle_start_ns,62589
+rxbf_top_lp,bench_load_end_ns,59502
+rxbf_top_lp,bench_load_start_ns,30927
+rxbf_top_lp,cell_area_um2,1934.65
+rxbf_top_lp,core_area_um2,138871
+rxbf_top_lp,die_area_um2,139678
+rxbf_top_lp,excepted_endpoints,328
+rxbf_top_lp,exceptions,10
+rxbf_top_lp,hold_slack_ns,0.009397
+rxbf_top_lp,max_delays_ns,0.8928
+rxbf_top_lp,period_ns,0.8928
+rxbf_top_lp,power_mw,44.2941
+rxbf_top_lp,setup_slack_ns,0.040836
+rxbf_top_lp,synth_cells,5303
+rxbf_top_lp,timed_endpoints,8912
+rxbf_top_lp,wire_length_um,257328
