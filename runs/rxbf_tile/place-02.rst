@@ -6,18 +6,18 @@ The RTL now sums the filter taps one stage after the multiplies, and the tile sy
 The die stays at 75.06 um square: the core side is the smallest whole number of row pairs that
 holds the swapped cell area grown by 15% at 60% utilization.
 
-========================  ==============  ==============
-Figure                    tile-place-01   tile-place-02
-========================  ==============  ==============
-synthesized cells         13,529          13,395
-placed cells (with taps)  14,578          14,996
-cell area                 2,866 um2       2,864 um2
-utilization               53.9%           53.9%
-LVT cells                                 1,909 (12.7%)
-WNS / TNS (setup)         +33.7 / 0 ps    +49.0 / 0 ps
-hold (ideal clocks)       +18.1 ps        +19.6 ps
-global placement overflow 0.0998          0.0986
-========================  ==============  ==============
+=========================  ==============  ==============
+Figure                     tile-place-01   tile-place-02
+=========================  ==============  ==============
+synthesized cells          13,529          13,395
+placed cells (with taps)   14,578          14,996
+cell area                  2,866 um2       2,864 um2
+utilization                53.9%           53.9%
+LVT cells                                  1,909 (12.7%)
+WNS / TNS (setup)          +33.7 / 0 ps    +49.0 / 0 ps
+hold (ideal clocks)        +18.1 ps        +19.6 ps
+global placement overflow  0.0998          0.0986
+=========================  ==============  ==============
 
 The worst path is still a tracker decrement, now with 49 ps to spare. Of its 652 ps of data
 path, 17 ps are wire (the router's per-register report), so it is the 19-gate carry chain and
