@@ -1755,3 +1755,10 @@ Each change names the line it reduces, in the order the breakdown ranked them.
 None of these stops a clock outside a line that the chip would not already stop, so the tile's
 whole-run saving and its saving under load agree in kind: 0.78 mW in the whole run, 0.99 mW
 under load.
+
+Against the Margins of the low-power build, the clean rebuild of release 1.3 keeps +44.0 ps of
+setup at SS and +9.6 ps of hold at FF in the tile (tile-lp-signoff-02), +40.8 and +9.4 ps at the
+top (top-lp-signoff-02), and +38.1 and +9.6 ps flat (the flat timing check beside the top's run).
+Sign-off gives 2.326 mW a tile and 44.29 mW at the top on release 1.1's workload, against the
+goals of 2.79 and 52.1 mW, and the idle power check 54.21 mW of flat full load against its bound
+of 64.2 mW, with idle at 4.5% (``runs/release-1.3.rst``).
