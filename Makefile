@@ -93,7 +93,8 @@ TILE_ENV := LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) SETTINGS="$(TILE_SETTINGS)" \
   NETLIST=$(SYNTH_TILE_DIR)/$(TILE).v SDC=$(TILE_SDC).func.sdc HOOKS=$(LAYOUT_HOOKS)
 LAYOUT_COMMON := flow/load.tcl $(TILE_SETTINGS) $(TILE_SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
-$(TILE_DIR)/1_floorplan.stamp: $(SYNTH_TILE_DIR)/$(TILE).v flow/floorplan.tcl scripts/scan_swap.tcl $(LAYOUT_COMMON) FORCE
+$(TILE_DIR)/1_floorplan.stamp: $(SYNTH_TILE_DIR)/$(TILE).v flow/floorplan.tcl scripts/scan_swap.tcl \
+  scripts/spare_cells.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(LAYOUT) $(TILE_ENV))
 
 $(TILE_DIR)/1_floorplan.odb: $(TILE_DIR)/1_floorplan.stamp
@@ -111,7 +112,8 @@ $(TILE_DIR)/3_global_place.stamp: $(TILE_DIR)/2_power_grid.stamp flow/global_pla
 $(TILE_DIR)/3_global_place.odb: $(TILE_DIR)/3_global_place.stamp | $(TILE_DIR)/2_power_grid.odb
 	$(TILE_ENV) $(PLACE) flow/global_place.tcl > $(TILE_DIR)/3_global_place.log 2>&1
 
-$(TILE_DIR)/4_place.stamp: $(TILE_DIR)/3_global_place.stamp flow/place.tcl scripts/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
+$(TILE_DIR)/4_place.stamp: $(TILE_DIR)/3_global_place.stamp flow/place.tcl scripts/scan_stitch.tcl \
+  scripts/spare_cells.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(PLACE) $(TILE_ENV))
 
 $(TILE_DIR)/4_place.odb: $(TILE_DIR)/4_place.stamp | $(TILE_DIR)/3_global_place.odb
@@ -388,6 +390,17 @@ g40-%:
 lp-%:
 	$(MAKE) eco-src eco-cases
 	$(MAKE) GRADE=lp $*
+
+# SPARE CELLS AND METAL FIXES
+# make spare-TARGET makes TARGET of release 1.4, the low-power build with spare cells, in
+# build/spare. make metal-TARGET makes TARGET of release 1.5, its fix in metal alone.
+spare-%:
+	$(MAKE) eco-src eco-cases
+	$(MAKE) GRADE=spare $*
+
+metal-%:
+	$(MAKE) eco-src eco-cases
+	$(MAKE) GRADE=metal $*
 
 # CONTINUOUS INTEGRATION
 .PHONY: check

@@ -110,6 +110,28 @@ spread_pins [edge_ports $block $setting(SOUTH_PINS)] $vertical south $side $marg
 # SCAN SWAP
 lassign [swap_scan_flops $block $setting(SCAN_EXCLUDE)] swapped kept
 
+# SPARE GROUPS
+# A grade can fix groups of spare cells on a grid over the core, for later fixes in metal alone.
+# They come after the scan swap, so that their flops stay plain registers and join no chain.
+set spare_groups {}
+if {[info exists setting(SPARE_GRID)]} {
+  source scripts/spare_cells.tcl
+  set rows [spare_free_rows $block 0]
+  lassign $setting(SPARE_GRID) columns grid_rows
+  set core_box [$block getCoreArea]
+  set pitch_x [expr {[$core_box dx] / double($columns)}]
+  set pitch_y [expr {[$core_box dy] / double($grid_rows)}]
+  for {set row 0} {$row < $grid_rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {round([$core_box xMin] + ($column + 0.5) * $pitch_x)}]
+      set y [expr {round([$core_box yMin] + ($row + 0.5) * $pitch_y)}]
+      set name $setting(SPARE_PREFIX)${column}_$row
+      place_spare_group $block rows $name $x $y $setting(SPARE_CELLS) $setting(SPARE_TIE)
+      lappend spare_groups $name
+    }
+  }
+}
+
 # REPORT
 set report [open $build_dir/reports/1_floorplan.rpt w]
 set placed_area 0.0
@@ -130,6 +152,10 @@ puts $report [format "utilization now         %10.1f %%" [expr {100.0 * $placed_
 puts $report [format "utilization with margin %10.1f %%" [expr {100.0 * ($placed_area + $swap_area * $setting(GROWTH_MARGIN) / 100.0) / $core_real}]]
 puts $report [format "scan flops              %10d" $swapped]
 puts $report "flops kept out of scan  [llength $kept] $kept"
+if {[llength $spare_groups]} {
+  puts $report [format "spare groups            %10d of %d cells on a %s grid" [llength $spare_groups] \
+    [expr {[llength $setting(SPARE_CELLS)] + 1}] [join $setting(SPARE_GRID) " x "]]
+}
 close $report
 
 save_stage 1_floorplan

@@ -34,9 +34,39 @@ dict for {index names} $stitched {
 }
 
 # REPORTS
-# An unconstrained endpoint or an input without a delay stops the flow here.
+# An unconstrained endpoint or an input without a delay stops the flow here. The clock pins of
+# spare flops are held low until a fix uses them, and they are the only unclocked pins let pass.
 set reports $build_dir/reports
-check_setup -verbose > $reports/4_place_checks.rpt
+set spare_clocks {}
+if {[info exists setting(SPARE_PREFIX)]} {
+  source scripts/spare_cells.tcl
+  set spare_clocks [lmap flop [spare_flops $block $setting(SPARE_PREFIX)] {string cat $flop /CLK}]
+}
+with_output_to_variable setup_text {check_setup -verbose}
+set checks {}
+set unclocked {}
+set in_unclocked 0
+foreach line [split $setup_text "\n"] {
+  if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+    set in_unclocked 1
+  } elseif {$in_unclocked && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {$pin ni $spare_clocks} {
+      lappend unclocked $line
+    }
+  } elseif {$line ne ""} {
+    set in_unclocked 0
+    lappend checks $line
+  }
+}
+if {[llength $unclocked]} {
+  set checks [concat [list "Warning: There are [llength $unclocked] unclocked register/latch pins."] $unclocked $checks]
+}
+set checks_channel [open $reports/4_place_checks.rpt w]
+puts -nonewline $checks_channel [join [lmap line $checks {string cat $line "\n"}] ""]
+close $checks_channel
+if {[llength $spare_clocks]} {
+  puts "unclocked spare flop clock pins let pass: [llength $spare_clocks]"
+}
 if {[file size $reports/4_place_checks.rpt] > 0} {
   error "check_setup is not clean, see $reports/4_place_checks.rpt"
 }

@@ -160,6 +160,35 @@ set south_members [band_group $block south_band \
 set north_members [band_group $block north_band \
   [list [$core xMin] [expr {$highest_tile + $halo}] [$core xMax] [$core yMax]] $setting(NORTH_BAND_CELLS)]
 
+# SPARE GROUPS
+# A grade can fix groups of spare cells in the north band, across the south band, and at the
+# channel crossings that it lists by column and row (1 to 3, counted from the west and the north),
+# for later fixes in metal alone. They come after the scan swap, so that their flops join no chain.
+set spare_groups {}
+if {[info exists setting(SPARE_PREFIX)]} {
+  source scripts/spare_cells.tcl
+  set rows [spare_free_rows $block $halo]
+  set points {}
+  set north_y [expr {([$core yMax] + $highest_tile + $halo) / 2}]
+  set south_y [expr {([$core yMin] + $lowest_tile - $halo) / 2}]
+  foreach {band y count} [list north $north_y $setting(SPARE_NORTH) south $south_y $setting(SPARE_SOUTH)] {
+    for {set index 0} {$index < $count} {incr index} {
+      set x [expr {round([$core xMin] + ($index + 0.5) * [$core dx] / double($count))}]
+      lappend points $setting(SPARE_PREFIX)${band}_$index $x $y
+    }
+  }
+  foreach crossing $setting(SPARE_CROSSINGS) {
+    lassign [split $crossing ,] column row
+    set x [expr {$side_margin + $column * $tile_width + ($column - 0.5) * $channel}]
+    set y [expr {$array_top - $row * $tile_height - ($row - 0.5) * $channel}]
+    lappend points $setting(SPARE_PREFIX)crossing_${column}_$row [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  }
+  foreach {name x y} $points {
+    place_spare_group $block rows $name $x $y $setting(SPARE_CELLS) $setting(SPARE_TIE)
+    lappend spare_groups $name
+  }
+}
+
 # PINS
 # The sample bus enters on the north edge, facing the ADC array. Everything else leaves on the
 # south edge, with clk at the middle so that its trunk runs straight up the centre channel to
@@ -199,6 +228,9 @@ puts $report "south band members   $south_members"
 puts $report "north band members   $north_members"
 puts $report "scan flops           $swapped"
 puts $report "flops kept out       [llength $kept] $kept"
+if {[llength $spare_groups]} {
+  puts $report "spare groups         [llength $spare_groups] of [expr {[llength $setting(SPARE_CELLS)] + 1}] cells: $spare_groups"
+}
 close $report
 
 save_stage 1_floorplan

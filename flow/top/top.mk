@@ -39,7 +39,7 @@ TOP_COMMON := flow/load.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES) \
   $(TILE_LEF) $(VIEWS_DIR)/$(TILE)_SS.lib $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 $(TOP_DIR)/1_floorplan.stamp: $(SYNTH_TOP_DIR)/$(TOP).v flow/top/floorplan.tcl scripts/scan_swap.tcl \
-  $(TOP_COMMON) FORCE
+  scripts/spare_cells.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(LAYOUT) $(TOP_ENV))
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.stamp
@@ -58,7 +58,7 @@ $(TOP_DIR)/3_global_place.stamp: $(TOP_DIR)/2_power_grid.stamp flow/top/global_p
 $(TOP_DIR)/3_global_place.odb: $(TOP_DIR)/3_global_place.stamp | $(TOP_DIR)/2_power_grid.odb
 	$(TOP_ENV) $(PLACE) flow/top/global_place.tcl > $(TOP_DIR)/3_global_place.log 2>&1
 
-$(TOP_DIR)/4_place.stamp: $(TOP_DIR)/3_global_place.stamp flow/place.tcl $(TOP_COMMON) FORCE
+$(TOP_DIR)/4_place.stamp: $(TOP_DIR)/3_global_place.stamp flow/place.tcl scripts/spare_cells.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(PLACE) $(TOP_ENV))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.stamp | $(TOP_DIR)/3_global_place.odb
