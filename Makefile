@@ -230,6 +230,7 @@ endif
 -include checks/checks.mk
 -include tools/equivalence.mk
 -include eco/eco.mk
+-include eco/metal/round.mk
 
 # HAND-OFF VIEWS
 # The top's abstract and one timing view a corner are written like the tile's, each corner in its

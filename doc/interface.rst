@@ -318,6 +318,13 @@ and its host had to keep every delay of a line inside the range. A line whose de
 the range gets the same words from both releases, and every port, register, packet and latency is
 the same in both.
 
+From release 1.5 a beam sum that lies exactly halfway between two output values is rounded to the
+even one, where releases up to 1.4 rounded it up (Dakar-RXBF specification, Apodization,
+accumulation and output). A tie rounded up is half an LSB high, and the system adds 144 patch
+sums per beam. Only the words on a tie with an odd half-up value change, each one LSB lower. A
+saturated word stays saturated, so a tie at +32767.5 LSB still gives 0x7fff, while a tie at
+-32767.5 LSB gives 0x8000. Ports, registers, packets and latencies are those of release 1.4.
+
 
 Tile sequencing
 ===============

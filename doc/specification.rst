@@ -553,7 +553,52 @@ Apodization, accumulation and output
 
     P   = Y w[b][i]                        w = 8-bit unsigned weight, 0 to 255, and 0 if E was clamped
     acc = sum over i = 0..15 of P          per beam, exact
-    out = sat16(floor((acc + 32) / 64))    round half up, saturate to -32768..32767
+    q   = floor((acc + 32) / 64)           round half up
+    out = sat16(q)                         saturate to -32768..32767, then clear bit 0 if
+                                           (acc + 32) mod 64 = 0 and -32768 <= q <= 32767
+
+From release 1.5 the output rounds half to even. A sum that lies exactly half an LSB above an
+integer (a tie) goes to the even neighbour, where releases up to 1.4 took it up. A tie rounded up
+is half an LSB high, and the system beamformer adds 144 patch sums per beam (nine chips of 16
+tiles), so these errors add up instead of cancelling. Each beam's sum starts from 32, so a tie is
+a 23-bit sum whose six low bits are zero. Ahead of the output register, the tile clears bit 0 of
+the word of such a sum unless the sum saturates, which shows as bits 22 and 21 differing. A tie at
++32767.5 LSB therefore stays at 0x7fff, and a tie at -32767.5 LSB gives -32768 (0x8000). No port,
+register, cycle or latency changes. A word differs from release 1.4 only on a tie whose half-up
+value is odd, and is then one LSB lower:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 20 20
+
+   * - acc + 32
+     - acc / 64
+     - Release 1.4
+     - Release 1.5
+   * - 3 x 64
+     - 2.5
+     - 3
+     - 2
+   * - 4 x 64
+     - 3.5
+     - 4
+     - 4
+   * - -3 x 64
+     - -3.5
+     - -3 (0xfffd)
+     - -4 (0xfffc)
+   * - 32767 x 64
+     - 32766.5
+     - 0x7fff
+     - 0x7ffe
+   * - 32768 x 64
+     - 32767.5
+     - 0x7fff
+     - 0x7fff
+   * - -32767 x 64
+     - -32767.5
+     - 0x8001
+     - 0x8000
 
 The tile delivers beam 0's sum and then beam 1's sum on two consecutive cycles with
 ``bsum_valid`` high, and drives ``bsum_data`` to zero whenever ``bsum_valid`` is low.
@@ -616,7 +661,7 @@ stages in the cycles below, and each stage's result is registered at the end of 
    * - t + 9 + j
      - 8, accumulate
    * - t + 10 + j
-     - 9, round and saturate into the output register (j = 30 and 31)
+     - 9, round, saturate and take ties to even into the output register (j = 30 and 31)
 
 A 10 x 10 multiply with its 20-bit final add does not fit one RVT stage, so the filter sums its
 taps one stage after the multiplies. The clamp flag is registered with the phase at the end of
