@@ -9,6 +9,11 @@ WORK=$BUILD/bad_inputs
 STAGE=6_final
 TRIALS=(tile-shape channels slvt-tile slvt-top scan-tile scan-top four-state clock-activity flat-timing
   flat-timing-bound clock-skew idle-power full-load-bound tile-floorplan top-floorplan case-compare sdc-release)
+# Release 1.4's trials damage its own layouts, so they are listed only in its tree
+# (make spare-check-bad-inputs).
+if [[ ${GRADE:-} == spare ]]; then
+  TRIALS+=(spare-tile-floorplan spare-top-floorplan)
+fi
 for variable in LAYOUT OPENROAD TECH_LEF CELL_LEFS; do
   if [[ -z ${!variable:-} ]]; then
     echo "$variable is not set; run make check-bad-inputs"
@@ -256,6 +261,89 @@ top_floorplan() {
     $OPENROAD -no_init -no_splash -exit checks/top_floorplan.tcl
 }
 
+# SPARE GROUPS OF RELEASE 1.4
+# Pins given as instance/pin=net leave their nets in a DEF and join the named nets.
+move_pins() {
+  awk -v moves="$*" '
+    BEGIN {
+      count = split(moves, list, " ")
+      for (n = 1; n <= count; n++) {
+        split(list[n], part, "[/=]")
+        token[n] = "( " part[1] " " part[2] " )"
+        added[part[3]] = added[part[3]] " " token[n]
+      }
+    }
+    /^NETS / { inside = 1 }
+    /^END NETS/ { inside = 0 }
+    inside {
+      for (n = 1; n <= count; n++) {
+        at = index($0, token[n])
+        if (at) $0 = substr($0, 1, at - 1) substr($0, at + length(token[n]) + 1)
+      }
+      if ($1 == "-" && ($2 in added)) sub(/- [^ ]+/, "&" added[$2])
+    }
+    { print }'
+}
+
+# The floorplan check with the spare settings. Besides the trial's expected line, each damage must
+# show in the failure line of its own spare item (given as a pattern after "FAIL spares/"), and a
+# damage that no line shows makes the trial a miss.
+spare_check() {
+  local level=$1 def=$2 settings=$3 lefs=$4
+  shift 4
+  local log=${def%.def}.log pattern
+  CHECK_DEF=$def SETTINGS=$settings CELL_LEFS=$lefs $OPENROAD -no_init -no_splash -exit \
+    "checks/${level}_floorplan.tcl" > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  for pattern in "$@"; do
+    if ! grep -qE "^FAIL spares/$pattern" "$log"; then
+      echo "no line FAIL spares/$pattern"
+      return 0
+    fi
+  done
+  return $status
+}
+
+spare_tile_floorplan() {
+  input="spare tile global placement DEF with spare_1_4_nand2x1_2/B on rst_n, spare_4_1_nor2x1_5/A on clk, spare_2_3_nor2x1_5 10 um east, spare_3_0_invx1_0 PLACED and spare_5_5 renamed spare_6_5"
+  expect="^FAIL spares/tie_offs: .*spare_1_4_nand2x1_2/B on rst_n"
+  local folder=$WORK/spare-tile-floorplan
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  local source=$BUILD/rxbf_tile/3_global_place.def
+  local def=$folder/3_global_place.def
+  move_pins spare_1_4_nand2x1_2/B=rst_n spare_4_1_nor2x1_5/A=clk < "$source" |
+    awk '$1 == "-" && $2 == "spare_2_3_nor2x1_5" && $5 == "FIXED" { $7 += 10000 }
+         $1 == "-" && $2 == "spare_3_0_invx1_0" && $5 == "FIXED" { $5 = "PLACED" }
+         { print }' |
+    sed 's/spare_5_5_/spare_6_5_/g' > "$def" || return 1
+  changed "$source" "$def" &&
+    spare_check tile "$def" "flow/rxbf_tile.cfg grades/lp_tile.cfg grades/spare_tile.cfg" "$CELL_LEFS" \
+      "count: .*no spare_5_5" "grid: .*spare_2_3_nor2x1_5 1[0-9.]+ um from its point" \
+      "content: .*spare_3_0_invx1_0 is PLACED" "scan_and_clock: .*spare_4_1_nor2x1_5/A on clock net clk"
+}
+
+spare_top_floorplan() {
+  input="spare top placement DEF with spare_crossing_2_1_invx1_0 10 um north, spare_north_1_nand2x1_2/B on clk, spare_south_0_nor2x1_5/A on scan_en, spare_south_2_bufx4_13 a BUFx2 and spare_north_2 renamed spare_north_3"
+  expect="^FAIL spares/places: .*spare_crossing_2_1_invx1_0 at [0-9.]+ [0-9.]+ um, outside crossing 2,1"
+  local folder=$WORK/spare-top-floorplan
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  local source=$BUILD/rxbf_top/4_place.def
+  local def=$folder/4_place.def
+  move_pins spare_north_1_nand2x1_2/B=clk spare_south_0_nor2x1_5/A=scan_en < "$source" |
+    awk '$1 == "-" && $2 == "spare_crossing_2_1_invx1_0" && $5 == "FIXED" { $8 += 10000 }
+         $1 == "-" && $2 == "spare_south_2_bufx4_13" { sub(/^BUFx4_/, "BUFx2_", $3) }
+         { print }' |
+    sed 's/spare_north_2_/spare_north_3_/g' > "$def" || return 1
+  changed "$source" "$def" &&
+    spare_check top "$def" "flow/top/rxbf_top.cfg grades/lp_top.cfg grades/spare_top.cfg" \
+      "$CELL_LEFS $BUILD/views/rxbf_tile.lef" "count: .*no spare_north_2" \
+      "content: .*spare_south_2 has an extra BUFx2_" "tie_offs: .*spare_south_0_nor2x1_5/A on scan_en" \
+      "scan_and_clock: .*spare_north_1_nand2x1_2/B on clock net clk.*spare_south_0_nor2x1_5/A on scan net scan_en"
+}
+
 # CASE COMPARISON OF THE ECO
 # One expected word of the regenerated workload case is changed in a sum without a clamped
 # element-beam. The ECO's cases must be built first (make eco-cases).
@@ -336,6 +424,9 @@ for trial in "${@:-${TRIALS[@]}}"; do
     label="make check-idle-power, with a full-load bound"
   else
     label="make check-$trial"
+  fi
+  if [[ $trial == spare-*-floorplan ]]; then
+    label="checks/${function#spare_}.tcl, spare settings"
   fi
   results+=("$verdict $label: $input: ${line:-no output}")
   echo "${results[-1]}"

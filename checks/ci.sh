@@ -58,6 +58,13 @@ top_floorplan_check() {
     openroad -no_init -no_splash -exit checks/top_floorplan.tcl
 }
 
+spare_floorplan_check() {
+  CHECK_DEF=build/spare/rxbf_tile/3_global_place.def \
+    SETTINGS="flow/rxbf_tile.cfg grades/lp_tile.cfg grades/spare_tile.cfg" \
+    TECH_LEF="$(make_value TECH_LEF)" CELL_LEFS="$(make_value CELL_LEFS)" \
+    openroad -no_init -no_splash -exit checks/tile_floorplan.tcl
+}
+
 # MODEL
 step model model_tests
 
@@ -69,9 +76,10 @@ done
 
 step clock-activity make check-clock-activity
 
-# RELEASE 1.1 ECO: PATCHED MODEL AND THE TILE'S BENCH ON THE PATCHED RTL
+# RELEASE 1.1 ECO: PATCHED MODEL, ITS CASES (RELEASES 1.1 TO 1.4) AND THE TILE'S BENCH ON THE
+# PATCHED RTL
 step eco-model make eco-model-tests
-step eco-tile-cases make eco-cases ECO_CASE_NAMES="tile_workload tile_limits tile_ring tile_clamp"
+step eco-cases make eco-cases
 step eco-tile-bench signoff_step signoff/rxbf_tile_eco.toml --only lock,design,bench \
   --out build/ci/rxbf_tile_eco.bench
 
@@ -87,6 +95,22 @@ step lp-tile-bench signoff_step signoff/rxbf_tile_lp.toml --only lock,design,ben
   --out build/ci/rxbf_tile_lp.bench
 step lp-tracker-equivalence make lp-tracker-equivalence
 step lp-tracker-mutant make lp-tracker-equivalence-mutant
+
+# RELEASE 1.4: THE TILE WITH SPARE GROUPS THROUGH GLOBAL PLACEMENT, ITS FLOORPLAN CHECK AND THE
+# CHECK ON A DAMAGED COPY
+step spare-global-place make spare-global-place
+step spare-tile-floorplan spare_floorplan_check
+step spare-bad-input make spare-check-bad-inputs BAD_INPUTS=spare-tile-floorplan
+
+# RELEASE 1.5: THE PATCHED MODEL, ITS CASES AGAINST RELEASE 1.4'S AND ON A DAMAGED COPY, THE
+# TILE'S BENCH ON THE PATCHED RTL AND THE MUTANTS OF THE TIE GATE
+step round-model make round-model-tests
+step round-cases make round-cases
+step round-compare-cases make round-compare-cases
+step round-compare-bad make round-compare-cases-bad
+step round-tile-bench signoff_step signoff/rxbf_tile_metal.toml --only lock,design,bench \
+  --out build/ci/rxbf_tile_metal.bench
+step round-mutants make round-mutants
 
 # TILE FLOW THROUGH GLOBAL PLACEMENT
 step tile-global-place make global-place

@@ -1,7 +1,6 @@
 source checks/scan_trace.tcl
 
 set def_file $::env(CHECK_DEF)
-set settings_file $::env(SETTINGS)
 set failures 0
 set passes 0
 
@@ -28,13 +27,16 @@ read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set channel [open $settings_file]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^\s*([A-Z][A-Z0-9_]*)\s*=\s*(.*?)\s*$} $line -> name value]} {
-    set setting($name) $value
+# A grade's files follow the level's, and their values replace those before them.
+foreach settings_file $::env(SETTINGS) {
+  set channel [open $settings_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*([A-Z][A-Z0-9_]*)\s*=\s*(.*?)\s*$} $line -> name value]} {
+      set setting($name) $value
+    }
   }
+  close $channel
 }
-close $channel
 
 # SQUARE DIE
 set die [$block getDieArea]
@@ -176,11 +178,351 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
     lappend chain_faults "chain $index is clocked by $clocks, wanted $wanted"
   }
 }
-set unchained [dict keys [dict filter $flops value 0]]
+
+# Spare flops are plain registers and stay off the chains.
+set spare_flops {}
+set covered "all [dict size $flops] flops on a chain"
+if {[info exists setting(SPARE_PREFIX)]} {
+  source scripts/spare_cells.tcl
+  set spare_flops [spare_flops $block $setting(SPARE_PREFIX)]
+  set covered "all [expr {[dict size $flops] - [llength $spare_flops]}] flops on a chain but the [llength $spare_flops] spare flops"
+}
+set unchained {}
+dict for {name chain} $flops {
+  if {!$chain && $name ni $spare_flops} {
+    lappend unchained $name
+  }
+}
 judge scan/chains [expr {![llength $chain_faults]}] \
   [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] "; "] : "4 chains of $lengths flops, one clock each"}]
 judge scan/coverage [expr {![llength $unchained]}] \
-  [expr {[llength $unchained] ? "[llength $unchained] flops on no chain: [lrange $unchained 0 4]" : "all [dict size $flops] flops on a chain"}]
+  [expr {[llength $unchained] ? "[llength $unchained] flops on no chain: [lrange $unchained 0 4]" : $covered}]
+
+# Builds without spare cells end here.
+if {![info exists setting(SPARE_PREFIX)]} {
+  puts "$passes passed, $failures failed"
+  exit [expr {$failures ? 1 : 0}]
+}
+
+# SPARE GROUPS
+# Group g holds its tie-low cell g_tie and g_<cell>_<index> for the cells of SPARE_CELLS. The groups
+# are found by these names and compared with the floorplan's grid.
+proc listing {faults} {
+  set shown [join [lrange $faults 0 4] "; "]
+  if {[llength $faults] > 5} {
+    append shown " (and [expr {[llength $faults] - 5}] more)"
+  }
+  return $shown
+}
+
+proc without {items removed} {
+  foreach item $removed {
+    set index [lsearch -exact $items $item]
+    if {$index >= 0} {
+      set items [lreplace $items $index $index]
+    }
+  }
+  return $items
+}
+
+# Nets reached from the given nets through buffers and inverters, and through the clock pins of
+# clock gates when gates is 1.
+proc fanout_nets {level gates} {
+  set nets {}
+  while {[llength $level]} {
+    set next_level {}
+    foreach net $level {
+      if {[dict exists $nets [$net getName]]} {
+        continue
+      }
+      dict set nets [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] || [$master isBlock]} {
+          continue
+        }
+        if {[is_repeater $master] || ($gates && [is_clock_gate $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+          set output [single_output [$iterm getInst]]
+          if {$output ne "NULL"} {
+            lappend next_level $output
+          }
+        }
+      }
+    }
+    set level $next_level
+  }
+  return $nets
+}
+
+# Scan nets: those of the scan ports and their buffers, and those of every SI and SE pin, traced
+# back through buffers and inverters.
+proc scan_nets {block} {
+  set level {}
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend level [$bterm getNet]
+    }
+  }
+  set nets [fanout_nets $level 0]
+  foreach instance [$block getInsts] {
+    set block_pins [[$instance getMaster] isBlock]
+    foreach iterm [$instance getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin ni {SI SE} && !($block_pins && [string match scan_* $pin])} {
+        continue
+      }
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        dict set nets [$net getName] 1
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || ![is_repeater [$driver getMaster]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+set prefix $setting(SPARE_PREFIX)
+set missing {}
+foreach key {SPARE_GRID SPARE_TIE SPARE_CELLS} {
+  if {![info exists setting($key)]} {
+    lappend missing $key
+  }
+}
+if {[llength $missing]} {
+  foreach item {count grid content tie_offs scan_and_clock} {
+    judge spares/$item 0 "SPARE_PREFIX is set without $missing"
+  }
+  puts "$passes passed, $failures failed"
+  exit 1
+}
+
+lassign $setting(SPARE_GRID) columns grid_rows
+set pitch_x [expr {[$core dx] / double($columns)}]
+set pitch_y [expr {[$core dy] / double($grid_rows)}]
+set points {}
+for {set row 0} {$row < $grid_rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    dict set points ${prefix}${column}_$row \
+      [list [expr {[$core xMin] + ($column + 0.5) * $pitch_x}] [expr {[$core yMin] + ($row + 0.5) * $pitch_y}]]
+  }
+}
+
+set groups {}
+set spares {}
+set strays {}
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if {![string match ${prefix}* $name]} {
+    continue
+  }
+  lappend spares $instance
+  if {[regexp {^(.+)_tie$} $name -> group] || [regexp {^(.+)_[a-z0-9]+_\d+$} $name -> group]} {
+    dict lappend groups $group $instance
+  } else {
+    lappend strays $name
+  }
+}
+
+# SPARE COUNT
+set faults {}
+foreach group [dict keys $points] {
+  if {![dict exists $groups $group]} {
+    lappend faults "no $group"
+  }
+}
+foreach group [dict keys $groups] {
+  if {![dict exists $points $group]} {
+    lappend faults "$group is off the grid"
+  }
+}
+foreach name $strays {
+  lappend faults "$name names no group"
+}
+if {[llength $spare_flops] != [dict size $points]} {
+  lappend faults "[llength $spare_flops] spare flops, wanted [dict size $points]"
+}
+judge spares/count [expr {![llength $faults]}] [expr {[llength $faults] ? [listing $faults] :
+  "[dict size $groups] groups on the $columns x $grid_rows grid, [llength $spare_flops] spare flops"}]
+
+# SPARE GRID
+# Every cell centre within 3 um of its group's point, and each group nearest its own point.
+set reach [expr {3.0 * $dbu}]
+set faults {}
+set worst 0.0
+set taken {}
+dict for {group point} $points {
+  if {![dict exists $groups $group]} {
+    lappend faults "no cells of $group"
+    continue
+  }
+  lassign $point x y
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach instance [dict get $groups $group] {
+    set box [$instance getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set distance [expr {hypot($centre_x - $x, $centre_y - $y)}]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > $reach} {
+      lappend faults [format "%s %.2f um from its point" [$instance getName] [microns $distance]]
+    }
+    set sum_x [expr {$sum_x + $centre_x}]
+    set sum_y [expr {$sum_y + $centre_y}]
+  }
+  set count [llength [dict get $groups $group]]
+  set column [expr {int(floor(($sum_x / $count - [$core xMin]) / $pitch_x))}]
+  set row [expr {int(floor(($sum_y / $count - [$core yMin]) / $pitch_y))}]
+  set nearest ${prefix}${column}_$row
+  if {$nearest ne $group} {
+    lappend faults "$group stands at the point of $nearest"
+  }
+  if {[dict exists $taken $nearest]} {
+    lappend faults "$group and [dict get $taken $nearest] share the point of $nearest"
+  }
+  dict set taken $nearest $group
+}
+judge spares/grid [expr {![llength $faults]}] [expr {[llength $faults] ? [listing $faults] :
+  [format "every cell within %.2f um of its group's point, at most 3" [microns $worst]]}]
+
+# SPARE CONTENT
+# Every group of the settings is judged, so that a layout without spare cells fails here too.
+set all_groups [dict keys $points]
+foreach group [dict keys $groups] {
+  if {$group ni $all_groups} {
+    lappend all_groups $group
+  }
+}
+set wanted [lsort [concat $setting(SPARE_CELLS) [list $setting(SPARE_TIE)]]]
+set faults {}
+foreach group $all_groups {
+  if {![dict exists $groups $group]} {
+    lappend faults "no cells of $group"
+    continue
+  }
+  set members [dict get $groups $group]
+  set masters [lsort [lmap instance $members {[$instance getMaster] getName}]]
+  set extra [without $masters $wanted]
+  set short [without $wanted $masters]
+  if {[llength $extra]} {
+    lappend faults "$group has an extra $extra"
+  }
+  if {[llength $short]} {
+    lappend faults "$group lacks $short"
+  }
+  foreach instance $members {
+    if {[$instance getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "[$instance getName] is [$instance getPlacementStatus]"
+    }
+  }
+}
+judge spares/content [expr {![llength $faults]}] [expr {[llength $faults] ? [listing $faults] :
+  "every group holds the [llength $wanted] cells of the settings, all fixed"}]
+
+# SPARE TIE-OFFS
+# Every input on the group's own low net, which the group's tie cell alone drives and only the
+# group loads, and every output open.
+set faults {}
+foreach group $all_groups {
+  set members [expr {[dict exists $groups $group] ? [dict get $groups $group] : {}}]
+  set low [$block findNet ${group}_low]
+  set names [lmap instance $members {$instance getName}]
+  if {$low eq "NULL"} {
+    lappend faults "no net ${group}_low"
+  } else {
+    foreach bterm [$low getBTerms] {
+      lappend faults "${group}_low reaches port [$bterm getName]"
+    }
+    set drivers 0
+    foreach iterm [$low getITerms] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      }
+      if {[$iterm isOutputSignal] && [[$iterm getInst] getName] ne "${group}_tie"} {
+        lappend faults "$name drives ${group}_low"
+      } elseif {[[$iterm getInst] getName] ni $names} {
+        lappend faults "$name is on ${group}_low"
+      }
+    }
+    if {!$drivers} {
+      lappend faults "nothing drives ${group}_low"
+    }
+  }
+  foreach instance $members {
+    foreach iterm [$instance getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
+      set name "[$instance getName]/[$mterm getName]"
+      if {[$mterm getIoType] eq "INPUT" || [$instance getName] eq "${group}_tie"} {
+        if {$net_name ne "${group}_low"} {
+          lappend faults "$name on $net_name"
+        }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend faults "$name drives $net_name"
+      }
+    }
+  }
+}
+judge spares/tie_offs [expr {![llength $faults]}] [expr {[llength $faults] ? [listing $faults] :
+  "every input on its group's low net, driven by the group's tie cell alone, every output open"}]
+
+# SPARE SCAN AND CLOCKS
+set faults {}
+if {![llength $spares]} {
+  lappend faults "no spare cells"
+}
+foreach flop $spare_flops {
+  if {[dict exists $flops $flop] && [dict get $flops $flop]} {
+    lappend faults "$flop on chain [expr {[dict get $flops $flop] - 1}]"
+  }
+}
+set clock_level {}
+foreach port {clk ring_clk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend faults "no net on port $port"
+  } else {
+    lappend clock_level [$bterm getNet]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_level $net
+  }
+}
+set clock_nets [fanout_nets $clock_level 1]
+set scan_nets [scan_nets $block]
+foreach instance $spares {
+  foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set name "[$instance getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $clock_nets [$net getName]]} {
+      lappend faults "$name on clock net [$net getName]"
+    }
+    if {[dict exists $scan_nets [$net getName]]} {
+      lappend faults "$name on scan net [$net getName]"
+    }
+  }
+}
+judge spares/scan_and_clock [expr {![llength $faults]}] [expr {[llength $faults] ? [listing $faults] :
+  "no spare on a chain or a pin on any of [dict size $scan_nets] scan and [dict size $clock_nets] clock nets"}]
 
 puts "$passes passed, $failures failed"
 exit [expr {$failures ? 1 : 0}]

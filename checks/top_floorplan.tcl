@@ -27,13 +27,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-set channel [open $::env(SETTINGS)]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^\s*([A-Z][A-Z0-9_]*)\s*=\s*(.*?)\s*$} $line -> name value]} {
-    set setting($name) $value
+# A grade's files follow the level's, and their values replace those before them.
+foreach settings_file $::env(SETTINGS) {
+  set channel [open $settings_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*([A-Z][A-Z0-9_]*)\s*=\s*(.*?)\s*$} $line -> name value]} {
+      set setting($name) $value
+    }
   }
+  close $channel
 }
-close $channel
 
 # TILES IN PATCH ORDER
 # Tile p at row p / 4 from the north edge and column p % 4 from the west edge. Columns alternate
@@ -249,9 +252,18 @@ for {set index 0} {$index < 16} {incr index} {
 if {[llength $used_segments] != 64} {
   lappend chain_faults "the chains pass [llength $used_segments] of the tiles' 64 chains"
 }
+
+# Spare flops are plain registers and stay off the chains.
+set spare_flops {}
+set covered "every flop on a chain but those of $excluded"
+if {[info exists setting(SPARE_PREFIX)]} {
+  source scripts/spare_cells.tcl
+  set spare_flops [spare_flops $block $setting(SPARE_PREFIX)]
+  append covered " and the [llength $spare_flops] spare flops"
+}
 set unchained {}
 dict for {name chain} $flops {
-  if {!$chain} {
+  if {!$chain && $name ni $spare_flops} {
     set left_out 0
     foreach pattern $excluded {
       if {[string match $pattern $name]} {
@@ -266,7 +278,325 @@ dict for {name chain} $flops {
 judge scan/chains [expr {![llength $chain_faults]}] \
   [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] "; "] : "16 chains (top flops+tile chains: $lengths)"}]
 judge scan/coverage [expr {![llength $unchained]}] \
-  [expr {[llength $unchained] ? "[llength $unchained] flops on no chain: [lrange $unchained 0 4]" : "every flop on a chain but those of $excluded"}]
+  [expr {[llength $unchained] ? "[llength $unchained] flops on no chain: [lrange $unchained 0 4]" : $covered}]
+
+# Builds without spare cells end here.
+if {![info exists setting(SPARE_PREFIX)]} {
+  puts "$passes passed, $failures failed"
+  exit [expr {$failures ? 1 : 0}]
+}
+
+# SPARE GROUPS
+# Group g holds its tie-low cell g_tie and g_<cell>_<index> for the cells of SPARE_CELLS. The groups
+# are found by these names and compared with the floorplan's bands and crossings.
+proc listing {faults} {
+  set shown [join [lrange $faults 0 4] "; "]
+  if {[llength $faults] > 5} {
+    append shown " (and [expr {[llength $faults] - 5}] more)"
+  }
+  return $shown
+}
+
+proc without {items removed} {
+  foreach item $removed {
+    set index [lsearch -exact $items $item]
+    if {$index >= 0} {
+      set items [lreplace $items $index $index]
+    }
+  }
+  return $items
+}
+
+# Nets reached from the given nets through buffers and inverters, and through the clock pins of
+# clock gates when gates is 1.
+proc fanout_nets {level gates} {
+  set nets {}
+  while {[llength $level]} {
+    set next_level {}
+    foreach net $level {
+      if {[dict exists $nets [$net getName]]} {
+        continue
+      }
+      dict set nets [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] || [$master isBlock]} {
+          continue
+        }
+        if {[is_repeater $master] || ($gates && [is_clock_gate $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+          set output [single_output [$iterm getInst]]
+          if {$output ne "NULL"} {
+            lappend next_level $output
+          }
+        }
+      }
+    }
+    set level $next_level
+  }
+  return $nets
+}
+
+# Scan nets: those of the scan ports and their buffers, and those of every SI and SE pin, traced
+# back through buffers and inverters.
+proc scan_nets {block} {
+  set level {}
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend level [$bterm getNet]
+    }
+  }
+  set nets [fanout_nets $level 0]
+  foreach instance [$block getInsts] {
+    set block_pins [[$instance getMaster] isBlock]
+    foreach iterm [$instance getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin ni {SI SE} && !($block_pins && [string match scan_* $pin])} {
+        continue
+      }
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        dict set nets [$net getName] 1
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || ![is_repeater [$driver getMaster]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+set prefix $setting(SPARE_PREFIX)
+set missing {}
+foreach key {SPARE_NORTH SPARE_SOUTH SPARE_CROSSINGS SPARE_TIE SPARE_CELLS} {
+  if {![info exists setting($key)]} {
+    lappend missing $key
+  }
+}
+if {[llength $missing]} {
+  foreach item {count places content tie_offs scan_and_clock} {
+    judge spares/$item 0 "SPARE_PREFIX is set without $missing"
+  }
+  puts "$passes passed, $failures failed"
+  exit 1
+}
+
+# The bands lie between the core edge and the tiles. Crossings are named by column and row, 1 to 3
+# from the west and the north, and lie between the four tiles around them.
+set core [$block getCoreArea]
+set lowest_tile [tcl::mathfunc::min {*}[lmap tile [dict values $tiles] {[$tile getBBox] yMin}]]
+set highest_tile [tcl::mathfunc::max {*}[lmap tile [dict values $tiles] {[$tile getBBox] yMax}]]
+set regions {}
+set unnamed {}
+for {set index 0} {$index < $setting(SPARE_NORTH)} {incr index} {
+  dict set regions ${prefix}north_$index [list [$core xMin] $highest_tile [$core xMax] [$core yMax] "the north band"]
+}
+for {set index 0} {$index < $setting(SPARE_SOUTH)} {incr index} {
+  dict set regions ${prefix}south_$index [list [$core xMin] [$core yMin] [$core xMax] $lowest_tile "the south band"]
+}
+foreach crossing $setting(SPARE_CROSSINGS) {
+  if {![regexp {^([1-3]),([1-3])$} $crossing -> column row]} {
+    lappend unnamed "SPARE_CROSSINGS names no crossing $crossing"
+    continue
+  }
+  set west [[[dict get $tiles [expr {$column - 1}]] getBBox] xMax]
+  set east [[[dict get $tiles $column] getBBox] xMin]
+  set north [[[dict get $tiles [expr {4 * ($row - 1)}]] getBBox] yMin]
+  set south [[[dict get $tiles [expr {4 * $row}]] getBBox] yMax]
+  dict set regions ${prefix}crossing_${column}_$row [list $west $south $east $north "crossing $crossing"]
+}
+
+set groups {}
+set spares {}
+set strays {}
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if {![string match ${prefix}* $name]} {
+    continue
+  }
+  lappend spares $instance
+  if {[regexp {^(.+)_tie$} $name -> group] || [regexp {^(.+)_[a-z0-9]+_\d+$} $name -> group]} {
+    dict lappend groups $group $instance
+  } else {
+    lappend strays $name
+  }
+}
+
+# SPARE COUNT
+set faults $unnamed
+foreach group [dict keys $regions] {
+  if {![dict exists $groups $group]} {
+    lappend faults "no $group"
+  }
+}
+foreach group [dict keys $groups] {
+  if {![dict exists $regions $group]} {
+    lappend faults "$group is in no band or crossing of the settings"
+  }
+}
+foreach name $strays {
+  lappend faults "$name names no group"
+}
+if {[llength $spare_flops] != [dict size $regions] + [llength $unnamed]} {
+  lappend faults "[llength $spare_flops] spare flops, wanted [expr {[dict size $regions] + [llength $unnamed]}]"
+}
+judge spares/count [expr {![llength $faults]}] [expr {[llength $faults] ? [listing $faults] :
+  "[dict size $groups] groups ($setting(SPARE_NORTH) north, $setting(SPARE_SOUTH) south, [llength $setting(SPARE_CROSSINGS)] at crossings), [llength $spare_flops] spare flops"}]
+
+# SPARE PLACES
+set faults {}
+dict for {group region} $regions {
+  if {![dict exists $groups $group]} {
+    lappend faults "no cells of $group"
+    continue
+  }
+  lassign $region x_min y_min x_max y_max label
+  foreach instance [dict get $groups $group] {
+    set box [$instance getBBox]
+    if {[$box xMin] < $x_min || [$box xMax] > $x_max || [$box yMin] < $y_min || [$box yMax] > $y_max} {
+      lappend faults [format "%s at %.2f %.2f um, outside %s" [$instance getName] \
+        [microns [$box xMin]] [microns [$box yMin]] $label]
+    }
+  }
+}
+judge spares/places [expr {![llength $faults]}] [expr {[llength $faults] ? [listing $faults] :
+  "every group inside its band or channel crossing"}]
+
+# SPARE CONTENT
+# Every group of the settings is judged, so that a layout without spare cells fails here too.
+set all_groups [dict keys $regions]
+foreach group [dict keys $groups] {
+  if {$group ni $all_groups} {
+    lappend all_groups $group
+  }
+}
+set wanted [lsort [concat $setting(SPARE_CELLS) [list $setting(SPARE_TIE)]]]
+set faults {}
+foreach group $all_groups {
+  if {![dict exists $groups $group]} {
+    lappend faults "no cells of $group"
+    continue
+  }
+  set members [dict get $groups $group]
+  set masters [lsort [lmap instance $members {[$instance getMaster] getName}]]
+  set extra [without $masters $wanted]
+  set short [without $wanted $masters]
+  if {[llength $extra]} {
+    lappend faults "$group has an extra $extra"
+  }
+  if {[llength $short]} {
+    lappend faults "$group lacks $short"
+  }
+  foreach instance $members {
+    if {[$instance getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "[$instance getName] is [$instance getPlacementStatus]"
+    }
+  }
+}
+judge spares/content [expr {![llength $faults]}] [expr {[llength $faults] ? [listing $faults] :
+  "every group holds the [llength $wanted] cells of the settings, all fixed"}]
+
+# SPARE TIE-OFFS
+# Every input on the group's own low net, which the group's tie cell alone drives and only the
+# group loads, and every output open.
+set faults {}
+foreach group $all_groups {
+  set members [expr {[dict exists $groups $group] ? [dict get $groups $group] : {}}]
+  set low [$block findNet ${group}_low]
+  set names [lmap instance $members {$instance getName}]
+  if {$low eq "NULL"} {
+    lappend faults "no net ${group}_low"
+  } else {
+    foreach bterm [$low getBTerms] {
+      lappend faults "${group}_low reaches port [$bterm getName]"
+    }
+    set drivers 0
+    foreach iterm [$low getITerms] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      }
+      if {[$iterm isOutputSignal] && [[$iterm getInst] getName] ne "${group}_tie"} {
+        lappend faults "$name drives ${group}_low"
+      } elseif {[[$iterm getInst] getName] ni $names} {
+        lappend faults "$name is on ${group}_low"
+      }
+    }
+    if {!$drivers} {
+      lappend faults "nothing drives ${group}_low"
+    }
+  }
+  foreach instance $members {
+    foreach iterm [$instance getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
+      set name "[$instance getName]/[$mterm getName]"
+      if {[$mterm getIoType] eq "INPUT" || [$instance getName] eq "${group}_tie"} {
+        if {$net_name ne "${group}_low"} {
+          lappend faults "$name on $net_name"
+        }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend faults "$name drives $net_name"
+      }
+    }
+  }
+}
+judge spares/tie_offs [expr {![llength $faults]}] [expr {[llength $faults] ? [listing $faults] :
+  "every input on its group's low net, driven by the group's tie cell alone, every output open"}]
+
+# SPARE SCAN AND CLOCKS
+set faults {}
+if {![llength $spares]} {
+  lappend faults "no spare cells"
+}
+foreach flop $spare_flops {
+  if {[dict exists $flops $flop] && [dict get $flops $flop]} {
+    lappend faults "$flop on chain [expr {[dict get $flops $flop] - 1}]"
+  }
+}
+set clock_level {}
+foreach port {clk ring_clk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend faults "no net on port $port"
+  } else {
+    lappend clock_level [$bterm getNet]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_level $net
+  }
+}
+set clock_nets [fanout_nets $clock_level 1]
+set scan_nets [scan_nets $block]
+foreach instance $spares {
+  foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set name "[$instance getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $clock_nets [$net getName]]} {
+      lappend faults "$name on clock net [$net getName]"
+    }
+    if {[dict exists $scan_nets [$net getName]]} {
+      lappend faults "$name on scan net [$net getName]"
+    }
+  }
+}
+judge spares/scan_and_clock [expr {![llength $faults]}] [expr {[llength $faults] ? [listing $faults] :
+  "no spare on a chain or a pin on any of [dict size $scan_nets] scan and [dict size $clock_nets] clock nets"}]
 
 puts "$passes passed, $failures failed"
 exit [expr {$failures ? 1 : 0}]
