@@ -231,6 +231,7 @@ endif
 -include tools/equivalence.mk
 -include eco/eco.mk
 -include eco/metal/round.mk
+-include eco/metal/metal.mk
 
 # HAND-OFF VIEWS
 # The top's abstract and one timing view a corner are written like the tile's, each corner in its
@@ -392,16 +393,13 @@ lp-%:
 	$(MAKE) eco-src eco-cases
 	$(MAKE) GRADE=lp $*
 
-# SPARE CELLS AND METAL FIXES
+# SPARE CELLS
 # make spare-TARGET makes TARGET of release 1.4, the low-power build with spare cells, in
-# build/spare. make metal-TARGET makes TARGET of release 1.5, its fix in metal alone.
+# build/spare, from release 1.1's patched sources and with its cases. Release 1.5's fix in metal
+# has its own metal-* targets (eco/metal/metal.mk).
 spare-%:
 	$(MAKE) eco-src eco-cases
 	$(MAKE) GRADE=spare $*
-
-metal-%:
-	$(MAKE) eco-src eco-cases
-	$(MAKE) GRADE=metal $*
 
 # CONTINUOUS INTEGRATION
 .PHONY: check

@@ -9,6 +9,7 @@ netlists say what each cell does:
 - hold buffers, by the class of their endpoint: clk inputs (the chain starts at an input port),
   shift paths (it ends on a scan input) and functional paths (it ends on a data input)
 - port buffers, and the other combinational cells by the unit of the first register they feed
+- spare cells, free or used by a fix in metal
 - leakage by threshold voltage
 
 A register's internal power is mostly its clock pin's, and is given as the register's. Its
@@ -55,7 +56,7 @@ def output_pins(libraries):
 
 # STRUCTURE
 # Each instance of a module gets a class and, for combinational cells, a unit.
-def classify(netlist, module, outputs, clock_ports):
+def classify(netlist, module, outputs, clock_ports, spare_prefix="spare_"):
     instances = module_instances(netlist, module)
     drivers = {}
     loads = collections.defaultdict(list)
@@ -162,9 +163,14 @@ def classify(netlist, module, outputs, clock_ports):
         return "functional paths"
 
     classes = {}
-    for name, (cell, _) in cells.items():
+    for name, (cell, connections) in cells.items():
         if FILL.match(cell):
             classes[name] = ("fill", "")
+        elif name.startswith(spare_prefix):
+            # A spare is free while every input is still on its group's tie-low net.
+            inputs = [net for pin, net in connections.items() if pin not in outputs.get(cell, ())]
+            used = any(not net.endswith("_low") for net in inputs)
+            classes[name] = ("spare cells", "used" if used else "free")
         elif GATE.match(cell):
             classes[name] = ("clock gates", clock_of.get(name, "unclocked"))
         elif SEQUENTIAL.match(cell):
@@ -245,7 +251,8 @@ def breakdown(rows, levels, copies):
 
 
 ORDER = ["clock tree buffers, free", "clock tree buffers, gated", "clock gates", "registers, free clock",
-         "registers, gated clock", "hold buffers", "port buffers", "combinational", "physical cells"]
+         "registers, gated clock", "hold buffers", "port buffers", "combinational", "spare cells",
+         "physical cells"]
 
 
 def write_text(result, leakage_lines, title, stream):

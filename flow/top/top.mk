@@ -158,10 +158,10 @@ top-all: top-final top-clocks top-gds top-image
 # The whole run includes the DRC of the merged GDS, the longest check at this level.
 .PHONY: signoff-top slack-top
 signoff-top: top-all
-	signoff run $(TOP_SIGNOFF) --out $(SIGNOFF_DIR)/$(TOP).full
+	$(SIGNOFF) run $(TOP_SIGNOFF) --out $(SIGNOFF_DIR)/$(TOP).full
 
 slack-top: top-all
-	signoff run $(TOP_SIGNOFF) --only slack,electrical --out $(SIGNOFF_DIR)/$(TOP).slack
+	$(SIGNOFF) run $(TOP_SIGNOFF) --only slack,electrical --out $(SIGNOFF_DIR)/$(TOP).slack
 
 ifneq ($(wildcard rtl/$(TOP).sv),)
 ALL_TARGETS += views top top-all
