@@ -40,7 +40,8 @@ proc centre {inst} {
 }
 
 # STAGE 9 BEFORE
-# The start's own parasitics give the path into the low output bit as sign-off saw it.
+# The start's own parasitics give the paths into the low output bit as sign-off saw them: the
+# worst one, from rst_n, and the worst from the sum registers, which the fix lengthens.
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(START_SPEF)
 }
@@ -58,10 +59,14 @@ proc stage_paths {title} {
   }
 }
 stage_paths "before the fix"
-with_output_to_variable before_paths {
-  report_checks -corner SS -path_delay max -to [get_pins $data_pin] -fields {cap slew} -digits 1
-  report_checks -corner FF -path_delay min -to [get_pins $data_pin] -fields {cap slew} -digits 1
+proc stage_reports {} {
+  set sums [get_cells -filter "ref_name =~ SDF*" {u_accumulator.sum*}]
+  report_checks -corner SS -path_delay max -to [get_pins $::data_pin] -fields {cap slew} -digits 1
+  report_checks -corner SS -path_delay max -from $sums -to [get_pins $::data_pin] -fields {cap slew} -digits 1
+  report_checks -corner FF -path_delay min -to [get_pins $::data_pin] -fields {cap slew} -digits 1
+  report_checks -corner FF -path_delay min -from $sums -to [get_pins $::data_pin] -fields {cap slew} -digits 1
 }
+with_output_to_variable before_paths {stage_reports}
 
 # SPARE CELLS
 # A spare is free while every input sits on its group's tie-low net. Each cell of the fix takes
@@ -281,8 +286,8 @@ if {$violations > 0 || $antenna_nets > 0} {
 puts $log "misses: [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
 puts $log "\nPATHS BEFORE\n$before_paths"
 with_output_to_variable after_paths {
-  report_checks -corner SS -path_delay max -to [get_pins $data_pin] -fields {cap slew} -digits 1
-  report_checks -corner FF -path_delay min -to [get_pins $data_pin] -fields {cap slew} -digits 1
+  stage_reports
+  report_checks -corner SS -path_delay max -through [get_nets round_clear] -fields {cap slew} -digits 1
 }
 puts $log "PATHS AFTER\n$after_paths"
 close $log
