@@ -55,6 +55,34 @@ rxbf_tile_lp,setup_slack_ns,0.044021
 rxbf_tile_lp,synth_cells,14966
 rxbf_tile_lp,timed_endpoints,25914
 rxbf_tile_lp,wire_length_um,90665.2
+rxbf_tile_metal,bench_cycles,15232
+rxbf_tile_metal,cell_area_um2,3618.84
+rxbf_tile_metal,core_area_um2,6130.89
+rxbf_tile_metal,die_area_um2,6473.81
+rxbf_tile_metal,excepted_endpoints,4328
+rxbf_tile_metal,exceptions,8
+rxbf_tile_metal,hold_slack_ns,0.009071
+rxbf_tile_metal,max_delays_ns,5.8928
+rxbf_tile_metal,period_ns,0.8928
+rxbf_tile_metal,power_mw,2.34749
+rxbf_tile_metal,setup_slack_ns,0.042408
+rxbf_tile_metal,synth_cells,14964
+rxbf_tile_metal,timed_endpoints,25914
+rxbf_tile_metal,wire_length_um,90893.9
+rxbf_tile_spare,bench_cycles,15232
+rxbf_tile_spare,cell_area_um2,3618.84
+rxbf_tile_spare,core_area_um2,6130.89
+rxbf_tile_spare,die_area_um2,6473.81
+rxbf_tile_spare,excepted_endpoints,4328
+rxbf_tile_spare,exceptions,8
+rxbf_tile_spare,hold_slack_ns,0.009071
+rxbf_tile_spare,max_delays_ns,5.8928
+rxbf_tile_spare,period_ns,0.8928
+rxbf_tile_spare,power_mw,2.34078
+rxbf_tile_spare,setup_slack_ns,0.042408
+rxbf_tile_spare,synth_cells,14966
+rxbf_tile_spare,timed_endpoints,25914
+rxbf_tile_spare,wire_length_um,90641.6
 rxbf_top,bench_beam_sums_per_kcycle,1000
 rxbf_top,bench_cycles,115264
 rxbf_top,bench_idle_end_ns,66275
@@ -131,3 +159,22 @@ rxbf_top_lp,setup_slack_ns,0.040836
 rxbf_top_lp,synth_cells,5303
 rxbf_top_lp,timed_endpoints,8912
 rxbf_top_lp,wire_length_um,257328
+rxbf_top_spare,bench_beam_sums_per_kcycle,1000
+rxbf_top_spare,bench_cycles,115264
+rxbf_top_spare,bench_idle_end_ns,66275
+rxbf_top_spare,bench_idle_start_ns,62589
+rxbf_top_spare,bench_load_end_ns,59502
+rxbf_top_spare,bench_load_start_ns,30927
+rxbf_top_spare,cell_area_um2,1852.14
+rxbf_top_spare,core_area_um2,138871
+rxbf_top_spare,die_area_um2,139678
+rxbf_top_spare,excepted_endpoints,328
+rxbf_top_spare,exceptions,10
+rxbf_top_spare,hold_slack_ns,0.010916
+rxbf_top_spare,max_delays_ns,0.8928
+rxbf_top_spare,period_ns,0.8928
+rxbf_top_spare,power_mw,44.3042
+rxbf_top_spare,setup_slack_ns,0.059043
+rxbf_top_spare,synth_cells,5303
+rxbf_top_spare,timed_endpoints,8912
+rxbf_top_spare,wire_length_um,242232
