@@ -26,6 +26,11 @@ The plan of release 1.3, which implements the 35 MS/s block again from synthesis
 reviewed in the same way against the requirements, the released specification, flow, sign-off
 configurations, checks, cases and run records. Findings 25 to 28 changed that plan.
 
+The plan of releases 1.4 and 1.5, which add spare cells to the low-power build and then take the
+beam sums' ties to even by a fix in metal alone, was reviewed in the same way against the
+requirements, the released specification, RTL, model, flow, sign-off configurations and checks.
+Findings 29 to 33 changed that plan.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 26 7 23 22 18
@@ -399,6 +404,69 @@ configurations, checks, cases and run records. Findings 25 to 28 changed that pl
      - Hold buffer counts by class in ``runs/rxbf_tile/lp-route.rst`` (3, 1,499 and 15 in the
        build); ``make check-sdc-release``; flat hold at FF +9.6 ps.
      - passes
+   * - 29
+     - Ties at positive saturation. A beam sum of 32767.5 LSB leaves the accumulator at 0x200000,
+       so its six low bits are zero and it reads as a tie, while its output saturates to 0x7fff.
+       Clearing bit 0 would give 0x7ffe where half to even (32768) still saturates. No case had
+       to hold a tie at either rail, so bench, mutants and the case comparison could all miss it.
+     - high
+     - Bit 0 is cleared only on a tie without overflow, when the selected sum's bits 22 and 21 are
+       equal. The case generator requires a tie at +32767.5 LSB and one at -32767.5 LSB in the
+       set, and the new tile case ``tile_rounding`` holds both among 14 chosen sums.
+     - The tile bench of release 1.5 on ``tile_rounding``; the derived case comparison (``make
+       round-compare-cases``), which passes only if exactly the words of the model's tie map
+       change by -1; the tie-gate mutants (``make round-mutants``), of which three are caught
+       only by ``tile_rounding``; and the planted fault ``tie_at_rail`` (the gate blind to
+       overflow), which the bench fails in the tile's sign-off.
+     - passes: ties at the rails 1 and 3 in the set; 757 words changed in 15 cases; 13 of 13
+       mutants caught
+   * - 30
+     - The frozen table did not hold the base layers. A cell swapped to LVT with its footprint
+       kept leaves cells added, removed and moved at zero and passes the placement item, which
+       compares places only, so a change that needs a new implant mask would pass.
+     - high
+     - Both levels keep ``base_layers``, and the tile holds every layer but its routing layers
+       and their vias (M1 stays free only for the lower enclosures of new V1 vias). Goals bound
+       ``cells_resized`` at 0 beside ``cells_added``, ``cells_removed`` and ``cells_moved``. No
+       own GDS comparison is written.
+     - The planted fault ``metal_fix_resized``: the cell driving ``round_data`` swapped to LVT in
+       a copy of the fixed DEF (``tests/faults/resize_fix_cell.py``), which must fail
+       ``frozen``.
+     - passes: the fault fails frozen; the fix itself keeps 17 of 17 items
+   * - 31
+     - The top's frozen start was its own final layout. The top is not edited, so its final DEF
+       is release 1.4's, and naming that file as the start makes sign-off stop, which fails.
+     - medium
+     - The top's start is a database written from release 1.4's top DEF by
+       ``eco/top_start.tcl`` (``build/metal/rxbf_top/start.odb``), as release 1.1 did.
+     - The top's whole sign-off of release 1.5, with ``frozen`` judged.
+     - passes: 8 of 8 frozen items, 0 cells changed
+   * - 32
+     - Spare flops stop the flow at placement. Each spare flop's clock pin is on a tie-low net,
+       so the placement stage's setup check stops on an unclocked register. A scan-type spare
+       would be taken by chain stitching, and the CI floorplan check wants every flop on a
+       chain.
+     - high
+     - The spare flop is a plain ``DFFHQNx1``, placed after the scan swap. The placement stage's
+       check lets pass exactly the spare flops' clock pins, found by name and being registers,
+       and the floorplan check's chain coverage leaves out exactly the same flops. The floorplan
+       check counts the groups and their flops and judges grid, content, tie-offs and that no
+       spare is on a chain or a clock net.
+     - ``make spare-global-place`` and the floorplan check's spare items in CI; the bad-input
+       trials ``spare-tile-floorplan`` and ``spare-top-floorplan``; the placement stage run once
+       with a spare prefix that names no cell, which stops on the 36 unclocked pins.
+     - passes: 36 and 12 flops let pass; both trials and the placement run caught
+   * - 33
+     - One group cannot build the fix. With the sum flops giving only QN, the rounding takes
+       about 17 cells, against a group of two NOR2 and three AOI22 or OAI22, and 25 groups at
+       15.66 um leave cells 11.1 um from a group.
+     - medium
+     - Groups of 16 cells with three NAND2, three NOR2, two AOI22, two OAI22, two inverters, an
+       XOR2, a buffer, a flop and the tie cell, on a 6 x 6 grid (13.05 um pitch, about 9.2 um
+       reach). The fix's record names the groups and cells it used.
+     - The fix's record (``runs/rxbf_tile/metal-eco.rst``) and release 1.5's sign-off at the
+       Margins with spare cells only.
+     - passes: 19 cells from three groups; setup +42.4 ps, hold +9.1 ps
 
 Findings 7 and 8 are high but have no planted fault, because no bench run judges them: finding 7
 is a power figure, which the idle power check measures on the routed top, and finding 8 is the

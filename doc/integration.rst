@@ -9,11 +9,11 @@ cable serializer, the register ring host, clocks, resets and scan connect on its
 signal pins are on M5 at the die edge. The ports and registers are specified in Dakar-RXBF
 interface, Ports of rxbf_top, and the design in Dakar-RXBF specification.
 
-The block is at release 1.1, which mutes clamped element-beams (Dakar-RXBF specification, Usable
-delay range and clamping). Release 1.1 is an ECO on the signed-off release 1.0 databases: the
-tile gained 20 cells and moved or removed none, and the top's own database is that of release
-1.0. Release 1.1 below lists what changed for chip integration. The figures in these notes are
-those of release 1.1 unless a run of release 1.0 is named.
+The block is at release 1.5, which rounds the beam sums half to even (Dakar-RXBF specification,
+Apodization, accumulation and output) by a fix in metal alone on release 1.4. Release 1.4 is the
+low-power build of release 1.3 with spare cells in its base layers. Each release below lists
+what changed for chip integration from the one before. The figures of the sections that follow
+the releases (Hookup to Known limits) are those of release 1.1 unless a release or run is named.
 
 
 Release 1.1
@@ -170,6 +170,103 @@ port budgets, the ports, registers, packets and latencies in cycles, and the fun
 1.1, which the locked benches show on release 1.1's cases at both levels. The tile's own SDC of
 this build takes a 10% minimum input delay on its ``clk`` inputs, as the 40 MS/s grade does; that
 is a budget inside the block, and flat timing checks it.
+
+Release 1.4, spare cells
+========================
+
+Release 1.4 is release 1.3 with groups of spare cells fixed in the base layers of the tile and the
+top, so that a later fix can be made in metal alone. Nothing else was changed, but both levels
+were laid out again from the floorplan. Its views are written by ``make spare-handoff`` into
+``build/spare/handoff`` with release 1.3's names.
+
+Every group holds the same 16 cells, all RVT, and ties every spare input to its own tie-low cell.
+Outputs are left open. A spare is named ``<group>_<cell>_<index>``, for example
+``spare_4_0_nor2x1_6``.
+
+=====================  =====  ============================================================
+Cell                   Count  Use in a fix
+=====================  =====  ============================================================
+``TIELOx1``            1      holds the group's spare inputs on ``<group>_low``
+``INVx1``              2      inversion, or the true output of a QN-only scan flop
+``NAND2x1``            3      two-input AND or OR with the inverters, or a zero detect
+``NOR2x1``             3      two-input OR or AND with the inverters, or a zero detect
+``AOI22x1``            2      a 2:1 select with inverted output, or an AND-OR
+``OAI22x1``            2      a 2:1 select with inverted output, or an OR-AND
+``XOR2x1``             1      a compare or a parity bit
+``BUFx4``              1      the clock tree's smallest buffer: a long wire, a hold delay
+``DFFHQNx1``           1      one plain register, no reset and not on a scan chain
+=====================  =====  ============================================================
+
+One group can build a fix of about ten gates, or a 2:1 select of two bits. A fix that needs
+more takes cells from the nearest groups, as release 1.5's 19 cells came from three groups. A
+register added from a spare flop is not scanned, and its clock must come from the nearest leaf
+of the tree, which the fix must time.
+
+==============  =======  ===============================================================
+Level           Groups   Place
+==============  =======  ===============================================================
+``rxbf_tile``   36       6 x 6 grid over the 78.30 um core, 13.05 um apart: group
+                         ``spare_<column>_<row>`` at (1.08 + 13.05 (column + 0.5), 1.08 +
+                         13.05 (row + 0.5)) um in the tile's own orientation, columns from
+                         the west and rows from the south. Every cell lies within about
+                         9.2 um of a group. Mirrored copies mirror their groups.
+``rxbf_top``    12       ``spare_north_0`` to ``_2`` in the north band, ``spare_south_0`` to
+                         ``_3`` across the south band, and ``spare_crossing_<column>_<row>``
+                         at the channel crossings 2,1, 2,2, 2,3, 1,2 and 3,2 (columns and
+                         rows 1 to 3 from the west and north)
+==============  =======  ===============================================================
+
+The groups leak 0.6 uW in a tile and 0.2 uW in the top's own cells, and take 1.8% of the tile's
+cell area (``runs/rxbf_tile/spare-route.rst``). What else differs from release 1.3:
+
+- Power. Sign-off gives 44.30 mW for the top and 2.341 mW for each tile (release 1.3: 44.29 and
+  2.326 mW), and the flat sustained full load is 54.29 mW (54.21 mW).
+- Timing views. Every view is new, and the top's insertion delay moved by a few picoseconds
+  (see Release 1.5, which shares release 1.4's top).
+- Scan. The flops on each chain are release 1.3's, but both levels were placed and stitched
+  again, so the chains have new orders and, at the top, new lengths. A tile holds 1,783, 1,783,
+  1,784 and 991 flops on its chains, as before, and the top's chains are 7,174, 7,176, 7,177,
+  7,304, 7,248, 7,236, 7,333, 7,333, 7,390, 7,228, 7,244 and 7,245 flops on ``clk`` and 3,965
+  (three) and 4,180 on ``ring_clk``. Chip-level patterns must be generated again. No spare flop
+  is on a chain.
+
+What does not change: as for release 1.3.
+
+
+Release 1.5, ties to even in metal
+==================================
+
+Release 1.5 rounds a beam sum that lies exactly halfway between two outputs to the even one,
+where releases up to 1.4 rounded it up. Only a word on an in-range tie whose half-up value is
+odd changes, each one LSB lower, and a saturated word stays saturated. The fix is made in the
+tile's metal alone, from release 1.4's spare cells: 19 spares of three groups are wired and 40
+nets routed again on M2 to M5 (``runs/rxbf_tile/metal-eco.rst``). No cell is added, removed,
+moved or resized, so release 1.4's base layers serve release 1.5, and a chip that has release
+1.4's base masks needs new metal and via masks of the tile's layers only. The top's own layout is
+release 1.4's, unchanged; its GDS is merged again with the fixed tile. Its views are written by
+``make metal-handoff`` into ``build/metal/handoff``.
+
+What differs from release 1.4:
+
+- Function. Every port, register, packet and latency is release 1.4's. The beam-sum words differ
+  as above (Dakar-RXBF interface, Beam-sum stream).
+- Timing views. The tile's views are new, and the top's are written again with them. The top's
+  insertion delay, read from the views as in Clocks below:
+
+  =========  ============  ============  ============
+  Clock      SS (ps)       TT (ps)       FF (ps)
+  =========  ============  ============  ============
+  clk        524 to 623    377 to 442    294 to 340
+  ring_clk   495 to 568    354 to 403    273 to 308
+  =========  ============  ============  ============
+
+- Power. Sign-off gives 2.348 mW for each tile, against release 1.4's 2.341 mW.
+- Spares. The groups ``spare_3_0``, ``spare_4_0`` and ``spare_5_0`` of each tile have given 1, 11
+  and 7 cells, and every other group is whole.
+
+What does not change: the base layers of both levels, the outline, pins, scan chains, clock tree,
+power grid, constraints and the top's own netlist.
+
 
 Hookup
 ======

@@ -1807,3 +1807,41 @@ top (top-lp-signoff-02), and +38.1 and +9.6 ps flat (the flat timing check besid
 Sign-off gives 2.326 mW a tile and 44.29 mW at the top on release 1.1's workload, against the
 goals of 2.79 and 52.1 mW, and the idle power check 54.21 mW of flat full load against its bound
 of 64.2 mW, with idle at 4.5% (``runs/release-1.3.rst``).
+
+
+Spare cells and fixes in metal
+==============================
+
+Release 1.3 is the block a chip takes, and without spare cells any later fix to it, however
+small, needs every mask again. Release 1.4 is release 1.3 with groups of spare cells fixed in the
+base layers of both levels, and release 1.5 makes its first late fix, ties to even (Apodization,
+accumulation and output), in metal alone from those spares.
+
+Spare groups
+------------
+
+A group can build a fix of a few gates, so it holds two inverters, three NAND2, three NOR2, two
+AOI22, two OAI22, an XOR2, a buffer of the clock tree's smallest size and one plain register,
+with a tie-low cell that holds every spare input. The flop's clock and data are tied low as well.
+All are RVT, because a spare spends its life leaking. A group takes 1.81 um2.
+
+The tile takes 36 groups on a 6 x 6 grid over its 78.30 um core, 13.05 um apart, so that no cell
+lies further than about 9.2 um from a group. That is 576 cells, 3.2% of release 1.3's 18,060 and
+1.8% of its cell area, and the utilization rises from 58.8% by about one point, inside 58 to
+62%. The top takes 12 groups where its own logic lies: three in the north band beside the sample
+register, four across the south band among the bridge and the gather, and five at the crossings of
+the two centre channels, where the sequencer and the tile clock gates sit.
+
+The groups are fixed in the floorplan stage, after the scan swap, so that their flops stay plain
+registers and join no chain, and no later step sizes, swaps, moves or removes a spare. No spare
+is on a scan chain or on the clock tree.
+
+Goals of releases 1.4 and 1.5
+-----------------------------
+
+Both releases keep the locked limits and the Margins of the low-power build. Release 1.4's own
+goals bound sign-off's power at 2% above release 1.3's: at most 2.37 mW a tile (2.326 mW x 1.02)
+and 45.1 mW at the top (44.29 mW x 1.02, rounded down), and the idle power check's bound of
+64.2 mW stays. Release 1.5 adds, removes, moves and resizes no cell at either level, keeps
+release 1.4's base layers, and changes only the tile's routing layers (M1 to M5) and their vias.
+The top's own layout is release 1.4's.
