@@ -73,3 +73,63 @@ Target                      What it does
 ``make handoff-eco``        the release 1.1 hand-off views in ``build/eco/handoff``, and
 ``handoff-checks-eco``      the hand-off checks on them
 =========================== ====================================================================
+
+
+Release 1.5 fix in metal
+========================
+
+Release 1.5 rounds the beam sums half to even (Dakar-RXBF specification, Apodization,
+accumulation and output) by a fix in metal alone on release 1.4's routed tile, from its spare
+cells. Its files are in ``eco/metal``, and everything it builds stays under ``build/metal``.
+
+Files
+-----
+
+======================  ==========================================================================
+File                    Content
+======================  ==========================================================================
+``rtl.patch``           the tie detect, the overflow term and the gate on bit 0 in
+                        ``rxbf_tile_accumulator``
+``model.patch``         ties to even in the model, its unit tests, the tie map of the case
+                        generator, the ``tile_rounding`` case and the coverage of ties at both rails
+``round.mk``            the patched copy under ``build/metal/src``, the cases, the case comparison,
+                        the bench runs and the mutants of the tie gate
+``round_even.tcl``      the fix on the routed release 1.4 tile
+``round_even.cfg``      its settings (the Margins it must keep), after the tile's own
+``metal.mk``            the layout, views, GDS, sign-off, checks and hand-off targets
+======================  ==========================================================================
+
+The patches apply to a copy of release 1.1's patched sources (``build/eco/src``), so releases 1.1
+to 1.4 keep theirs. The designs name the copy's RTL with release 1.3's tracker from ``rtl/lp``.
+
+The fix
+-------
+
+``round_even.tcl`` reads release 1.4's final database and finds the sum, beam and output
+registers by name and the free spare cells by query. It wires 19 spares of three groups, lets the
+used pins leave their groups' tie-low nets, and routes every net whose pins changed again on the
+tile's routing layers. No cell is added, removed, moved or resized, and fill and the clock tree
+stay. It writes ``reports/metal.rpt`` with the spares used, the nets routed again and the stage-9
+paths before and after at SS and FF (``runs/rxbf_tile/metal-eco.rst``). The flow's final stage
+then writes the netlist, SPEF and reports.
+
+Targets
+-------
+
+==============================  ================================================================
+Target                          What it does
+==============================  ================================================================
+``make metal-all``              release 1.4 (``make spare-all``), then release 1.5's layout
+``make metal-layout``           the patched RTL's netlist, the fixed tile, its views and GDS, the
+                                top GDS merged with it, the top's start database and the cases
+``make metal-signoff``          whole sign-off of both levels, the checks beside the top's
+``make metal-release-tile``     the ``--release`` run of the tile, and ``metal-release-top`` of
+                                the top
+``make metal-checks``           the project's checks on release 1.4's tree with the fixed tile
+``make metal-handoff``          the release 1.5 hand-off views in ``build/metal/handoff``, and
+                                ``metal-handoff-checks`` their checks
+``make round-cases``            the cases written by the patched model, with the tie map
+``make round-compare-cases``    the cases against release 1.4's, derived from the tie map, and
+                                ``round-compare-cases-bad`` on a damaged copy, which must fail
+``make round-checks``           model tests, comparisons, both benches and the mutants
+==============================  ================================================================
