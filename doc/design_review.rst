@@ -488,4 +488,8 @@ of them (``runs/release-1.1.rst``). The release 1.2 rebuild ran the 40 MS/s grad
 at both levels with the same nine faults on the grade's cases at 1.28 GHz, and the bench failed on
 each of them too (``runs/release-1.2.rst``). The release 1.3 rebuild ran the low-power build's whole
 sign-off and release run of both levels with release 1.1's nine faults on release 1.1's cases, and
-the bench failed on each of them (``runs/release-1.3.rst``).
+the bench failed on each of them (``runs/release-1.3.rst``). The rebuild of releases 1.4 and 1.5 ran the
+whole sign-off and release run of both levels: release 1.4 with release 1.1's nine faults, and
+release 1.5 with the same nine on its own cases, the tie gate blind to overflow of finding 29,
+which the bench fails, and the fix cell swapped to LVT of finding 30, which ``frozen`` fails
+(``runs/release-1.5.rst``).

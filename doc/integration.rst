@@ -221,8 +221,8 @@ cell area (``runs/rxbf_tile/spare-route.rst``). What else differs from release 1
 
 - Power. Sign-off gives 44.30 mW for the top and 2.341 mW for each tile (release 1.3: 44.29 and
   2.326 mW), and the flat sustained full load is 54.29 mW (54.21 mW).
-- Timing views. Every view is new, and the top's insertion delay moved by a few picoseconds
-  (see Release 1.5, which shares release 1.4's top).
+- Timing views. Every view is new. The top's insertion delay is that of release 1.5 below, which
+  shares release 1.4's top, and each end lies within 10 ps of release 1.3's.
 - Scan. The flops on each chain are release 1.3's, but both levels were placed and stitched
   again, so the chains have new orders and, at the top, new lengths. A tile holds 1,783, 1,783,
   1,784 and 991 flops on its chains, as before, and the top's chains are 7,174, 7,176, 7,177,

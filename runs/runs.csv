@@ -89,3 +89,21 @@ top-lp-signoff-02,rxbf_top,signoff,40.8,0,9.4,0,0,16416,1934.6,763f937,"clean re
 tile-lp-release-01,rxbf_tile,signoff,44.0,0,9.6,0,0,18060,3576.4,763f937,clean rebuild: release run PASS; record 16 of 16; faults 2 of 2
 top-lp-release-01,rxbf_top,signoff,40.8,0,9.4,0,0,16416,1934.6,763f937,clean rebuild: release run PASS; record 21 of 21; faults 7 of 7; hand-off checks 16 of 16 beside
 release-1.3,both,signoff,40.8,0,9.4,0,0,,,763f937,"clean rebuild: low-power build PASS at both levels (whole and release); eleven checks pass with full load 54.21 mW (at most 64.2); releases 1.0, 1.1 and 1.2 byte-identical to 3b8ecbf's and 4bdcd12's builds"
+tile-spare-route-01,rxbf_tile,final,36.9,0,9.3,0,0,18409,3618.8,9641269,"36 spare groups of 16 cells fixed in the floorplan after the scan swap; 59.5%; hold buffers 3 clk inputs, 1,220 shift, 8 functional; 576 spares leak 0.6 uW"
+top-spare-route-01,rxbf_top,final,54.3,0,11.1,0,0,14864,1852.1,9641269,"12 spare groups (north 3, south 4, crossings 5); repair buffers 10,472 to 8,760; tile clock pins 8.7 / 5.1 ps; flat +36.9 / +9.3 ps; full load 54.29 mW"
+tile-spare-signoff-01,rxbf_tile,signoff,42.4,0,9.1,0,0,18409,3618.8,9641269,"whole sign-off in the project's folder PASS with --record; 2.341 mW (goal 2.37); IR 0.16% / 0.17%"
+top-spare-signoff-01,rxbf_top,signoff,59.0,0,10.9,0,0,14864,1852.1,9641269,"whole sign-off in the project's folder PASS with --record; 44.30 mW (goal 45.1); checks 11 of 11 beside, full load 54.29 mW"
+tile-metal-eco-01,rxbf_tile,eco,25.8,0,9.3,0,0,18409,3618.8,uncommitted,"fix cells taken in logic order: the last two gates in spare_5_0, 13 um from bsum_data[0]; +25.8 ps into it at SS, under the 30 ps floor; not kept"
+tile-metal-eco-02,rxbf_tile,eco,36.9,0,9.3,0,0,18409,3618.8,c4b5db9,"the register's two gates take the nearest spares first: 19 spares of 3 groups, 40 nets routed again, no router or antenna violation; +47.3 ps into bsum_data[0]"
+tile-metal-signoff-01,rxbf_tile,signoff,42.4,0,9.1,0,0,18409,3618.8,c4b5db9,"whole sign-off in the project's folder PASS with --record; frozen 17 of 17 with 0 cells changed; 2.348 mW; faults 4 of 4"
+top-metal-signoff-01,rxbf_top,signoff,41.5,0,10.9,0,0,14864,1852.1,c4b5db9,"whole sign-off in the project's folder PASS with --record; frozen 8 of 8; 44.41 mW; setup +59.0 to +41.5 ps on the tiles' rst_n; 16 of 16 hand-off checks"
+tile-spare-signoff-02,rxbf_tile,signoff,42.4,0,9.1,0,0,18409,3618.8,8db320f,"clean rebuild: whole sign-off PASS, recorded; 2.341 mW (goal 2.37); IR 0.16% / 0.17%; mutants 29/30 and 20/20; faults 2 of 2"
+top-spare-signoff-02,rxbf_top,signoff,59.0,0,10.9,0,0,14864,1852.1,8db320f,"clean rebuild: whole sign-off PASS, recorded; 44.30 mW (goal 45.1); IR 0.86% / 1.25%; mutants 29/30 and 19/20; faults 7 of 7; checks 11 of 11 beside, full load 54.29 mW"
+tile-spare-release-01,rxbf_tile,signoff,42.4,0,9.1,0,0,18409,3618.8,8db320f,clean rebuild: release run PASS; record 16 of 16; faults 2 of 2
+top-spare-release-01,rxbf_top,signoff,59.0,0,10.9,0,0,14864,1852.1,8db320f,clean rebuild: release run PASS; record 21 of 21; faults 7 of 7; hand-off checks 16 of 16 beside
+tile-metal-signoff-02,rxbf_tile,signoff,42.4,0,9.1,0,0,18409,3618.8,8db320f,"clean rebuild: whole sign-off PASS, recorded; frozen 17 of 17, 0 cells added, removed, moved or resized, 40 nets routed again; 2.348 mW; faults 4 of 4"
+top-metal-signoff-02,rxbf_top,signoff,41.5,0,10.9,0,0,14864,1852.1,8db320f,"clean rebuild: whole sign-off PASS, recorded; frozen 8 of 8; 44.41 mW; IR 0.86% / 1.25%; faults 7 of 7; checks 11 of 11 beside, full load 54.45 mW"
+tile-metal-release-01,rxbf_tile,signoff,42.4,0,9.1,0,0,18409,3618.8,8db320f,clean rebuild: release run PASS; record 16 of 16; faults 4 of 4
+top-metal-release-01,rxbf_top,signoff,41.5,0,10.9,0,0,14864,1852.1,8db320f,clean rebuild: release run PASS; record 21 of 21; faults 7 of 7; hand-off checks 16 of 16 beside
+release-1.4,both,signoff,42.4,0,9.1,0,0,,,8db320f,"clean rebuild: spare cells PASS at both levels (whole and release); eleven checks pass, full load 54.29 mW; releases 1.0 to 1.3 byte-identical to their own commits' builds"
+release-1.5,both,signoff,41.5,0,9.1,0,0,,,8db320f,"clean rebuild: fix in metal PASS at both levels (whole and release) with 0 cells changed; eleven checks pass; case comparison 757 words by -1 in 15 cases; 13 of 13 tie-gate mutants caught"

@@ -159,6 +159,25 @@ rxbf_top_lp,setup_slack_ns,0.040836
 rxbf_top_lp,synth_cells,5303
 rxbf_top_lp,timed_endpoints,8912
 rxbf_top_lp,wire_length_um,257328
+rxbf_top_metal,bench_beam_sums_per_kcycle,1000
+rxbf_top_metal,bench_cycles,115264
+rxbf_top_metal,bench_idle_end_ns,66275
+rxbf_top_metal,bench_idle_start_ns,62589
+rxbf_top_metal,bench_load_end_ns,59502
+rxbf_top_metal,bench_load_start_ns,30927
+rxbf_top_metal,cell_area_um2,1852.14
+rxbf_top_metal,core_area_um2,138871
+rxbf_top_metal,die_area_um2,139678
+rxbf_top_metal,excepted_endpoints,328
+rxbf_top_metal,exceptions,10
+rxbf_top_metal,hold_slack_ns,0.010916
+rxbf_top_metal,max_delays_ns,0.8928
+rxbf_top_metal,period_ns,0.8928
+rxbf_top_metal,power_mw,44.4114
+rxbf_top_metal,setup_slack_ns,0.041468
+rxbf_top_metal,synth_cells,5303
+rxbf_top_metal,timed_endpoints,8912
+rxbf_top_metal,wire_length_um,242232
 rxbf_top_spare,bench_beam_sums_per_kcycle,1000
 rxbf_top_spare,bench_cycles,115264
 rxbf_top_spare,bench_idle_end_ns,66275

@@ -93,4 +93,12 @@ enclosure there. Every M1 shape of the fixed tile's routed nets is such a via (6
 in the DEF, 62,896 before), and none is a wire. Slack is +42.4 ps of setup and +9.1 ps of hold,
 as in release 1.4, and power 2.348 mW against release 1.4's 2.341.
 
-The figures of the release are those of the clean rebuild (``runs/release-1.5.rst``).
+The figures of the release are those of the clean rebuild (``runs/release-1.5.rst``), which gave
+the same fix, cell for cell, and the same sign-off figures.
+
+.. image:: metal-final.png
+   :width: 360
+
+The fixed tile as routed (``scripts/save_image.tcl`` with ``IMAGE_WIDTH=700`` on the clean
+rebuild's final DEF). At this size it cannot be told from release 1.4's, because the fix's
+wires are few and short and lie near the accumulator's registers at the south edge.
