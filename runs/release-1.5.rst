@@ -38,7 +38,7 @@ picture was drawn again at 700 px for this record after the runs had read their 
 Releases 1.0 to 1.3
 -------------------
 
-The release changed shared files: the floorplan and placement stages and the top's floorplan
+The release changed files that earlier releases use: the floorplan and placement stages and the top's floorplan
 (spare code behind settings that are unset for releases 1.0 to 1.3), the picture script, the
 power breakdown script, the floorplan checks and the top's sign-off rules. We compared every
 built file that the sign-offs of releases 1.0 to 1.3 read with the builds of their own release
