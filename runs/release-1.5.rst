@@ -169,6 +169,14 @@ RTL, and every one of the 13 mutants of the tie gate failed the tile bench, thre
 (overflow dropped, overflow from bits 22 and 20, overflow from the saturated word) only on
 ``tile_rounding``.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of 1c62cb6, with an empty home folder, passed 29 of 29 steps in 16
+minutes, the seven new ones among them (release 1.4's tile to global placement, its floorplan
+check and bad input, and release 1.5's model tests, cases, comparison and its bad input, tile
+bench and mutants).
+
 Against the README
 ------------------
 
