@@ -173,7 +173,7 @@ CI
 --
 
 ``.ci/run`` in a fresh clone of 1c62cb6, with an empty home folder, passed 29 of 29 steps in 16
-minutes, the seven new ones among them (release 1.4's tile to global placement, its floorplan
+minutes, the nine new ones among them (release 1.4's tile to global placement, its floorplan
 check and bad input, and release 1.5's model tests, cases, comparison and its bad input, tile
 bench and mutants).
 
