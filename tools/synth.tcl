@@ -14,7 +14,7 @@ foreach lef $::env(CELL_LEFS) {
 # Scan twins come from the layout's swap, so no scan flop is mapped here, and the x4 flops with Q
 # have no scan twin. Clock gates come only from the RTL's own wrapper, and no latch is intended.
 # The smallest drive strengths are barred as the platform does, for pin access.
-set_dont_use {
+set dont_use {
   SDF*_ASAP7_75t_*
   DFFHQx4_ASAP7_75t_*
   DFFLQx4_ASAP7_75t_*
@@ -24,6 +24,10 @@ set_dont_use {
   *x1p*_ASAP7_75t_*
   *xp*_ASAP7_75t_*
 }
+if {[info exists ::env(SYNTH_DONT_USE)]} {
+  set dont_use $::env(SYNTH_DONT_USE)
+}
+set_dont_use $dont_use
 set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H} -per_port
 set_layout_estimate -port_buffer BUFx2_ASAP7_75t_R
 set_thread_count $::env(SYNTH_THREADS)
@@ -54,7 +58,11 @@ set_keep_registers
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
-synthesize -effort medium -stages $out_dir/stages
+set build_options {-effort medium}
+if {[info exists ::env(SYNTH_BUILD_OPTIONS)]} {
+  set build_options $::env(SYNTH_BUILD_OPTIONS)
+}
+synthesize {*}$build_options -stages $out_dir/stages
 
 # NETLIST
 write_netlist $out_dir/$top.v

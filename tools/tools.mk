@@ -11,7 +11,12 @@ PLACE_THREADS := 8
 
 # SYNTHESIS
 # Arguments: top, output folder, SDC, file list, then the modules kept as black boxes.
-SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl
+# A build may name its own dont-use list (SYNTH_DONT_USE) and ask for a build for area
+# (SYNTH_FOR_AREA = 1), which maps for area where the clock allows.
+SYNTH_FOR_AREA ?=
+SYNTH_BUILD_OPTIONS = $(if $(SYNTH_FOR_AREA),-effort high -goal area)
+SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) $(if $(SYNTH_DONT_USE),SYNTH_DONT_USE='$(SYNTH_DONT_USE)') \
+  $(if $(SYNTH_BUILD_OPTIONS),SYNTH_BUILD_OPTIONS='$(SYNTH_BUILD_OPTIONS)') $(GATESYN) tools/synth.tcl
 
 # LAYOUT
 LAYOUT = $(LAYPNR) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
