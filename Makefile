@@ -401,6 +401,13 @@ spare-%:
 	$(MAKE) eco-src eco-cases
 	$(MAKE) GRADE=spare $*
 
+# AREA BUILD
+# make area-TARGET makes TARGET of release 2.0 in build/area. Its RTL is whole in the project, and
+# release 1.5's tree writes the cases and model that its bench and checks read.
+area-%:
+	$(MAKE) eco-src eco-cases round-cases
+	$(MAKE) GRADE=area $*
+
 # CONTINUOUS INTEGRATION
 .PHONY: check
 check:

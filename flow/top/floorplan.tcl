@@ -90,6 +90,54 @@ set centre_x [expr {$side_margin + 2 * $tile_width + 1.5 * $channel}]
 set centre_y [expr {$array_top - 2 * $tile_height - 1.5 * $channel}]
 set centre_row [expr {round($centre_y / $row_height)}]
 set gate_pitch $setting(GATE_PITCH)
+
+# On some outlines a tap cell falls in the block, so the whole block moves sideways by the fewest
+# sites that clear every tap, and keeps its symmetry.
+set taps {}
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] eq $setting(TAP_CELL)} {
+    set box [$instance getBBox]
+    lappend taps [list [$box yMin] [$box xMin] [$box xMax]]
+  }
+}
+proc gates_clear {taps boxes dbu} {
+  foreach box $boxes {
+    lassign $box x y width
+    set left [expr {round($x * $dbu)}]
+    set right [expr {round(($x + $width) * $dbu)}]
+    set bottom [expr {round($y * $dbu)}]
+    foreach tap $taps {
+      lassign $tap tap_y tap_left tap_right
+      if {$tap_y == $bottom && $tap_left < $right && $tap_right > $left} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set gate_widths {}
+dict for {patch tile} $tiles {
+  foreach iterm [[[$tile findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set gate_widths $patch [expr {double([[[$iterm getInst] getMaster] getWidth]) / $dbu}]
+    }
+  }
+}
+set gate_shift 0.0
+foreach sites {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
+  set boxes {}
+  dict for {patch width} $gate_widths {
+    set x [expr {$centre_x + ($patch % 4 - 1.5) * $gate_pitch - $width / 2 + $sites * $site_width}]
+    set x [expr {$site_width * round($x / $site_width)}]
+    lappend boxes [list $x [expr {($centre_row + $patch / 4 - 2) * $row_height}] $width]
+  }
+  if {[gates_clear $taps $boxes $dbu]} {
+    set gate_shift [expr {$sites * $site_width}]
+    break
+  }
+}
+puts [format "tile clock gates moved %.3f um to clear the taps" $gate_shift]
+
 set gates {}
 dict for {patch tile} $tiles {
   set gate ""
@@ -102,7 +150,7 @@ dict for {patch tile} $tiles {
     error "clk of u_tile_$patch is not driven by a clock gate"
   }
   set gate_width [expr {double([[$gate getMaster] getWidth]) / $dbu}]
-  set x [expr {$centre_x + ($patch % 4 - 1.5) * $gate_pitch - $gate_width / 2}]
+  set x [expr {$centre_x + ($patch % 4 - 1.5) * $gate_pitch - $gate_width / 2 + $gate_shift}]
   set x [expr {$site_width * round($x / $site_width)}]
   set y [expr {($centre_row + $patch / 4 - 2) * $row_height}]
   set orientation R0
