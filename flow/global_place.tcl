@@ -6,7 +6,14 @@ load_constraints
 set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $setting(PLACE_DENSITY)
+# A build may keep fewer of the buffers that timing-driven placement adds on its way
+# (PLACE_KEEP_REPAIRS, the overflow share up to which they stay; 0 keeps none), so that the
+# repairs after it add only what the placed netlist needs.
+set place_options {}
+if {[info exists setting(PLACE_KEEP_REPAIRS)]} {
+  lappend place_options -keep_resize_below_overflow $setting(PLACE_KEEP_REPAIRS)
+}
+global_placement -timing_driven -routability_driven -density $setting(PLACE_DENSITY) {*}$place_options
 
 # SCAN CHAINS
 set lengths [stitch_scan_chains $block $setting(SCAN_CHAIN_CLOCKS) $setting(SCAN_BIN_HEIGHT) \

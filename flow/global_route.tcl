@@ -7,6 +7,7 @@ load_constraints
 set_propagated_clock [all_clocks]
 
 set reports $build_dir/reports
+run_hook pre_global_route
 
 # GLOBAL ROUTE
 # global_route stops with an error on overflow, so a congested tile never reaches the router.

@@ -9,7 +9,14 @@ set block [ord::get_db_block]
 # GLOBAL PLACEMENT
 # The tiles and their clock gates are fixed, so the top's cells spread over the bands and
 # channels alone.
-global_placement -timing_driven -density $setting(PLACE_DENSITY)
+# A build may keep fewer of the buffers that timing-driven placement adds on its way
+# (PLACE_KEEP_REPAIRS, the overflow share up to which they stay; 0 keeps none), so that the
+# repairs after it add only what the placed netlist needs.
+set place_options {}
+if {[info exists setting(PLACE_KEEP_REPAIRS)]} {
+  lappend place_options -keep_resize_below_overflow $setting(PLACE_KEEP_REPAIRS)
+}
+global_placement -timing_driven -density $setting(PLACE_DENSITY) {*}$place_options
 
 # SCAN CHAINS
 set lengths [stitch_top_chains $block $setting(SCAN_CHAIN_CLOCKS) $build_dir/reports/scan_chains.txt]
