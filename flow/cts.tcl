@@ -69,6 +69,21 @@ if {$gates_after != $gates_before} {
   error "the tree changed the clock gates from $gates_before to $gates_after"
 }
 
+# SCAN CHAINS ON THE BUILT TREE
+# Where SCAN_RESTITCH is set, the chains are stitched again in the order of the tree, from the
+# propagated arrivals at FF (scripts/scan_stitch.tcl), and the stitching report is written anew. A
+# link gets a lockup latch where it would still need more than SCAN_LOCKUP_DEFICIT ps of hold
+# padding beyond the repair margin.
+if {[info exists setting(SCAN_RESTITCH)]} {
+  source scripts/scan_stitch.tcl
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  lassign [restitch_scan_chains $block $setting(SCAN_CHAIN_CLOCKS) $setting(SCAN_ARRIVAL_WINDOW) \
+    [expr {$setting(HOLD_MARGIN) - $setting(SCAN_LOCKUP_DEFICIT)}] $reports/scan_chains.txt \
+    $reports/scan_chains_global_place.txt] lengths latches
+  puts "scan chains stitched again on the tree: lengths $lengths, $latches lockup latches"
+}
+
 # PORT BUDGETS ON THE BUILT TREE
 # With the tree in place the SDC is read again, so that port delays count from the registers'
 # mean clock arrival.

@@ -16,6 +16,7 @@ if {[info exists setting(PLACE_KEEP_REPAIRS)]} {
 global_placement -timing_driven -routability_driven -density $setting(PLACE_DENSITY) {*}$place_options
 
 # SCAN CHAINS
+file delete -force $build_dir/reports/scan_chains_global_place.txt
 set lengths [stitch_scan_chains $block $setting(SCAN_CHAIN_CLOCKS) $setting(SCAN_BIN_HEIGHT) \
   $build_dir/reports/scan_chains.txt]
 puts "scan chain lengths: $lengths"

@@ -18,9 +18,16 @@ estimate_parasitics -placement
 
 # SCAN CHAIN CHECK
 # Every chain must still run from its scan_in to its scan_out through the flops in the order of
-# the stitching report, with only repair buffers and inverters between them.
+# the stitching report, with only repair buffers and inverters between them. Where the clock tree
+# stage stitches the chains again, it keeps the chains of global placement in a report of their
+# own, which global placement deletes when it stitches anew.
 set stitched {}
-set order_channel [open $build_dir/reports/scan_chains.txt]
+set order_file $build_dir/reports/scan_chains.txt
+set first_order $build_dir/reports/scan_chains_global_place.txt
+if {[info exists setting(SCAN_RESTITCH)] && [file exists $first_order]} {
+  set order_file $first_order
+}
+set order_channel [open $order_file]
 foreach line [split [read $order_channel] "\n"] {
   if {[regexp {^(\d+) \S+ \d+ (.+)$} $line -> index name]} {
     dict lappend stitched $index $name

@@ -255,6 +255,18 @@ foreach net [$block getNets] {
 }
 puts "clock nets given a buffer of their own: $small_nets"
 
+# SCAN CHAINS ON THE BUILT TREE
+# Where SCAN_RESTITCH is set, the top's own flops of each chain are ordered again by the tree, as
+# in the tile (scripts/scan_stitch.tcl), and the stitching report is written anew.
+if {[info exists setting(SCAN_RESTITCH)]} {
+  source scripts/scan_stitch.tcl
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  lassign [restitch_top_tails $block $setting(SCAN_CHAIN_CLOCKS) $setting(SCAN_ARRIVAL_WINDOW) \
+    [expr {$setting(HOLD_MARGIN) - $setting(SCAN_LOCKUP_DEFICIT)}] $reports/scan_chains.txt] lengths latches
+  puts "top scan flops ordered again on the tree: lengths $lengths, $latches lockup latches"
+}
+
 # PORT BUDGETS ON THE BUILT TREE
 # With the tree in place the SDC is read again, so that port delays count from the registers'
 # mean clock arrival.
