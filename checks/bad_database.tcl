@@ -63,6 +63,10 @@ proc bypass_flop {block index} {
       set previous ""
       continue
     }
+    if {$kind eq "latch"} {
+      set net [[$target findITerm Q] getNet]
+      continue
+    }
     if {$previous ne ""} {
       set input [$target findITerm SI]
       $input disconnect
@@ -73,6 +77,82 @@ proc bypass_flop {block index} {
     set net [[$target findITerm QN] getNet]
   }
   error "chain $index does not end"
+}
+
+# SWAPPED LINKS
+# Two links trade the flops that they feed: the flop at position first of chain first_chain takes
+# the SI net of the flop at position second of chain second_chain, and the other way round.
+# Positions count the level's own flops from scan_in, the tiles' not.
+proc level_flops {block index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  for {set step 0} {$step < 100000} {incr step} {
+    set next [chain_successors $net]
+    if {[llength $next] != 1} {
+      error "chain $index breaks at [$net getName]"
+    }
+    lassign [lindex $next 0] kind target
+    switch $kind {
+      port {
+        return $flops
+      }
+      block {
+        set net [[[$target getInst] findITerm [string map {scan_in scan_out} [[$target getMTerm] getName]]] getNet]
+      }
+      latch {
+        set net [[$target findITerm Q] getNet]
+      }
+      default {
+        lappend flops $target
+        set net [[$target findITerm QN] getNet]
+      }
+    }
+  }
+  error "chain $index does not end"
+}
+
+proc swap_links {block first_chain first second_chain second} {
+  set one [lindex [level_flops $block $first_chain] $first]
+  set other [lindex [level_flops $block $second_chain] $second]
+  if {$one eq "" || $other eq ""} {
+    error "no flop $first of chain $first_chain or $second of chain $second_chain"
+  }
+  set one_input [$one findITerm SI]
+  set other_input [$other findITerm SI]
+  set one_net [$one_input getNet]
+  set other_net [$other_input getNet]
+  $one_input disconnect
+  $other_input disconnect
+  $one_input connect $other_net
+  $other_input connect $one_net
+  return "SI of [$one getName] (chain $first_chain) on [$other_net getName] and SI of\
+    [$other getName] (chain $second_chain) on [$one_net getName]"
+}
+
+# LOCKUP LATCH ON ANOTHER CLOCK NET
+# The first lockup latch takes the clock net of the flop after it, where that differs from the
+# net of the flop before it.
+proc move_lockup_clock {block} {
+  foreach instance [$block getInsts] {
+    if {![string match DLL* [[$instance getMaster] getName]]} {
+      continue
+    }
+    set capture ""
+    foreach iterm [[[$instance findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set capture [$iterm getInst]
+      }
+    }
+    set clock [$instance findITerm CLK]
+    if {$capture eq "" || [[$capture findITerm CLK] getNet] eq [$clock getNet]} {
+      continue
+    }
+    set net [[$capture findITerm CLK] getNet]
+    $clock disconnect
+    $clock connect $net
+    return "CLK of [$instance getName] on [$net getName], the clock net of [$capture getName]"
+  }
+  error "no lockup latch that feeds a flop on another clock net"
 }
 
 # LATE TILE CLOCK
@@ -117,6 +197,27 @@ proc tie_tile_gates {block} {
   return "enables of [llength $gates] tile clock gates tied high"
 }
 
+# CROSSED TILE CLOCKS
+# Two tiles trade the nets on their clk pins, so each is clocked from the other's gate. The clock
+# tree stage marks the spine nets do-not-touch, which is lifted for both.
+proc cross_tile_clocks {block first second} {
+  set first_pin [[$block findInst u_tile_$first] findITerm clk]
+  set second_pin [[$block findInst u_tile_$second] findITerm clk]
+  set first_net [$first_pin getNet]
+  set second_net [$second_pin getNet]
+  if {$first_net eq $second_net} {
+    error "u_tile_$first and u_tile_$second share [$first_net getName]"
+  }
+  foreach net [list $first_net $second_net] {
+    $net setDoNotTouch false
+  }
+  $first_pin disconnect
+  $second_pin disconnect
+  $first_pin connect $second_net
+  $second_pin connect $first_net
+  return "clk of u_tile_$first on [$second_net getName] and clk of u_tile_$second on [$first_net getName]"
+}
+
 switch $fault {
   bypass_flop {
     set done [bypass_flop $block $::env(CHAIN)]
@@ -126,6 +227,15 @@ switch $fault {
   }
   tied_gates {
     set done [tie_tile_gates $block]
+  }
+  crossed_clocks {
+    set done [cross_tile_clocks $block {*}$::env(PATCHES)]
+  }
+  swapped_links {
+    set done [swap_links $block {*}$::env(LINKS)]
+  }
+  lockup_clock {
+    set done [move_lockup_clock $block]
   }
   default {
     error "no fault $fault"

@@ -8,11 +8,25 @@ BUILD=${BUILD:-build}
 WORK=$BUILD/bad_inputs
 STAGE=6_final
 TRIALS=(tile-shape channels slvt-tile slvt-top scan-tile scan-top four-state clock-activity flat-timing
-  flat-timing-bound clock-skew idle-power full-load-bound tile-floorplan top-floorplan case-compare sdc-release)
+  flat-timing-bound clock-skew idle-power full-load-bound tile-floorplan top-floorplan top-clock-gates case-compare
+  sdc-release)
 # Release 1.4's trials damage its own layouts, so they are listed only in its tree
 # (make spare-check-bad-inputs).
 if [[ ${GRADE:-} == spare ]]; then
   TRIALS+=(spare-tile-floorplan spare-top-floorplan)
+fi
+# The cell area breakdown's trial is listed in release 2.0's tree. The other trees run it only when
+# it is named (BAD_INPUTS=cell-breakdown), so that their whole runs keep the trials they had.
+NAMED_TRIALS=(cell-breakdown)
+if [[ ${GRADE:-} == area ]]; then
+  TRIALS+=(cell-breakdown)
+fi
+# The chain trials are listed in release 2.0's tree too, whose clock tree stages stitch the chains
+# again. lockup-clock needs a lockup latch in the tile, so it runs only when named.
+CHAIN_TRIALS=(chains-tile-loop chains-tile-cross scan-tile-loop chains-top-loop chains-top-cross scan-top-loop)
+NAMED_TRIALS+=("${CHAIN_TRIALS[@]}" lockup-clock)
+if [[ ${GRADE:-} == area ]]; then
+  TRIALS+=("${CHAIN_TRIALS[@]}")
 fi
 for variable in LAYOUT OPENROAD TECH_LEF CELL_LEFS; do
   if [[ -z ${!variable:-} ]]; then
@@ -261,6 +275,22 @@ top_floorplan() {
     $OPENROAD -no_init -no_splash -exit checks/top_floorplan.tcl
 }
 
+# TOP FLOORPLAN CHECK ON THE ROUTED TOP
+# The clock tree stands between the tile gates and the tile clk pins here. The check reads the
+# damaged database written back as a DEF.
+top_clock_gates() {
+  input="routed top database with the clk nets of u_tile_3 and u_tile_5 swapped"
+  expect="^FAIL clock_gates: .*in the place of the u_tile_3 gate, reaches u_tile_5/clk"
+  local folder=$WORK/top-clock-gates
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  local def=$folder/$STAGE.def
+  damage_database "$BUILD/rxbf_top/$STAGE.odb" "$folder/$STAGE.odb" FAULT=crossed_clocks PATCHES="3 5" \
+    BAD_DEF="$def" &&
+    CHECK_DEF=$def SETTINGS=flow/top/rxbf_top.cfg CELL_LEFS="$CELL_LEFS $BUILD/views/rxbf_tile.lef" \
+    $OPENROAD -no_init -no_splash -exit checks/top_floorplan.tcl
+}
+
 # SPARE GROUPS OF RELEASE 1.4
 # Pins given as instance/pin=net leave their nets in a DEF and join the named nets.
 move_pins() {
@@ -344,6 +374,83 @@ spare_top_floorplan() {
       "scan_and_clock: .*spare_north_1_nand2x1_2/B on clock net clk.*spare_south_0_nor2x1_5/A on scan net scan_en"
 }
 
+# CELL AREA BREAKDOWN
+# The tile's netlist after the scan swap, with the master of its first cell moved to a threshold
+# voltage that no LEF holds. It needs only the floorplan stage, which CI builds.
+cell_breakdown() {
+  input="tile netlist of the floorplan stage with its first cell's master renamed to the Q threshold voltage, which no LEF holds"
+  expect="^area_breakdown: no LEF size for [A-Za-z0-9]+_ASAP7_75t_Q "
+  local folder=$WORK/cell-breakdown
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  local netlist=$folder/rxbf_tile.1_floorplan.v
+  local bad=$folder/rxbf_tile.1_floorplan.bad.v
+  DATABASE=$BUILD/rxbf_tile/1_floorplan.odb NETLIST=$netlist $LAYOUT checks/stage_netlist.tcl || return 1
+  sed '0,/^\( *[A-Za-z0-9]*_ASAP7_75t_\)[RL] /s//\1Q /' "$netlist" > "$bad"
+  changed "$netlist" "$bad" &&
+    python3 checks/area_breakdown.py --level rxbf_tile --lef $CELL_LEFS --stage 1_floorplan "$bad" \
+      --title "damaged floorplan netlist" --text "$folder/cell_area_tile.txt" --tsv "$folder/cell_area_tile.tsv"
+}
+
+# SCAN CHAINS STITCHED ON THE CLOCK TREE
+# Two links trade the flops that they feed, in the level's database and its DEF. Within one chain
+# the flops between the two links close on themselves and leave the chain. Across a clk and a
+# ring_clk chain each chain ends at the other's port. Positions count the level's own flops.
+swapped_links() {
+  local level=$1 trial=$2 links=$3
+  local folder=$WORK/$trial
+  scratch "$trial" || return 1
+  rm "$folder/$level/$STAGE.odb" "$folder/$level/$STAGE.def"
+  damage_database "$BUILD/$level/$STAGE.odb" "$folder/$level/$STAGE.odb" FAULT=swapped_links LINKS="$links" \
+    BAD_DEF="$folder/$level/$STAGE.def"
+}
+
+chains_tile_loop() {
+  input="tile database with the links into flops 100 and 200 of chain 0 swapped"
+  expect="^CHECK scan_chains_tile FAIL scan/coverage: 100 flops on no chain"
+  swapped_links rxbf_tile chains-tile-loop "0 100 0 200" && check chains-tile "$WORK/chains-tile-loop"
+}
+
+chains_tile_cross() {
+  input="tile database with the links into flop 100 of chain 0 (clk) and of chain 3 (ring_clk) swapped"
+  expect="^CHECK scan_chains_tile FAIL scan/chains: chain 0 ends at scan_out\\[3\\]"
+  swapped_links rxbf_tile chains-tile-cross "0 100 3 100" && check chains-tile "$WORK/chains-tile-cross"
+}
+
+scan_tile_loop() {
+  input="tile database with the links into flops 100 and 200 of chain 0 swapped"
+  expect="^CHECK scan_shift_tile FAIL 3 of 4 chains .*0:[0-9]+ \\([0-9]+ of 64 bits wrong\\)"
+  swapped_links rxbf_tile scan-tile-loop "0 100 0 200" && check scan-tile "$WORK/scan-tile-loop"
+}
+
+chains_top_loop() {
+  input="top database with the links into top flops 10 and 20 of chain 8 swapped"
+  expect="^CHECK scan_chains_top FAIL scan/coverage: 10 flops on no chain"
+  swapped_links rxbf_top chains-top-loop "8 10 8 20" && check chains-top "$WORK/chains-top-loop"
+}
+
+chains_top_cross() {
+  input="top database with the links into top flop 5 of chain 0 (clk) and of chain 15 (ring_clk) swapped"
+  expect="^CHECK scan_chains_top FAIL scan/chains: chain 0 ends at scan_out\\[15\\]"
+  swapped_links rxbf_top chains-top-cross "0 5 15 5" && check chains-top "$WORK/chains-top-cross"
+}
+
+scan_top_loop() {
+  input="top database with the links into top flops 10 and 20 of chain 8 swapped"
+  expect="^CHECK scan_shift_top FAIL 15 of 16 chains .*8:[0-9]+ \\([0-9]+ of 64 bits wrong\\)"
+  swapped_links rxbf_top scan-top-loop "8 10 8 20" && check scan-top "$WORK/scan-top-loop"
+}
+
+lockup_clock() {
+  input="tile database with its first lockup latch on the clock net of the flop after it"
+  expect="^CHECK scan_chains_tile FAIL scan/chains: lockup latch .* is not on the clock net of the flop before it"
+  local folder=$WORK/lockup-clock
+  scratch lockup-clock || return 1
+  rm "$folder/rxbf_tile/$STAGE.odb" "$folder/rxbf_tile/$STAGE.def"
+  damage_database "$BUILD/rxbf_tile/$STAGE.odb" "$folder/rxbf_tile/$STAGE.odb" FAULT=lockup_clock \
+    BAD_DEF="$folder/rxbf_tile/$STAGE.def" && check chains-tile "$folder"
+}
+
 # CASE COMPARISON OF THE ECO
 # One expected word of the regenerated workload case is changed in a sum without a clamped
 # element-beam. The ECO's cases must be built first (make eco-cases).
@@ -390,8 +497,8 @@ sdc_release() {
 caught=0
 results=()
 for trial in "${@:-${TRIALS[@]}}"; do
-  if [[ " ${TRIALS[*]} " != *" $trial "* ]]; then
-    echo "no trial $trial; trials: ${TRIALS[*]}"
+  if [[ " ${TRIALS[*]} ${NAMED_TRIALS[*]} " != *" $trial "* ]]; then
+    echo "no trial $trial; trials: ${TRIALS[*]}, and when named: ${NAMED_TRIALS[*]}"
     exit 1
   fi
   function=${trial//-/_}
@@ -414,14 +521,22 @@ for trial in "${@:-${TRIALS[@]}}"; do
   fi
   if [[ $trial == *-floorplan ]]; then
     label=checks/$function.tcl
+  elif [[ $trial == top-clock-gates ]]; then
+    label="checks/top_floorplan.tcl, routed top"
   elif [[ $trial == case-compare ]]; then
     label=checks/compare_cases.py
+  elif [[ $trial == cell-breakdown ]]; then
+    label=checks/area_breakdown.py
   elif [[ $trial == sdc-release ]]; then
     label="make check-sdc-release"
   elif [[ $trial == flat-timing-bound ]]; then
     label="make check-flat-timing, with bounds"
   elif [[ $trial == full-load-bound ]]; then
     label="make check-idle-power, with a full-load bound"
+  elif [[ $trial == *-loop || $trial == *-cross ]]; then
+    label="make check-${trial%-*}, links swapped"
+  elif [[ $trial == lockup-clock ]]; then
+    label="make check-chains-tile, lockup latch clock"
   else
     label="make check-$trial"
   fi

@@ -60,6 +60,12 @@ check_flat_inputs = $(call check_write_netlist,$(TOP),$(CHECK_TOP_STAGE)) && \
 CHECK_TARGETS := check-tile-shape check-channels check-slvt-tile check-slvt-top check-scan-tile \
   check-scan-top check-four-state check-clock-activity check-flat-timing check-clock-skew \
   check-idle-power
+# A build whose clock tree stage stitches the chains again (CHECK_CHAINS = 1) also judges the chain
+# items of both floorplan checks and the tile's equivalence on the checked stages.
+CHECK_CHAINS ?=
+ifneq ($(CHECK_CHAINS),)
+CHECK_TARGETS += check-chains-tile check-chains-top check-equivalence
+endif
 .PHONY: checks $(CHECK_TARGETS)
 
 # ALL CHECKS
@@ -111,6 +117,27 @@ check-scan-top:
 	  --netlist $(call check_netlist,$(TILE),$(CHECK_TILE_STAGE)) \
 	  --tile-chains $(CHECK_TILE_DIR)/reports/scan_chains.txt --top-chains $(CHECK_TOP_DIR)/reports/scan_chains.txt \
 	  --platform-verilog $(CHECK_CELL_MODELS) --simulator '$(SIMULATE)' --work $(CHECKS_DIR)/scan_shift_top
+
+# SCAN CHAIN ITEMS
+# The chain items of the floorplan checks on the checked stage's DEF, with the level's settings.
+# The other items of those checks judge the floorplan and are left to them.
+check_chain_items = mkdir -p $(CHECKS_DIR) && CHECK_DEF=$(2) SETTINGS="$(3)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(4)" \
+  $(OPENROAD) -no_init -no_splash -exit checks/$(1)_floorplan.tcl > $(CHECKS_DIR)/chains_$(1).log 2>&1; \
+  python3 checks/floorplan_items.py --name scan_chains_$(1) --item scan/chains --item scan/coverage \
+  --basis "$(notdir $(2))" $(CHECKS_DIR)/chains_$(1).log
+
+check-chains-tile:
+	@$(call check_chain_items,tile,$(CHECK_TILE_DIR)/$(CHECK_TILE_STAGE).def,$(TILE_SETTINGS),$(CELL_LEFS))
+
+check-chains-top:
+	@$(call check_chain_items,top,$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).def,$(TOP_SETTINGS),$(CELL_LEFS) $(CHECK_TILE_LEF))
+
+# The tile's equivalence, on the checked stage.
+check-equivalence:
+	@mkdir -p $(CHECKS_DIR)
+	@$(MAKE) --no-print-directory -s equivalence EQUIVALENCE_STAGE=$(CHECK_TILE_STAGE) > $(CHECKS_DIR)/equivalence.log 2>&1; \
+	  status=$$?; grep '^CHECK ' $(CHECKS_DIR)/equivalence.log || \
+	  echo "CHECK equivalence FAIL no verdict on $(CHECK_TILE_STAGE), see $(CHECKS_DIR)/equivalence.log"; exit $$status
 
 # FOUR-STATE RESET
 CHECK_FOUR_STATE_BENCH ?= checks/four_state_tb.sv
@@ -183,6 +210,26 @@ power-breakdown:
 	  --tile-netlist $(call check_netlist,$(TILE),6_final) --top-netlist $(call check_netlist,$(TOP),6_final) \
 	  --liberty $(BREAKDOWN_LIBS) --title "$(BREAKDOWN_NAME): flat full load of the idle power check" \
 	  --json $(BREAKDOWN_DIR)/flat_load.json --text $(BREAKDOWN_DIR)/flat_load.txt
+
+# CELL AREA BREAKDOWN
+# Cell area by class (checks/area_breakdown.py) of each level's netlist after the scan swap, placed
+# layout and routed layout, with netlists written from the stage databases. The routed ECO round
+# names its buffers as the repairs before it do, so its cells are those that the routed stage holds
+# and the stage before the round does not.
+BREAKDOWN_STAGES ?= 1_floorplan 4_place 6_final
+BREAKDOWN_ECO_BASE ?= 6_2_route
+
+breakdown_level = python3 checks/area_breakdown.py --level $(1) --lef $(CELL_LEFS) \
+  $(foreach stage,$(BREAKDOWN_STAGES),--stage $(stage) $(call check_db,$(1),$(stage))) \
+  --eco-round $(lastword $(BREAKDOWN_STAGES)) $(call check_db,$(1),$(BREAKDOWN_ECO_BASE)) \
+  --session '$(LAYOUT)' --work $(BREAKDOWN_DIR)/netlists --title "$(BREAKDOWN_NAME): $(1), cell area by class" \
+  --text $(BREAKDOWN_DIR)/cell_area_$(2).txt --tsv $(BREAKDOWN_DIR)/cell_area_$(2).tsv
+
+.PHONY: cell-breakdown
+cell-breakdown:
+	@mkdir -p $(BREAKDOWN_DIR)
+	$(call breakdown_level,$(TILE),tile)
+	$(call breakdown_level,$(TOP),top)
 
 # BAD INPUTS
 # Every check runs once on a broken copy of its input under $(BUILD)/bad_inputs and must fail on

@@ -96,11 +96,11 @@ step lp-tile-bench signoff_step signoff/rxbf_tile_lp.toml --only lock,design,ben
 step lp-tracker-equivalence make lp-tracker-equivalence
 step lp-tracker-mutant make lp-tracker-equivalence-mutant
 
-# RELEASE 1.4: THE TILE WITH SPARE GROUPS THROUGH GLOBAL PLACEMENT, ITS FLOORPLAN CHECK AND THE
-# CHECK ON A DAMAGED COPY
+# RELEASE 1.4: THE TILE WITH SPARE GROUPS THROUGH GLOBAL PLACEMENT, ITS FLOORPLAN CHECK, AND THAT
+# CHECK AND THE CELL AREA BREAKDOWN ON DAMAGED COPIES
 step spare-global-place make spare-global-place
 step spare-tile-floorplan spare_floorplan_check
-step spare-bad-input make spare-check-bad-inputs BAD_INPUTS=spare-tile-floorplan
+step spare-bad-input make spare-check-bad-inputs BAD_INPUTS="spare-tile-floorplan cell-breakdown"
 
 # RELEASE 1.5: THE PATCHED MODEL, ITS CASES AGAINST RELEASE 1.4'S AND ON A DAMAGED COPY, THE
 # TILE'S BENCH ON THE PATCHED RTL AND THE MUTANTS OF THE TIE GATE

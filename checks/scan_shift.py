@@ -13,18 +13,31 @@ STEADY_INPUTS = {"scan_en": "1'b1", "scan_mode": "1'b1", "rst_n": "1'b1", "ring_
 # CHAIN REPORTS
 # Flops per chain, from the reports that the stitching writes: "chain clock position instance" in
 # the tile and "chain clock part position instance" at the top. Positions run from 0 in each chain.
+# A lockup latch has the word latch for its position and stands between two flops of its chain. It
+# holds the bit for half a cycle and does not invert, so it adds nothing to the count.
 def chain_counts(path, fields):
     counts = {}
+    latch_after = None
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
         words = line.split()
+        if len(words) == fields and words[0].isdigit() and words[-2] == "latch":
+            if not counts.get(int(words[0])) or latch_after is not None:
+                raise ValueError(f"{path}:{number}: lockup latch after no flop: {line[:80]}")
+            latch_after = int(words[0])
+            continue
         if len(words) != fields or not words[0].isdigit() or not words[-2].isdigit():
             raise ValueError(f"{path}:{number}: unread line: {line[:80]}")
         chain = int(words[0])
+        if latch_after is not None and latch_after != chain:
+            raise ValueError(f"{path}:{number}: lockup latch of chain {latch_after} before a flop of chain {chain}")
+        latch_after = None
         if int(words[-2]) != counts.get(chain, 0):
             raise ValueError(f"{path}:{number}: position {words[-2]} out of order")
         counts[chain] = counts.get(chain, 0) + 1
+    if latch_after is not None:
+        raise ValueError(f"{path}: lockup latch of chain {latch_after} at the end of the report")
     if not counts:
         raise ValueError(f"{path}: no chain")
     return counts

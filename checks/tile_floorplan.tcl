@@ -155,9 +155,9 @@ judge layers [expr {![llength $above]}] \
   [expr {[llength $above] ? [join [lsort -unique $above] "; "] : "settings, pins and supply within M1 to M5"}]
 
 # SCAN CHAINS
-# Each chain is followed from scan_in[i] to scan_out[i] through SI and QN, and through buffers
-# and inverters where the flow has put them. Every flop must be on exactly one chain, and each
-# chain on one clock: chains 0 to 2 on clk and chain 3 on ring_clk.
+# Each chain is followed from scan_in[i] to scan_out[i] through SI and QN, and through buffers,
+# inverters and lockup latches where the flow has put them. Every flop must be on exactly one
+# chain, and each chain on one clock: chains 0 to 2 on clk and chain 3 on ring_clk.
 set chain_clocks {clk clk clk ring_clk}
 set flops {}
 foreach instance [$block getInsts] {
@@ -167,10 +167,12 @@ foreach instance [$block getInsts] {
 }
 set chain_faults {}
 set lengths {}
+set latch_count 0
 for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
-  lassign [walk_chain $block $index flops] length segments clocks faults
+  lassign [walk_chain $block $index flops] length segments clocks faults latches
   lappend chain_faults {*}$faults
   lappend lengths $length
+  incr latch_count $latches
   set wanted [lindex $chain_clocks $index]
   if {$length == 0} {
     lappend chain_faults "chain $index holds no flop"
@@ -181,11 +183,15 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
 
 # Spare flops are plain registers and stay off the chains.
 set spare_flops {}
-set covered "all [dict size $flops] flops on a chain"
+set flop_count [expr {[dict size $flops] - $latch_count}]
+set covered "all $flop_count flops on a chain"
 if {[info exists setting(SPARE_PREFIX)]} {
   source scripts/spare_cells.tcl
   set spare_flops [spare_flops $block $setting(SPARE_PREFIX)]
-  set covered "all [expr {[dict size $flops] - [llength $spare_flops]}] flops on a chain but the [llength $spare_flops] spare flops"
+  set covered "all [expr {$flop_count - [llength $spare_flops]}] flops on a chain but the [llength $spare_flops] spare flops"
+}
+if {$latch_count} {
+  append covered ", with $latch_count lockup latches"
 }
 set unchained {}
 dict for {name chain} $flops {
@@ -194,7 +200,7 @@ dict for {name chain} $flops {
   }
 }
 judge scan/chains [expr {![llength $chain_faults]}] \
-  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] "; "] : "4 chains of $lengths flops, one clock each"}]
+  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] "; "] : "4 chains of $lengths flops, one clock each[expr {$latch_count ? ", $latch_count lockup latches" : ""}]"}]
 judge scan/coverage [expr {![llength $unchained]}] \
   [expr {[llength $unchained] ? "[llength $unchained] flops on no chain: [lrange $unchained 0 4]" : $covered}]
 

@@ -111,31 +111,128 @@ judge keepouts [expr {![llength $intruders]}] \
   [expr {[llength $intruders] ? "[llength $intruders] cells: [lrange $intruders 0 4]" : "no cell on a tile or its halo"}]
 
 # TILE CLOCK GATES
-# Each tile's clk pin is driven by a clock gate that stands within one channel of the array
-# centre, the crossing of the two middle channels.
+# The floorplan places gate p at column p % 4 and row p / 4 of a block of gates at the crossing of
+# the two middle channels. From its output the clock may pass only buffers and inverters on the
+# way to its own tile's clk pin, and none before the tree is built.
 set centre_x [expr {([[[dict get $tiles 1] getBBox] xMax] + [[[dict get $tiles 2] getBBox] xMin]) / 2}]
-set centre_y [expr {([[[dict get $tiles 4] getBBox] yMin] + [[[dict get $tiles 8] getBBox] yMax]) / 2}]
 set reach [expr {10 * $dbu}]
-set far {}
-dict for {patch tile} $tiles {
-  set gate ""
-  foreach iterm [[[$tile findITerm clk] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set gate [$iterm getInst]
-    }
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set tile_width [expr {double([[[dict get $tiles 0] getMaster] getWidth]) / $dbu}]
+set tile_height [expr {double([[[dict get $tiles 0] getMaster] getHeight]) / $dbu}]
+set crossing_x [expr {$setting(SIDE_MARGIN) + 2 * $tile_width + 1.5 * $setting(CHANNEL)}]
+set crossing_y [expr {double([$die yMax]) / $dbu - $setting(NORTH_BAND) - 2 * $tile_height - 1.5 * $setting(CHANNEL)}]
+set crossing_row [expr {round($crossing_y / $row_height)}]
+
+# The place is worked out in microns as the floorplan does, from the nominal tile size and not
+# from the tiles' boxes, which placement moves onto the routing tracks. The floorplan may then
+# shift the whole block sideways by up to 10 sites to clear the taps, so every gate must stand in
+# its row within 10 sites of its place, and all by the same shift.
+proc gate_place {patch gate} {
+  set gate_width [expr {double([[$gate getMaster] getWidth]) / $::dbu}]
+  set x [expr {$::crossing_x + ($patch % 4 - 1.5) * $::setting(GATE_PITCH) - $gate_width / 2}]
+  set x [expr {$::site_width * round($x / $::site_width)}]
+  set y [expr {($::crossing_row + $patch / 4 - 2) * $::row_height}]
+  return [list [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]]
+}
+
+# Tile pins and clock gates that a gate's output reaches through buffers and inverters, with the
+# number of them passed on the way to each pin.
+proc gate_reach {gate} {
+  set pins {}
+  set gates {}
+  set depths {}
+  set level {}
+  set output [$gate findITerm GCLK]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    set level [list [$output getNet]]
   }
-  if {$gate eq "" || ![is_clock_gate [$gate getMaster]]} {
-    lappend far "u_tile_$patch has no clock gate on clk"
+  for {set depth 0} {$depth < 64 && [llength $level]} {incr depth} {
+    set next_level {}
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set instance [$iterm getInst]
+        set master [$instance getMaster]
+        if {[$master isBlock]} {
+          lappend pins "[$instance getName]/[[$iterm getMTerm] getName]"
+          lappend depths $depth
+        } elseif {[is_clock_gate $master]} {
+          lappend gates [$instance getName]
+        } elseif {[is_repeater $master] && [single_output $instance] ne "NULL"} {
+          lappend next_level [single_output $instance]
+        }
+      }
+    }
+    set level $next_level
+  }
+  if {[llength $level]} {
+    lappend gates "cells more than 64 deep"
+  }
+  return [list $pins $gates $depths]
+}
+
+set reached {}
+set faults {}
+set depths {}
+set shifts {}
+foreach gate [$block getInsts] {
+  if {![is_clock_gate [$gate getMaster]]} {
     continue
   }
-  set box [$gate getBBox]
-  set gap [expr {max(abs(([$box xMin] + [$box xMax]) / 2 - $centre_x), abs(([$box yMin] + [$box yMax]) / 2 - $centre_y))}]
-  if {$gap > $reach} {
-    lappend far [format "[$gate getName] %.1f um from the centre" [microns $gap]]
+  lassign [gate_reach $gate] pins gates gate_depths
+  if {![llength $pins]} {
+    continue
+  }
+  foreach pin $pins {
+    dict lappend reached $pin [$gate getName]
+  }
+  lappend depths {*}$gate_depths
+  lassign [$gate getLocation] gate_x gate_y
+  set own ""
+  dict for {patch tile} $tiles {
+    lassign [gate_place $patch $gate] x y
+    set sites [expr {round(double($gate_x - $x) / [$site getWidth])}]
+    if {abs($sites) <= 10 && abs($gate_y - $y) < [$site getHeight] / 2} {
+      set own u_tile_$patch
+      dict lappend shifts $sites [$gate getName]
+    }
+  }
+  if {$own eq ""} {
+    lappend faults [format "%s reaches %s from %.3f %.3f um, off the gate places" [$gate getName] \
+      [join $pins ", "] [microns $gate_x] [microns $gate_y]]
+  } elseif {$pins ne [list $own/clk]} {
+    lappend faults "[$gate getName], in the place of the $own gate, reaches [join $pins {, }]"
+  }
+  if {[llength $gates]} {
+    lappend faults "[$gate getName] reaches [join $gates {, }]"
   }
 }
-judge clock_gates [expr {![llength $far]}] \
-  [expr {[llength $far] ? [join [lrange $far 0 4] "; "] : "16 tile clock gates within 10 um of the array centre"}]
+dict for {patch tile} $tiles {
+  if {![dict exists $reached u_tile_$patch/clk]} {
+    lappend faults "no clock gate reaches u_tile_$patch/clk"
+  }
+}
+set shifted ""
+if {[dict size $shifts] > 1} {
+  set groups {}
+  dict for {sites names} $shifts {
+    lappend groups "[llength $names] by $sites sites ([lindex $names 0] first)"
+  }
+  lappend faults "gates shifted unequally from their places: [join $groups {, }]"
+} elseif {[dict size $shifts] == 1 && [dict keys $shifts] != 0} {
+  set shifted [format " (block shifted %.3f um)" [microns [expr {[dict keys $shifts] * [$site getWidth]}]]]
+}
+set depths [lsort -unique -integer $depths]
+set route directly
+if {[llength $depths] && [lindex $depths end]} {
+  set route "through [join $depths { to }] buffers or inverters"
+}
+judge clock_gates [expr {![llength $faults]}] [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] :
+  "16 tile gates in their places at the centre crossing$shifted, each reaching its own tile's clk alone, $route"}]
 
 # PIN SIDES
 # The sample bus on the north edge and every other port on the south edge, clk at the middle.
@@ -227,10 +324,12 @@ foreach instance [$block getInsts] {
 set chain_faults {}
 set lengths {}
 set used_segments {}
+set latch_count 0
 for {set index 0} {$index < 16} {incr index} {
-  lassign [walk_chain $block $index flops] length segments clocks faults
+  lassign [walk_chain $block $index flops] length segments clocks faults latches
   lappend chain_faults {*}$faults
   lappend lengths "$length+[llength $segments]"
+  incr latch_count $latches
   set wanted [lindex $chain_clocks $index]
   foreach segment $segments {
     set tile_chain [string index [lindex [split $segment /] 1] end-1]
@@ -261,6 +360,9 @@ if {[info exists setting(SPARE_PREFIX)]} {
   set spare_flops [spare_flops $block $setting(SPARE_PREFIX)]
   append covered " and the [llength $spare_flops] spare flops"
 }
+if {$latch_count} {
+  append covered ", with $latch_count lockup latches"
+}
 set unchained {}
 dict for {name chain} $flops {
   if {!$chain && $name ni $spare_flops} {
@@ -276,7 +378,7 @@ dict for {name chain} $flops {
   }
 }
 judge scan/chains [expr {![llength $chain_faults]}] \
-  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] "; "] : "16 chains (top flops+tile chains: $lengths)"}]
+  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] "; "] : "16 chains (top flops+tile chains: $lengths)[expr {$latch_count ? ", $latch_count lockup latches" : ""}]"}]
 judge scan/coverage [expr {![llength $unchained]}] \
   [expr {[llength $unchained] ? "[llength $unchained] flops on no chain: [lrange $unchained 0 4]" : $covered}]
 

@@ -21,6 +21,11 @@ CHECK_CLOCK_ACTIVITY_TEST = +test=core_reset +cases=$(AREA_CASES)
 # Flat sustained full load may not exceed release 1.5's 54.45 mW.
 CHECK_FULL_LOAD_LIMIT_MW = 54.45
 
+# The clock tree stages stitch the chains again, so the chain items of the floorplan checks and the
+# tile's equivalence are judged on the checked stages too (make area-checks-final: the shipped
+# stage).
+CHECK_CHAINS = 1
+
 # SYNTHESIS
 # Synthesis maps for area where the clock allows. The smallest drive strengths (xp) are let back
 # in, because a trial route reached their pins without a router violation.
