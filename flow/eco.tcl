@@ -95,16 +95,22 @@ puts $report "misses on the routed layout: [expr {[llength $misses] ? [join $mis
 # ECO ROUND
 # Fillers come out so that repairs can place cells, and the router then finishes only the nets
 # that the repairs touched.
+# A build may keep every cell's footprint in the round (ECO_SAME_FOOTPRINT), so that setup is
+# mended by threshold-voltage swaps alone and only hold buffers are added.
+set footprint {}
+if {[info exists setting(ECO_SAME_FOOTPRINT)]} {
+  set footprint {-match_cell_footprint -skip_buffering}
+}
 if {[llength $misses]} {
   remove_fillers
   global_route -start_incremental
   design_rule_scope 1
-  repair_design
+  repair_design {*}[lrange $footprint 0 0]
   design_rule_scope 0
   # The round repairs 2 ps beyond the margins, so that the check after it, on a new extraction,
   # does not land just under them.
-  repair_setup [expr {$setting(ECO_SETUP_MARGIN) + 2}]
-  repair_timing -hold -hold_margin [expr {$setting(ECO_HOLD_MARGIN) + 2}]
+  repair_setup [expr {$setting(ECO_SETUP_MARGIN) + 2}] {*}$footprint
+  repair_timing -hold -hold_margin [expr {$setting(ECO_HOLD_MARGIN) + 2}] {*}[lrange $footprint 0 0]
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

@@ -48,12 +48,12 @@ proc load_constraints {} {
 # SETUP REPAIR
 # Cells that a grade holds back, such as SLVT, are released only for a second round on the paths
 # that still miss after the first.
-proc repair_setup {margin} {
-  repair_timing -setup -setup_margin $margin
+proc repair_setup {margin args} {
+  repair_timing -setup -setup_margin $margin {*}$args
   if {[info exists ::setting(SETUP_RESCUE_CELLS)] && [worst_slack -max] < $margin} {
     unset_dont_use $::setting(SETUP_RESCUE_CELLS)
     set_dont_use $::setting(DONT_USE)
-    repair_timing -setup -setup_margin $margin
+    repair_timing -setup -setup_margin $margin {*}$args
     set_dont_use $::setting(SETUP_RESCUE_CELLS)
   }
 }
