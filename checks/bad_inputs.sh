@@ -28,6 +28,9 @@ NAMED_TRIALS+=("${CHAIN_TRIALS[@]}" lockup-clock)
 if [[ ${GRADE:-} == area ]]; then
   TRIALS+=("${CHAIN_TRIALS[@]}")
 fi
+# The build comparison's trial runs only when named, in any tree.
+NAMED_TRIALS+=(compare-builds)
+KLAYOUT_PYTHON=${KLAYOUT_PYTHON:-${PYTHON_EXE:-python3}}
 for variable in LAYOUT OPENROAD TECH_LEF CELL_LEFS; do
   if [[ -z ${!variable:-} ]]; then
     echo "$variable is not set; run make check-bad-inputs"
@@ -491,6 +494,48 @@ sdc_release() {
     make -s --no-print-directory check-sdc-release BUILD="$BUILD" SDC_RELEASE_TREE="$folder/bad"
 }
 
+# BUILD COMPARISON
+# The tile and top trees are linked file by file into a copy of the build. The tile's final DEF
+# gets one digit of its first placement changed and its GDS one shape moved 0.1 um east. The top's
+# GDS is written again unchanged, which changes its header date only, so it must still count as
+# identical by layout. Each damage must show in a line of its own.
+compare_builds() {
+  input="tile and top trees with one digit of the tile's final DEF changed, one shape of its GDS moved 0.1 um east and the top's GDS written again unchanged"
+  expect="^COMPARE rxbf_tile,rxbf_top FAIL: [0-9]+ files identical in content, 1 GDS identical by layout, 2 differ, 0 missing"
+  local folder=$WORK/compare-builds
+  rm -rf "$folder"
+  mkdir -p "$folder/build"
+  local tree
+  for tree in rxbf_tile rxbf_top; do
+    cp -r --symbolic-link "$(realpath -e "$BUILD/$tree")" "$folder/build/$tree" || return 1
+  done
+  local copy=$folder/build/rxbf_tile
+  rm "$copy/$STAGE.def" "$copy/$STAGE.gds" "$folder/build/rxbf_top/$STAGE.gds"
+  python3 -c 'import re, sys
+data = open(sys.argv[1], "rb").read()
+position = re.search(rb"\+ (PLACED|FIXED) \( [0-9]+", data).end() - 1
+digit = b"0123456789"[(data[position] - 47) % 10]
+open(sys.argv[2], "wb").write(data[:position] + bytes([digit]) + data[position + 1:])' \
+    "$BUILD/rxbf_tile/$STAGE.def" "$copy/$STAGE.def" || return 1
+  changed "$BUILD/rxbf_tile/$STAGE.def" "$copy/$STAGE.def" || return 1
+  $KLAYOUT_PYTHON checks/bad_gds.py "$BUILD/rxbf_tile/$STAGE.gds" "$copy/$STAGE.gds" --move-um 0.1 &&
+    $KLAYOUT_PYTHON checks/bad_gds.py "$BUILD/rxbf_top/$STAGE.gds" "$folder/build/rxbf_top/$STAGE.gds" || return 1
+  changed "$BUILD/rxbf_top/$STAGE.gds" "$folder/build/rxbf_top/$STAGE.gds" || return 1
+  local log=$folder/compare.log pattern
+  $KLAYOUT_PYTHON scripts/compare_builds.py --reference "$BUILD" --build "$folder/build" --tree rxbf_tile rxbf_top \
+    > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  for pattern in "^DIFFER rxbf_tile/$STAGE.def: content" \
+    "^DIFFER rxbf_tile/$STAGE.gds: layout, .*(box|path|polygon) at .* only in the reference"; do
+    if ! grep -qE "$pattern" "$log"; then
+      echo "no line $pattern"
+      return 0
+    fi
+  done
+  return $status
+}
+
 # RUN AND JUDGE
 # A trial is caught when the check exits non-zero and prints the expected failure line. An exit
 # of 0 is a miss, and any other failure means that the check did not measure the bad input.
@@ -537,6 +582,8 @@ for trial in "${@:-${TRIALS[@]}}"; do
     label="make check-${trial%-*}, links swapped"
   elif [[ $trial == lockup-clock ]]; then
     label="make check-chains-tile, lockup latch clock"
+  elif [[ $trial == compare-builds ]]; then
+    label=scripts/compare_builds.py
   else
     label="make check-$trial"
   fi

@@ -272,3 +272,27 @@ check-sdc-release:
 	    status=1; \
 	  fi; \
 	done; done; exit $$status
+
+# BUILD COMPARISON
+# The built files of each release in RELEASES against a reference build folder (REFERENCE), every
+# file in content and the GDS by layout (scripts/compare_builds.py). Release 1.1 is built in release
+# 1.0's trees, so 1.0 stands for both. Each release's file list goes to $(COMPARE_DIR), and the
+# target fails if any release differs or could not be compared.
+REFERENCE ?=
+RELEASES ?= 1.0 1.2 1.3 1.4 1.5
+COMPARE_DIR ?= $(BUILD)/compare
+COMPARE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: compare-builds
+compare-builds:
+	@[ -n "$(REFERENCE)" ] || { echo "COMPARE FAIL no REFERENCE build folder given"; exit 1; }
+	@mkdir -p $(COMPARE_DIR)
+	@for release in $(RELEASES); do \
+	  list=$(COMPARE_DIR)/release-$$release.txt; \
+	  $(COMPARE_PYTHON) scripts/compare_builds.py --reference $(REFERENCE) --build $(BUILD) --release $$release \
+	    --list > $$list 2>&1; status=$$?; \
+	  grep -E '^(DIFFER|MISSING) ' $$list | head -n 10; \
+	  grep '^COMPARE ' $$list || echo "COMPARE $$release FAIL no result, see $$list"; \
+	  [ $$status -eq 0 ] || grep -q '^COMPARE [^ ]* FAIL' $$list || echo "COMPARE $$release FAIL exit status $$status"; \
+	done | tee $(COMPARE_DIR)/summary.txt; \
+	! grep -q '^COMPARE [^ ]* FAIL' $(COMPARE_DIR)/summary.txt
