@@ -58,6 +58,13 @@ top_floorplan_check() {
     openroad -no_init -no_splash -exit checks/top_floorplan.tcl
 }
 
+area_floorplan_check() {
+  CHECK_DEF=build/area/rxbf_tile/3_global_place.def \
+    SETTINGS="flow/rxbf_tile.cfg grades/lp_tile.cfg grades/spare_tile.cfg grades/area_tile.cfg" \
+    TECH_LEF="$(make_value TECH_LEF)" CELL_LEFS="$(make_value CELL_LEFS)" \
+    openroad -no_init -no_splash -exit checks/tile_floorplan.tcl
+}
+
 spare_floorplan_check() {
   CHECK_DEF=build/spare/rxbf_tile/3_global_place.def \
     SETTINGS="flow/rxbf_tile.cfg grades/lp_tile.cfg grades/spare_tile.cfg" \
@@ -111,6 +118,10 @@ step round-compare-bad make round-compare-cases-bad
 step round-tile-bench signoff_step signoff/rxbf_tile_metal.toml --only lock,design,bench \
   --out build/ci/rxbf_tile_metal.bench
 step round-mutants make round-mutants
+
+# RELEASE 2.0: THE AREA TILE THROUGH GLOBAL PLACEMENT AND ITS FLOORPLAN CHECK
+step area-global-place make area-global-place
+step area-tile-floorplan area_floorplan_check
 
 # TILE FLOW THROUGH GLOBAL PLACEMENT
 step tile-global-place make global-place

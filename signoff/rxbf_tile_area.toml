@@ -68,7 +68,7 @@ reason = "The tile has no logic that test mode changes: its resets are synchrono
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The scan flops are swapped in after the floorplan and the chains are stitched after global placement, so the synthesised netlist and the RTL have neither."
+reason = "The scan flops are swapped in after the floorplan, the chains are stitched after global placement and stitched again in the order of the clock tree, so the synthesised netlist and the RTL have neither."
 
 # POWER
 [power]

@@ -86,7 +86,7 @@ reason = "The window start and length shadows are written on ring_clk only while
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The top's own flops are swapped to scan flops after the floorplan and stitched into the chains after global placement, so the synthesised netlist and the RTL have neither."
+reason = "The top's own flops are swapped to scan flops after the floorplan, stitched into the chains after global placement and ordered again on the clock tree, so the synthesised netlist and the RTL have neither."
 
 # POWER
 # Bumps of 20 um on a 43.2 um grid, centred on the die and moved sideways by at most half a strap
@@ -99,188 +99,188 @@ workload = "+test=workload +cases=build/metal/cases"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 sources.VDD = [
-  ["M9", 19.44, 6.2], ["M9", 30.24, 6.2], ["M9", 105.84, 6.2], ["M9", 116.64, 6.2],
-  ["M9", 192.24, 6.2], ["M9", 203.04, 6.2], ["M9", 278.64, 6.2], ["M9", 289.44, 6.2],
-  ["M9", 19.44, 11.2], ["M9", 30.24, 11.2], ["M9", 105.84, 11.2], ["M9", 116.64, 11.2],
-  ["M9", 192.24, 11.2], ["M9", 203.04, 11.2], ["M9", 278.64, 11.2], ["M9", 289.44, 11.2],
-  ["M9", 19.44, 16.2], ["M9", 30.24, 16.2], ["M9", 105.84, 16.2], ["M9", 116.64, 16.2],
-  ["M9", 192.24, 16.2], ["M9", 203.04, 16.2], ["M9", 278.64, 16.2], ["M9", 289.44, 16.2],
-  ["M9", 19.44, 21.2], ["M9", 30.24, 21.2], ["M9", 105.84, 21.2], ["M9", 116.64, 21.2],
-  ["M9", 192.24, 21.2], ["M9", 203.04, 21.2], ["M9", 278.64, 21.2], ["M9", 289.44, 21.2],
-  ["M9", 19.44, 26.2], ["M9", 30.24, 26.2], ["M9", 105.84, 26.2], ["M9", 116.64, 26.2],
-  ["M9", 192.24, 26.2], ["M9", 203.04, 26.2], ["M9", 278.64, 26.2], ["M9", 289.44, 26.2],
-  ["M9", 62.64, 49.4], ["M9", 73.44, 49.4], ["M9", 149.04, 49.4], ["M9", 159.84, 49.4],
-  ["M9", 235.44, 49.4], ["M9", 246.24, 49.4], ["M9", 321.84, 49.4], ["M9", 332.64, 49.4],
-  ["M9", 62.64, 54.4], ["M9", 73.44, 54.4], ["M9", 149.04, 54.4], ["M9", 159.84, 54.4],
-  ["M9", 235.44, 54.4], ["M9", 246.24, 54.4], ["M9", 321.84, 54.4], ["M9", 332.64, 54.4],
-  ["M9", 62.64, 59.4], ["M9", 73.44, 59.4], ["M9", 149.04, 59.4], ["M9", 159.84, 59.4],
-  ["M9", 235.44, 59.4], ["M9", 246.24, 59.4], ["M9", 321.84, 59.4], ["M9", 332.64, 59.4],
-  ["M9", 62.64, 64.4], ["M9", 73.44, 64.4], ["M9", 149.04, 64.4], ["M9", 159.84, 64.4],
-  ["M9", 235.44, 64.4], ["M9", 246.24, 64.4], ["M9", 321.84, 64.4], ["M9", 332.64, 64.4],
-  ["M9", 62.64, 69.4], ["M9", 73.44, 69.4], ["M9", 149.04, 69.4], ["M9", 159.84, 69.4],
-  ["M9", 235.44, 69.4], ["M9", 246.24, 69.4], ["M9", 321.84, 69.4], ["M9", 332.64, 69.4],
-  ["M9", 19.44, 92.6], ["M9", 30.24, 92.6], ["M9", 105.84, 92.6], ["M9", 116.64, 92.6],
-  ["M9", 192.24, 92.6], ["M9", 203.04, 92.6], ["M9", 278.64, 92.6], ["M9", 289.44, 92.6],
-  ["M9", 19.44, 97.6], ["M9", 30.24, 97.6], ["M9", 105.84, 97.6], ["M9", 116.64, 97.6],
-  ["M9", 192.24, 97.6], ["M9", 203.04, 97.6], ["M9", 278.64, 97.6], ["M9", 289.44, 97.6],
-  ["M9", 19.44, 102.6], ["M9", 30.24, 102.6], ["M9", 105.84, 102.6], ["M9", 116.64, 102.6],
-  ["M9", 192.24, 102.6], ["M9", 203.04, 102.6], ["M9", 278.64, 102.6], ["M9", 289.44, 102.6],
-  ["M9", 19.44, 107.6], ["M9", 30.24, 107.6], ["M9", 105.84, 107.6], ["M9", 116.64, 107.6],
-  ["M9", 192.24, 107.6], ["M9", 203.04, 107.6], ["M9", 278.64, 107.6], ["M9", 289.44, 107.6],
-  ["M9", 19.44, 112.6], ["M9", 30.24, 112.6], ["M9", 105.84, 112.6], ["M9", 116.64, 112.6],
-  ["M9", 192.24, 112.6], ["M9", 203.04, 112.6], ["M9", 278.64, 112.6], ["M9", 289.44, 112.6],
-  ["M9", 62.64, 135.8], ["M9", 73.44, 135.8], ["M9", 149.04, 135.8], ["M9", 159.84, 135.8],
-  ["M9", 235.44, 135.8], ["M9", 246.24, 135.8], ["M9", 321.84, 135.8], ["M9", 332.64, 135.8],
-  ["M9", 62.64, 140.8], ["M9", 73.44, 140.8], ["M9", 149.04, 140.8], ["M9", 159.84, 140.8],
-  ["M9", 235.44, 140.8], ["M9", 246.24, 140.8], ["M9", 321.84, 140.8], ["M9", 332.64, 140.8],
-  ["M9", 62.64, 145.8], ["M9", 73.44, 145.8], ["M9", 149.04, 145.8], ["M9", 159.84, 145.8],
-  ["M9", 235.44, 145.8], ["M9", 246.24, 145.8], ["M9", 321.84, 145.8], ["M9", 332.64, 145.8],
-  ["M9", 62.64, 150.8], ["M9", 73.44, 150.8], ["M9", 149.04, 150.8], ["M9", 159.84, 150.8],
-  ["M9", 235.44, 150.8], ["M9", 246.24, 150.8], ["M9", 321.84, 150.8], ["M9", 332.64, 150.8],
-  ["M9", 62.64, 155.8], ["M9", 73.44, 155.8], ["M9", 149.04, 155.8], ["M9", 159.84, 155.8],
-  ["M9", 235.44, 155.8], ["M9", 246.24, 155.8], ["M9", 321.84, 155.8], ["M9", 332.64, 155.8],
-  ["M9", 19.44, 179], ["M9", 30.24, 179], ["M9", 105.84, 179], ["M9", 116.64, 179],
-  ["M9", 192.24, 179], ["M9", 203.04, 179], ["M9", 278.64, 179], ["M9", 289.44, 179],
-  ["M9", 19.44, 184], ["M9", 30.24, 184], ["M9", 105.84, 184], ["M9", 116.64, 184],
-  ["M9", 192.24, 184], ["M9", 203.04, 184], ["M9", 278.64, 184], ["M9", 289.44, 184],
-  ["M9", 19.44, 189], ["M9", 30.24, 189], ["M9", 105.84, 189], ["M9", 116.64, 189],
-  ["M9", 192.24, 189], ["M9", 203.04, 189], ["M9", 278.64, 189], ["M9", 289.44, 189],
-  ["M9", 19.44, 194], ["M9", 30.24, 194], ["M9", 105.84, 194], ["M9", 116.64, 194],
-  ["M9", 192.24, 194], ["M9", 203.04, 194], ["M9", 278.64, 194], ["M9", 289.44, 194],
-  ["M9", 19.44, 199], ["M9", 30.24, 199], ["M9", 105.84, 199], ["M9", 116.64, 199],
-  ["M9", 192.24, 199], ["M9", 203.04, 199], ["M9", 278.64, 199], ["M9", 289.44, 199],
-  ["M9", 62.64, 222.2], ["M9", 73.44, 222.2], ["M9", 149.04, 222.2], ["M9", 159.84, 222.2],
-  ["M9", 235.44, 222.2], ["M9", 246.24, 222.2], ["M9", 321.84, 222.2], ["M9", 332.64, 222.2],
-  ["M9", 62.64, 227.2], ["M9", 73.44, 227.2], ["M9", 149.04, 227.2], ["M9", 159.84, 227.2],
-  ["M9", 235.44, 227.2], ["M9", 246.24, 227.2], ["M9", 321.84, 227.2], ["M9", 332.64, 227.2],
-  ["M9", 62.64, 232.2], ["M9", 73.44, 232.2], ["M9", 149.04, 232.2], ["M9", 159.84, 232.2],
-  ["M9", 235.44, 232.2], ["M9", 246.24, 232.2], ["M9", 321.84, 232.2], ["M9", 332.64, 232.2],
-  ["M9", 62.64, 237.2], ["M9", 73.44, 237.2], ["M9", 149.04, 237.2], ["M9", 159.84, 237.2],
-  ["M9", 235.44, 237.2], ["M9", 246.24, 237.2], ["M9", 321.84, 237.2], ["M9", 332.64, 237.2],
-  ["M9", 62.64, 242.2], ["M9", 73.44, 242.2], ["M9", 149.04, 242.2], ["M9", 159.84, 242.2],
-  ["M9", 235.44, 242.2], ["M9", 246.24, 242.2], ["M9", 321.84, 242.2], ["M9", 332.64, 242.2],
-  ["M9", 19.44, 265.4], ["M9", 30.24, 265.4], ["M9", 105.84, 265.4], ["M9", 116.64, 265.4],
-  ["M9", 192.24, 265.4], ["M9", 203.04, 265.4], ["M9", 278.64, 265.4], ["M9", 289.44, 265.4],
-  ["M9", 19.44, 270.4], ["M9", 30.24, 270.4], ["M9", 105.84, 270.4], ["M9", 116.64, 270.4],
-  ["M9", 192.24, 270.4], ["M9", 203.04, 270.4], ["M9", 278.64, 270.4], ["M9", 289.44, 270.4],
-  ["M9", 19.44, 275.4], ["M9", 30.24, 275.4], ["M9", 105.84, 275.4], ["M9", 116.64, 275.4],
-  ["M9", 192.24, 275.4], ["M9", 203.04, 275.4], ["M9", 278.64, 275.4], ["M9", 289.44, 275.4],
-  ["M9", 19.44, 280.4], ["M9", 30.24, 280.4], ["M9", 105.84, 280.4], ["M9", 116.64, 280.4],
-  ["M9", 192.24, 280.4], ["M9", 203.04, 280.4], ["M9", 278.64, 280.4], ["M9", 289.44, 280.4],
-  ["M9", 19.44, 285.4], ["M9", 30.24, 285.4], ["M9", 105.84, 285.4], ["M9", 116.64, 285.4],
-  ["M9", 192.24, 285.4], ["M9", 203.04, 285.4], ["M9", 278.64, 285.4], ["M9", 289.44, 285.4],
-  ["M9", 62.64, 308.6], ["M9", 73.44, 308.6], ["M9", 149.04, 308.6], ["M9", 159.84, 308.6],
-  ["M9", 235.44, 308.6], ["M9", 246.24, 308.6], ["M9", 321.84, 308.6], ["M9", 332.64, 308.6],
-  ["M9", 62.64, 313.6], ["M9", 73.44, 313.6], ["M9", 149.04, 313.6], ["M9", 159.84, 313.6],
-  ["M9", 235.44, 313.6], ["M9", 246.24, 313.6], ["M9", 321.84, 313.6], ["M9", 332.64, 313.6],
-  ["M9", 62.64, 318.6], ["M9", 73.44, 318.6], ["M9", 149.04, 318.6], ["M9", 159.84, 318.6],
-  ["M9", 235.44, 318.6], ["M9", 246.24, 318.6], ["M9", 321.84, 318.6], ["M9", 332.64, 318.6],
-  ["M9", 62.64, 323.6], ["M9", 73.44, 323.6], ["M9", 149.04, 323.6], ["M9", 159.84, 323.6],
-  ["M9", 235.44, 323.6], ["M9", 246.24, 323.6], ["M9", 321.84, 323.6], ["M9", 332.64, 323.6],
-  ["M9", 62.64, 328.6], ["M9", 73.44, 328.6], ["M9", 149.04, 328.6], ["M9", 159.84, 328.6],
-  ["M9", 235.44, 328.6], ["M9", 246.24, 328.6], ["M9", 321.84, 328.6], ["M9", 332.64, 328.6],
-  ["M9", 19.44, 351.8], ["M9", 30.24, 351.8], ["M9", 105.84, 351.8], ["M9", 116.64, 351.8],
-  ["M9", 192.24, 351.8], ["M9", 203.04, 351.8], ["M9", 278.64, 351.8], ["M9", 289.44, 351.8],
-  ["M9", 19.44, 356.8], ["M9", 30.24, 356.8], ["M9", 105.84, 356.8], ["M9", 116.64, 356.8],
-  ["M9", 192.24, 356.8], ["M9", 203.04, 356.8], ["M9", 278.64, 356.8], ["M9", 289.44, 356.8],
-  ["M9", 19.44, 361.8], ["M9", 30.24, 361.8], ["M9", 105.84, 361.8], ["M9", 116.64, 361.8],
-  ["M9", 192.24, 361.8], ["M9", 203.04, 361.8], ["M9", 278.64, 361.8], ["M9", 289.44, 361.8],
-  ["M9", 19.44, 366.8], ["M9", 30.24, 366.8], ["M9", 105.84, 366.8], ["M9", 116.64, 366.8],
-  ["M9", 192.24, 366.8], ["M9", 203.04, 366.8], ["M9", 278.64, 366.8], ["M9", 289.44, 366.8],
-  ["M9", 19.44, 371.8], ["M9", 30.24, 371.8], ["M9", 105.84, 371.8], ["M9", 116.64, 371.8],
-  ["M9", 192.24, 371.8], ["M9", 203.04, 371.8], ["M9", 278.64, 371.8], ["M9", 289.44, 371.8],
+  ["M9", 19.44, 2.15], ["M9", 30.24, 2.15], ["M9", 105.84, 2.15], ["M9", 116.64, 2.15],
+  ["M9", 192.24, 2.15], ["M9", 203.04, 2.15], ["M9", 278.64, 2.15], ["M9", 289.44, 2.15],
+  ["M9", 19.44, 7.15], ["M9", 30.24, 7.15], ["M9", 105.84, 7.15], ["M9", 116.64, 7.15],
+  ["M9", 192.24, 7.15], ["M9", 203.04, 7.15], ["M9", 278.64, 7.15], ["M9", 289.44, 7.15],
+  ["M9", 19.44, 12.15], ["M9", 30.24, 12.15], ["M9", 105.84, 12.15], ["M9", 116.64, 12.15],
+  ["M9", 192.24, 12.15], ["M9", 203.04, 12.15], ["M9", 278.64, 12.15], ["M9", 289.44, 12.15],
+  ["M9", 19.44, 17.15], ["M9", 30.24, 17.15], ["M9", 105.84, 17.15], ["M9", 116.64, 17.15],
+  ["M9", 192.24, 17.15], ["M9", 203.04, 17.15], ["M9", 278.64, 17.15], ["M9", 289.44, 17.15],
+  ["M9", 19.44, 22.15], ["M9", 30.24, 22.15], ["M9", 105.84, 22.15], ["M9", 116.64, 22.15],
+  ["M9", 192.24, 22.15], ["M9", 203.04, 22.15], ["M9", 278.64, 22.15], ["M9", 289.44, 22.15],
+  ["M9", 62.64, 45.35], ["M9", 73.44, 45.35], ["M9", 149.04, 45.35], ["M9", 159.84, 45.35],
+  ["M9", 235.44, 45.35], ["M9", 246.24, 45.35], ["M9", 321.84, 45.35], ["M9", 332.64, 45.35],
+  ["M9", 62.64, 50.35], ["M9", 73.44, 50.35], ["M9", 149.04, 50.35], ["M9", 159.84, 50.35],
+  ["M9", 235.44, 50.35], ["M9", 246.24, 50.35], ["M9", 321.84, 50.35], ["M9", 332.64, 50.35],
+  ["M9", 62.64, 55.35], ["M9", 73.44, 55.35], ["M9", 149.04, 55.35], ["M9", 159.84, 55.35],
+  ["M9", 235.44, 55.35], ["M9", 246.24, 55.35], ["M9", 321.84, 55.35], ["M9", 332.64, 55.35],
+  ["M9", 62.64, 60.35], ["M9", 73.44, 60.35], ["M9", 149.04, 60.35], ["M9", 159.84, 60.35],
+  ["M9", 235.44, 60.35], ["M9", 246.24, 60.35], ["M9", 321.84, 60.35], ["M9", 332.64, 60.35],
+  ["M9", 62.64, 65.35], ["M9", 73.44, 65.35], ["M9", 149.04, 65.35], ["M9", 159.84, 65.35],
+  ["M9", 235.44, 65.35], ["M9", 246.24, 65.35], ["M9", 321.84, 65.35], ["M9", 332.64, 65.35],
+  ["M9", 19.44, 88.55], ["M9", 30.24, 88.55], ["M9", 105.84, 88.55], ["M9", 116.64, 88.55],
+  ["M9", 192.24, 88.55], ["M9", 203.04, 88.55], ["M9", 278.64, 88.55], ["M9", 289.44, 88.55],
+  ["M9", 19.44, 93.55], ["M9", 30.24, 93.55], ["M9", 105.84, 93.55], ["M9", 116.64, 93.55],
+  ["M9", 192.24, 93.55], ["M9", 203.04, 93.55], ["M9", 278.64, 93.55], ["M9", 289.44, 93.55],
+  ["M9", 19.44, 98.55], ["M9", 30.24, 98.55], ["M9", 105.84, 98.55], ["M9", 116.64, 98.55],
+  ["M9", 192.24, 98.55], ["M9", 203.04, 98.55], ["M9", 278.64, 98.55], ["M9", 289.44, 98.55],
+  ["M9", 19.44, 103.55], ["M9", 30.24, 103.55], ["M9", 105.84, 103.55], ["M9", 116.64, 103.55],
+  ["M9", 192.24, 103.55], ["M9", 203.04, 103.55], ["M9", 278.64, 103.55], ["M9", 289.44, 103.55],
+  ["M9", 19.44, 108.55], ["M9", 30.24, 108.55], ["M9", 105.84, 108.55], ["M9", 116.64, 108.55],
+  ["M9", 192.24, 108.55], ["M9", 203.04, 108.55], ["M9", 278.64, 108.55], ["M9", 289.44, 108.55],
+  ["M9", 62.64, 131.75], ["M9", 73.44, 131.75], ["M9", 149.04, 131.75], ["M9", 159.84, 131.75],
+  ["M9", 235.44, 131.75], ["M9", 246.24, 131.75], ["M9", 321.84, 131.75], ["M9", 332.64, 131.75],
+  ["M9", 62.64, 136.75], ["M9", 73.44, 136.75], ["M9", 149.04, 136.75], ["M9", 159.84, 136.75],
+  ["M9", 235.44, 136.75], ["M9", 246.24, 136.75], ["M9", 321.84, 136.75], ["M9", 332.64, 136.75],
+  ["M9", 62.64, 141.75], ["M9", 73.44, 141.75], ["M9", 149.04, 141.75], ["M9", 159.84, 141.75],
+  ["M9", 235.44, 141.75], ["M9", 246.24, 141.75], ["M9", 321.84, 141.75], ["M9", 332.64, 141.75],
+  ["M9", 62.64, 146.75], ["M9", 73.44, 146.75], ["M9", 149.04, 146.75], ["M9", 159.84, 146.75],
+  ["M9", 235.44, 146.75], ["M9", 246.24, 146.75], ["M9", 321.84, 146.75], ["M9", 332.64, 146.75],
+  ["M9", 62.64, 151.75], ["M9", 73.44, 151.75], ["M9", 149.04, 151.75], ["M9", 159.84, 151.75],
+  ["M9", 235.44, 151.75], ["M9", 246.24, 151.75], ["M9", 321.84, 151.75], ["M9", 332.64, 151.75],
+  ["M9", 19.44, 174.95], ["M9", 30.24, 174.95], ["M9", 105.84, 174.95], ["M9", 116.64, 174.95],
+  ["M9", 192.24, 174.95], ["M9", 203.04, 174.95], ["M9", 278.64, 174.95], ["M9", 289.44, 174.95],
+  ["M9", 19.44, 179.95], ["M9", 30.24, 179.95], ["M9", 105.84, 179.95], ["M9", 116.64, 179.95],
+  ["M9", 192.24, 179.95], ["M9", 203.04, 179.95], ["M9", 278.64, 179.95], ["M9", 289.44, 179.95],
+  ["M9", 19.44, 184.95], ["M9", 30.24, 184.95], ["M9", 105.84, 184.95], ["M9", 116.64, 184.95],
+  ["M9", 192.24, 184.95], ["M9", 203.04, 184.95], ["M9", 278.64, 184.95], ["M9", 289.44, 184.95],
+  ["M9", 19.44, 189.95], ["M9", 30.24, 189.95], ["M9", 105.84, 189.95], ["M9", 116.64, 189.95],
+  ["M9", 192.24, 189.95], ["M9", 203.04, 189.95], ["M9", 278.64, 189.95], ["M9", 289.44, 189.95],
+  ["M9", 19.44, 194.95], ["M9", 30.24, 194.95], ["M9", 105.84, 194.95], ["M9", 116.64, 194.95],
+  ["M9", 192.24, 194.95], ["M9", 203.04, 194.95], ["M9", 278.64, 194.95], ["M9", 289.44, 194.95],
+  ["M9", 62.64, 218.15], ["M9", 73.44, 218.15], ["M9", 149.04, 218.15], ["M9", 159.84, 218.15],
+  ["M9", 235.44, 218.15], ["M9", 246.24, 218.15], ["M9", 321.84, 218.15], ["M9", 332.64, 218.15],
+  ["M9", 62.64, 223.15], ["M9", 73.44, 223.15], ["M9", 149.04, 223.15], ["M9", 159.84, 223.15],
+  ["M9", 235.44, 223.15], ["M9", 246.24, 223.15], ["M9", 321.84, 223.15], ["M9", 332.64, 223.15],
+  ["M9", 62.64, 228.15], ["M9", 73.44, 228.15], ["M9", 149.04, 228.15], ["M9", 159.84, 228.15],
+  ["M9", 235.44, 228.15], ["M9", 246.24, 228.15], ["M9", 321.84, 228.15], ["M9", 332.64, 228.15],
+  ["M9", 62.64, 233.15], ["M9", 73.44, 233.15], ["M9", 149.04, 233.15], ["M9", 159.84, 233.15],
+  ["M9", 235.44, 233.15], ["M9", 246.24, 233.15], ["M9", 321.84, 233.15], ["M9", 332.64, 233.15],
+  ["M9", 62.64, 238.15], ["M9", 73.44, 238.15], ["M9", 149.04, 238.15], ["M9", 159.84, 238.15],
+  ["M9", 235.44, 238.15], ["M9", 246.24, 238.15], ["M9", 321.84, 238.15], ["M9", 332.64, 238.15],
+  ["M9", 19.44, 261.35], ["M9", 30.24, 261.35], ["M9", 105.84, 261.35], ["M9", 116.64, 261.35],
+  ["M9", 192.24, 261.35], ["M9", 203.04, 261.35], ["M9", 278.64, 261.35], ["M9", 289.44, 261.35],
+  ["M9", 19.44, 266.35], ["M9", 30.24, 266.35], ["M9", 105.84, 266.35], ["M9", 116.64, 266.35],
+  ["M9", 192.24, 266.35], ["M9", 203.04, 266.35], ["M9", 278.64, 266.35], ["M9", 289.44, 266.35],
+  ["M9", 19.44, 271.35], ["M9", 30.24, 271.35], ["M9", 105.84, 271.35], ["M9", 116.64, 271.35],
+  ["M9", 192.24, 271.35], ["M9", 203.04, 271.35], ["M9", 278.64, 271.35], ["M9", 289.44, 271.35],
+  ["M9", 19.44, 276.35], ["M9", 30.24, 276.35], ["M9", 105.84, 276.35], ["M9", 116.64, 276.35],
+  ["M9", 192.24, 276.35], ["M9", 203.04, 276.35], ["M9", 278.64, 276.35], ["M9", 289.44, 276.35],
+  ["M9", 19.44, 281.35], ["M9", 30.24, 281.35], ["M9", 105.84, 281.35], ["M9", 116.64, 281.35],
+  ["M9", 192.24, 281.35], ["M9", 203.04, 281.35], ["M9", 278.64, 281.35], ["M9", 289.44, 281.35],
+  ["M9", 62.64, 304.55], ["M9", 73.44, 304.55], ["M9", 149.04, 304.55], ["M9", 159.84, 304.55],
+  ["M9", 235.44, 304.55], ["M9", 246.24, 304.55], ["M9", 321.84, 304.55], ["M9", 332.64, 304.55],
+  ["M9", 62.64, 309.55], ["M9", 73.44, 309.55], ["M9", 149.04, 309.55], ["M9", 159.84, 309.55],
+  ["M9", 235.44, 309.55], ["M9", 246.24, 309.55], ["M9", 321.84, 309.55], ["M9", 332.64, 309.55],
+  ["M9", 62.64, 314.55], ["M9", 73.44, 314.55], ["M9", 149.04, 314.55], ["M9", 159.84, 314.55],
+  ["M9", 235.44, 314.55], ["M9", 246.24, 314.55], ["M9", 321.84, 314.55], ["M9", 332.64, 314.55],
+  ["M9", 62.64, 319.55], ["M9", 73.44, 319.55], ["M9", 149.04, 319.55], ["M9", 159.84, 319.55],
+  ["M9", 235.44, 319.55], ["M9", 246.24, 319.55], ["M9", 321.84, 319.55], ["M9", 332.64, 319.55],
+  ["M9", 62.64, 324.55], ["M9", 73.44, 324.55], ["M9", 149.04, 324.55], ["M9", 159.84, 324.55],
+  ["M9", 235.44, 324.55], ["M9", 246.24, 324.55], ["M9", 321.84, 324.55], ["M9", 332.64, 324.55],
+  ["M9", 19.44, 347.75], ["M9", 30.24, 347.75], ["M9", 105.84, 347.75], ["M9", 116.64, 347.75],
+  ["M9", 192.24, 347.75], ["M9", 203.04, 347.75], ["M9", 278.64, 347.75], ["M9", 289.44, 347.75],
+  ["M9", 19.44, 352.75], ["M9", 30.24, 352.75], ["M9", 105.84, 352.75], ["M9", 116.64, 352.75],
+  ["M9", 192.24, 352.75], ["M9", 203.04, 352.75], ["M9", 278.64, 352.75], ["M9", 289.44, 352.75],
+  ["M9", 19.44, 357.75], ["M9", 30.24, 357.75], ["M9", 105.84, 357.75], ["M9", 116.64, 357.75],
+  ["M9", 192.24, 357.75], ["M9", 203.04, 357.75], ["M9", 278.64, 357.75], ["M9", 289.44, 357.75],
+  ["M9", 19.44, 362.75], ["M9", 30.24, 362.75], ["M9", 105.84, 362.75], ["M9", 116.64, 362.75],
+  ["M9", 192.24, 362.75], ["M9", 203.04, 362.75], ["M9", 278.64, 362.75], ["M9", 289.44, 362.75],
+  ["M9", 19.44, 367.75], ["M9", 30.24, 367.75], ["M9", 105.84, 367.75], ["M9", 116.64, 367.75],
+  ["M9", 192.24, 367.75], ["M9", 203.04, 367.75], ["M9", 278.64, 367.75], ["M9", 289.44, 367.75],
 ]
 sources.VSS = [
-  ["M9", 68.04, 6.2], ["M9", 78.84, 6.2], ["M9", 154.44, 6.2], ["M9", 165.24, 6.2],
-  ["M9", 240.84, 6.2], ["M9", 251.64, 6.2], ["M9", 327.24, 6.2], ["M9", 338.04, 6.2],
-  ["M9", 68.04, 11.2], ["M9", 78.84, 11.2], ["M9", 154.44, 11.2], ["M9", 165.24, 11.2],
-  ["M9", 240.84, 11.2], ["M9", 251.64, 11.2], ["M9", 327.24, 11.2], ["M9", 338.04, 11.2],
-  ["M9", 68.04, 16.2], ["M9", 78.84, 16.2], ["M9", 154.44, 16.2], ["M9", 165.24, 16.2],
-  ["M9", 240.84, 16.2], ["M9", 251.64, 16.2], ["M9", 327.24, 16.2], ["M9", 338.04, 16.2],
-  ["M9", 68.04, 21.2], ["M9", 78.84, 21.2], ["M9", 154.44, 21.2], ["M9", 165.24, 21.2],
-  ["M9", 240.84, 21.2], ["M9", 251.64, 21.2], ["M9", 327.24, 21.2], ["M9", 338.04, 21.2],
-  ["M9", 68.04, 26.2], ["M9", 78.84, 26.2], ["M9", 154.44, 26.2], ["M9", 165.24, 26.2],
-  ["M9", 240.84, 26.2], ["M9", 251.64, 26.2], ["M9", 327.24, 26.2], ["M9", 338.04, 26.2],
-  ["M9", 24.84, 49.4], ["M9", 35.64, 49.4], ["M9", 111.24, 49.4], ["M9", 122.04, 49.4],
-  ["M9", 197.64, 49.4], ["M9", 208.44, 49.4], ["M9", 284.04, 49.4], ["M9", 294.84, 49.4],
-  ["M9", 24.84, 54.4], ["M9", 35.64, 54.4], ["M9", 111.24, 54.4], ["M9", 122.04, 54.4],
-  ["M9", 197.64, 54.4], ["M9", 208.44, 54.4], ["M9", 284.04, 54.4], ["M9", 294.84, 54.4],
-  ["M9", 24.84, 59.4], ["M9", 35.64, 59.4], ["M9", 111.24, 59.4], ["M9", 122.04, 59.4],
-  ["M9", 197.64, 59.4], ["M9", 208.44, 59.4], ["M9", 284.04, 59.4], ["M9", 294.84, 59.4],
-  ["M9", 24.84, 64.4], ["M9", 35.64, 64.4], ["M9", 111.24, 64.4], ["M9", 122.04, 64.4],
-  ["M9", 197.64, 64.4], ["M9", 208.44, 64.4], ["M9", 284.04, 64.4], ["M9", 294.84, 64.4],
-  ["M9", 24.84, 69.4], ["M9", 35.64, 69.4], ["M9", 111.24, 69.4], ["M9", 122.04, 69.4],
-  ["M9", 197.64, 69.4], ["M9", 208.44, 69.4], ["M9", 284.04, 69.4], ["M9", 294.84, 69.4],
-  ["M9", 68.04, 92.6], ["M9", 78.84, 92.6], ["M9", 154.44, 92.6], ["M9", 165.24, 92.6],
-  ["M9", 240.84, 92.6], ["M9", 251.64, 92.6], ["M9", 327.24, 92.6], ["M9", 338.04, 92.6],
-  ["M9", 68.04, 97.6], ["M9", 78.84, 97.6], ["M9", 154.44, 97.6], ["M9", 165.24, 97.6],
-  ["M9", 240.84, 97.6], ["M9", 251.64, 97.6], ["M9", 327.24, 97.6], ["M9", 338.04, 97.6],
-  ["M9", 68.04, 102.6], ["M9", 78.84, 102.6], ["M9", 154.44, 102.6], ["M9", 165.24, 102.6],
-  ["M9", 240.84, 102.6], ["M9", 251.64, 102.6], ["M9", 327.24, 102.6], ["M9", 338.04, 102.6],
-  ["M9", 68.04, 107.6], ["M9", 78.84, 107.6], ["M9", 154.44, 107.6], ["M9", 165.24, 107.6],
-  ["M9", 240.84, 107.6], ["M9", 251.64, 107.6], ["M9", 327.24, 107.6], ["M9", 338.04, 107.6],
-  ["M9", 68.04, 112.6], ["M9", 78.84, 112.6], ["M9", 154.44, 112.6], ["M9", 165.24, 112.6],
-  ["M9", 240.84, 112.6], ["M9", 251.64, 112.6], ["M9", 327.24, 112.6], ["M9", 338.04, 112.6],
-  ["M9", 24.84, 135.8], ["M9", 35.64, 135.8], ["M9", 111.24, 135.8], ["M9", 122.04, 135.8],
-  ["M9", 197.64, 135.8], ["M9", 208.44, 135.8], ["M9", 284.04, 135.8], ["M9", 294.84, 135.8],
-  ["M9", 24.84, 140.8], ["M9", 35.64, 140.8], ["M9", 111.24, 140.8], ["M9", 122.04, 140.8],
-  ["M9", 197.64, 140.8], ["M9", 208.44, 140.8], ["M9", 284.04, 140.8], ["M9", 294.84, 140.8],
-  ["M9", 24.84, 145.8], ["M9", 35.64, 145.8], ["M9", 111.24, 145.8], ["M9", 122.04, 145.8],
-  ["M9", 197.64, 145.8], ["M9", 208.44, 145.8], ["M9", 284.04, 145.8], ["M9", 294.84, 145.8],
-  ["M9", 24.84, 150.8], ["M9", 35.64, 150.8], ["M9", 111.24, 150.8], ["M9", 122.04, 150.8],
-  ["M9", 197.64, 150.8], ["M9", 208.44, 150.8], ["M9", 284.04, 150.8], ["M9", 294.84, 150.8],
-  ["M9", 24.84, 155.8], ["M9", 35.64, 155.8], ["M9", 111.24, 155.8], ["M9", 122.04, 155.8],
-  ["M9", 197.64, 155.8], ["M9", 208.44, 155.8], ["M9", 284.04, 155.8], ["M9", 294.84, 155.8],
-  ["M9", 68.04, 179], ["M9", 78.84, 179], ["M9", 154.44, 179], ["M9", 165.24, 179],
-  ["M9", 240.84, 179], ["M9", 251.64, 179], ["M9", 327.24, 179], ["M9", 338.04, 179],
-  ["M9", 68.04, 184], ["M9", 78.84, 184], ["M9", 154.44, 184], ["M9", 165.24, 184],
-  ["M9", 240.84, 184], ["M9", 251.64, 184], ["M9", 327.24, 184], ["M9", 338.04, 184],
-  ["M9", 68.04, 189], ["M9", 78.84, 189], ["M9", 154.44, 189], ["M9", 165.24, 189],
-  ["M9", 240.84, 189], ["M9", 251.64, 189], ["M9", 327.24, 189], ["M9", 338.04, 189],
-  ["M9", 68.04, 194], ["M9", 78.84, 194], ["M9", 154.44, 194], ["M9", 165.24, 194],
-  ["M9", 240.84, 194], ["M9", 251.64, 194], ["M9", 327.24, 194], ["M9", 338.04, 194],
-  ["M9", 68.04, 199], ["M9", 78.84, 199], ["M9", 154.44, 199], ["M9", 165.24, 199],
-  ["M9", 240.84, 199], ["M9", 251.64, 199], ["M9", 327.24, 199], ["M9", 338.04, 199],
-  ["M9", 24.84, 222.2], ["M9", 35.64, 222.2], ["M9", 111.24, 222.2], ["M9", 122.04, 222.2],
-  ["M9", 197.64, 222.2], ["M9", 208.44, 222.2], ["M9", 284.04, 222.2], ["M9", 294.84, 222.2],
-  ["M9", 24.84, 227.2], ["M9", 35.64, 227.2], ["M9", 111.24, 227.2], ["M9", 122.04, 227.2],
-  ["M9", 197.64, 227.2], ["M9", 208.44, 227.2], ["M9", 284.04, 227.2], ["M9", 294.84, 227.2],
-  ["M9", 24.84, 232.2], ["M9", 35.64, 232.2], ["M9", 111.24, 232.2], ["M9", 122.04, 232.2],
-  ["M9", 197.64, 232.2], ["M9", 208.44, 232.2], ["M9", 284.04, 232.2], ["M9", 294.84, 232.2],
-  ["M9", 24.84, 237.2], ["M9", 35.64, 237.2], ["M9", 111.24, 237.2], ["M9", 122.04, 237.2],
-  ["M9", 197.64, 237.2], ["M9", 208.44, 237.2], ["M9", 284.04, 237.2], ["M9", 294.84, 237.2],
-  ["M9", 24.84, 242.2], ["M9", 35.64, 242.2], ["M9", 111.24, 242.2], ["M9", 122.04, 242.2],
-  ["M9", 197.64, 242.2], ["M9", 208.44, 242.2], ["M9", 284.04, 242.2], ["M9", 294.84, 242.2],
-  ["M9", 68.04, 265.4], ["M9", 78.84, 265.4], ["M9", 154.44, 265.4], ["M9", 165.24, 265.4],
-  ["M9", 240.84, 265.4], ["M9", 251.64, 265.4], ["M9", 327.24, 265.4], ["M9", 338.04, 265.4],
-  ["M9", 68.04, 270.4], ["M9", 78.84, 270.4], ["M9", 154.44, 270.4], ["M9", 165.24, 270.4],
-  ["M9", 240.84, 270.4], ["M9", 251.64, 270.4], ["M9", 327.24, 270.4], ["M9", 338.04, 270.4],
-  ["M9", 68.04, 275.4], ["M9", 78.84, 275.4], ["M9", 154.44, 275.4], ["M9", 165.24, 275.4],
-  ["M9", 240.84, 275.4], ["M9", 251.64, 275.4], ["M9", 327.24, 275.4], ["M9", 338.04, 275.4],
-  ["M9", 68.04, 280.4], ["M9", 78.84, 280.4], ["M9", 154.44, 280.4], ["M9", 165.24, 280.4],
-  ["M9", 240.84, 280.4], ["M9", 251.64, 280.4], ["M9", 327.24, 280.4], ["M9", 338.04, 280.4],
-  ["M9", 68.04, 285.4], ["M9", 78.84, 285.4], ["M9", 154.44, 285.4], ["M9", 165.24, 285.4],
-  ["M9", 240.84, 285.4], ["M9", 251.64, 285.4], ["M9", 327.24, 285.4], ["M9", 338.04, 285.4],
-  ["M9", 24.84, 308.6], ["M9", 35.64, 308.6], ["M9", 111.24, 308.6], ["M9", 122.04, 308.6],
-  ["M9", 197.64, 308.6], ["M9", 208.44, 308.6], ["M9", 284.04, 308.6], ["M9", 294.84, 308.6],
-  ["M9", 24.84, 313.6], ["M9", 35.64, 313.6], ["M9", 111.24, 313.6], ["M9", 122.04, 313.6],
-  ["M9", 197.64, 313.6], ["M9", 208.44, 313.6], ["M9", 284.04, 313.6], ["M9", 294.84, 313.6],
-  ["M9", 24.84, 318.6], ["M9", 35.64, 318.6], ["M9", 111.24, 318.6], ["M9", 122.04, 318.6],
-  ["M9", 197.64, 318.6], ["M9", 208.44, 318.6], ["M9", 284.04, 318.6], ["M9", 294.84, 318.6],
-  ["M9", 24.84, 323.6], ["M9", 35.64, 323.6], ["M9", 111.24, 323.6], ["M9", 122.04, 323.6],
-  ["M9", 197.64, 323.6], ["M9", 208.44, 323.6], ["M9", 284.04, 323.6], ["M9", 294.84, 323.6],
-  ["M9", 24.84, 328.6], ["M9", 35.64, 328.6], ["M9", 111.24, 328.6], ["M9", 122.04, 328.6],
-  ["M9", 197.64, 328.6], ["M9", 208.44, 328.6], ["M9", 284.04, 328.6], ["M9", 294.84, 328.6],
-  ["M9", 68.04, 351.8], ["M9", 78.84, 351.8], ["M9", 154.44, 351.8], ["M9", 165.24, 351.8],
-  ["M9", 240.84, 351.8], ["M9", 251.64, 351.8], ["M9", 327.24, 351.8], ["M9", 338.04, 351.8],
-  ["M9", 68.04, 356.8], ["M9", 78.84, 356.8], ["M9", 154.44, 356.8], ["M9", 165.24, 356.8],
-  ["M9", 240.84, 356.8], ["M9", 251.64, 356.8], ["M9", 327.24, 356.8], ["M9", 338.04, 356.8],
-  ["M9", 68.04, 361.8], ["M9", 78.84, 361.8], ["M9", 154.44, 361.8], ["M9", 165.24, 361.8],
-  ["M9", 240.84, 361.8], ["M9", 251.64, 361.8], ["M9", 327.24, 361.8], ["M9", 338.04, 361.8],
-  ["M9", 68.04, 366.8], ["M9", 78.84, 366.8], ["M9", 154.44, 366.8], ["M9", 165.24, 366.8],
-  ["M9", 240.84, 366.8], ["M9", 251.64, 366.8], ["M9", 327.24, 366.8], ["M9", 338.04, 366.8],
-  ["M9", 68.04, 371.8], ["M9", 78.84, 371.8], ["M9", 154.44, 371.8], ["M9", 165.24, 371.8],
-  ["M9", 240.84, 371.8], ["M9", 251.64, 371.8], ["M9", 327.24, 371.8], ["M9", 338.04, 371.8],
+  ["M9", 68.04, 2.15], ["M9", 78.84, 2.15], ["M9", 154.44, 2.15], ["M9", 165.24, 2.15],
+  ["M9", 240.84, 2.15], ["M9", 251.64, 2.15], ["M9", 327.24, 2.15], ["M9", 338.04, 2.15],
+  ["M9", 68.04, 7.15], ["M9", 78.84, 7.15], ["M9", 154.44, 7.15], ["M9", 165.24, 7.15],
+  ["M9", 240.84, 7.15], ["M9", 251.64, 7.15], ["M9", 327.24, 7.15], ["M9", 338.04, 7.15],
+  ["M9", 68.04, 12.15], ["M9", 78.84, 12.15], ["M9", 154.44, 12.15], ["M9", 165.24, 12.15],
+  ["M9", 240.84, 12.15], ["M9", 251.64, 12.15], ["M9", 327.24, 12.15], ["M9", 338.04, 12.15],
+  ["M9", 68.04, 17.15], ["M9", 78.84, 17.15], ["M9", 154.44, 17.15], ["M9", 165.24, 17.15],
+  ["M9", 240.84, 17.15], ["M9", 251.64, 17.15], ["M9", 327.24, 17.15], ["M9", 338.04, 17.15],
+  ["M9", 68.04, 22.15], ["M9", 78.84, 22.15], ["M9", 154.44, 22.15], ["M9", 165.24, 22.15],
+  ["M9", 240.84, 22.15], ["M9", 251.64, 22.15], ["M9", 327.24, 22.15], ["M9", 338.04, 22.15],
+  ["M9", 24.84, 45.35], ["M9", 35.64, 45.35], ["M9", 111.24, 45.35], ["M9", 122.04, 45.35],
+  ["M9", 197.64, 45.35], ["M9", 208.44, 45.35], ["M9", 284.04, 45.35], ["M9", 294.84, 45.35],
+  ["M9", 24.84, 50.35], ["M9", 35.64, 50.35], ["M9", 111.24, 50.35], ["M9", 122.04, 50.35],
+  ["M9", 197.64, 50.35], ["M9", 208.44, 50.35], ["M9", 284.04, 50.35], ["M9", 294.84, 50.35],
+  ["M9", 24.84, 55.35], ["M9", 35.64, 55.35], ["M9", 111.24, 55.35], ["M9", 122.04, 55.35],
+  ["M9", 197.64, 55.35], ["M9", 208.44, 55.35], ["M9", 284.04, 55.35], ["M9", 294.84, 55.35],
+  ["M9", 24.84, 60.35], ["M9", 35.64, 60.35], ["M9", 111.24, 60.35], ["M9", 122.04, 60.35],
+  ["M9", 197.64, 60.35], ["M9", 208.44, 60.35], ["M9", 284.04, 60.35], ["M9", 294.84, 60.35],
+  ["M9", 24.84, 65.35], ["M9", 35.64, 65.35], ["M9", 111.24, 65.35], ["M9", 122.04, 65.35],
+  ["M9", 197.64, 65.35], ["M9", 208.44, 65.35], ["M9", 284.04, 65.35], ["M9", 294.84, 65.35],
+  ["M9", 68.04, 88.55], ["M9", 78.84, 88.55], ["M9", 154.44, 88.55], ["M9", 165.24, 88.55],
+  ["M9", 240.84, 88.55], ["M9", 251.64, 88.55], ["M9", 327.24, 88.55], ["M9", 338.04, 88.55],
+  ["M9", 68.04, 93.55], ["M9", 78.84, 93.55], ["M9", 154.44, 93.55], ["M9", 165.24, 93.55],
+  ["M9", 240.84, 93.55], ["M9", 251.64, 93.55], ["M9", 327.24, 93.55], ["M9", 338.04, 93.55],
+  ["M9", 68.04, 98.55], ["M9", 78.84, 98.55], ["M9", 154.44, 98.55], ["M9", 165.24, 98.55],
+  ["M9", 240.84, 98.55], ["M9", 251.64, 98.55], ["M9", 327.24, 98.55], ["M9", 338.04, 98.55],
+  ["M9", 68.04, 103.55], ["M9", 78.84, 103.55], ["M9", 154.44, 103.55], ["M9", 165.24, 103.55],
+  ["M9", 240.84, 103.55], ["M9", 251.64, 103.55], ["M9", 327.24, 103.55], ["M9", 338.04, 103.55],
+  ["M9", 68.04, 108.55], ["M9", 78.84, 108.55], ["M9", 154.44, 108.55], ["M9", 165.24, 108.55],
+  ["M9", 240.84, 108.55], ["M9", 251.64, 108.55], ["M9", 327.24, 108.55], ["M9", 338.04, 108.55],
+  ["M9", 24.84, 131.75], ["M9", 35.64, 131.75], ["M9", 111.24, 131.75], ["M9", 122.04, 131.75],
+  ["M9", 197.64, 131.75], ["M9", 208.44, 131.75], ["M9", 284.04, 131.75], ["M9", 294.84, 131.75],
+  ["M9", 24.84, 136.75], ["M9", 35.64, 136.75], ["M9", 111.24, 136.75], ["M9", 122.04, 136.75],
+  ["M9", 197.64, 136.75], ["M9", 208.44, 136.75], ["M9", 284.04, 136.75], ["M9", 294.84, 136.75],
+  ["M9", 24.84, 141.75], ["M9", 35.64, 141.75], ["M9", 111.24, 141.75], ["M9", 122.04, 141.75],
+  ["M9", 197.64, 141.75], ["M9", 208.44, 141.75], ["M9", 284.04, 141.75], ["M9", 294.84, 141.75],
+  ["M9", 24.84, 146.75], ["M9", 35.64, 146.75], ["M9", 111.24, 146.75], ["M9", 122.04, 146.75],
+  ["M9", 197.64, 146.75], ["M9", 208.44, 146.75], ["M9", 284.04, 146.75], ["M9", 294.84, 146.75],
+  ["M9", 24.84, 151.75], ["M9", 35.64, 151.75], ["M9", 111.24, 151.75], ["M9", 122.04, 151.75],
+  ["M9", 197.64, 151.75], ["M9", 208.44, 151.75], ["M9", 284.04, 151.75], ["M9", 294.84, 151.75],
+  ["M9", 68.04, 174.95], ["M9", 78.84, 174.95], ["M9", 154.44, 174.95], ["M9", 165.24, 174.95],
+  ["M9", 240.84, 174.95], ["M9", 251.64, 174.95], ["M9", 327.24, 174.95], ["M9", 338.04, 174.95],
+  ["M9", 68.04, 179.95], ["M9", 78.84, 179.95], ["M9", 154.44, 179.95], ["M9", 165.24, 179.95],
+  ["M9", 240.84, 179.95], ["M9", 251.64, 179.95], ["M9", 327.24, 179.95], ["M9", 338.04, 179.95],
+  ["M9", 68.04, 184.95], ["M9", 78.84, 184.95], ["M9", 154.44, 184.95], ["M9", 165.24, 184.95],
+  ["M9", 240.84, 184.95], ["M9", 251.64, 184.95], ["M9", 327.24, 184.95], ["M9", 338.04, 184.95],
+  ["M9", 68.04, 189.95], ["M9", 78.84, 189.95], ["M9", 154.44, 189.95], ["M9", 165.24, 189.95],
+  ["M9", 240.84, 189.95], ["M9", 251.64, 189.95], ["M9", 327.24, 189.95], ["M9", 338.04, 189.95],
+  ["M9", 68.04, 194.95], ["M9", 78.84, 194.95], ["M9", 154.44, 194.95], ["M9", 165.24, 194.95],
+  ["M9", 240.84, 194.95], ["M9", 251.64, 194.95], ["M9", 327.24, 194.95], ["M9", 338.04, 194.95],
+  ["M9", 24.84, 218.15], ["M9", 35.64, 218.15], ["M9", 111.24, 218.15], ["M9", 122.04, 218.15],
+  ["M9", 197.64, 218.15], ["M9", 208.44, 218.15], ["M9", 284.04, 218.15], ["M9", 294.84, 218.15],
+  ["M9", 24.84, 223.15], ["M9", 35.64, 223.15], ["M9", 111.24, 223.15], ["M9", 122.04, 223.15],
+  ["M9", 197.64, 223.15], ["M9", 208.44, 223.15], ["M9", 284.04, 223.15], ["M9", 294.84, 223.15],
+  ["M9", 24.84, 228.15], ["M9", 35.64, 228.15], ["M9", 111.24, 228.15], ["M9", 122.04, 228.15],
+  ["M9", 197.64, 228.15], ["M9", 208.44, 228.15], ["M9", 284.04, 228.15], ["M9", 294.84, 228.15],
+  ["M9", 24.84, 233.15], ["M9", 35.64, 233.15], ["M9", 111.24, 233.15], ["M9", 122.04, 233.15],
+  ["M9", 197.64, 233.15], ["M9", 208.44, 233.15], ["M9", 284.04, 233.15], ["M9", 294.84, 233.15],
+  ["M9", 24.84, 238.15], ["M9", 35.64, 238.15], ["M9", 111.24, 238.15], ["M9", 122.04, 238.15],
+  ["M9", 197.64, 238.15], ["M9", 208.44, 238.15], ["M9", 284.04, 238.15], ["M9", 294.84, 238.15],
+  ["M9", 68.04, 261.35], ["M9", 78.84, 261.35], ["M9", 154.44, 261.35], ["M9", 165.24, 261.35],
+  ["M9", 240.84, 261.35], ["M9", 251.64, 261.35], ["M9", 327.24, 261.35], ["M9", 338.04, 261.35],
+  ["M9", 68.04, 266.35], ["M9", 78.84, 266.35], ["M9", 154.44, 266.35], ["M9", 165.24, 266.35],
+  ["M9", 240.84, 266.35], ["M9", 251.64, 266.35], ["M9", 327.24, 266.35], ["M9", 338.04, 266.35],
+  ["M9", 68.04, 271.35], ["M9", 78.84, 271.35], ["M9", 154.44, 271.35], ["M9", 165.24, 271.35],
+  ["M9", 240.84, 271.35], ["M9", 251.64, 271.35], ["M9", 327.24, 271.35], ["M9", 338.04, 271.35],
+  ["M9", 68.04, 276.35], ["M9", 78.84, 276.35], ["M9", 154.44, 276.35], ["M9", 165.24, 276.35],
+  ["M9", 240.84, 276.35], ["M9", 251.64, 276.35], ["M9", 327.24, 276.35], ["M9", 338.04, 276.35],
+  ["M9", 68.04, 281.35], ["M9", 78.84, 281.35], ["M9", 154.44, 281.35], ["M9", 165.24, 281.35],
+  ["M9", 240.84, 281.35], ["M9", 251.64, 281.35], ["M9", 327.24, 281.35], ["M9", 338.04, 281.35],
+  ["M9", 24.84, 304.55], ["M9", 35.64, 304.55], ["M9", 111.24, 304.55], ["M9", 122.04, 304.55],
+  ["M9", 197.64, 304.55], ["M9", 208.44, 304.55], ["M9", 284.04, 304.55], ["M9", 294.84, 304.55],
+  ["M9", 24.84, 309.55], ["M9", 35.64, 309.55], ["M9", 111.24, 309.55], ["M9", 122.04, 309.55],
+  ["M9", 197.64, 309.55], ["M9", 208.44, 309.55], ["M9", 284.04, 309.55], ["M9", 294.84, 309.55],
+  ["M9", 24.84, 314.55], ["M9", 35.64, 314.55], ["M9", 111.24, 314.55], ["M9", 122.04, 314.55],
+  ["M9", 197.64, 314.55], ["M9", 208.44, 314.55], ["M9", 284.04, 314.55], ["M9", 294.84, 314.55],
+  ["M9", 24.84, 319.55], ["M9", 35.64, 319.55], ["M9", 111.24, 319.55], ["M9", 122.04, 319.55],
+  ["M9", 197.64, 319.55], ["M9", 208.44, 319.55], ["M9", 284.04, 319.55], ["M9", 294.84, 319.55],
+  ["M9", 24.84, 324.55], ["M9", 35.64, 324.55], ["M9", 111.24, 324.55], ["M9", 122.04, 324.55],
+  ["M9", 197.64, 324.55], ["M9", 208.44, 324.55], ["M9", 284.04, 324.55], ["M9", 294.84, 324.55],
+  ["M9", 68.04, 347.75], ["M9", 78.84, 347.75], ["M9", 154.44, 347.75], ["M9", 165.24, 347.75],
+  ["M9", 240.84, 347.75], ["M9", 251.64, 347.75], ["M9", 327.24, 347.75], ["M9", 338.04, 347.75],
+  ["M9", 68.04, 352.75], ["M9", 78.84, 352.75], ["M9", 154.44, 352.75], ["M9", 165.24, 352.75],
+  ["M9", 240.84, 352.75], ["M9", 251.64, 352.75], ["M9", 327.24, 352.75], ["M9", 338.04, 352.75],
+  ["M9", 68.04, 357.75], ["M9", 78.84, 357.75], ["M9", 154.44, 357.75], ["M9", 165.24, 357.75],
+  ["M9", 240.84, 357.75], ["M9", 251.64, 357.75], ["M9", 327.24, 357.75], ["M9", 338.04, 357.75],
+  ["M9", 68.04, 362.75], ["M9", 78.84, 362.75], ["M9", 154.44, 362.75], ["M9", 165.24, 362.75],
+  ["M9", 240.84, 362.75], ["M9", 251.64, 362.75], ["M9", 327.24, 362.75], ["M9", 338.04, 362.75],
+  ["M9", 68.04, 367.75], ["M9", 78.84, 367.75], ["M9", 154.44, 367.75], ["M9", 165.24, 367.75],
+  ["M9", 240.84, 367.75], ["M9", 251.64, 367.75], ["M9", 327.24, 367.75], ["M9", 338.04, 367.75],
 ]
 
 # DESIGN REVIEW FAULTS
