@@ -43,6 +43,11 @@ proc load_constraints {} {
   if {[info exists ::setting(SETUP_RESCUE_CELLS)]} {
     set_dont_use $::setting(SETUP_RESCUE_CELLS)
   }
+  # A build may have repairs keep more hold at some registers than sign-off asks, where flat timing
+  # reads their paths worse than the level alone (HOLD_PADDING_PINS, HOLD_PADDING_UNCERTAINTY ps).
+  if {[info exists ::setting(HOLD_PADDING_PINS)]} {
+    set_clock_uncertainty -hold $::setting(HOLD_PADDING_UNCERTAINTY) [get_pins $::setting(HOLD_PADDING_PINS)]
+  }
 }
 
 # SETUP REPAIR
