@@ -107,3 +107,17 @@ tile-metal-release-01,rxbf_tile,signoff,42.4,0,9.1,0,0,18409,3618.8,8db320f,clea
 top-metal-release-01,rxbf_top,signoff,41.5,0,10.9,0,0,14864,1852.1,8db320f,clean rebuild: release run PASS; record 21 of 21; faults 7 of 7; hand-off checks 16 of 16 beside
 release-1.4,both,signoff,42.4,0,9.1,0,0,,,8db320f,"clean rebuild: spare cells PASS at both levels (whole and release); eleven checks pass, full load 54.29 mW; releases 1.0 to 1.3 byte-identical to their own commits' builds"
 release-1.5,both,signoff,41.5,0,9.1,0,0,,,8db320f,"clean rebuild: fix in metal PASS at both levels (whole and release) with 0 cells changed; eleven checks pass; case comparison 757 words by -1 in 15 cases; 13 of 13 tie-gate mutants caught"
+tile-area-route-01,rxbf_tile,final,40.0,0,12.9,0,0,18391,3473.5,a86faf8,"synthesis for area with the xp cells let in, 78.30 um die: routed with no router violation (the xp trial route); 1,592 hold buffers, 1,555 of them on shift paths; partial sign-off +47.7 / +11.9 ps, 2.171 mW"
+top-area-route-01,rxbf_top,final,39.2,0,11.4,0,0,,1706.1,a86faf8,"tile clock gate block moved 0.270 um off the taps; global route repair buffered 2,854 nets into and over the tiles against crosstalk (2,430 buffers); timing-driven placement kept 5,509 buffers"
+top-area-route-02,rxbf_top,global_place,,,,,,,,uncommitted,"crosstalk cures turned off from the floorplan: global placement stopped, scan chain 0 no longer traced through a tile; moved to the global route stage"
+top-area-route-03,rxbf_top,final,33.2,0,13.0,0,0,,1561.4,uncommitted,"no crosstalk cures from global routing on: that stage's repair buffered 1 net (6 buffers)"
+top-area-route-04,rxbf_top,final,81.7,0,14.7,0,0,,1517.7,611b03f,"timing-driven placement keeps none of its buffers (PLACE_KEEP_REPAIRS = 0)"
+tile-area-route-02,rxbf_tile,final,37.7,0,15.6,0,0,18130,3391.7,b201d43,"chains stitched again on the clock tree: shift-path hold buffers 1,548 (90.85 um2) to 124 (7.23 um2), no lockup latch"
+tile-area-route-03,rxbf_tile,final,37.4,0,9.7,0,0,,3375.3,uncommitted,"no placement buffers kept (as at the top): 16.4 um2 less, hold at FF +15.6 to +9.7 ps; not kept"
+top-area-route-05,rxbf_top,final,49.4,0,15.9,0,0,11277,1453.9,uncommitted,"north input registers clocked 110 ps early: clk-input hold buffers 379 to 44, functional 1,510 to 1,806 (column sample registers), 3.9 um2 less for 36 ps of setup; not kept"
+top-area-route-06,rxbf_top,final,85.2,0,15.9,0,0,11326,1457.8,b201d43,"top's own flops ordered again on the tree: shift-path hold buffers 1,107 (74.20 um2) to 60 (3.75 um2)"
+tile-area-route-04,rxbf_tile,final,40.1,0,9.6,0,0,18011,3380.2,uncommitted,"setup slack above 40 ps given to area after the tree (repair_timing -recover_power gave nothing): 11.5 um2 less, hold at FF +9.6 ps; with the ECO hold margin at 10 ps the round added 208 buffers back (3,392.3 um2), and the top's setup fell to +38.5 ps on the new views; not kept"
+top-area-route-07,rxbf_top,final,55.8,0,16.0,0,0,11497,1469.9,uncommitted,"bands of 8.1 and 13.5 um (die 352.62 x 364.50 um): routed clean, 19 um2 more buffers and 19 ps less setup than at 10.8 and 16.2 um; not kept"
+tile-area-route-05,rxbf_tile,final,37.7,0,15.6,0,0,18130,3391.7,2a18281,"ECO round keeps footprints (threshold-voltage swaps and hold buffers only): the same layout as tile-area-route-02; the build of release 2.0"
+top-area-route-08,rxbf_top,final,74.8,0,16.1,0,0,11144,1451.1,cbfef78,"bands of 10.8 and 16.2 um (die 352.62 x 369.90 um); flat timing failed at +6.6 ps of hold, ring_in[2] into u_bridge.in_byte[2], which the top reads at +17.6 ps; an ECO hold margin of 15 ps found no miss to repair"
+top-area-route-09,rxbf_top,final,66.6,0,12.4,0,0,,1440.1,9d0aa4a,"the bridge's input registers keep 12 ps more hold in the repairs: flat timing +37.7 / +12.4 ps"

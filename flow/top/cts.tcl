@@ -267,6 +267,19 @@ if {[info exists setting(SCAN_RESTITCH)]} {
   puts "top scan flops ordered again on the tree: lengths $lengths, $latches lockup latches"
 }
 
+# PORT NET NAMES
+# The chain stitching moves each scan_out port off the net that the RTL gave it, and where no
+# later step renames that net, it keeps the port's name while driving other pins. A netlist
+# written from the layout would then join it to the port, so it takes a name of its own.
+foreach bterm [$block getBTerms] {
+  set namesake [$block findNet [$bterm getName]]
+  if {$namesake ne "NULL" && $namesake ne [$bterm getNet]} {
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]_internal
+    $namesake rename $name
+    puts "net [$bterm getName] renamed $name, since its port lies on [[$bterm getNet] getName]"
+  }
+}
+
 # PORT BUDGETS ON THE BUILT TREE
 # With the tree in place the SDC is read again, so that port delays count from the registers'
 # mean clock arrival.
