@@ -15,13 +15,16 @@ TOP_SIGNOFF = signoff/$(TOP)_spare.toml
 # Python module.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(BUILD)/$(TILE)/6_final_spares.png: $(BUILD)/$(TILE)/6_final.stamp scripts/spare_image.py | $(BUILD)/$(TILE)/6_final.odb
-	$(KLAYOUT_PYTHON) scripts/spare_image.py --def $(BUILD)/$(TILE)/6_final.def --lef $(CELL_LEFS) --marker 1 \
-	  --output $@ > $(BUILD)/$(TILE)/6_final_spares.log 2>&1
+# The rules are patterns on the build folder, so that a build that includes this file and sets
+# its own folder draws its own pictures.
+%/$(TILE)/6_final_spares.png: %/$(TILE)/6_final.stamp scripts/spare_image.py | %/$(TILE)/6_final.odb
+	$(KLAYOUT_PYTHON) scripts/spare_image.py --def $*/$(TILE)/6_final.def --lef $(CELL_LEFS) --marker 1 \
+	  --output $@ > $*/$(TILE)/6_final_spares.log 2>&1
 
-$(BUILD)/$(TOP)/6_final_spares.png: $(BUILD)/$(TOP)/6_final.stamp scripts/spare_image.py | $(BUILD)/$(TOP)/6_final.odb
-	$(KLAYOUT_PYTHON) scripts/spare_image.py --def $(BUILD)/$(TOP)/6_final.def --lef $(CELL_LEFS) $(TILE_LEF) \
-	  --marker 3 --output $@ > $(BUILD)/$(TOP)/6_final_spares.log 2>&1
+%/$(TOP)/6_final_spares.png: %/$(TOP)/6_final.stamp scripts/spare_image.py | %/$(TOP)/6_final.odb
+	$(KLAYOUT_PYTHON) scripts/spare_image.py --def $*/$(TOP)/6_final.def --lef $(CELL_LEFS) $*/views/$(TILE).lef \
+	  --marker 3 --output $@ > $*/$(TOP)/6_final_spares.log 2>&1
 
 .PHONY: pictures
-pictures: $(BUILD)/$(TILE)/6_final_spares.png $(BUILD)/$(TOP)/6_final_spares.png
+.SECONDEXPANSION:
+pictures: $$(BUILD)/$$(TILE)/6_final_spares.png $$(BUILD)/$$(TOP)/6_final_spares.png
