@@ -254,8 +254,9 @@ HANDOFF_TOP_COPIES := $(addprefix $(HANDOFF_DIR)/$(TOP).,gds v spef)
 HANDOFF_TILE_COPIES := $(addprefix $(HANDOFF_DIR)/$(TILE).,odb def gds v spef)
 HANDOFF_TILE_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(notdir $(TILE_LEF) $(TILE_LIBS)))
 HANDOFF_TILE_LEF := $(HANDOFF_VIEWS_DIR)/$(notdir $(TILE_LEF))
+HANDOFF_CHAINS := $(foreach level,$(TILE) $(TOP),$(HANDOFF_DIR)/$(level).scan_chains.txt)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_TOP_COPIES) $(HANDOFF_SDCS) \
-  $(HANDOFF_TILE_COPIES) $(HANDOFF_TILE_VIEWS)
+  $(HANDOFF_TILE_COPIES) $(HANDOFF_TILE_VIEWS) $(HANDOFF_CHAINS)
 
 $(HANDOFF_DIR)/$(TOP).lef: $(TOP_DIR)/6_final.stamp $(HANDOFF_TILE_LEF) flow/views/lef.tcl | $(TOP_DIR)/6_final.odb
 	@mkdir -p $(HANDOFF_LOGS)
@@ -296,6 +297,15 @@ $(filter-out %.gds,$(HANDOFF_TOP_COPIES)): $(HANDOFF_DIR)/$(TOP).%: $(TOP_DIR)/6
 $(HANDOFF_TILE_COPIES): $(HANDOFF_DIR)/$(TILE).%: $(HANDOFF_TILE_DIR)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The chain reports of the final stages, which tester programs and later fixes read.
+$(HANDOFF_DIR)/$(TILE).scan_chains.txt: $(HANDOFF_TILE_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(HANDOFF_TILE_DIR)/reports/scan_chains.txt $@
+
+$(HANDOFF_DIR)/$(TOP).scan_chains.txt: $(TOP_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(TOP_DIR)/reports/scan_chains.txt $@
 
 $(HANDOFF_TILE_VIEWS): $(HANDOFF_DIR)/%: $(HANDOFF_VIEWS_DIR)/%
 	@mkdir -p $(@D)

@@ -121,3 +121,6 @@ top-area-route-07,rxbf_top,final,55.8,0,16.0,0,0,11497,1469.9,uncommitted,"bands
 tile-area-route-05,rxbf_tile,final,37.7,0,15.6,0,0,18130,3391.7,2a18281,"ECO round keeps footprints (threshold-voltage swaps and hold buffers only): the same layout as tile-area-route-02; the build of release 2.0"
 top-area-route-08,rxbf_top,final,74.8,0,16.1,0,0,11144,1451.1,cbfef78,"bands of 10.8 and 16.2 um (die 352.62 x 369.90 um); flat timing failed at +6.6 ps of hold, ring_in[2] into u_bridge.in_byte[2], which the top reads at +17.6 ps; an ECO hold margin of 15 ps found no miss to repair"
 top-area-route-09,rxbf_top,final,66.6,0,12.4,0,0,,1440.1,9d0aa4a,"the bridge's input registers keep 12 ps more hold in the repairs: flat timing +37.7 / +12.4 ps"
+top-area-route-10,rxbf_top,final,66.6,0,12.4,0,0,11035,1440.1,cf114b3,"the 16 nets that kept the scan_out ports' names after the stitching are renamed (sign-off's structure check failed on them: drivers that can fight); the same cells and timing as top-area-route-09; the build of release 2.0"
+tile-area-signoff-01,rxbf_tile,signoff,47.4,0,15.0,0,0,18130,3391.7,cbfef78,"whole sign-off in the project's folder PASS with --record; 2.158 mW (goal 2.35); die 6,130.9 um2 (goal 6,131); cell area goal 3,440 um2; faults 3 of 3"
+top-area-signoff-01,rxbf_top,signoff,75.5,0,11.7,0,0,11035,1440.1,cf114b3,"whole sign-off in the project's folder FAIL on levels alone: the tile's GDS had been merged again (same DEF, new date) after tile-area-signoff-01, so no tile run had judged it and the top's power counted its own cells only (6.04 mW); rows not kept; 29 other groups passed; checks 14 of 14 beside"

@@ -13,6 +13,20 @@ rxbf_tile,setup_slack_ns,0.056775
 rxbf_tile,synth_cells,15574
 rxbf_tile,timed_endpoints,25870
 rxbf_tile,wire_length_um,91534.3
+rxbf_tile_area,bench_cycles,15232
+rxbf_tile_area,cell_area_um2,3391.69
+rxbf_tile_area,core_area_um2,5797.3
+rxbf_tile_area,die_area_um2,6130.89
+rxbf_tile_area,excepted_endpoints,4328
+rxbf_tile_area,exceptions,8
+rxbf_tile_area,hold_slack_ns,0.014984
+rxbf_tile_area,max_delays_ns,5.8928
+rxbf_tile_area,period_ns,0.8928
+rxbf_tile_area,power_mw,2.15791
+rxbf_tile_area,setup_slack_ns,0.047402
+rxbf_tile_area,synth_cells,15461
+rxbf_tile_area,timed_endpoints,25914
+rxbf_tile_area,wire_length_um,90316.1
 rxbf_tile_eco,bench_cycles,15232
 rxbf_tile_eco,cell_area_um2,3649.84
 rxbf_tile_eco,core_area_um2,6130.89
