@@ -31,6 +31,12 @@ beam sums' ties to even by a fix in metal alone, was reviewed in the same way ag
 requirements, the released specification, RTL, model, flow, sign-off configurations and checks.
 Findings 29 to 33 changed that plan.
 
+The plan of release 2.0, which implements release 1.5's function again from synthesis for area on
+a smaller tile and top, was reviewed twice in the same way, against the requirements, release
+1.5's records, the cell area breakdowns, the flow settings, the scan and spare scripts, the
+sign-off configurations, the kit's LEF and sign-off's own rules. The findings of the two reviews
+overlapped and were merged into findings 34 to 39, which changed that plan.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 26 7 23 22 18
@@ -467,6 +473,104 @@ Findings 29 to 33 changed that plan.
      - The fix's record (``runs/rxbf_tile/metal-eco.rst``) and release 1.5's sign-off at the
        Margins with spare cells only.
      - passes: 19 cells from three groups; setup +42.4 ps, hold +9.1 ps
+   * - 34
+     - The plan put a lockup latch on every link between clock branches. Its dont-use list barred
+       every xp cell, the HB hold buffers among them, so the smallest hold buffer was a BUFx2
+       (0.0729 um2), while a DLLx1 takes 0.2187 um2. Release 1.4's 1,220 hold buffers on shift
+       paths, at least 89 um2 as BUFx2 cells, would have become 133 to 267 um2 of latches, and a
+       latch's clock pin switches in functional operation too.
+     - high
+     - The chains are stitched again on the built tree, in an order that makes every link between
+       branches run from a later to an earlier FF arrival. A link gets a latch only where it would
+       take four or more hold buffers, a DLLx1 on the launch flop's clock net, never last before
+       ``scan_out``. The shift-path hold repair is recorded in um2 with the latches, aiming at
+       20 um2 a tile, and the area table gives the latches a line of their own.
+     - The area tables by class of release 2.0 (``make area-cell-breakdown``); shift-mode timing
+       in the sign-off of both levels. The power table by class (``make area-power-breakdown``)
+       counts a latch with the registers of its clock, so latch clock power has no line of its
+       own; with no latch in either level it would be empty.
+     - passes: no latch at either level; shift-path hold repair 7.1 um2 a tile (121 buffers) and
+       4.3 um2 at the top (68); shift hold at FF +15.0 ps in the tile (tile-area-signoff-02) and
+       +11.7 ps at the top (top-area-signoff-02)
+   * - 35
+     - The plan looked for the tile's area goal in the layout alone. Of release 1.4's routed
+       3,618.8 um2, 2,444.4 um2 are scan flops, clock gates and spares, so the cut of 178.8 um2 is
+       15% of the other 1,174.4 um2. It is more than all 2,213 hold and repair buffers of that tile
+       would take as BUFx2 cells (161.3 um2).
+     - high
+     - Cell area by class comes first, with the means ranked and the share that synthesis and
+       sizing must give stated (at least 82.1 um2). The dont-use list is read again pattern by
+       pattern, and a barred xp cell is let back in only where a trial route reaches its pins.
+     - ``make spare-cell-breakdown`` and ``make area-cell-breakdown`` at synthesis, placement and
+       routing (``runs/area-breakdown.rst``); the tile's sign-off with its ``cell_area_um2`` goal;
+       the trial route of both levels with the xp cells.
+     - passes: 3,391.7 um2 against 3,440 um2 (tile-area-signoff-02); synthesis and sizing gave
+       131.7 um2; no router violation in the trial route or any later one
+   * - 36
+     - The plan's die goals, 6,150 um2 for the tile and 134,000 um2 for the top, restated the
+       tile's cell goal. The floorplan sizes the die from the cells, so both passed exactly when
+       that goal passed. The top's cell goal moves no edge unless a band shrinks, and it would
+       reward moving the top's hold padding into the tiles.
+     - medium
+     - The tile's die goal is the 78.30 um square (6,131 um2), fixed in its settings, and the
+       top's is 133,300 um2, with bands sized to what they hold (10.8 and 16.2 um). The tile keeps
+       its 10% minimum input delay on the ``clk`` inputs. The power goals are release 1.5's
+       measured 2.35 and 44.5 mW, and the flat sustained full load is bounded at 54.45 mW.
+     - Sign-off of both levels with the locked goals; the ``tile_shape`` and ``channels`` checks;
+       the idle power check with ``CHECK_FULL_LOAD_LIMIT_MW``.
+     - passes: tile 6,130.9 um2 and 2.158 mW (tile-area-signoff-02) at 59.0% of its core; top
+       130,434.1 um2, 1,440.1 um2 of cells and 40.56 mW (top-area-signoff-02); channels 9.864 to
+       9.936 um; flat full load 49.32 mW with idle at 4.0%
+   * - 37
+     - Release 1.5 held +9.1 ps of hold in the tile, +10.9 ps at the top and +9.3 ps flat, against
+       +8 ps, so recovery after routing would spend hold slack that was not there. A hold buffer
+       taken out gives back 17 to 20 ps at FF, downsizing changes footprints, and flat setup reads
+       about 15 ps under the top.
+     - high
+     - Downsizing and removal of repair buffers run only after the tree and its hold repair and
+       before global routing, and keep at least 7 ps of hold. Hold buffers go only through the
+       chain order and the top's clock plan. After routing a cell keeps its footprint, and the ECO
+       round's buffers are counted. Recovery at the top is judged on flat timing, with about 5 ps
+       to spare.
+     - Flat timing at SS and FF on the routed release 2.0 (the project checks); the ECO line of
+       the area table; the recovery trials (Dakar-RXBF specification, Area build, Recovery).
+     - passes: flat +37.7 ps setup and +12.4 ps hold on top-area-route-10. It had failed at
+       +6.6 ps of hold from ``ring_in[2]`` into the bridge (top-area-route-08), which the top's
+       repairs now pad with 12 ps more hold uncertainty. No recovery of area was kept. The ECO
+       round added 140 hold buffers (8.2 um2) in the tile and none at the top.
+   * - 38
+     - Chains stitched again after the tree would escape the checks. The chain walkers stopped at
+       any cell but a scan flop, buffer or inverter, CI runs the flow only to global placement,
+       equivalence proved the placed netlist, and the shift check took only the lengths from the
+       stitching report. The tree stage repairs right after the tree, so chains stitched after it
+       would ship with their hold unrepaired.
+     - high
+     - The chains are stitched again inside the tree stage, before its repairs, and the stitching
+       report is written again there. The walkers step through a DLL latch clocked from its launch
+       flop's net and reject any other cell. Chain items, shift check and equivalence run on the
+       shipped stage (``CHECK_CHAINS``, ``make area-checks-final``), and a latch is listed under
+       the structure allowances of sign-off.
+     - The chain items and shift checks on release 2.0's final tile and top, and the tile's
+       equivalence on ``6_final``; the six bad-input trials that swap two links, and
+       ``lockup-clock`` (``checks/README.rst``).
+     - passes: shift checks (4 of 4 and 16 of 16 chains) and chain items at both levels on
+       ``6_final``, and the tile's ``6_final`` is equivalent. The six trials were caught, and
+       ``lockup-clock`` on a tile built with 10 latches. No latch was placed, so none is listed.
+       The hand-off does not carry the stitching report.
+   * - 39
+     - The rebuild of the earlier releases could not pass as the plan wrote it. The GDS merge
+       writes the date into the file, and the stamps of stages 3 and 4 of every release hash the
+       scan stitch script, so a change to it reruns each release from global placement. The trees
+       of releases 1.4 and 1.5 had never been compared with an earlier build.
+     - medium
+     - Every built file that a release's sign-off reads is identical in content to the build of
+       its own release commit (3b8ecbf for releases 1.0 and 1.1, 4bdcd12, 763f937, and 8db320f for
+       ``build/spare`` and ``build/metal``), and the GDS identical by layout.
+     - ``make compare-builds`` (``scripts/compare_builds.py``) in the clean rebuild of
+       ``runs/release-2.0.rst``; the bad-input trial ``compare-builds``.
+     - The build after the scan changes matched that of 8db320f for releases 1.0 to 1.5 (242,
+       202, 185, 185 and 153 files), and the trial was caught. The clean rebuild of release 2.0
+       has not been run.
 
 Findings 7 and 8 are high but have no planted fault, because no bench run judges them: finding 7
 is a power figure, which the idle power check measures on the routed top, and finding 8 is the

@@ -268,6 +268,79 @@ What does not change: the base layers of both levels, the outline, pins, scan ch
 power grid, constraints and the top's own netlist.
 
 
+Release 2.0, area build
+=======================
+
+Release 2.0 is release 1.5's function implemented again from synthesis for area, on a smaller tile
+and a smaller top (Dakar-RXBF specification, Area build). A chip takes it in place of release 1.5.
+Its views are written by ``make area-handoff`` into ``build/area/handoff`` with release 1.4's
+names (Hand-off views), and ``make area-handoff-checks`` checks them there.
+
+What differs from release 1.5:
+
+- Outline. The tile is 78.30 um square in place of 80.46 um, and the top is 352.62 x 369.90 um
+  (130,434 um2) in place of 361.26 x 386.64 um (139,677.6 um2). The array keeps its order,
+  orientations, 9.9 um channels (9.864 to 9.936 um once the tiles sit on the routing tracks) and
+  4.86 um margins at the sides. The north band is 10.8 um and the south band 16.2 um, against
+  13.5 and 21.6 um.
+- Tile pins. Every pin is on the same edge, on the same layer and in the same order as in release
+  1.4. The first pin of each edge stays 2.988 um from the corner, and the others are spread over
+  the shorter edge, so each lies up to 2.16 um nearer the first than before. ``clk`` and
+  ``rst_n`` keep their distance from the south-east corner (1.008 and 1.488 um). Pin centres in R0,
+  from the tiles' abstracts, measured from the west corner on the north and south edges and from
+  the south corner on the west and east edges:
+
+  =====  =====================================  =====  ================  ================
+  Edge   Pins                                   Layer  Release 2.0 (um)  Release 1.4 (um)
+  =====  =====================================  =====  ================  ================
+  north  ``smp_data[0]`` to ``seq_run``, 46     M5     2.988 to 75.324   2.988 to 77.484
+  south  ``ring_clk`` to ``clk``, 35            M5     2.988 to 77.292   2.988 to 79.452
+  west   ``ring_in[0]`` to ``ring_in_valid``    M4     2.988 to 75.324   2.988 to 77.484
+  east   ``ring_out[0]`` to ``ring_out_valid``  M4     2.988 to 75.324   2.988 to 77.484
+  =====  =====================================  =====  ================  ================
+
+- Top pins. The sample bus is on the north edge and every other signal pin on the south edge, all
+  on M5, as before. The pin placer places them on the new die, so their positions and their order
+  along each edge are new. ``clk`` stays at the middle of the south edge, at x = 176.32 um.
+  Positions from the west corner, from each release's routed DEF:
+
+  =====  ==========================================  ==================  ==================
+  Edge   Pins                                        Release 2.0 (um)    Release 1.4 (um)
+  =====  ==========================================  ==================  ==================
+  north  ``smp_data``, ``smp_strobe``, ``smp_line``  144.64 to 224.89    83.10 to 353.44
+  south  the other 74                                25.50 to 327.13     26.08 to 335.20
+  =====  ==========================================  ==================  ==================
+
+- Bumps and supply pins. The bumps keep their 20 um size, the 43.2 um grid and the checkerboard,
+  refitted to the new die. There are still 72, eight columns of nine, and the first is centred at
+  (26.46, 12.15) um in place of (28.62, 20.52) um. Each feeds two M9 straps of its own net. The
+  supply pins are the M9 straps, 32 of VDD and 33 of VSS (33 and 34 before).
+- Spare groups. Every group is whole again, because the fix of release 1.5 is in the RTL. The tile
+  keeps its 6 x 6 grid over the smaller core, 12.69 um apart, with group ``spare_<column>_<row>``
+  at (1.08 + 12.69 (column + 0.5), 1.08 + 12.69 (row + 0.5)) um in the tile's own orientation, and
+  every cell lies within about 9.0 um of a group. The top keeps its 12 groups, by name, in its new
+  bands and at the same channel crossings.
+- Scan. Each clock has release 1.4's flops, but both levels were stitched again on the clock tree,
+  so every chain holds its flops in a new order, and chip-level patterns must be generated again. A
+  tile holds 1,783, 1,783, 1,784 and 991 flops on its chains, as before. The top's chains are 7,202,
+  7,222, 7,222, 7,287, 7,277, 7,244, 7,289, 7,305, 7,344, 7,227, 7,234 and 7,235 flops on ``clk``
+  and 3,965 (three) and 4,180 on ``ring_clk``. No chain holds a lockup latch.
+- Timing views. Every view is new, and the top's insertion delay is to be read from them as in
+  Clocks below.
+- Power. Sign-off gives 2.158 mW for each tile and 40.56 mW for the top with its sixteen tiles,
+  against release 1.5's 2.348 and 44.41 mW (tile-area-signoff-02, top-area-signoff-02). The flat
+  sustained full load of the project's idle power check is 49.32 mW (release 1.5: 54.45 mW) with
+  idle at 1.983 mW (4.0%). The static IR drop is 0.16% on VDD and 0.15% on VSS in the tile, and
+  1.06% and 1.02% at the top.
+- Threshold voltages. The tile has 760 LVT cells of 18,130 and the top 511 of 11,035, with no
+  SLVT.
+
+What does not change: the function and beam sums of release 1.5, every port, register, packet and
+latency in cycles, the clock frequency, the constraints of both levels and the port budgets at the
+pins, which are release 1.5's files, the pin sides and layers, the routing layers and the power
+grid's layers and pitch.
+
+
 Hookup
 ======
 

@@ -1,10 +1,11 @@
 Release history
 ===============
 
-These are the status notes, figures and open items of releases 1.0 to 1.3 as the README gave
-them when release 1.3 was current, each figure with the run that made it. The README covers the
-current release. Releases 1.4 and 1.5 are recorded in ``runs/release-1.5.rst``, and release 1.3's
-built files were shown byte-identical again in that rebuild.
+These are the status notes, figures and open items of the earlier releases as the README gave
+them when each was current, each figure with the run that made it. The README covers the current
+release. Releases 1.4 and 1.5 are recorded in ``runs/release-1.5.rst``, and the built files of
+releases 1.0 to 1.5 were shown identical again in the rebuild of release 2.0
+(``runs/release-2.0.rst``).
 
 =======  ========  ===============================================================
 Release  Tag       Content
@@ -15,7 +16,160 @@ Release  Tag       Content
 1.3      ``v1.3``  the 35 MS/s block implemented again for power
 1.4      ``v1.4``  release 1.3 with spare cells in the base layers
 1.5      ``v1.5``  beam sums rounded half to even, in metal on release 1.4
+2.0      ``v2.0``  release 1.5's function implemented again for area on a smaller tile
 =======  ========  ===============================================================
+
+Releases 1.4 and 1.5
+--------------------
+
+Release 1.5 (tag ``v1.5``) was built with release 1.4 (tag ``v1.4``) from commit 8db320f.
+Release 1.4 is release 1.3, the 35 MS/s block built for power at 1.12 GHz, with groups
+of spare cells fixed in the base layers of both levels: 36 groups of 16 cells on a 13.05 um
+grid in each tile and 12 at the top (``make spare-TARGET``, ``grades/spare*``). Release 1.5
+rounds the beam sums half to even instead of half up. It is a fix in metal alone on release 1.4's
+routed tile, made from 19 of its spare cells, with no cell added, removed, moved or resized
+(``make metal-*``, ``eco/metal``, ``runs/rxbf_tile/metal-eco.rst``). What a chip integrator sees
+differently is in ``doc/integration.rst`` (Release 1.4 and Release 1.5).
+
+A clean clone of 8db320f beside the project's folder, with a new build folder, built releases
+1.0 to 1.5. The built files that the sign-offs of releases 1.0 to 1.3 read were byte-identical to
+the builds of their own release commits: 206 files of releases 1.0 and 1.1 (3b8ecbf), 173 of
+release 1.2 (4bdcd12) and 75 of release 1.3 (763f937). Releases 1.4 and 1.5 then signed off at
+both levels, whole and ``--release`` (``SIGNOFF PASS``), with their checks and hand-off checks
+(``runs/release-1.5.rst``). The commits after 8db320f change records, documents, the pictures'
+width and the layout of the floorplan checks' code, whose output is unchanged. CI (``make check``
+from ``.ci/run`` with an empty home folder) passed 29 of 29 steps at 1c62cb6 in 16 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 28 28
+
+   * - Target (requirements, section 5, and the releases' goals)
+     - Limit
+     - Release 1.5
+     - Release 1.4, where it differs
+   * - core clock, setup at SS with 5% OCV
+     - 892.8 ps, 27 ps uncertainty; Margins +30 ps
+     - tile +42.4 ps, top +41.5 ps
+     - top +59.0 ps
+   * - hold at FF
+     - 8 ps uncertainty; Margins +8 ps
+     - tile +9.1 ps, top +10.9 ps
+     -
+   * - flat timing across the hierarchy
+     - Margins +20 ps setup, +8 ps hold
+     - setup +36.9 ps, hold +9.3 ps
+     -
+   * - cells added, removed, moved, resized
+     - release 1.5: 0 each, base layers kept
+     - 0, 0, 0, 0 at both levels; 40 tile nets routed again
+     - not applicable
+   * - spare groups
+     - release 1.4: tile grid of about 9.2 um reach, top bands and crossings
+     - 19 of each tile's 576 spares used, from three groups
+     - 36 in each tile (6 x 6, 13.05 um), 12 at the top
+   * - power at SS (sign-off)
+     - tile 2.79, top 52.1 mW; release 1.4: 2.37 and 45.1 mW
+     - tile 2.348 mW, top 44.41 mW
+     - tile 2.341 mW, top 44.30 mW
+   * - flat sustained full load, idle share
+     - at most 64.2 mW; idle at most 15%
+     - 54.45 mW, idle 2.49 mW (4.6%); release 1.3: 54.21 mW (4.5%)
+     - 54.29 mW, idle 2.49 mW (4.6%)
+   * - SLVT share
+     - at most 28% of cells
+     - 0% at both levels (LVT 5.0% tile, 9.2% top)
+     -
+   * - tile shape and utilization
+     - square, 58 to 62%
+     - 80.46 um square, 59.5%
+     -
+   * - channels between tiles
+     - at most 10 um
+     - 9.89 to 9.91 um
+     -
+   * - tile clock pins at the top
+     - within 27 ps at SS and 8 ps at FF
+     - 8.7 ps at SS, 5.1 ps at FF
+     -
+   * - static IR drop
+     - tile 1%, top 2%
+     - tile 0.17% VDD, 0.17% VSS; top 0.86% VDD, 1.25% VSS
+     - tile 0.16% VDD
+   * - DRC, LVS, routing
+     - no marker beyond a stock block's
+     - clean at both levels (top: 289 of 1,443 DRC windows)
+     -
+   * - beam sums bit for bit
+     - exit criterion 1
+     - pass against the patched model on release 1.5's cases, tile and top
+     - pass on release 1.1's cases
+   * - throughput
+     - 1,000 beam sums per 1,000 cycles
+     - 1,000
+     -
+   * - coverage and mutants
+     - 90% lines and branches; 85% of 30 and 70% of 20
+     - 100%, 100%; tile 29/30 and 20/20, top 29/30 and 19/20; 13 of 13 tie-gate mutants
+     - tie-gate mutants not applicable
+   * - planted faults
+     - each caught
+     - tile 4 of 4, top 7 of 7
+     - tile 2 of 2
+   * - die area, frozen outline
+     - tile 6,473.82 um2, top 139,677.57 um2
+     - 6,473.8 and 139,677.6 um2
+     -
+   * - size
+     - about 24,000 cells a tile, 11,000 in the top
+     - 14,964 synthesized cells a tile (release 1.5's RTL), 5,303 in the top
+     - 14,966 a tile
+
+The figures come from the runs of ``runs/release-1.5.rst``: tile-spare-signoff-02,
+top-spare-signoff-02, tile-metal-signoff-02 and top-metal-signoff-02, the checks beside each top
+run, and the fix's own report. Release 1.5's layout is release 1.4's, so the rows that a fix in
+metal cannot move (shape, channels, cells, threshold voltages, die) are the same in both.
+
+Open items of releases 1.4 and 1.5
+----------------------------------
+
+These stood when release 1.5 was made and are kept as they were written then.
+
+- Release 1.5: the top's setup slack fell from +59.0 to +41.5 ps. The fix's two gates in front of
+  the output register sit on the tile's path from ``rst_n`` into ``bsum_data[0]``, the tightest
+  path into that register, so the tile's timing view asks 46 ps more setup of ``rst_n``, which the
+  top's reset tree feeds. It stays above the Margins (+30 ps).
+- Release 1.5: the fix takes 19 spares, not the plan's 17, because the selected sum bits 22 and
+  21 are not on nets of their own in the synthesized netlist, and its beam-select inverter, an
+  INVx1, drives the eight selects with a 168 ps slew at SS, within the library's limits.
+- Release 1.5's frozen check holds every layer of the tile but M1 to M5 and V1 to V4. M1 cannot
+  be held, because each new V1 via lands its lower enclosure there; every M1 shape of the fixed
+  tile's nets is such a via (62,915 of 62,915), none a wire.
+- A register built from a spare flop is not on a scan chain.
+- Release 1.4: the top lost 1,712 repair buffers against release 1.3 and its own cells draw 0.23
+  mW less under full load, which we read as the noise of a new layout; it was not traced path by
+  path. No second layout of either level was tried, and the groups' pitch and content were not
+  varied.
+- The top's default mutant draw keeps release 1.3's survivor: bit 12 of one tracker's M seed
+  stuck at 1, which no case can show. ``make lp-tracker-equivalence`` catches it. The control
+  draw's one survivor (the sequencer's clock plan registers without reset) is caught by the
+  clock activity check.
+- The tile's ``rtl`` check rests on 20,000 random cycles for 80 of its 19,049 compare points
+  (``u_accumulator.product``), as sign-off notes.
+- The top floorplan check's ``clock_gates`` item fails on every routed top (releases 1.0 to 1.5),
+  because the tree puts buffers between the tile clock gates and the tile pins. CI runs that check
+  on the placed top only, where it passes.
+- Of the bad-input trials, only the new ones ran for releases 1.4 and 1.5:
+  ``spare-tile-floorplan``, ``spare-top-floorplan``, ``round-compare-cases-bad``, and the
+  placement stage with a spare prefix that names no cell.
+- ``make signoff`` of releases 1.0 and 1.1 and the sign-offs of releases 1.2 and 1.3 were not run
+  again. Their built files were shown byte-identical instead, and ``make signoff`` still ends with
+  an error for the case comparison as planned (``signoff/pending``, review finding 19).
+- The top's DRC runs on the 289 of 1,443 windows that the sign-off command samples, and the
+  tile's on 36 of 81. Antenna rules are not judged, because the ASAP7 technology files have none.
+- The top testbench takes about 50 to 120 s over its eleven runs, above the 40 s that keeps
+  sign-off's gate-level and mutant runs short.
+- No limit in the locked files was found to misstate the requirements.
 
 Releases 1.0 to 1.3
 -------------------

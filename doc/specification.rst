@@ -1845,3 +1845,530 @@ and 45.1 mW at the top (44.29 mW x 1.02, rounded down), and the idle power check
 64.2 mW stays. Release 1.5 adds, removes, moves and resizes no cell at either level, keeps
 release 1.4's base layers, and changes only the tile's routing layers (M1 to M5) and their vias.
 The top's own layout is release 1.4's.
+
+
+Area build (release 2.0)
+========================
+
+Release 2.0 implements release 1.5's function again from synthesis for area, on a smaller tile
+and a smaller top, at 1.12 GHz. Its beam sums are release 1.5's bit for bit, with clamped
+element-beams muted and ties taken to even, and its ports, registers, packets and latencies in
+cycles are release 1.1's. The RTL is whole in the project. The three tile files that differ from
+release 1.0 are in ``rtl/area`` (the tile, the tap select with the mute, and the accumulator with
+ties to even), the tracker is release 1.3's in ``rtl/lp``, and every other file is in ``rtl``. The
+benches run on release 1.5's cases, ``tile_rounding`` among them. ``make area-TARGET`` builds
+TARGET in ``build/area`` from ``grades/area.mk``, ``grades/area_tile.cfg`` and
+``grades/area_top.cfg``, on top of release 1.4's settings and spare groups.
+
+Goals
+-----
+
+Both levels' locked limits (``signoff/rxbf_tile_area.limits.toml``,
+``signoff/rxbf_top_area.limits.toml``) hold these goals beside the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Figure
+     - ``rxbf_tile``
+     - ``rxbf_top``
+     - Reason
+   * - cell area (sign-off's ``cell_area_um2``)
+     - at most 3,440 um2
+     - at most 1,665 um2
+     - 95% of release 1.4's tile (3,618.8 um2) and 90% of its top's own cells (1,852.1 um2)
+   * - die area
+     - at most 6,131 um2
+     - at most 133,300 um2
+     - the 78.30 um square (Outline), and four such tiles a side in release 1.4's channels and
+       bands (352.62 x 378.00 um)
+   * - power at SS on release 1.5's workload
+     - at most 2.35 mW
+     - at most 44.5 mW
+     - release 1.5's 2.348 and 44.41 mW, so that no area is bought with power
+   * - setup at SS, hold at FF
+     - +30 ps, +8 ps
+     - +30 ps, +8 ps
+     - the Margins below
+
+A die goal that follows from the cell area judges nothing of its own. The floorplan sizes the die
+from the cells, so die goals of 6,150 and 134,000 um2 would have passed exactly when the tile's
+cell goal passed. The tile's die is therefore fixed at the 78.30 um square (``DIE_SIDE``), and its
+goal is that square. At the top the tiles and channels fix the array, so the top's cell goal
+moves no edge unless a band shrinks, and the top could meet it by moving its hold padding into the
+tiles. The tile keeps release 1.3's 10% minimum input delay on its ``clk`` inputs to avoid that,
+so the top's short paths into the tiles stay padded on the top's side.
+
+Margins of the area build
+-------------------------
+
+Area is bought with slack as power is, so the build keeps the Margins of the low-power build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+     - Reason
+   * - ``rxbf_tile``
+     - +30 ps
+     - +8 ps
+     - a tile path also pays the top's view of it
+   * - ``rxbf_top`` with the tile views
+     - +30 ps
+     - +8 ps
+     - flat setup reads about 15 ps under the top
+   * - Flat, both netlists with each copy's SPEF
+     - +20 ps
+     - +8 ps
+     - the chip's own figure, which no level sees alone
+
+The idle power check bounds the flat sustained full load at 54.45 mW, release 1.5's figure
+(``CHECK_FULL_LOAD_LIMIT_MW`` in ``grades/area.mk``), with idle at most 15% of it. Sign-off's
+power goals average each tile over its whole run, idle stretches included, and this bound judges
+the block as the chip loads it.
+
+Area by class
+-------------
+
+The cell area of releases 1.4 and 2.0 by class, routed, in um2. The figures come from ``make
+spare-cell-breakdown`` and ``make area-cell-breakdown`` (``checks/area_breakdown.py``) on the
+final stages of tile-spare-route-01, top-spare-route-01, tile-area-route-05 and top-area-route-10.
+Release 1.4's tables at all three stages are in ``runs/area-breakdown.rst``. The hold buffer lines
+hold the routed ECO round's buffers, which release 2.0's tile has (140 cells, 8.2 um2) and its top
+has not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - Tile, 1.4
+     - Tile, 2.0
+     - Top, 1.4
+     - Top, 2.0
+   * - scan flops and plain flops
+     - 2,311.5
+     - 2,311.5
+     - 623.7
+     - 623.7
+   * - clock gates
+     - 67.9
+     - 67.9
+     - 4.7
+     - 4.7
+   * - spare cells
+     - 65.1
+     - 65.1
+     - 21.7
+     - 21.7
+   * - clock tree buffers
+     - 78.2
+     - 67.8
+     - 96.4
+     - 91.4
+   * - hold buffers, ``clk`` inputs
+     - 0.3
+     - 0.2
+     - 53.6
+     - 17.6
+   * - hold buffers, shift paths
+     - 95.9
+     - 7.1
+     - 121.5
+     - 4.3
+   * - hold buffers, functional paths
+     - 0.6
+     - 5.4
+     - 134.3
+     - 89.4
+   * - repair buffers, setup
+     - 89.4
+     - 105.1
+     - 286.8
+     - 87.5
+   * - repair buffers, electrical, and port buffers
+     - 7.7
+     - 6.8
+     - 196.0
+     - 226.9
+   * - logic
+     - 902.2
+     - 754.9
+     - 313.5
+     - 273.0
+   * - **total**
+     - **3,618.8**
+     - **3,391.7**
+     - **1,852.1**
+     - **1,440.1**
+
+Release 1.4's breakdown showed that the tile's cut of 178.8 um2 could not come from the layout
+alone. Scan flops, clock gates and spares are 2,444.4 um2 of its routed 3,618.8 um2, and no step of
+the flow changes them, so the cut is 15% of the other 1,174.4 um2. It is also more than all 2,213
+hold and repair buffers of that tile would take as BUFx2 cells (161.3 um2). At least 82.1 um2, 46%
+of the cut, had to come from synthesis and sizing. In release 2.0, synthesis for area took 155.7 um2
+off the tile's logic after the scan swap (901.4 to 745.6 um2), and 147.4 um2 of it is still off in
+the routed tile. Setup repair took 15.6 um2 back, so synthesis and sizing gave 131.7 um2, 58% of the
+227.2 um2 that the tile lost. The hold buffers fell by 84.1 um2, nearly all of them on shift paths,
+once the chains were stitched on the clock tree, and the smaller tree gave 10.5 um2. The routed tile
+lies 48.3 um2 under its goal.
+
+At the top, synthesis took 59.6 um2 off the logic (303.1 to 243.5 um2 after the scan swap), of
+which 40.6 um2 is still off after routing. Most of the top's 412.1 um2 came from its layout. The
+repair buffers fell by 171.5 um2, once the buffers of timing-driven placement and the crosstalk
+cures of global routing were dropped (Recovery), and the hold buffers by 198.1 um2 (Scan chains on
+the clock tree, and The top's clock plan). The routed top lies 225.0 um2 under its goal.
+
+Outline
+-------
+
+The tile's die has a margin of 1.08 um on each side around a core of whole row pairs, and a row
+is 0.27 um high, so the side steps by 0.54 um. The goal was 95% of release 1.4's die of
+6,473.8 um2, which is 6,150 um2. The largest step under it is 78.30 um, a core of 76.14 um
+(141 row pairs) and a die of 6,130.9 um2. The next step, 78.84 um, gives 6,215.7 um2. The new
+die is release 1.4's core.
+
+The tile-shape check holds the routed tile at 58 to 62% of its core, counting cells and taps. The
+core is 5,797.3 um2, so the range is 3,362 to 3,594 um2. The 990 taps take 28.9 um2, which leaves
+3,334 to 3,565 um2 for the cells, and the goal of 3,440 um2 lies at 59.8%. The routed tile holds
+3,391.7 um2 of cells and sits at 59.0% (``tile_shape`` of the project checks on tile-area-route-05).
+The spare groups keep their 6 x 6 grid over the smaller core, now 12.69 um apart, which brings
+every cell within about 9.0 um of a group.
+
+The top keeps release 1.4's plan of 4 x 4 tiles with 9.9 um channels and 4.86 um margins at the
+sides. Its width is 2 x 4.86 + 4 x 78.30 + 3 x 9.9 = 352.62 um. The bands hold the sample input
+register, the bridge, the gather's column and output registers and the spare groups there, and
+in release 1.4 their cells filled 2.2% of the bands' area (276 um2 in 12,680 um2). The bands are
+therefore sized by the routes from the pins to the array, and we routed the top with three pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 18 18 22
+
+   * - North and south band
+     - Die height
+     - Top's cell area
+     - Setup in the flow
+     - Run
+   * - 13.5 and 21.6 um (release 1.4)
+     - 378.00 um
+     - 1,457.8 um2
+     - +85.2 ps
+     - top-area-route-06
+   * - 10.8 and 16.2 um
+     - 369.90 um
+     - 1,451.1 um2
+     - +74.8 ps
+     - top-area-route-08
+   * - 8.1 and 13.5 um
+     - 364.50 um
+     - 1,469.9 um2
+     - +55.8 ps
+     - top-area-route-07
+
+We kept 10.8 and 16.2 um, the narrowest pair that cost no cell area. The height is
+10.8 + 16.2 + 4 x 78.30 + 3 x 9.9 = 369.90 um, and the routed top's DEF gives
+``DIEAREA ( 0 0 ) ( 352620 369900 )``, a die of 130,434 um2. With the tiles on the routing tracks the channels measure 9.864 to 9.936 um
+(``channels`` of the project checks), and the array centre lies at (176.31, 187.65) um. On this die
+a tap cell falls in the block of tile clock gates at the array centre, so the floorplan moves the
+whole block sideways by 0.27 um, five sites. The earlier outlines need no shift.
+
+The bumps keep the 20 um size, the 43.2 um grid and the checkerboard of VDD and VSS, refitted to
+the new die by ``flow/top/power_sources.py``, which centres the array on the die and moves it
+sideways by at most half a strap pitch so that every bump covers two M9 straps of its own net. The
+die still takes 8 columns of 9 rows, 72 bumps, with the first centred at (26.46, 12.15) um
+against (28.62, 20.52) um in release 1.4. The top's sign-off configuration takes five points on
+each strap under a bump, 360 a net.
+
+Synthesis for area
+------------------
+
+Synthesis maps for area where the clock allows, at high effort (``SYNTH_FOR_AREA``), with its own
+dont-use list (``SYNTH_DONT_USE``), and the layout of both levels takes the same list
+(``DONT_USE``). We read release 1.4's list again pattern by pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 12 48
+
+   * - Pattern
+     - Cells
+     - Release 2.0
+     - Reason
+   * - ``SDF*``
+     - scan flops
+     - barred
+     - the scan swap after the floorplan makes every scan flop from a plain one, and stitching
+       counts on it
+   * - ``DFFHQx4``, ``DFFLQx4``
+     - x4 flops with Q
+     - barred
+     - they have no scan twin, so the swap could not take them
+   * - ``ICG*``
+     - integrated clock gates
+     - barred
+     - the clock gates come only from the RTL's ``rxbf_clock_gate``, which the clock plan and the
+       checks count (245 in the tile)
+   * - ``DHL*``, ``DLL*``
+     - latches
+     - barred
+     - no latch is intended in the logic. The chain stitching places its lockup latches (DLLx1)
+       itself, which the bar does not stop.
+   * - ``*x1p*``
+     - NAND2x1p5 and NOR2x1p5 only
+     - barred
+     - barred for pin access as the platform does, and no trial route took them. They are larger
+       than NAND2x1 and NOR2x1 (0.117 against 0.087 um2), so an area build gains nothing by them.
+   * - ``*xp*``
+     - 61 cells of the smallest drive strengths, HB1xp67 to HB4xp67 among them
+     - let in
+     - barred in release 1.4 for pin access as the platform does. A trial route of the whole tile
+       and top with them reached every pin with no router violation (tile-area-route-01,
+       top-area-route-01), and so did every route after it.
+
+The routed tile holds 8,162 xp cells (634.6 um2) among its 18,130 cells, and the top 4,876
+(331.2 um2) among its 11,035. The tile's netlist has 15,461 cells against release 1.5's 14,964,
+more cells but smaller ones, and the top's 5,108 against 5,303 (tile-area-signoff-02,
+top-area-signoff-02). The HB cells, which are xp cells too, became the hold buffers of both
+levels.
+
+Threshold voltages follow the low-power build: RVT by default, LVT where timing needs it and no
+SLVT. In the tile, leakage is recovered after routing where every path through a cell keeps 40 ps of
+setup (839 of 1,599 cells tried went back to RVT). The routed tile has 760 LVT cells (4.2%) and the
+top 511 (4.6%), against release 1.4's 928 (5.0%) and 1,362 (9.2%), with no SLVT at either level
+(``slvt_share`` of the project checks).
+
+Scan chains on the clock tree
+-----------------------------
+
+Release 1.4 stitched its chains by location after global placement. The tree then put neighbours
+on different branches, and a link across two branches pays the derate of both branches' own
+clock paths at FF, so release 1.4's tile had 1,220 hold buffers on shift paths (95.9 um2).
+
+Release 2.0 stitches the chains of both levels again inside the clock tree stage, after the tree
+is built and before its repairs (``SCAN_RESTITCH``, ``restitch_scan_chains`` and
+``restitch_top_tails`` in ``scripts/scan_stitch.tcl``), so that the hold repair sees the chains
+that ship. The stitching report is written again there, and the chains of global placement stay
+in a report of their own for the placement stage's check.
+
+- Each clock's tree is walked from its port one branch at a time. At each clock net its own flops
+  and the branches below it are taken in the order of their latest FF arrival, earliest first.
+  Among those within 2 ps of the earliest left (``SCAN_ARRIVAL_WINDOW``) the nearest is taken,
+  and a group of flops is walked from nearest to nearest.
+- A branch thus ends on its latest flop and the next starts on its earliest, so every link between
+  branches runs from a later to an earlier arrival, which gives hold slack instead of taking it.
+- The tile keeps its chain count, ports, clocks and lengths (1,783, 1,783, 1,784 and 991 flops).
+  At the top, each chain's own flops are ordered again within the chain, and the flop that drives
+  ``scan_out`` stays last, because the port path chose it.
+
+A link whose hold slack at FF lies more than 42 ps under the repair margin of 10 ps gets a lockup
+latch (``SCAN_LOCKUP_DEFICIT``). The 42 ps are three HB1xp67, the smallest hold buffer, at
+about 14 ps each at FF. Three of them take 0.175 um2, less than a DLLx1 at 0.219 um2, and a fourth
+would take more. The latch is a DLLx1 whose clock pin is on the launch flop's own clock net, so it
+holds the shifted bit until that clock falls. It stands only between two flops, and never last
+before ``scan_out``. The chain walkers of the flow and of the checks pass such a latch and stop at
+any other.
+
+No link needed a latch at either level (the clock tree stage's logs of tile-area-route-05 and
+top-area-route-10). The shift-path hold repair of the area table, hold buffers and latches on
+shift paths, is 121 buffers and 7.1 um2 a tile, 103 of them from the routed ECO round, against an
+aim of 20 um2 and release 1.4's 95.9 um2. At the top it is 68 buffers and 4.3 um2, against
+121.5 um2. Chip-level patterns must be generated again, since the order of every chain is new
+(Dakar-RXBF integration notes, Release 2.0).
+
+The top's clock plan
+--------------------
+
+The top keeps the clock plan of releases 1.3 and 1.4: 16 tile clock gates at the array centre,
+a spine of three buffers to each tile clock pin, the per-tile registers on their tile's gated
+branch, and LVT on the latest spines until the tile clock pins lie within 6 ps at FF. Its hold
+buffers by endpoint class, routed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Endpoint class
+     - Cells, 1.4
+     - um2, 1.4
+     - Cells, 2.0
+     - um2, 2.0
+   * - ``clk`` inputs
+     - 619
+     - 53.6
+     - 197
+     - 17.6
+   * - shift paths
+     - 1,408
+     - 121.5
+     - 68
+     - 4.3
+   * - functional paths
+     - 1,622
+     - 134.3
+     - 1,438
+     - 89.4
+
+- ``clk`` inputs. The north input registers take the sample bus with the locked minimum input
+  delay of 0 at the registers' mean arrival. Clocked near that mean, they need hold buffers for
+  the derate on the clock path that they do not share with the reference register.
+- Shift paths. These fell with the chains stitched on the tree.
+- Functional paths. Most end at the column sample registers (``u_column_k.data_*``), which load
+  row to row, each row on a different tile's gated tree, and at the per-tile gather registers. In
+  top-area-route-06, 894 of the 1,510 functional hold buffers ended at the column data registers
+  and 340 at the gather's per-tile registers, and 346 of the 379 on ``clk`` inputs at the north
+  input register.
+
+A trial clocked the north input registers 110 ps early at FF, as the 40 MS/s grade does
+(``NORTH_CLOCK_ADVANCE``, top-area-route-05 against top-area-route-06). The hold buffers on
+``clk`` inputs fell from 379 to 44 (25.9 to 2.9 um2), but those on functional paths rose from
+1,510 to 1,806 (94.3 to 116.0 um2), because the early registers launch into the first column
+stages that much sooner. The top fell by only 3.9 um2 (1,457.8 to 1,453.9 um2), and its setup in
+the flow fell from +85.2 to +49.4 ps, so the trial was not kept.
+
+The column registers that load on every edge of their clock (``we_0``, ``swap_0``, ``frame_0`` and
+``run_0``) stay on their tile's gated net, as in every release, so that they stop with the tiles.
+The tile keeps its 10% minimum input delay on the ``clk`` inputs, which leaves it 4 hold buffers
+there, and the top pads what its own paths lack.
+
+Flat timing counts the budget of the ring inputs from the mean ``ring_clk`` arrival of all ring
+registers, the tiles' ring flops included, which lies 11 ps earlier than the top's own. It read
++6.6 ps of hold from ``ring_in[2]`` into ``u_bridge.in_byte[2]`` in top-area-route-08, where the
+top alone read +17.6 ps, as the 40 MS/s grade's flat timing did (40 MS/s grade, Margins of the
+grade). The flow's repairs therefore give the bridge's input registers 20 ps of hold uncertainty,
+12 ps above sign-off's 8 ps (``HOLD_PADDING_PINS`` and ``HOLD_PADDING_UNCERTAINTY`` in
+``grades/area_top.cfg``). Flat hold rose to +12.4 ps, the top's cell area fell by 11.0 um2
+and its setup in the flow by 8.2 ps (top-area-route-09).
+
+Recovery
+--------
+
+Release 1.5 kept +9.1 ps of hold in the tile, +10.9 ps at the top and +9.3 ps flat, so recovery
+after routing would spend hold slack that was not there. One hold buffer taken out costs 17 to
+20 ps of hold at FF, downsizing changes footprints after the route is made, and flat setup reads
+about 15 ps under the top. We therefore keep to these rules (Design review, finding 37):
+
+- Downsizing and removal of repair buffers run only after the clock tree and its hold repair and
+  before global routing, and keep at least 7 ps of hold above the uncertainty.
+- Hold buffers go only through the order of the chains and the top's clock plan.
+- After routing, a cell keeps its footprint. The ECO round mends setup by threshold-voltage swaps
+  and adds only hold buffers (``ECO_SAME_FOOTPRINT``), which the area table counts.
+- Recovery at the top is judged on flat timing, with about 5 ps to spare above its floors.
+
+The trials, with the flow's figures (setup at SS and hold at FF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 40 16
+
+   * - Trial
+     - Run
+     - Result
+     - Kept
+   * - no crosstalk cures from global routing on (``NOISE_CURES = 0``)
+     - top-area-route-03
+     - the global route's repair buffered 1 net with 6 buffers, in place of 2,854 nets with 2,430
+       in top-area-route-01 (release 1.4: 2,317 nets, 2,095 buffers). 1,706.1 to 1,561.4 um2,
+       setup +39.2 to +33.2 ps, hold +11.4 to +13.0 ps. Turned off from the floorplan on instead,
+       global placement stopped, with scan chain 0 no longer traced through a tile
+       (top-area-route-02).
+     - yes, since no limit asks for the cures
+   * - no buffers kept from timing-driven global placement (``PLACE_KEEP_REPAIRS = 0``)
+     - top-area-route-04
+     - 5,509 buffers (536.8 um2) not kept, and the placement stage's repair adds what the placed
+       netlist needs. 1,561.4 to 1,517.7 um2, setup +81.7 ps, hold +14.7 ps.
+     - yes
+   * - the same at the tile
+     - tile-area-route-03
+     - 3,391.7 to 3,375.3 um2, setup +37.7 to +37.4 ps, hold +15.6 to +9.7 ps
+     - no, 1.7 ps of hold above the Margins
+   * - recovery on the built tree, down to 40 ps of setup
+     - tile-area-route-04
+     - the power recovery of the timing repair gave nothing (3,409.2 to 3,408.0 um2 on the clock
+       tree stage). Downsizing that spends setup slack gave 3,391.7 to 3,380.2 um2 with hold at
+       +9.6 ps. With the ECO round repairing hold to 10 ps, 208 hold buffers (12.1 um2) gave
+       3,392.3 um2 and +15.8 ps, and the top's setup with these tile views fell to +38.5 ps.
+     - no
+   * - the ECO round with every footprint kept (``ECO_SAME_FOOTPRINT``)
+     - tile-area-route-05
+     - the same layout as tile-area-route-02
+     - yes
+
+The shipped build therefore runs no recovery of area. After routing it keeps the leakage recovery
+of the low-power build, swaps that keep each footprint, and the ECO round's hold buffers.
+
+Results of release 2.0
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 24 16
+
+   * - Figure
+     - Goal or floor
+     - Release 2.0
+     - Run
+   * - tile, setup at SS, hold at FF
+     - +30 ps, +8 ps
+     - +47.4 ps, +15.0 ps
+     - tile-area-signoff-02
+   * - tile, cell area, die area
+     - 3,440 um2, 6,131 um2
+     - 3,391.7 um2, 6,130.9 um2
+     - tile-area-signoff-02
+   * - tile, power at SS
+     - 2.35 mW
+     - 2.158 mW
+     - tile-area-signoff-02
+   * - tile, static IR drop
+     - 1%
+     - 0.16% VDD, 0.15% VSS
+     - tile-area-signoff-02
+   * - top with the tile views, setup at SS, hold at FF
+     - +30 ps, +8 ps
+     - +75.5 ps, +11.7 ps
+     - top-area-signoff-02
+   * - top, cell area, die area
+     - 1,665 um2, 133,300 um2
+     - 1,440.1 um2, 130,434.1 um2
+     - top-area-signoff-02
+   * - top with its 16 tiles, power at SS
+     - 44.5 mW
+     - 40.56 mW
+     - top-area-signoff-02
+   * - top, static IR drop
+     - 2%
+     - 1.06% VDD, 1.02% VSS
+     - top-area-signoff-02
+   * - flat timing, setup at SS, hold at FF
+     - +20 ps, +8 ps
+     - +37.7 ps, +12.4 ps
+     - project checks
+   * - flat sustained full load, idle
+     - 54.45 mW, idle at most 15%
+     - 49.32 mW, idle 1.983 mW (4.0%)
+     - project checks
+   * - tile shape, channels
+     - square at 58 to 62%, at most 10 um
+     - 59.0%, 9.864 to 9.936 um
+     - project checks
+   * - tile clock pins at the top
+     - within 27 ps at SS and 8 ps at FF
+     - 9.0 ps at SS, 5.1 ps at FF
+     - project checks
+   * - SLVT share
+     - at most 28% of cells
+     - 0% at both levels (LVT 4.2% tile, 4.6% top)
+     - project checks
+
+The tile signed off whole, with its three planted faults caught, 29 of 30 and 20 of 20 mutants
+and full line and branch coverage. The top's benches, coverage (100% of lines and branches),
+equivalence, DRC, LVS and routing passed in its sign-off, which caught its seven planted faults
+and 29 of 30 and 19 of 20 mutants, as release 1.5's did. The worst hold path of the top and of
+flat timing is a shift path in the gather (``u_gather.g_tile[15].data[14]`` into
+``data[12]``). The flat full load lies 9.4% under release 1.5's 54.45 mW. The project checks
+passed 14 of 14 on tile-area-route-05 and top-area-route-10.

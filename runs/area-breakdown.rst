@@ -1,5 +1,5 @@
-Cell area by class: release 1.4
-===============================
+Cell area by class: releases 1.4 and 2.0
+========================================
 
 Release 2.0 must take the tile from 3,618.8 to 3,440 um2, so we sorted the cells of release 1.4's
 tile and top by what each one does and summed their area at three stages of each level: the
@@ -132,3 +132,93 @@ What was not checked
   digit. The TSV beside each holds the exact sums.
 - Release 1.4 has one layout of each level, so these figures carry its placement and tree as they
   are.
+
+Release 2.0
+-----------
+
+The same tables of release 2.0, written by ``make area-cell-breakdown`` from the databases in
+``build/area`` (tile-area-route-05 and top-area-route-10). The routed totals, 3,391.7 and
+1,440.1 um2, equal sign-off's ``cell_area_um2`` (tile-area-signoff-02, top-area-signoff-02). Power
+by the same classes is in ``build/area/breakdown`` beside them (``make area-power-breakdown``),
+and the route records compare both with release 1.4 (``runs/rxbf_tile/area-route.rst``,
+``runs/rxbf_top/area-route.rst``).
+
+Tile:
+
+==================================  ============  ============  ============  =============
+Class                                1_floorplan       4_place       6_final  cells, routed
+==================================  ============  ============  ============  =============
+scan flops                               2,311.5       2,311.5       2,311.5          6,341
+plain flops                                  0.0           0.0           0.0              0
+lockup latches                               0.0           0.0           0.0              0
+clock gates, clk                            34.1          34.1          34.1            123
+clock gates, ring_clk                       33.8          33.8          33.8            122
+clock tree buffers, clk                      0.0           0.0          49.4            370
+clock tree buffers, ring_clk                 0.0           0.0          18.4            148
+hold buffers, clk inputs                     0.0           0.0           0.1              2
+hold buffers, shift paths                    0.0           0.0           1.0             18
+hold buffers, functional paths               0.0           0.0           3.4             57
+repair buffers, electrical                   0.0           0.8           0.8             10
+repair buffers, setup                        0.0         101.7         105.1          1,273
+port buffers                                 0.0           6.9           6.1             95
+spare cells, free                           65.1          65.1          65.1            576
+ECO hold buffers, clk inputs                 0.0           0.0           0.1              2
+ECO hold buffers, functional paths           0.0           0.0           2.0             35
+ECO hold buffers, shift paths                0.0           0.0           6.0            103
+combinational, u_delay_lines               247.8         249.6         251.9          2,924
+combinational, g_beam                      220.8         222.7         223.0          2,714
+combinational, u_filter                    114.9         115.5         117.5          1,209
+combinational, u_interpolator               59.4          59.4          59.6            582
+combinational, u_accumulator                57.8          57.8          57.9            632
+combinational, u_ring_node                  18.0          18.3          18.5            265
+combinational, apodization                  11.3          11.2          11.2            256
+combinational, 15 other units               15.7          15.3          15.1            273
+----------------------------------  ------------  ------------  ------------  -------------
+total                                    3,190.1       3,303.7       3,391.7         18,130
+==================================  ============  ============  ============  =============
+
+Synthesis for area with the xp cells took the netlist after the scan swap from 3,345.8 to
+3,190.1 um2, 155.7 um2 of logic. The routed ECO round added 140 hold buffers (8.2 um2), 103 of
+them on shift paths, and the shift-path hold repair is 121 buffers and 7.1 um2 with no lockup
+latch. Placement adds 113.6 um2, again almost all setup repair (101.7 um2).
+
+Top:
+
+==================================  ============  ============  ============  =============
+Class                                1_floorplan       4_place       6_final  cells, routed
+==================================  ============  ============  ============  =============
+scan flops                                 622.2         622.2         622.2          1,707
+plain flops                                  1.5           1.5           1.5              4
+lockup latches                               0.0           0.0           0.0              0
+clock gates, clk                             4.7           4.7           4.7             17
+clock tree buffers, clk                      0.0           0.0          81.3            443
+clock tree buffers, ring_clk                 0.0           0.0          10.0             46
+hold buffers, clk inputs                     0.0           0.0          17.6            197
+hold buffers, shift paths                    0.0           0.0           4.3             68
+hold buffers, functional paths               0.0           0.0          89.4          1,438
+repair buffers, electrical                   0.0         180.5         215.5          2,261
+repair buffers, setup                        0.0           0.0          87.5          1,056
+port buffers                                 0.0          10.8          11.3            152
+spare cells, free                           21.7          21.7          21.7            192
+routed ECO round                             0.0           0.0           0.0              0
+combinational, output ports                 34.3          39.4          53.8            845
+combinational, u_bridge                     41.5          41.3          44.3            532
+combinational, u_gather                     37.9          37.9          42.3            447
+combinational, u_sequencer                  32.4          33.2          33.6            421
+combinational, u_column_2                   18.2          18.5          19.4            232
+combinational, u_column_1                   17.9          17.8          18.9            223
+combinational, u_column_3                   18.8          18.2          18.4            217
+combinational, u_column_0                   18.4          18.0          17.9            212
+combinational, u_dropped_counter             7.9           7.8           8.3            109
+combinational, u_lines_counter               7.8           7.8           7.9            102
+combinational, u_ignored_counter             7.9           7.9           7.9            103
+combinational, 6 other units                 0.4           0.6           0.6             11
+----------------------------------  ------------  ------------  ------------  -------------
+total                                      893.6       1,090.0       1,440.1         11,035
+==================================  ============  ============  ============  =============
+
+At the top the placement stage keeps no buffers of timing-driven placement, so its setup repair
+line is empty at ``4_place`` and its electrical repair carries the long nets (180.5 um2). Global
+routing adds no crosstalk cures, and the clock tree stage's repairs add the setup repair of
+87.5 um2. Clock tree, hold and repair buffers take 505.6 um2, 35% of the routed top, against 48%
+in release 1.4.
