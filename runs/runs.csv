@@ -124,3 +124,8 @@ top-area-route-09,rxbf_top,final,66.6,0,12.4,0,0,,1440.1,9d0aa4a,"the bridge's i
 top-area-route-10,rxbf_top,final,66.6,0,12.4,0,0,11035,1440.1,cf114b3,"the 16 nets that kept the scan_out ports' names after the stitching are renamed (sign-off's structure check failed on them: drivers that can fight); the same cells and timing as top-area-route-09; the build of release 2.0"
 tile-area-signoff-01,rxbf_tile,signoff,47.4,0,15.0,0,0,18130,3391.7,cbfef78,"whole sign-off in the project's folder PASS with --record; 2.158 mW (goal 2.35); die 6,130.9 um2 (goal 6,131); cell area goal 3,440 um2; faults 3 of 3"
 top-area-signoff-01,rxbf_top,signoff,75.5,0,11.7,0,0,11035,1440.1,cf114b3,"whole sign-off in the project's folder FAIL on levels alone: the tile's GDS had been merged again (same DEF, new date) after tile-area-signoff-01, so no tile run had judged it and the top's power counted its own cells only (6.04 mW); rows not kept; 29 other groups passed; checks 14 of 14 beside"
+tile-area-signoff-02,rxbf_tile,signoff,47.4,0,15.0,0,0,18130,3391.7,c53c19d,"clean rebuild: whole sign-off PASS, recorded (the same rows as tile-area-signoff-01); 2.158 mW (goal 2.35); 3,391.7 um2 (goal 3,440); die 6,130.9 um2 (goal 6,131); IR 0.16% / 0.15%; mutants 29/30 and 20/20; faults 3 of 3"
+top-area-signoff-02,rxbf_top,signoff,75.5,0,11.7,0,0,11035,1440.1,c53c19d,"clean rebuild: whole sign-off PASS, recorded; 40.56 mW (goal 44.5); 1,440.1 um2 (goal 1,665); die 130,434.1 um2 (goal 133,300); IR 1.06% / 1.02%; mutants 29/30 and 19/20; faults 7 of 7; checks 14 of 14 beside, flat +37.7 / +12.4 ps, full load 49.32 mW"
+tile-area-release-01,rxbf_tile,signoff,47.4,0,15.0,0,0,18130,3391.7,c53c19d,clean rebuild: release run PASS; record 16 of 16; faults 3 of 3
+top-area-release-01,rxbf_top,signoff,75.5,0,11.7,0,0,11035,1440.1,c53c19d,clean rebuild: release run PASS; record 21 of 21; faults 7 of 7; hand-off checks 16 of 16 beside
+release-2.0,both,signoff,47.4,0,11.7,0,0,,,c53c19d,"clean rebuild: the area build PASS at both levels (whole and release) with the locked area, outline, power and margin goals; 14 checks pass on the shipped stage; releases 1.0 to 1.5 identical in content to their own commits' builds, GDS by layout"

@@ -116,6 +116,25 @@ rxbf_top,setup_slack_ns,0.044765
 rxbf_top,synth_cells,5303
 rxbf_top,timed_endpoints,8912
 rxbf_top,wire_length_um,241249
+rxbf_top_area,bench_beam_sums_per_kcycle,1000
+rxbf_top_area,bench_cycles,115264
+rxbf_top_area,bench_idle_end_ns,66275
+rxbf_top_area,bench_idle_start_ns,62589
+rxbf_top_area,bench_load_end_ns,59502
+rxbf_top_area,bench_load_start_ns,30927
+rxbf_top_area,cell_area_um2,1440.05
+rxbf_top_area,core_area_um2,129655
+rxbf_top_area,die_area_um2,130434
+rxbf_top_area,excepted_endpoints,328
+rxbf_top_area,exceptions,10
+rxbf_top_area,hold_slack_ns,0.011723
+rxbf_top_area,max_delays_ns,0.8928
+rxbf_top_area,period_ns,0.8928
+rxbf_top_area,power_mw,40.5616
+rxbf_top_area,setup_slack_ns,0.075477
+rxbf_top_area,synth_cells,5108
+rxbf_top_area,timed_endpoints,8912
+rxbf_top_area,wire_length_um,235953
 rxbf_top_eco,bench_beam_sums_per_kcycle,1000
 rxbf_top_eco,bench_cycles,115264
 rxbf_top_eco,bench_idle_end_ns,66275
