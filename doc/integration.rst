@@ -3,15 +3,16 @@ Dakar-RXBF integration notes
 ============================
 
 ``rxbf_top`` is a hard block that holds the whole receive beamformer of the chip: sixteen patch
-tiles in a 4 x 4 array with the control top around them. It is 361.26 x 386.64 um and is routed
+tiles in a 4 x 4 array with the control top around them. It is 352.62 x 369.90 um and is routed
 on M1 to M7, with its supply straps on M8 and M9. The ADC array connects on its north edge. The
 cable serializer, the register ring host, clocks, resets and scan connect on its south edge. All
 signal pins are on M5 at the die edge. The ports and registers are specified in Dakar-RXBF
 interface, Ports of rxbf_top, and the design in Dakar-RXBF specification.
 
-The block is at release 1.5, which rounds the beam sums half to even (Dakar-RXBF specification,
-Apodization, accumulation and output) by a fix in metal alone on release 1.4. Release 1.4 is the
-low-power build of release 1.3 with spare cells in its base layers. Each release below lists
+The block is at release 2.0, release 1.5's function implemented again for area on a 78.30 um
+tile and a smaller top. Release 1.5 rounds the beam sums half to even (Dakar-RXBF specification,
+Apodization, accumulation and output) by a fix in metal alone on release 1.4, and release 1.4 is
+the low-power build of release 1.3 with spare cells in its base layers. Each release below lists
 what changed for chip integration from the one before. The figures of the sections that follow
 the releases (Hookup to Known limits) are those of release 1.1 unless a release or run is named.
 
