@@ -130,6 +130,14 @@ scan_chains      tile: 4 chains, every flop but the 36 spare flops on one; top: 
 equivalence      the tile's 6_final netlist EQUIVALENT to rtl/area's RTL
 ===============  ==============================================================================
 
+The top floorplan check, run by hand on the clone's routed tops, passed all 14 items on release
+1.4's (also release 1.5's top) and release 2.0's, ``clock_gates`` among them::
+
+  PASS clock_gates: 16 tile gates in their places at the centre crossing, each reaching its own
+    tile's clk alone, through 3 buffers or inverters                          (release 1.4, 1.5)
+  PASS clock_gates: 16 tile gates in their places at the centre crossing (block shifted 0.270 um),
+    each reaching its own tile's clk alone, through 3 buffers or inverters    (release 2.0)
+
 The release runs passed ``record`` with 16 of 16 items at the tile and 21 of 21 at the top.
 ``make area-handoff-checks`` passed 16 of 16 beside the top's release run: the top's views
 against the flat netlists at every port (largest difference 1.5 ps), the abstracts of both
