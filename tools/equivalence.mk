@@ -5,6 +5,10 @@
 EQUIVALENCE_STAGE ?= 4_place
 EQUIVALENCE_JOB := tools/$(TILE).eqcheck
 EQUIVALENCE_RUN = $(realpath $(BUILD))/checks/equivalence
+# A build whose RTL forms no out-of-range index (EQUIVALENCE_STRICT_X = 1) runs the job without its
+# don't-care on RTL unknowns.
+EQUIVALENCE_STRICT_X ?=
+EQUIVALENCE_JOB_FILTER = $(if $(EQUIVALENCE_STRICT_X),grep -v '^golden_x:',cat)
 
 .PHONY: equivalence
 equivalence: $(TILE_DIR)/$(EQUIVALENCE_STAGE).odb $(SYNTH_TILE_DIR)/$(TILE).v $(EQUIVALENCE_JOB) \
@@ -18,7 +22,7 @@ equivalence: $(TILE_DIR)/$(EQUIVALENCE_STAGE).odb $(SYNTH_TILE_DIR)/$(TILE).v $(
 	DATABASE=$(TILE_DIR)/$(EQUIVALENCE_STAGE).odb NETLIST=$(EQUIVALENCE_RUN)/inputs/netlist.v \
 	  REMOVE_PORTS='scan_out*' $(LAYOUT) checks/stage_netlist.tcl > $(EQUIVALENCE_RUN)/netlist.log 2>&1
 	cp -r $(SYNTH_TILE_DIR)/stages $(EQUIVALENCE_RUN)/inputs/stages
-	{ cat $(EQUIVALENCE_JOB); echo; echo '# LIBRARIES'; \
+	{ $(EQUIVALENCE_JOB_FILTER) $(EQUIVALENCE_JOB); echo; echo '# LIBRARIES'; \
 	  echo "liberty_files: [$$(echo $(LIB_FILES) | sed 's/ /, /g')]"; } > $(EQUIVALENCE_RUN)/job.yaml
 	cd $(EQUIVALENCE_RUN) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  verdict=$$(sed -n 's/.*Verdict: \([A-Z-]*\) (exit \([0-9]*\)).*/\1, exit \2/p' eqcheck.out | tail -n 1); \
