@@ -94,7 +94,7 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_setup $setting(SETUP_MARGIN)
-repair_timing -hold -hold_margin $setting(HOLD_MARGIN)
+repair_hold $setting(HOLD_MARGIN)
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -110,7 +110,7 @@ if {[llength $misses]} {
   # The round repairs 2 ps beyond the margins, so that the check after it, on a new extraction,
   # does not land just under them.
   repair_setup [expr {$setting(ECO_SETUP_MARGIN) + 2}] {*}$footprint
-  repair_timing -hold -hold_margin [expr {$setting(ECO_HOLD_MARGIN) + 2}] {*}[lrange $footprint 0 0]
+  repair_hold [expr {$setting(ECO_HOLD_MARGIN) + 2}] {*}[lrange $footprint 0 0]
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

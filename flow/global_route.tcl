@@ -19,7 +19,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_setup $setting(SETUP_MARGIN)
-repair_timing -hold -hold_margin $setting(HOLD_MARGIN)
+repair_hold $setting(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion.rpt

@@ -63,6 +63,14 @@ proc repair_setup {margin args} {
   }
 }
 
+# HOLD REPAIR
+# A hook may add options of the router's own to every hold repair of the stages.
+proc repair_hold {margin args} {
+  set ::hold_repair_options {}
+  run_hook hold_repair
+  repair_timing -hold -hold_margin $margin {*}$args {*}$::hold_repair_options
+}
+
 # CLOCK ARRIVAL
 # The late arrival of a rising clk edge at a pin, at one corner.
 proc clock_late_arrival {pin corner} {
