@@ -15,18 +15,20 @@ TRIALS=(tile-shape channels slvt-tile slvt-top scan-tile scan-top four-state clo
 if [[ ${GRADE:-} == spare ]]; then
   TRIALS+=(spare-tile-floorplan spare-top-floorplan)
 fi
-# The cell area breakdown's trial is listed in release 2.0's tree. The other trees run it only when
-# it is named (BAD_INPUTS=cell-breakdown), so that their whole runs keep the trials they had.
+# The cell area breakdown's trial and the chain trials are listed in every tree whose tile settings
+# stitch the chains again on the clock tree (SCAN_RESTITCH, release 2.0 and its derivative). The
+# other trees run them only when named, so that their whole runs keep the trials they had.
+# lockup-clock needs a lockup latch in the tile, so it runs only when named.
 NAMED_TRIALS=(cell-breakdown)
-if [[ ${GRADE:-} == area ]]; then
-  TRIALS+=(cell-breakdown)
-fi
-# The chain trials are listed in release 2.0's tree too, whose clock tree stages stitch the chains
-# again. lockup-clock needs a lockup latch in the tile, so it runs only when named.
 CHAIN_TRIALS=(chains-tile-loop chains-tile-cross scan-tile-loop chains-top-loop chains-top-cross scan-top-loop)
 NAMED_TRIALS+=("${CHAIN_TRIALS[@]}" lockup-clock)
-if [[ ${GRADE:-} == area ]]; then
-  TRIALS+=("${CHAIN_TRIALS[@]}")
+if [[ -z ${TILE_SETTINGS:-} ]]; then
+  echo "TILE_SETTINGS is not set; run make check-bad-inputs"
+  exit 1
+fi
+RESTITCH=$(awk '$1 == "SCAN_RESTITCH" && $2 == "=" { value = $3 } END { print value + 0 }' $TILE_SETTINGS) || exit 1
+if [[ $RESTITCH != 0 ]]; then
+  TRIALS+=(cell-breakdown "${CHAIN_TRIALS[@]}")
 fi
 # The build comparison's trial runs only when named, in any tree.
 NAMED_TRIALS+=(compare-builds)

@@ -88,5 +88,10 @@ def module_instances(netlist, module):
         for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", pins):
             if net:
                 connections[pin] = net.strip().lstrip("\\")
+        # A bus pin joined to a concatenation, most significant bit first, gives one entry a bit.
+        for pin, joined in re.findall(r"\.(\w+)\s*\(\s*\{(.*?)\}\s*\)", pins, re.S):
+            bits = [bit.strip().lstrip("\\") for bit in joined.split(",")]
+            for index, bit in enumerate(bits):
+                connections[f"{pin}[{len(bits) - 1 - index}]"] = bit
         instances.append((cell, name.lstrip("\\"), connections))
     return instances

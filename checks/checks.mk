@@ -236,7 +236,8 @@ cell-breakdown:
 # it. This takes as long as the checks themselves, so neither make checks nor CI runs it.
 .PHONY: check-bad-inputs
 check-bad-inputs:
-	LAYOUT='$(LAYOUT)' OPENROAD='$(OPENROAD)' BUILD=$(BUILD) bash checks/bad_inputs.sh $(BAD_INPUTS)
+	LAYOUT='$(LAYOUT)' OPENROAD='$(OPENROAD)' BUILD=$(BUILD) TILE_SETTINGS='$(TILE_SETTINGS)' \
+	  bash checks/bad_inputs.sh $(BAD_INPUTS)
 
 # RELEASED CONSTRAINTS
 # The 35 MS/s SDCs must give the constraints of release 1.1, whose files are taken from git (or

@@ -8,7 +8,8 @@ netlists say what each cell does:
   whether their clock runs every cycle (free) or behind a gate (gated)
 - hold buffers, by the class of their endpoint: clk inputs (the chain starts at an input port),
   shift paths (it ends on a scan input) and functional paths (it ends on a data input)
-- port buffers, and the other combinational cells by the unit of the first register they feed
+- port buffers, and the other combinational cells by the unit of the first register they feed,
+  or by the tiles' inputs or the output ports where they feed those first
 - spare cells, free or used by a fix in metal
 - leakage by threshold voltage
 
@@ -61,8 +62,10 @@ def classify(netlist, module, outputs, clock_ports, spare_prefix="spare_"):
     drivers = {}
     loads = collections.defaultdict(list)
     cells = {}
+    tile_pin_nets = set()
     for cell, name, connections in instances:
         if cell == "rxbf_tile":
+            tile_pin_nets.update(connections.values())
             continue
         cells[name] = (cell, connections)
         if cell not in outputs and not FILL.match(cell):
@@ -126,7 +129,7 @@ def classify(netlist, module, outputs, clock_ports, spare_prefix="spare_"):
                             seen.add(load)
                             following.append(load)
                     if not loads.get(net):
-                        reached["output ports"] += 1
+                        reached["tile inputs" if net in tile_pin_nets else "output ports"] += 1
             if reached:
                 return reached.most_common(1)[0][0]
             frontier = following
