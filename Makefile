@@ -232,6 +232,7 @@ endif
 -include eco/eco.mk
 -include eco/metal/round.mk
 -include eco/metal/metal.mk
+-include d16/cases.mk
 
 # HAND-OFF VIEWS
 # The top's abstract and one timing view a corner are written like the tile's, each corner in its
@@ -417,6 +418,13 @@ spare-%:
 area-%:
 	$(MAKE) eco-src eco-cases round-cases
 	$(MAKE) GRADE=area $*
+
+# D16 DERIVATIVE
+# make d16-TARGET makes TARGET of the depth-16 derivative of release 2.0 in build/d16. Release 1.5's
+# tree writes the model that d16/cases.mk patches and runs at depth 16.
+d16-%:
+	$(MAKE) eco-src eco-cases round-src d16-cases
+	$(MAKE) GRADE=d16 $*
 
 # CONTINUOUS INTEGRATION
 .PHONY: check
