@@ -65,6 +65,13 @@ area_floorplan_check() {
     openroad -no_init -no_splash -exit checks/tile_floorplan.tcl
 }
 
+d16_floorplan_check() {
+  CHECK_DEF=build/d16/rxbf_tile/3_global_place.def \
+    SETTINGS="flow/rxbf_tile.cfg grades/lp_tile.cfg grades/spare_tile.cfg grades/area_tile.cfg grades/d16_tile.cfg" \
+    TECH_LEF="$(make_value TECH_LEF)" CELL_LEFS="$(make_value CELL_LEFS)" \
+    openroad -no_init -no_splash -exit checks/tile_floorplan.tcl
+}
+
 spare_floorplan_check() {
   CHECK_DEF=build/spare/rxbf_tile/3_global_place.def \
     SETTINGS="flow/rxbf_tile.cfg grades/lp_tile.cfg grades/spare_tile.cfg" \
@@ -122,6 +129,15 @@ step round-mutants make round-mutants
 # RELEASE 2.0: THE AREA TILE THROUGH GLOBAL PLACEMENT AND ITS FLOORPLAN CHECK
 step area-global-place make area-global-place
 step area-tile-floorplan area_floorplan_check
+
+# D16 DERIVATIVE: THE MODEL AT DEPTH 16, ITS CASES, THE TILE'S BENCH ON THEM, AND ITS TILE THROUGH
+# GLOBAL PLACEMENT WITH THE FLOORPLAN CHECK, WHICH SHOWS A WRONG SIDE
+step d16-model make d16-model-tests
+step d16-cases make d16-cases
+step d16-tile-bench signoff_step signoff/rxbf_tile_d16.toml --only lock,design,bench \
+  --out build/ci/rxbf_tile_d16.bench
+step d16-global-place make d16-global-place
+step d16-tile-floorplan d16_floorplan_check
 
 # TILE FLOW THROUGH GLOBAL PLACEMENT
 step tile-global-place make global-place
