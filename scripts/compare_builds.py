@@ -19,6 +19,7 @@ RELEASES = {
     "1.3": (("lp",), ("rxbf_tile_lp", "rxbf_top_lp")),
     "1.4": (("spare",), ("rxbf_tile_spare", "rxbf_top_spare")),
     "1.5": (("metal",), ("rxbf_tile_metal", "rxbf_top_metal")),
+    "2.0": (("area",), ("rxbf_tile_area", "rxbf_top_area")),
 }
 
 # FILE KINDS
