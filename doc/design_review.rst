@@ -37,6 +37,10 @@ a smaller tile and top, was reviewed twice in the same way, against the requirem
 sign-off configurations, the kit's LEF and sign-off's own rules. The findings of the two reviews
 overlapped and were merged into findings 34 to 39, which changed that plan.
 
+The plan of the D16 derivative, release 2.0 at LINE_DEPTH 16 on its own smaller tile and top, was
+reviewed in the same way against the requirements, release 2.0's records, model, cases, settings,
+checks and sign-off configurations. Findings 40 to 44 changed that plan.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 26 7 23 22 18
@@ -568,9 +572,80 @@ overlapped and were merged into findings 34 to 39, which changed that plan.
        ``build/spare`` and ``build/metal``), and the GDS identical by layout.
      - ``make compare-builds`` (``scripts/compare_builds.py``) in the clean rebuild of
        ``runs/release-2.0.rst``; the bad-input trial ``compare-builds``.
-     - The build after the scan changes matched that of 8db320f for releases 1.0 to 1.5 (242,
-       202, 185, 185 and 153 files), and the trial was caught. The clean rebuild of release 2.0
-       has not been run.
+     - passes: the clean rebuild of release 2.0 found releases 1.0 to 1.5 identical to their own
+       commits' builds (238, 200, 183, 183 and 151 files), and the trial was caught
+   * - 40
+     - The depth-16 cases would come from release 1.0's model. The plain generator in ``model/``
+       adds clamped element-beams at full weight, rounds ties half up and writes no
+       ``tile_clamp`` or ``tile_rounding`` case, so the derivative's RTL would fail the limits
+       cases at both levels and the two area faults would lose the runs that catch them. Release
+       2.0's generator, the copy patched by releases 1.1 and 1.5, reads the depth from the
+       24-sample package unless it is named (W 40 and status 0x18 against 0x10). The model's tests
+       ran at depths 12 and 24 only.
+     - high
+     - The derivative's cases are written by release 2.0's generator with ``--line-depth 16``
+       (``make d16-cases``, ``d16/cases.mk``). The design descriptions, workloads and sign-off
+       configurations point at ``build/d16/cases``, and the model's tests gain depth 16.
+     - The locked bench on the derivative's cases at both levels (sign-off's ``bench`` and
+       ``make d16-tile-bench``, ``make d16-top-bench``); ``make d16-model-tests``; the three tile
+       and seven top faults on the derivative's files (``make d16-faults`` and sign-off's
+       ``faults``); ``make d16-limits-check`` and its bad input.
+     - passes: 5 of 5 tile and 11 of 11 top tests, 35 model tests, 3 of 3 and 7 of 7 faults
+       caught; E of 7, 8, 103 and 104 reached at both levels, window starts 20 and 19, depth field
+       16 (``d16/README.rst``)
+   * - 41
+     - The outline could not follow the netlist, and the die goals could not fail on their own.
+       Release 2.0's settings fix ``DIE_SIDE`` at 78.30 um, which a later settings file cannot
+       unset, so the 16-deep tile would land at about 49% and fail ``tile_shape``. At the plan's
+       72.36 um the estimated 2,810 um2 tile sits at 57.5%, and a tile at the cell goal then in
+       the plan maps to 72.36 um under the sizing rule, so the die goal passed exactly when the
+       cell goal did.
+     - high
+     - The derivative's tile settings name ``DIE_SIDE`` 71.28 um (128 row pairs), the sizing
+       rule's die for about 2,567 um2 after the scan swap. The goals are a tile die of 5,081 um2,
+       a tile cell area of 2,860 um2 and a top die of 112,300 um2 (324.54 x 341.82 um and 4 um of
+       band).
+     - The ``tile_shape`` and ``channels`` checks; the locked die and cell goals at both levels;
+       the derivative's tile floorplan check at global placement in CI.
+     - passes: the first synthesis gave 2,564.2 um2 after the swap, 60.9% with margin, so the side
+       did not move; the routed tile fills 58.7% of its core
+   * - 42
+     - The chain and breakdown bad-input trials ran only in a build named area.
+       ``checks/bad_inputs.sh`` added the cell breakdown's trial and the six chain trials only
+       for that grade, so a derivative run would drop them without a message and no chain item
+       would be seen to fail on the derivative.
+     - medium
+     - The trials are listed wherever the tile's settings stitch the chains again on the clock
+       tree (``SCAN_RESTITCH``), whatever the build's name.
+     - ``make d16-check-bad-inputs``, where each chain item fails once on a copy with two links
+       swapped.
+     - passes: see ``runs/release-2.0-d16.rst``
+   * - 43
+     - The workloads steered beyond the derivative's span. The second line of release 2.0's
+       workloads sits at ``|u_x| + |u_y|`` of 0.644 and 0.690, beyond the 0.63 that the 16-sample
+       span leaves after 173 u for curvature and drift, so the power goals would be judged on
+       fewer element-beams.
+     - medium
+     - The derivative's generator pulls a line in to ``(32 (LINE_DEPTH - 4) - 4 - 173) / 327``
+       in ``|u_x| + |u_y|``, 0.63 at depth 16: the second line steers at (-23, 13) degrees in
+       place of (-25, 15). The route records give the muted share of each workload.
+     - The sign-off power runs on the derivative's workloads; the muted shares in the generator's
+       log (``make d16-cases``) and in the route records.
+     - passes, with a finding of its own: the workloads still mute 3.54% (top) and 1.01% (tile)
+       of their element-beams, nearly all in the near field of each line's first 100 samples,
+       which the 173 u taken from depth 24 does not cover at depth 16. The steering took 2 of
+       105 muted element-beams out of the tile's workload.
+   * - 44
+     - Equivalence kept a don't-care that depth 16 no longer needs. The tile's job treats
+       unknowns in the RTL as don't-cares, because at depth 24 a bank row index can pass the end
+       of its bank. At depth 16 every index is in range, so the setting only weakens the proof.
+     - low
+     - The derivative's equivalence runs without it (``EQUIVALENCE_STRICT_X`` in
+       ``grades/d16.mk``).
+     - The equivalence of the derivative's final tile netlist against its RTL, in
+       ``make d16-checks-final``.
+     - passes: equivalent in 8 s. Release 2.0's final tile without the don't-care ended
+       undecided after its 1,800 s budget with 793 points apart, so the setting stays there.
 
 Findings 7 and 8 are high but have no planted fault, because no bench run judges them: finding 7
 is a power figure, which the idle power check measures on the routed top, and finding 8 is the

@@ -342,6 +342,69 @@ pins, which are release 1.5's files, the pin sides and layers, the routing layer
 grid's layers and pitch.
 
 
+D16 derivative
+==============
+
+The D16 derivative is release 2.0 at LINE_DEPTH 16, on a smaller tile and top (Dakar-RXBF
+specification, D16 derivative). A chip whose probe steers within ``|u_x| + |u_y|`` of about 0.63
+takes it in place of release 2.0. Its views are written by ``make d16-handoff`` into
+``build/d16/handoff`` with release 1.4's names (Hand-off views), and ``make d16-handoff-checks``
+checks them there.
+
+What differs from release 2.0:
+
+- Function. The line holds 16 samples. The host sees three values change (Dakar-RXBF interface,
+  D16 derivative): an ARM accepts a window start of 20 and more, the seeds may give element delays
+  of 8 to 103 eighths, and STATUS bits 15 to 8 read 16. The steering range is about 39 degrees
+  from broadside in azimuth or elevation alone and about 27 degrees in the plane of the array's
+  diagonal, against any direction in release 2.0.
+- Outline. The tile is 71.28 um square in place of 78.30 um, and the top is 324.54 x 341.82 um
+  (110,933 um2) in place of 352.62 x 369.90 um. The array keeps its order, orientations, 9.9 um
+  channels (9.864 to 9.912 um on the routing tracks), 4.86 um side margins and its bands of 10.8
+  and 16.2 um.
+- Tile pins. Every pin is on release 2.0's edge, layer and order. The first of each edge stays
+  2.988 um from the corner, and the others are spread over the shorter edge. ``clk`` and
+  ``rst_n`` lie 0.996 and 1.476 um from the south-east corner. Pin centres in R0 from the tile's
+  abstract, measured as in Release 2.0, area build:
+
+  =====  =====================================  =====  ================  ================
+  Edge   Pins                                   Layer  D16 (um)          Release 2.0 (um)
+  =====  =====================================  =====  ================  ================
+  north  ``smp_data[0]`` to ``seq_run``, 46     M5     2.988 to 68.268   2.988 to 75.324
+  south  ``ring_clk`` to ``clk``, 35            M5     2.988 to 70.284   2.988 to 77.292
+  west   ``ring_in[0]`` to ``ring_in_valid``    M4     2.988 to 68.268   2.988 to 75.324
+  east   ``ring_out[0]`` to ``ring_out_valid``  M4     2.988 to 68.268   2.988 to 75.324
+  =====  =====================================  =====  ================  ================
+
+- Top pins. The sample bus is on the north edge and every other signal pin on the south edge, on
+  M5. The pin placer places them on the new die, so their positions are new. ``clk`` is at the
+  middle of the south edge, at x = 162.25 um. Positions from the west corner, from the routed DEF:
+
+  =====  ==========================================  ==================  ==================
+  Edge   Pins                                        D16 (um)            Release 2.0 (um)
+  =====  ==========================================  ==================  ==================
+  north  ``smp_data``, ``smp_strobe``, ``smp_line``  123.42 to 191.39    144.64 to 224.89
+  south  the other 74                                23.77 to 300.83     25.50 to 327.13
+  =====  ==========================================  ==================  ==================
+
+- Bumps and supply pins. The bumps keep their size, grid and checkerboard, refitted to the die:
+  64 bumps, eight columns of eight, the first centred at (11.07, 19.71) um. The supply pins are
+  the M9 straps, 30 of VDD and 30 of VSS.
+- Spare groups. The tile keeps its 6 x 6 grid over the smaller core, 11.52 um apart, with group
+  ``spare_<column>_<row>`` at (1.08 + 11.52 (column + 0.5), 1.08 + 11.52 (row + 0.5)) um in the
+  tile's own orientation. The top keeps its 12 groups by name.
+- Scan. A tile holds 1,354, 1,354, 1,354 and 991 flops on its chains. The top's chains are 5,487,
+  5,504, 5,504, 5,527, 5,517, 5,484, 5,614, 5,615, 5,664, 5,511, 5,527 and 5,526 flops on ``clk``
+  and 3,965 (three) and 4,180 on ``ring_clk``. Both levels are stitched on their own clock trees,
+  and no chain holds a lockup latch. The hand-off carries both chain reports.
+- Power. Sign-off gives 2.016 mW for each tile, against release 2.0's 2.158 mW. The static IR drop
+  is 0.14% on VDD and 0.13% on VSS in the tile.
+
+What does not change: every port, packet, register and latency in cycles, the clock frequency,
+the constraints of both levels and their port budgets, the pin sides and layers, the routing
+layers and the power grid's layers and pitch.
+
+
 Hookup
 ======
 

@@ -637,6 +637,36 @@ After a swap, the first shadow write can reach a tile no earlier than 5 ``ring_c
 (Dakar-RXBF specification, Line sequence). That is 128 ``clk`` cycles at 40 MS/s and 112 at 35 MS/s,
 against the 7 cycles in which the tiles take the swap.
 
+D16 derivative
+--------------
+
+The D16 derivative is release 2.0 at LINE_DEPTH 16 (Dakar-RXBF specification, D16 derivative).
+Its ports, packets, registers and timing in cycles are those of this interface, except for the
+three values that follow from the depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Value
+     - Release 2.0
+     - D16
+   * - smallest window start W that an ARM accepts (code 1 below it)
+     - 28
+     - 20
+   * - element delay E that the seeds may give, in eighths of a sample, before the mute takes the
+       element-beam
+     - 8 to 167
+     - 8 to 103
+   * - STATUS bits 15 to 8
+     - 24 (0x18)
+     - 16 (0x10)
+
+A host can tell the two apart by the depth field. The span of E is 380 u, which allows steering
+up to ``|u_x| + |u_y|`` of about 0.63 with 173 u kept for curvature and drift. Near the start of a
+line the near field can take more of the span than that, and the mute then takes element-beams
+out of the aperture, as in release 2.0.
+
 Reads
 -----
 

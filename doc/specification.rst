@@ -2372,3 +2372,205 @@ and 29 of 30 and 19 of 20 mutants, as release 1.5's did. The worst hold path of 
 flat timing is a shift path in the gather (``u_gather.g_tile[15].data[14]`` into
 ``data[12]``). The flat full load lies 9.4% under release 1.5's 54.45 mW. The project checks
 passed 14 of 14 on tile-area-route-05 and top-area-route-10.
+
+D16 derivative
+==============
+
+The D16 derivative is release 2.0 at LINE_DEPTH 16, on its own smaller tile and top, for probes
+whose sector fits a 16-sample line. It is a sibling of release 2.0, which stays the block at the
+depth nearest the requirements' size estimate. Its function, ports, registers, packets, clocks,
+modes and latencies in cycles are release 2.0's, and its beam sums follow the same rules of mute
+and rounding. The RTL is release 2.0's files with the package of ``rtl/d16``, the one file that
+sets the depth. ``make d16-TARGET`` builds TARGET in ``build/d16`` from ``grades/d16.mk``,
+``grades/d16_tile.cfg`` and ``grades/d16_top.cfg`` on top of release 2.0's settings, and the
+benches run on cases that release 2.0's model writes at depth 16 (``d16/README.rst``).
+
+What the depth changes
+----------------------
+
+Every figure below follows from LINE_DEPTH by the rules of the earlier sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - D16
+   * - delay line
+     - 24 samples, 4 banks of 6 rows
+     - 16 samples, 4 banks of 4 rows
+   * - clock gates of the line storage, bank read
+     - 96, 96:1
+     - 64, 64:1
+   * - usable delay, E
+     - 1 to 20 7/8 samples, 8 to 167 eighths
+     - 1 to 12 7/8 samples, 8 to 103 eighths
+   * - span of E
+     - 636 u
+     - 380 u
+   * - smallest window start accepted (ARM code 1 below it)
+     - 28
+     - 20
+   * - pre-roll frame
+     - W - 27
+     - W - 19
+   * - STATUS bits 15 to 8
+     - 24 (0x18)
+     - 16 (0x10)
+   * - registers of a tile, synthesized
+     - 6,341
+     - 5,053
+
+Of the tile's 1,288 fewer registers, 1,280 are the eight missing slots of 40 bits in each of the
+four element groups, and the rest are bits of the row and slot registers. At depth 16 every bank
+row index lies in its bank, so the tile's equivalence proof takes no unknown of the RTL as a
+don't-care (``EQUIVALENCE_STRICT_X`` in ``grades/d16.mk``).
+
+Steering span
+-------------
+
+In the far field the outer element centres of a patch differ by ``327 u (|u_x| + |u_y|)`` (Usable
+delay range and clamping). Keeping release 2.0's 173 u for the near-field curvature and the depth
+drift of T, the 380 u span leaves 207 u to the steering spread, which allows
+``|u_x| + |u_y|`` up to 207 / 327 = 0.63. That is 39 degrees from broadside in azimuth or
+elevation alone and 27 degrees in the plane of the array's diagonal, where release 2.0 allows any
+direction. A steeper line loses element-beams to the mute while its delays leave the span.
+
+The 173 u were the margin that the steepest direction leaves at depth 24, not a bound of the near
+field. At depth 16 the near field of a line's first samples takes more than that. The
+derivative's workloads steer within 0.63 (the second line at azimuth -23 and elevation 13 degrees
+in place of -25 and 15), and still mute 3.54% of the top workload's element-beams and 1.01% of
+the tile workload's. Nearly all of them fall in the first 100 output samples of each line, where
+the window starts 32 samples after the trigger.
+
+Goals of the D16 derivative
+---------------------------
+
+The locked limits ``signoff/rxbf_tile_d16.limits.toml`` and ``signoff/rxbf_top_d16.limits.toml``
+repeat release 2.0's limits with these goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Figure
+     - ``rxbf_tile``
+     - ``rxbf_top``
+     - Reason
+   * - cell area
+     - at most 2,860 um2
+     - at most 1,450 um2
+     - release 2.0's tile less the shorter lines' saving, with about 2% to spare, and release
+       2.0's top, whose function does not grow
+   * - die area
+     - at most 5,081 um2
+     - at most 112,300 um2
+     - the 71.28 um square, and four such tiles a side in release 2.0's channels, margins and
+       bands with 4 um of band to spare
+   * - power at SS on the derivative's workload
+     - at most 2.16 mW
+     - at most 40.6 mW
+     - release 2.0's 2.158 and 40.56 mW
+   * - setup at SS, hold at FF
+     - +30 ps, +8 ps
+     - +30 ps, +8 ps
+     - Margins of the area build
+
+The project's checks keep release 2.0's bounds, with the flat sustained full load at most release
+2.0's 49.32 mW (``CHECK_FULL_LOAD_LIMIT_MW`` in ``grades/d16.mk``) and idle at most 15% of it.
+
+Outline of the D16 derivative
+-----------------------------
+
+The flow sizes a tile from the netlist after the scan swap. The cells less the spare groups get
+10% for growth, and the die is the smallest of whole row pairs that holds them with the spares at
+60%. The first synthesis gave 2,195.9 um2, 2,564.2 um2 after the swap and 2,651.8 um2 with the
+taps. A core of 128 row pairs, 69.12 um square with release 2.0's margin of 1.08 um a side, holds
+that at 55.5% now and 60.9% with the margin, so the tile's settings name ``DIE_SIDE`` 71.28 um
+(5,080.8 um2). Release 2.0's 78.30 um can be replaced by a later settings file but not unset, so
+the side is named once, in the derivative's own file.
+
+The core is 4,777.6 um2, and the tile-shape check's 58 to 62% is 2,771 to 2,962 um2 of cells and
+taps. The 770 taps take 22.5 um2, which leaves 2,749 to 2,940 um2 for the cells. The cell goal of
+2,860 um2 lies at 60.3%, and the routed tile's 2,779.9 um2 at 58.7%. The spare groups keep their
+6 x 6 grid over the smaller core, now 11.52 um apart.
+
+The top keeps release 2.0's plan: 4 x 4 tiles with 9.9 um channels, 4.86 um margins at the sides
+and bands of 10.8 and 16.2 um. Its width is 2 x 4.86 + 4 x 71.28 + 3 x 9.9 = 324.54 um and its
+height 10.8 + 16.2 + 4 x 71.28 + 3 x 9.9 = 341.82 um, a die of 110,933.4 um2. The bumps keep
+their size, grid and checkerboard, refitted to the die: 8 columns of 8 rows, 64 bumps, the first
+centred at (11.07, 19.71) um, with five source points on each strap under a bump, 320 a net.
+
+Area by class of the D16 derivative
+-----------------------------------
+
+Cell area of the routed layouts by class, in um2, from ``make area-cell-breakdown`` and ``make
+d16-cell-breakdown``. The tile's budget is the plan's, the top's is release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Tile class
+     - Release 2.0
+     - D16
+     - Change
+   * - scan flops
+     - 2,311.5
+     - 1,841.9
+     - -469.5
+   * - clock gates
+     - 67.9
+     - 59.0
+     - -8.9
+   * - clock tree buffers
+     - 67.8
+     - 57.1
+     - -10.6
+   * - hold buffers, every class, ECO round included
+     - 12.7
+     - 6.2
+     - -6.5
+   * - repair buffers and port buffers
+     - 111.9
+     - 84.4
+     - -27.5
+   * - spare cells
+     - 65.1
+     - 65.1
+     - 0.0
+   * - logic, ``u_delay_lines``
+     - 251.9
+     - 172.6
+     - -79.3
+   * - logic, the rest
+     - 503.0
+     - 493.5
+     - -9.5
+   * - total
+     - 3,391.7
+     - 2,779.9
+     - -611.8
+
+The scan flops and the delay lines' logic give 549 um2 of the 612 um2, as the plan's estimate had
+it (about 467 um2 and a third of the lines' 252 um2). At the top the function is unchanged, and
+the hold repair of the next section is what moved.
+
+Hold repair at the top
+----------------------
+
+The router's hold repair pads, beside the ends that miss the margin, ends that meet it narrowly.
+In release 2.0's top that took 1,058 buffers at global routing for 22 ends that missed, and left
+the column sample registers, whose stages sit on different tiles' gated trees, with 35 to 45 ps
+of hold at FF after routing. The derivative's first top did the same (1,271 buffers for 2 ends at
+global routing, 1,143 for 4 in the routed ECO round). Its flow has hold repair buffer only the
+ends that miss (``HOLD_REPAIR_MISSES_ONLY``, through the hook ``tools/hooks/hold_repair.tcl``).
+
+Sign-off then read two classes of path worse than the flow. The column links read 2 ps worse, so
+the top's hold margins are 14 ps in the flow and 12 ps in the ECO round, 4 ps above release
+2.0's. The paths into the tiles read 9 ps worse, because sign-off's extraction puts the tiles' clk
+pins 9 ps later at FF on the spine wires, so the tiles' clk pins take the bridge's 12 ps of extra
+hold uncertainty in the repairs (``HOLD_PADDING_PINS``). The top's functional and ECO round hold buffers
+fell from 1,438 to 523, 89.4 to 35.3 um2, and all its hold buffers from 1,703 to 735, 111.3 to
+53.5 um2.

@@ -129,3 +129,13 @@ top-area-signoff-02,rxbf_top,signoff,75.5,0,11.7,0,0,11035,1440.1,c53c19d,"clean
 tile-area-release-01,rxbf_tile,signoff,47.4,0,15.0,0,0,18130,3391.7,c53c19d,clean rebuild: release run PASS; record 16 of 16; faults 3 of 3
 top-area-release-01,rxbf_top,signoff,75.5,0,11.7,0,0,11035,1440.1,c53c19d,clean rebuild: release run PASS; record 21 of 21; faults 7 of 7; hand-off checks 16 of 16 beside
 release-2.0,both,signoff,47.4,0,11.7,0,0,,,c53c19d,"clean rebuild: the area build PASS at both levels (whole and release) with the locked area, outline, power and margin goals; 14 checks pass on the shipped stage; releases 1.0 to 1.5 identical in content to their own commits' builds, GDS by layout"
+tile-d16-route-01,rxbf_tile,final,38.1,0,13.6,0,0,15320,2779.9,82ccccb,"D16 at LINE_DEPTH 16 on the 71.28 um die: 2,195.9 um2 synthesized, 2,564.2 um2 after the scan swap, 60.9% with margin, so the side stayed; routed with no router violation, 58.7% of the core; the layout that ships"
+top-d16-route-01,rxbf_top,final,61.5,0,9.2,0,0,11838,1481.4,uncommitted,"release 2.0's top settings on the D16 tiles: 1,872 hold buffers (119.9 um2), 1,271 of them padding at global routing for 2 ends that missed; over the 1,450 um2 goal"
+top-d16-route-02,rxbf_top,final,58.6,0,15.7,0,0,11634,1469.3,uncommitted,"hold repair buffers only the ends that miss, at the tree and global route: the routed ECO round then padded 1,143 buffers for 4 ends"
+top-d16-route-03,rxbf_top,final,58.6,0,10.2,0,0,10493,1403.5,uncommitted,"ends that miss only, in the ECO round too: 526 hold buffers; sign-off's hold +8.3 ps on a column link that the flow read at +10.2"
+top-d16-route-04,rxbf_top,final,45.5,0,14.3,0,0,10546,1405.7,uncommitted,"hold margins 14 ps (flow) and 12 ps (ECO round): sign-off's hold +8.1 ps into u_tile_5/smp_data[3], whose clk pin sign-off reads 9 ps later than the flow"
+top-d16-route-05,rxbf_top,final,90.1,0,14.4,0,0,10707,1416.9,82ccccb,"the tiles' clk pins take the bridge's 12 ps of extra hold uncertainty: sign-off's timing +95.1 / +15.1 ps, 735 hold buffers (53.5 um2) against release 2.0's 1,703 (111.3 um2); the layout that ships"
+tile-d16-route-02,rxbf_tile,final,36.9,0,11.1,0,0,,,uncommitted,"trial outside the tree: clock tree buffers held to BUFx6f and BUFx8; free clk tree 66 to 51 buffers, tile power 2.0163 to 2.0008 mW, sign-off hold +13.5 to +10.5 ps; not kept"
+tile-d16-signoff-01,rxbf_tile,signoff,45.4,0,13.5,0,0,15320,2779.9,82ccccb,"whole sign-off: every item passed but record, which had no row for the configuration yet"
+tile-d16-signoff-02,rxbf_tile,signoff,45.4,0,13.5,0,0,15320,2779.9,82ccccb,"whole sign-off PASS, recorded; 2.016 mW (goal 2.16); 2,779.9 um2 (goal 2,860); die 5,080.8 um2 (goal 5,081); IR 0.14% / 0.13%; mutants 29/30 and 20/20; faults 3 of 3"
+top-d16-signoff-01,rxbf_top,signoff,95.1,0,15.1,0,0,10707,1416.9,82ccccb,"whole sign-off PASS, recorded; 38.16 mW (goal 40.6); 1,416.9 um2 (goal 1,450); die 110,933 um2 (goal 112,300); IR 1.31% / 1.29%; mutants 29/30 and 19/20; faults 7 of 7; checks 14 of 14 beside, flat +38.1 / +10.3 ps, full load 46.15 mW, idle 4.1%"

@@ -27,6 +27,20 @@ rxbf_tile_area,setup_slack_ns,0.047402
 rxbf_tile_area,synth_cells,15461
 rxbf_tile_area,timed_endpoints,25914
 rxbf_tile_area,wire_length_um,90316.1
+rxbf_tile_d16,bench_cycles,14976
+rxbf_tile_d16,cell_area_um2,2779.88
+rxbf_tile_d16,core_area_um2,4777.57
+rxbf_tile_d16,die_area_um2,5080.84
+rxbf_tile_d16,excepted_endpoints,4328
+rxbf_tile_d16,exceptions,8
+rxbf_tile_d16,hold_slack_ns,0.013469
+rxbf_tile_d16,max_delays_ns,5.8928
+rxbf_tile_d16,period_ns,0.8928
+rxbf_tile_d16,power_mw,2.01634
+rxbf_tile_d16,setup_slack_ns,0.045422
+rxbf_tile_d16,synth_cells,13153
+rxbf_tile_d16,timed_endpoints,20698
+rxbf_tile_d16,wire_length_um,71541.2
 rxbf_tile_eco,bench_cycles,15232
 rxbf_tile_eco,cell_area_um2,3649.84
 rxbf_tile_eco,core_area_um2,6130.89
@@ -135,6 +149,25 @@ rxbf_top_area,setup_slack_ns,0.075477
 rxbf_top_area,synth_cells,5108
 rxbf_top_area,timed_endpoints,8912
 rxbf_top_area,wire_length_um,235953
+rxbf_top_d16,bench_beam_sums_per_kcycle,1000
+rxbf_top_d16,bench_cycles,114752
+rxbf_top_d16,bench_idle_end_ns,66047
+rxbf_top_d16,bench_idle_start_ns,62360
+rxbf_top_d16,bench_load_end_ns,59273
+rxbf_top_d16,bench_load_start_ns,30698
+rxbf_top_d16,cell_area_um2,1416.9
+rxbf_top_d16,core_area_um2,110216
+rxbf_top_d16,die_area_um2,110934
+rxbf_top_d16,excepted_endpoints,328
+rxbf_top_d16,exceptions,10
+rxbf_top_d16,hold_slack_ns,0.01511
+rxbf_top_d16,max_delays_ns,0.8928
+rxbf_top_d16,period_ns,0.8928
+rxbf_top_d16,power_mw,38.1609
+rxbf_top_d16,setup_slack_ns,0.095081
+rxbf_top_d16,synth_cells,5096
+rxbf_top_d16,timed_endpoints,8912
+rxbf_top_d16,wire_length_um,220041
 rxbf_top_eco,bench_beam_sums_per_kcycle,1000
 rxbf_top_eco,bench_cycles,115264
 rxbf_top_eco,bench_idle_end_ns,66275
