@@ -397,8 +397,15 @@ What differs from release 2.0:
   5,504, 5,504, 5,527, 5,517, 5,484, 5,614, 5,615, 5,664, 5,511, 5,527 and 5,526 flops on ``clk``
   and 3,965 (three) and 4,180 on ``ring_clk``. Both levels are stitched on their own clock trees,
   and no chain holds a lockup latch. The hand-off carries both chain reports.
-- Power. Sign-off gives 2.016 mW for each tile, against release 2.0's 2.158 mW. The static IR drop
-  is 0.14% on VDD and 0.13% on VSS in the tile.
+- Timing views. Every view is new. The top's views give a ``clk`` insertion delay of 494 to
+  576 ps at SS, 357 to 412 ps at TT and 276 to 321 ps at FF, and a ``ring_clk`` one of 493 to
+  548, 349 to 390 and 268 to 301 ps, read as in Clocks below.
+- Power. Sign-off gives 2.016 mW for each tile and 38.16 mW for the top with its sixteen tiles,
+  against release 2.0's 2.158 and 40.56 mW (tile-d16-signoff-02, top-d16-signoff-01), on
+  workloads that mute 1.01% and 3.54% of their element-beams (Dakar-RXBF specification, Steering
+  span). The flat sustained full load is 46.15 mW with idle at 1.878 mW (4.1%). The static IR drop
+  is 0.14% on VDD and 0.13% on VSS in the tile, and 1.31% and 1.29% at the top.
+- Threshold voltages. The tile has 834 LVT cells of 15,320 and the top 392 of 10,707, with no SLVT.
 
 What does not change: every port, packet, register and latency in cycles, the clock frequency,
 the constraints of both levels and their port budgets, the pin sides and layers, the routing
