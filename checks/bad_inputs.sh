@@ -22,10 +22,12 @@ fi
 NAMED_TRIALS=(cell-breakdown)
 CHAIN_TRIALS=(chains-tile-loop chains-tile-cross scan-tile-loop chains-top-loop chains-top-cross scan-top-loop)
 NAMED_TRIALS+=("${CHAIN_TRIALS[@]}" lockup-clock)
-if [[ -z ${TILE_SETTINGS:-} ]]; then
-  echo "TILE_SETTINGS is not set; run make check-bad-inputs"
-  exit 1
-fi
+for variable in TILE_SETTINGS TOP_SETTINGS; do
+  if [[ -z ${!variable:-} ]]; then
+    echo "$variable is not set; run make check-bad-inputs"
+    exit 1
+  fi
+done
 RESTITCH=$(awk '$1 == "SCAN_RESTITCH" && $2 == "=" { value = $3 } END { print value + 0 }' $TILE_SETTINGS) || exit 1
 if [[ $RESTITCH != 0 ]]; then
   TRIALS+=(cell-breakdown "${CHAIN_TRIALS[@]}")
@@ -243,11 +245,11 @@ idle_power() {
 # The release 1.0 layout against the low-power build's bound on full load, which its own full load
 # of about 71 mW exceeds.
 full_load_bound() {
-  input="release 1.0 layout held to the low-power build's full load of at most 64.2 mW"
-  expect="^CHECK idle_power FAIL idle [0-9.]+ mW against full load [0-9.]+ mW, .*full load at most 64.2 mW"
+  input="layout held to a full load of at most 30 mW, under that of every build"
+  expect="^CHECK idle_power FAIL idle [0-9.]+ mW against full load [0-9.]+ mW, .*full load at most 30 mW"
   local folder=$WORK/full-load-bound
   scratch full-load-bound || return 1
-  check idle-power "$folder" CHECK_FULL_LOAD_LIMIT_MW=64.2
+  check idle-power "$folder" CHECK_FULL_LOAD_LIMIT_MW=30
 }
 
 # FLOORPLAN CHECKS OF CI
@@ -292,7 +294,7 @@ top_clock_gates() {
   local def=$folder/$STAGE.def
   damage_database "$BUILD/rxbf_top/$STAGE.odb" "$folder/$STAGE.odb" FAULT=crossed_clocks PATCHES="3 5" \
     BAD_DEF="$def" &&
-    CHECK_DEF=$def SETTINGS=flow/top/rxbf_top.cfg CELL_LEFS="$CELL_LEFS $BUILD/views/rxbf_tile.lef" \
+    CHECK_DEF=$def SETTINGS=$TOP_SETTINGS CELL_LEFS="$CELL_LEFS $BUILD/views/rxbf_tile.lef" \
     $OPENROAD -no_init -no_splash -exit checks/top_floorplan.tcl
 }
 
@@ -465,21 +467,21 @@ case_compare() {
   local folder=$WORK/case-compare
   rm -rf "$folder"
   mkdir -p "$folder"
-  cp -r "$BUILD/eco/cases" "$folder/cases" || return 1
+  cp -r "build/eco/cases" "$folder/cases" || return 1
   local line
   line=$(python3 -c 'import sys
 mapped = {int(l) for l in open(sys.argv[1]) if not l.startswith("#")}
-print(next(n for n in range(len(mapped) + 1) if n not in mapped))' "$BUILD/eco/clamp_map/workload.txt") || return 1
+print(next(n for n in range(len(mapped) + 1) if n not in mapped))' "build/eco/clamp_map/workload.txt") || return 1
   local expect_file=$folder/cases/workload/expect.hex
   rm "$expect_file"
   python3 -c 'import sys
 lines = open(sys.argv[1]).read().split("\n")
 number = int(sys.argv[3])
 lines[number] = lines[number][:-1] + ("1" if lines[number][-1] == "0" else "0")
-open(sys.argv[2], "w").write("\n".join(lines))' "$BUILD/eco/cases/workload/expect.hex" "$expect_file" "$line" || return 1
-  changed "$BUILD/eco/cases/workload/expect.hex" "$expect_file" &&
+open(sys.argv[2], "w").write("\n".join(lines))' "build/eco/cases/workload/expect.hex" "$expect_file" "$line" || return 1
+  changed "build/eco/cases/workload/expect.hex" "$expect_file" &&
     python3 checks/compare_cases.py --released tests/cases --regenerated "$folder/cases" \
-      --clamp-map "$BUILD/eco/clamp_map" --changed limits tile_limits --new tile_clamp
+      --clamp-map "build/eco/clamp_map" --changed limits tile_limits --new tile_clamp
 }
 
 sdc_release() {

@@ -237,7 +237,7 @@ cell-breakdown:
 .PHONY: check-bad-inputs
 check-bad-inputs:
 	LAYOUT='$(LAYOUT)' OPENROAD='$(OPENROAD)' BUILD=$(BUILD) TILE_SETTINGS='$(TILE_SETTINGS)' \
-	  bash checks/bad_inputs.sh $(BAD_INPUTS)
+	  TOP_SETTINGS='$(TOP_SETTINGS)' bash checks/bad_inputs.sh $(BAD_INPUTS)
 
 # RELEASED CONSTRAINTS
 # The 35 MS/s SDCs must give the constraints of release 1.1, whose files are taken from git (or

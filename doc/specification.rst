@@ -2498,7 +2498,9 @@ taps. The 770 taps take 22.5 um2, which leaves 2,749 to 2,940 um2 for the cells.
 
 The top keeps release 2.0's plan: 4 x 4 tiles with 9.9 um channels, 4.86 um margins at the sides
 and bands of 10.8 and 16.2 um. Its width is 2 x 4.86 + 4 x 71.28 + 3 x 9.9 = 324.54 um and its
-height 10.8 + 16.2 + 4 x 71.28 + 3 x 9.9 = 341.82 um, a die of 110,933.4 um2. The bumps keep
+height 10.8 + 16.2 + 4 x 71.28 + 3 x 9.9 = 341.82 um, a die of 110,933.4 um2. The bands hold the
+same cells as release 2.0's on a die 28 um narrower, so they keep the heights that release 2.0's
+route trials found as the narrowest that cost no cell area (Outline). The bumps keep
 their size, grid and checkerboard, refitted to the die: 8 columns of 8 rows, 64 bumps, the first
 centred at (11.07, 19.71) um, with five source points on each strap under a bump, 320 a net.
 
