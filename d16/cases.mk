@@ -59,6 +59,7 @@ D16_BAD_DEPTH24 := $(D16_DIR)/tests/bad_cases24
 
 $(D16_DEPTH24).written: $(D16_SRC)/stamp | $(D16_SRC)/patched
 	rm -rf $(D16_DEPTH24)
+	mkdir -p $(D16_DIR)/tests
 	python3 $(D16_SRC)/model/generate_cases.py --line-depth 24 --output $(D16_DEPTH24) \
 	  > $(D16_DEPTH24).log 2>&1
 	touch $@
@@ -88,6 +89,7 @@ d16-limits-check: $(D16_CASES).written
 
 d16-limits-check-bad: $(D16_CASES).written
 	rm -rf $(D16_BAD_CASES)
+	mkdir -p $(D16_DIR)/tests
 	cp -r $(D16_CASES) $(D16_BAD_CASES)
 	sed -i '1s/^10/18/' $(D16_BAD_CASES)/control/reads.hex
 	cp $(D16_CASES)/tile_rounding/* $(D16_BAD_CASES)/tile_limits/
