@@ -619,7 +619,9 @@ checks and sign-off configurations. Findings 40 to 44 changed that plan.
        tree (``SCAN_RESTITCH``), whatever the build's name.
      - ``make d16-check-bad-inputs``, where each chain item fails once on a copy with two links
        swapped.
-     - passes: see ``runs/release-2.0-d16.rst``
+     - passes: on the clean rebuild's tree all six chain trials failed as they should, four chain
+       items and two shift checks, and the cell breakdown's trial with them; 25 of 25 trials
+       caught (``runs/release-2.0-d16.rst``)
    * - 43
      - The workloads steered beyond the derivative's span. The second line of release 2.0's
        workloads sits at ``|u_x| + |u_y|`` of 0.644 and 0.690, beyond the 0.63 that the 16-sample
@@ -671,4 +673,8 @@ the bench failed on each of them (``runs/release-1.3.rst``). The rebuild of rele
 whole sign-off and release run of both levels: release 1.4 with release 1.1's nine faults, and
 release 1.5 with the same nine on its own cases, the tie gate blind to overflow of finding 29,
 which the bench fails, and the fix cell swapped to LVT of finding 30, which ``frozen`` fails
-(``runs/release-1.5.rst``).
+(``runs/release-1.5.rst``). The release 2.0 rebuild ran the area build's whole sign-off and
+release run of both levels, and the bench failed on the tile's three faults and the top's seven
+(``runs/release-2.0.rst``). The D16 derivative's rebuild did the same on the derivative's files
+and cases, and ``make d16-case-checks`` applied the ten faults again outside sign-off, each
+failing at least one bench test that the unpatched copy passes (``runs/release-2.0-d16.rst``).

@@ -2576,3 +2576,75 @@ pins 9 ps later at FF on the spine wires, so the tiles' clk pins take the bridge
 hold uncertainty in the repairs (``HOLD_PADDING_PINS``). The top's functional and ECO round hold buffers
 fell from 1,438 to 523, 89.4 to 35.3 um2, and all its hold buffers from 1,703 to 735, 111.3 to
 53.5 um2.
+
+Results of the D16 derivative
+-----------------------------
+
+From the clean rebuild of ``runs/release-2.0-d16.rst``, whose figures equal those of the working
+folder's runs in the route records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 24 16
+
+   * - Figure
+     - Goal or floor
+     - D16
+     - Run
+   * - tile, setup at SS, hold at FF
+     - +30 ps, +8 ps
+     - +45.4 ps, +13.5 ps
+     - tile-d16-signoff-03
+   * - tile, cell area, die area
+     - 2,860 um2, 5,081 um2
+     - 2,779.9 um2, 5,080.8 um2
+     - tile-d16-signoff-03
+   * - tile, power at SS
+     - 2.16 mW
+     - 2.016 mW
+     - tile-d16-signoff-03
+   * - tile, static IR drop
+     - 1%
+     - 0.14% VDD, 0.13% VSS
+     - tile-d16-signoff-03
+   * - top with the tile views, setup at SS, hold at FF
+     - +30 ps, +8 ps
+     - +95.1 ps, +15.1 ps
+     - top-d16-signoff-02
+   * - top, cell area, die area
+     - 1,450 um2, 112,300 um2
+     - 1,416.9 um2, 110,933 um2
+     - top-d16-signoff-02
+   * - top with its 16 tiles, power at SS
+     - 40.6 mW
+     - 38.16 mW
+     - top-d16-signoff-02
+   * - top, static IR drop
+     - 2%
+     - 1.31% VDD, 1.29% VSS
+     - top-d16-signoff-02
+   * - flat timing, setup at SS, hold at FF
+     - +20 ps, +8 ps
+     - +38.1 ps, +10.3 ps
+     - project checks
+   * - flat sustained full load, idle
+     - 49.32 mW, idle at most 15%
+     - 46.15 mW, idle 1.878 mW (4.1%)
+     - project checks
+   * - tile shape, channels
+     - square at 58 to 62%, at most 10 um
+     - 58.7%, 9.864 to 9.912 um
+     - project checks
+   * - tile clock pins at the top
+     - within 27 ps at SS and 8 ps at FF
+     - 8.8 ps at SS, 5.3 ps at FF
+     - project checks
+   * - SLVT share
+     - at most 28% of cells
+     - 0% at both levels (LVT 5.4% tile, 3.7% top)
+     - project checks
+
+Both levels signed off whole and with ``--release``, with their faults caught (3 of 3 and 7 of 7),
+full line and branch coverage, and release 2.0's mutant survivors (``tb/README.rst`` and the route
+records). The worst hold path of flat timing runs from the sample input ``smp_data[5]`` into
+``input_data[5]``, and the project checks passed 14 of 14 on the shipped stage.

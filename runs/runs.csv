@@ -139,3 +139,8 @@ tile-d16-route-02,rxbf_tile,final,36.9,0,11.1,0,0,,,uncommitted,"trial outside t
 tile-d16-signoff-01,rxbf_tile,signoff,45.4,0,13.5,0,0,15320,2779.9,82ccccb,"whole sign-off: every item passed but record, which had no row for the configuration yet"
 tile-d16-signoff-02,rxbf_tile,signoff,45.4,0,13.5,0,0,15320,2779.9,82ccccb,"whole sign-off PASS, recorded; 2.016 mW (goal 2.16); 2,779.9 um2 (goal 2,860); die 5,080.8 um2 (goal 5,081); IR 0.14% / 0.13%; mutants 29/30 and 20/20; faults 3 of 3"
 top-d16-signoff-01,rxbf_top,signoff,95.1,0,15.1,0,0,10707,1416.9,82ccccb,"whole sign-off PASS, recorded; 38.16 mW (goal 40.6); 1,416.9 um2 (goal 1,450); die 110,933 um2 (goal 112,300); IR 1.31% / 1.29%; mutants 29/30 and 19/20; faults 7 of 7; checks 14 of 14 beside, flat +38.1 / +10.3 ps, full load 46.15 mW, idle 4.1%"
+tile-d16-signoff-03,rxbf_tile,signoff,45.4,0,13.5,0,0,15320,2779.9,98b971c,"clean rebuild: whole sign-off PASS, recorded (the same rows as tile-d16-signoff-02); 2.016 mW (goal 2.16); 2,779.9 um2 (goal 2,860); die 5,080.8 um2 (goal 5,081); IR 0.14% / 0.13%; mutants 29/30 and 20/20; faults 3 of 3"
+top-d16-signoff-02,rxbf_top,signoff,95.1,0,15.1,0,0,10707,1416.9,98b971c,"clean rebuild: whole sign-off PASS, recorded (the same rows as top-d16-signoff-01); 38.16 mW (goal 40.6); 1,416.9 um2 (goal 1,450); die 110,933 um2 (goal 112,300); IR 1.31% / 1.29%; mutants 29/30 and 19/20; faults 7 of 7; checks 14 of 14 beside, flat +38.1 / +10.3 ps, full load 46.15 mW"
+tile-d16-release-01,rxbf_tile,signoff,45.4,0,13.5,0,0,15320,2779.9,98b971c,clean rebuild: release run PASS; record 16 of 16; faults 3 of 3
+top-d16-release-01,rxbf_top,signoff,95.1,0,15.1,0,0,10707,1416.9,98b971c,clean rebuild: release run PASS; record 21 of 21; faults 7 of 7; hand-off checks 16 of 16 beside
+release-2.0-d16,both,signoff,45.4,0,13.5,0,0,,,98b971c,"clean rebuild: the D16 derivative PASS at both levels (whole and release) with the locked area, outline, power and margin goals; 14 checks pass on the shipped stage; hand-off checks 16 of 16; releases 1.0 to 2.0 identical in content to their own commits' builds, GDS by layout; after a restart emptied the build folder, 25 of 25 bad inputs caught on a rebuilt tree and the case checks passed at f4136f5"
