@@ -235,6 +235,14 @@ At f4136f5, in a fresh clone with an empty home folder, ``.ci/run`` passed 36 of
 case checks for its first 8 minutes, and the top's bench took 651 s, the derivative's five steps
 164 s.
 
+At ec3bd3f, the records commit after the tag, ``.ci/run`` ran alone on the machine in a fresh
+clone with an empty home folder and passed 36 of 36 steps in 1,390 s (23.2 minutes), 1,383 s of
+it in the steps. CI misses the 20-minute aim by 3.2 minutes. The top's locked bench with its
+coverage and mutants takes 585 s, and three case generations about 107 s each: release 1.1's
+(``eco-cases``), release 1.5's (``round-cases``) and the derivative's (``d16-cases``, 109 s), of
+which the tile bench reads only the tile cases. The derivative's five steps take 165 s. We did
+not shorten any step.
+
 Against the README
 ------------------
 
