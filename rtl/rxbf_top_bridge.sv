@@ -131,9 +131,24 @@ module rxbf_top_bridge
   assign window_length = length_shadow[13:0];
 
   // STATUS COUNTERS
+  // Each Gray bit enters ring_clk through its own two-flop synchroniser. A count step changes one
+  // bit, but a core reset clears a count in one clk cycle and may change many, so a sample taken
+  // while those bits are on their way can mix the old and the cleared count. The bits of one
+  // change arrive within one clk period of each other, far less than a ring_clk cycle, so only one
+  // sample can be mixed: a count is taken when two consecutive samples agree, and the last one
+  // taken is held while they differ.
   logic [15:0] lines_sync;
   logic [15:0] ignored_sync;
   logic [15:0] dropped_sync;
+  logic [15:0] lines_last;
+  logic [15:0] ignored_last;
+  logic [15:0] dropped_last;
+  logic [15:0] lines_held;
+  logic [15:0] ignored_held;
+  logic [15:0] dropped_held;
+  logic [15:0] lines_agreed;
+  logic [15:0] ignored_agreed;
+  logic [15:0] dropped_agreed;
   logic [15:0] lines;
   logic [15:0] ignored;
   logic [15:0] dropped;
@@ -158,10 +173,24 @@ module rxbf_top_bridge
     );
   end
 
+  assign lines_agreed = (lines_sync == lines_last) ? lines_sync : lines_held;
+  assign ignored_agreed = (ignored_sync == ignored_last) ? ignored_sync : ignored_held;
+  assign dropped_agreed = (dropped_sync == dropped_last) ? dropped_sync : dropped_held;
+
+  // The samples and held counts have no reset: a ring reset keeps the counts.
+  always_ff @(posedge ring_clk) begin
+    lines_last <= lines_sync;
+    ignored_last <= ignored_sync;
+    dropped_last <= dropped_sync;
+    lines_held <= lines_agreed;
+    ignored_held <= ignored_agreed;
+    dropped_held <= dropped_agreed;
+  end
+
   for (genvar position = 0; position < 16; position++) begin : g_count_binary
-    assign lines[position] = ^lines_sync[15:position];
-    assign ignored[position] = ^ignored_sync[15:position];
-    assign dropped[position] = ^dropped_sync[15:position];
+    assign lines[position] = ^lines_agreed[15:position];
+    assign ignored[position] = ^ignored_agreed[15:position];
+    assign dropped[position] = ^dropped_agreed[15:position];
   end
 
   // ARM AND FLAGS
