@@ -38,7 +38,9 @@ set_max_delay $mission_period -ignore_clock_latency -from [get_clocks ring_clk] 
 # From the ring into the core, as above: no hold check between the two clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # From the core into the ring: taken passes a two-flop synchroniser and the status counters cross
-# as Gray code. One clk period keeps the bits of a count within one step of each other.
+# as Gray code. One clk period keeps the bits of one change far inside a ring_clk cycle, so only one
+# sample can mix two counts (a core reset clears many bits at once), and the bridge takes a count
+# only when two consecutive samples agree.
 set_max_delay $mission_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # From the core into the ring, as above: no hold check between the two clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

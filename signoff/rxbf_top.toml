@@ -41,20 +41,12 @@ lib = { slow = "build/views/rxbf_tile_SS.lib", typical = "build/views/rxbf_tile_
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
 reason = "The core reset pin is asynchronous. It asserts u_core_reset_sync at once and releases it two clk edges later, and all core logic and the tiles take the synchronised reset."
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-modes = ["func"]
 reason = "The ring reset pin is asynchronous. It asserts u_ring_reset_sync at once and releases it two ring_clk edges later, and the bridge and the tiles' ring nodes take the synchronised reset."
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "In scan mode the reset pins bypass the synchronisers, which are left out of the chains, and both pins are held inactive while the chains shift."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -69,7 +61,7 @@ reason = "taken is the other level of the handshake, held on clk until armed is 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lines_counter.count_gray*", "u_ignored_counter.count_gray*", "u_dropped_counter.count_gray*"]
-reason = "The status counters count on clk in Gray code, so at most one bit changes between samples, and each bit enters ring_clk through its own two-flop synchroniser in u_bridge."
+reason = "The status counters count on clk and cross in Gray code, one bit a step, each bit through its own two-flop synchroniser in u_bridge. A core reset clears a count in one clk cycle and may change many bits, and the clk to ring_clk bound keeps them within one clk period, so at most one ring_clk sample mixes two counts. u_bridge takes a count only when two consecutive samples agree."
 
 [[crossing]]
 scheme = "qualified"
