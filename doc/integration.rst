@@ -420,7 +420,7 @@ Clocks
 
 ``clk`` is the core clock at 1.12 GHz, 32 times the sample rate. The sample bus is synchronous to
 it, so the ADC sample clock must be derived from ``clk`` with one sample per 32 cycles.
-``ring_clk`` runs at 50 MHz and may be asynchronous to ``clk``. The block holds its clock gates
+``ring_clk`` runs at 50 MHz or less, at any frequency and phase against ``clk``. The block holds its clock gates
 and builds its clock tree from the ``clk`` pin at the middle of the south edge (x = 180.62 um), so
 the chip delivers ``clk`` to that pin only. In scan shift both clocks run at 10 ns.
 

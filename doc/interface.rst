@@ -100,7 +100,7 @@ Ports of rxbf_top
      - 8
      - ``ring_clk``
      - south
-     - ring byte back to the host
+     - ring byte back to the host, free while ``ring_out_valid`` is low
    * - ``ring_out_valid``
      - out
      - 1
@@ -284,7 +284,8 @@ Sample bus
 ==========
 
 ``smp_strobe`` is high in cycle 0 of each input frame, and frames follow each other every 32
-cycles. The source must keep this spacing. The block does not check it.
+cycles. The source must keep this spacing. The block does not check it. A core reset ends the
+spacing: the first strobe may come in any cycle from the first edge after the release.
 
 In cycle c (0 to 31) of a frame, sample i (0 to 7) in ``smp_data[10i+9:10i]`` is array element
 8c + i, at array row c >> 1 and column 8(c & 1) + i. Tile p = 4 prow + pcol therefore receives
@@ -558,7 +559,8 @@ A core reset clears them.
 
 Each ARM writes the code. A refused ARM writes the lowest code whose condition holds and leaves
 armed as it was. An ARM for which no condition holds sets armed and writes 0. CLEAR clears CUT,
-BAD, REFUSED and the code. It does not change armed.
+BAD, REFUSED and the code. It takes effect at the second ``ring_clk`` edge after its last byte is
+on ``ring_in``, as an ARM is accepted. It does not change armed.
 
 Arming
 ------
@@ -736,7 +738,8 @@ Where requests meet
        forwarded and lands in the shadows, and a write after the ARM is dropped.
    * - Write packet (CORNER, APOD, OFFSET, TOPWR) while armed or arming
      - Dropped at the bridge. It is not forwarded, does not come back on ``ring_out``, changes no
-       register, and sets REFUSED.
+       register, and sets REFUSED. Whether a write packet is dropped is decided at its opcode
+       byte, for the whole packet.
    * - Write packet while armed that is also cut
      - Dropped, and sets both REFUSED and CUT.
    * - ARM while armed or arming, or while taken (synchronized) is high
@@ -766,8 +769,9 @@ Where requests meet
    * - Packet cut by ``ring_in_valid``
      - All nodes drop the rest, and CUT is set. Shadow or register bytes already written stay
        written, so a TOPWR cut after its first payload byte has changed the low byte only. A cut
-       ARM, CLEAR or READ has no effect. ARM is refused with code 4 until CLEAR, so the host
-       rewrites, clears and then arms.
+       ARM or CLEAR has no effect. A READ cut after its first payload byte returns that byte
+       filled in. ARM is refused with code 4 until CLEAR, so the host rewrites, clears and then
+       arms.
    * - Reserved address bits set
      - Ignored, as under Register ring.
 
@@ -803,7 +807,8 @@ first edge after the release, and a transfer sampled there is accepted as usual.
      - bridge, the parser and pass-through register of each node, CUT, BAD, REFUSED, arm error
        code, armed
    * - Kept
-     - armed, all shadows, the active copies, delay lines, trackers, snapshots
+     - armed, and armed_s, which follows it through the reset, all shadows, the active copies,
+       delay lines, trackers, snapshots
      - all shadows (WSTART and WLEN included), the active copies, LINES, IGNORED, DROPPED
    * - Other domain
      - The ring keeps working. READs return the cleared counts once they have crossed.
@@ -847,3 +852,5 @@ the Dakar-RXBF specification (Modes, scan and resets) describes. The flops of th
 synchronizers are not on any chain. In the RTL the chains are wired through the tiles' ports only.
 The flow stitches the flops and writes each chain's order to its stitching report, and the scan
 shift check runs on the stitched netlist.
+
+In shift the functional outputs are free. func mode starts with both resets, as under Resets.

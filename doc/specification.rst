@@ -621,7 +621,7 @@ The tile delivers beam 0's sum and then beam 1's sum on two consecutive cycles w
      - 8 to 167 at LINE_DEPTH 24
    * - Y
      - 11, signed
-     - at most 632 in magnitude
+     - -640 to 639
    * - P
      - 19, signed
      -
@@ -827,7 +827,7 @@ Bytes per line and line period
      - 1,300
      - 26.00 us
 
-The handshake adds about 1.7 us to a load. Armed clears two synchronizer delays after the swap,
+The handshake adds about 1.7 us to a load. Armed clears within four ``ring_clk`` cycles after the swap,
 the host reads STATUS to see it clear and reads it again to confirm the arm (each READ returns
 after about 23 ``ring_clk`` cycles), and a trigger is accepted only from the time given in
 the Dakar-RXBF interface (Arming) after the ARM. A line's load starts when the previous line has been taken, which is
@@ -2413,8 +2413,8 @@ Every figure below follows from LINE_DEPTH by the rules of the earlier sections.
      - 28
      - 20
    * - pre-roll frame
-     - W - 27
-     - W - 19
+     - W - 26
+     - W - 18
    * - STATUS bits 15 to 8
      - 24 (0x18)
      - 16 (0x10)
