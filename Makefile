@@ -233,6 +233,7 @@ endif
 -include eco/metal/round.mk
 -include eco/metal/metal.mk
 -include d16/cases.mk
+-include tests/status/status.mk
 
 # HAND-OFF VIEWS
 # The top's abstract and one timing view a corner are written like the tile's, each corner in its
