@@ -675,8 +675,12 @@ Reads
 The bridge fills in a READ's two payload bytes as they pass into the chain, and the response
 leaves on ``ring_out`` 19 cycles after the request entered. Both bytes come from one sample of the
 register, taken at the second ``ring_clk`` edge after the first payload byte is on ``ring_in``.
-A READ of LINES, IGNORED or DROPPED returns the count before or after a change, never a mixture.
-The count is exact when it has not changed for three ``ring_clk`` cycles before that edge.
+A READ of LINES, IGNORED or DROPPED returns a count that the counter held, never a mixture of
+two. The bridge takes a count when two consecutive ``ring_clk`` samples of its Gray code agree,
+because a core reset clears many bits at once. The count is exact when it has not changed for four
+``ring_clk`` cycles before that edge. While a count changes between every two samples, which a
+trigger in every frame can do with ``ring_clk`` slower than the frame rate, a READ returns the
+last count taken before.
 
 Tile shadow registers
 ---------------------
@@ -765,7 +769,7 @@ Where requests meet
      - Taken may be cleared before the ring has seen it. armed then stays set, and the next
        accepted trigger starts a line with the same configuration.
    * - READ of LINES, IGNORED or DROPPED while the count changes
-     - Returns the count before or after, as given under Reads.
+     - Returns a count that the counter held, as given under Reads.
    * - Packet cut by ``ring_in_valid``
      - All nodes drop the rest, and CUT is set. Shadow or register bytes already written stay
        written, so a TOPWR cut after its first payload byte has changed the low byte only. A cut

@@ -1129,7 +1129,7 @@ synchronizer or is qualified by one, and its maximum delay is bounded to one ``c
      - level, two-flop synchronizer
    * - LINES, IGNORED, DROPPED
      - core to ring
-     - Gray code, two-flop synchronizer per bit
+     - Gray code, two-flop synchronizer per bit, taken when two consecutive samples agree
    * - shadows to active copies and tracker seeds
      - ring to core
      - qualified by armed, since armed rises only after the last write ahead of the ARM has
