@@ -379,14 +379,21 @@ handoff-checks:
 .PHONY: handoff-checks $(HANDOFF_CHECK_TARGETS)
 
 # SIGN-OFF OF EVERY LEVEL
-# One whole sign-off runs at a time: the tile first, since the top's levels check reads its run.
-# The project's checks run beside the top's sign-off, which is mostly its DRC. Release 1.0 is
-# signed off first, then the release 1.1 ECO on its databases.
+# make signoff rebuilds and signs off the delivered builds, release 2.0 and then the D16 derivative,
+# each in its own tree. One whole sign-off runs at a time: the tile first, since the top's levels
+# check reads its run, and the project's checks beside the top's run, which is mostly its DRC.
+# Release 1.0 and its release 1.1 ECO are signed off by make signoff at tag v1.1; their targets
+# (signoff-tile, signoff-top, signoff-eco) are kept here.
 .PHONY: signoff checks-final
+ifeq ($(GRADE),)
+signoff:
+	$(MAKE) area-signoff
+	$(MAKE) d16-signoff
+else
 signoff: all
 	$(MAKE) signoff-tile
 	$(MAKE) -j 2 --output-sync=target signoff-top checks-final
-	$(if $(GRADE),,$(MAKE) signoff-eco)
+endif
 
 checks-final:
 	$(MAKE) checks CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final

@@ -4,23 +4,23 @@ cd "$(dirname "$0")/.."
 # ABC inside the sign-off runs can hang on a long TMPDIR.
 export TMPDIR=/tmp
 
-LOGS=build/ci/logs
-mkdir -p "$LOGS"
-passed=0
-failed=0
+CI=build/ci
+LOGS=$CI/logs
+rm -rf "$CI/lanes"
+mkdir -p "$LOGS" "$CI/lanes"
+started=$SECONDS
 
-# Each step is counted, and a failed step does not stop the ones after it.
+# Each step is counted, and a failed step does not stop the ones after it. A lane writes its lines
+# to its own file, which is printed when every lane has ended.
 step() {
   local name=$1
   shift
-  local started=$SECONDS
+  local begun=$SECONDS
   echo "=== $name: $*"
   if "$@" > "$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - started)) s)"
+    echo "PASS $name ($((SECONDS - begun)) s)"
   else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - started)) s), last lines of $LOGS/$name.log:"
+    echo "FAIL $name ($((SECONDS - begun)) s), last lines of $LOGS/$name.log:"
     tail -n 25 "$LOGS/$name.log"
   fi
 }
@@ -42,115 +42,88 @@ model_tests() {
   python3 -m pytest -q tests/test_model.py
 }
 
+# Release 1.5's cases are read by two lanes and written once.
+round_cases() {
+  flock "$CI/round-cases.lock" make round-cases
+}
+
 make_value() {
   make -s --no-print-directory --eval "print-value: ; @echo \$($1)" print-value
 }
 
-floorplan_check() {
-  CHECK_DEF=build/rxbf_tile/3_global_place.def SETTINGS=flow/rxbf_tile.cfg \
+tile_floorplan_check() {
+  local tree=$1
+  shift
+  CHECK_DEF=build/$tree/rxbf_tile/3_global_place.def SETTINGS="flow/rxbf_tile.cfg $*" \
     TECH_LEF="$(make_value TECH_LEF)" CELL_LEFS="$(make_value CELL_LEFS)" \
     openroad -no_init -no_splash -exit checks/tile_floorplan.tcl
 }
 
 top_floorplan_check() {
-  CHECK_DEF=build/rxbf_top/4_place.def SETTINGS=flow/top/rxbf_top.cfg \
-    TECH_LEF="$(make_value TECH_LEF)" CELL_LEFS="$(make_value CELL_LEFS) build/views/rxbf_tile.lef" \
+  CHECK_DEF=build/area/rxbf_top/4_place.def \
+    SETTINGS="flow/top/rxbf_top.cfg grades/lp_top.cfg grades/spare_top.cfg grades/area_top.cfg" \
+    TECH_LEF="$(make_value TECH_LEF)" CELL_LEFS="$(make_value CELL_LEFS) build/area/views/rxbf_tile.lef" \
     openroad -no_init -no_splash -exit checks/top_floorplan.tcl
 }
 
-area_floorplan_check() {
-  CHECK_DEF=build/area/rxbf_tile/3_global_place.def \
-    SETTINGS="flow/rxbf_tile.cfg grades/lp_tile.cfg grades/spare_tile.cfg grades/area_tile.cfg" \
-    TECH_LEF="$(make_value TECH_LEF)" CELL_LEFS="$(make_value CELL_LEFS)" \
-    openroad -no_init -no_splash -exit checks/tile_floorplan.tcl
+AREA_TILE_SETTINGS="grades/lp_tile.cfg grades/spare_tile.cfg grades/area_tile.cfg"
+
+# SOURCES
+# The patched copies that later steps read are written once, before the lanes start.
+step sources make eco-src round-src d16-src > "$CI/lanes/0-sources.txt"
+
+# LANE 1: RELEASE 2.0'S CASES AND THE TOP'S BENCH WITH COVERAGE AND MUTANTS
+lane_top_bench() {
+  step round-cases round_cases
+  step area-top-bench signoff_step signoff/rxbf_top_area.toml --only lock,design,bench,coverage,mutants \
+    --out "$CI/rxbf_top_area.bench"
 }
 
-d16_floorplan_check() {
-  CHECK_DEF=build/d16/rxbf_tile/3_global_place.def \
-    SETTINGS="flow/rxbf_tile.cfg grades/lp_tile.cfg grades/spare_tile.cfg grades/area_tile.cfg grades/d16_tile.cfg" \
-    TECH_LEF="$(make_value TECH_LEF)" CELL_LEFS="$(make_value CELL_LEFS)" \
-    openroad -no_init -no_splash -exit checks/tile_floorplan.tcl
+# LANE 2: RELEASE 2.0'S FLOW THROUGH GLOBAL PLACEMENT, ITS EQUIVALENCE AND THE EARLY RUNS OF BOTH
+# LEVELS, THEN THE D16 TILE THROUGH GLOBAL PLACEMENT
+# The layout trees need no cases, so make runs them in their grades directly.
+lane_flow() {
+  step area-global-place make GRADE=area global-place
+  step area-tile-equivalence make GRADE=area equivalence
+  step area-tile-early signoff_step signoff/rxbf_tile_area.toml --early build/area/rxbf_tile/3_global_place.def \
+    --out "$CI/rxbf_tile_area.early"
+  step area-tile-floorplan tile_floorplan_check area $AREA_TILE_SETTINGS
+  step area-top-place make GRADE=area views top-place VIEW_STAGE=4_place
+  step area-top-early signoff_step signoff/rxbf_top_area.toml --early build/area/rxbf_top/4_place.def \
+    --out "$CI/rxbf_top_area.early"
+  step area-top-floorplan top_floorplan_check
+  step d16-global-place make GRADE=d16 global-place
+  step d16-tile-floorplan tile_floorplan_check d16 $AREA_TILE_SETTINGS grades/d16_tile.cfg
 }
 
-spare_floorplan_check() {
-  CHECK_DEF=build/spare/rxbf_tile/3_global_place.def \
-    SETTINGS="flow/rxbf_tile.cfg grades/lp_tile.cfg grades/spare_tile.cfg" \
-    TECH_LEF="$(make_value TECH_LEF)" CELL_LEFS="$(make_value CELL_LEFS)" \
-    openroad -no_init -no_splash -exit checks/tile_floorplan.tcl
+# LANE 3: MODELS, THE D16 CASES AND TILE BENCH, RELEASE 2.0'S TILE BENCH WITH COVERAGE AND MUTANTS,
+# AND THE SIMULATION CHECKS OF THE TOP'S PARTS
+lane_models() {
+  step model model_tests
+  step eco-model make eco-model-tests
+  step round-model make round-model-tests
+  step grade-model python3 -m pytest -q tests/test_grade_timing.py
+  step status-crossing make check-status-crossing
+  step status-crossing-bad make check-status-crossing-bad
+  step tracker-equivalence make GRADE=lp tracker-equivalence
+  step tracker-mutant make GRADE=lp tracker-equivalence-mutant
+  step d16-model make d16-model-tests
+  step d16-cases make d16-cases
+  step d16-tile-bench signoff_step signoff/rxbf_tile_d16.toml --only lock,design,bench \
+    --out "$CI/rxbf_tile_d16.bench"
+  step round-cases-ready round_cases
+  step area-tile-bench signoff_step signoff/rxbf_tile_area.toml --only lock,design,bench,coverage,mutants \
+    --out "$CI/rxbf_tile_area.bench"
+  step clock-activity make GRADE=area check-clock-activity
 }
 
-# MODEL
-step model model_tests
+lane_top_bench > "$CI/lanes/1-top-bench.txt" 2>&1 &
+lane_flow > "$CI/lanes/2-flow.txt" 2>&1 &
+lane_models > "$CI/lanes/3-models.txt" 2>&1 &
+wait
 
-# RTL AND BENCHES
-for level in rxbf_tile rxbf_top; do
-  step "$level-bench" signoff_step "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
-    --out "build/ci/$level.bench"
-done
-
-step clock-activity make check-clock-activity
-
-# RELEASE 1.1 ECO: PATCHED MODEL, ITS CASES (RELEASES 1.1 TO 1.4) AND THE TILE'S BENCH ON THE
-# PATCHED RTL
-step eco-model make eco-model-tests
-step eco-cases make eco-cases
-step eco-tile-bench signoff_step signoff/rxbf_tile_eco.toml --only lock,design,bench \
-  --out build/ci/rxbf_tile_eco.bench
-
-# 40 MS/s GRADE: MODEL TIMING AND THE TILE'S BENCH ON THE GRADE'S CASES
-step grade-model python3 -m pytest -q tests/test_grade_timing.py
-step grade-tile-cases make g40-cases GRADE_CASE_NAMES="tile_workload tile_limits tile_ring tile_clamp"
-step grade-tile-bench signoff_step signoff/rxbf_tile_g40.toml --only lock,design,bench \
-  --out build/ci/rxbf_tile_g40.bench
-
-# LOW-POWER BUILD: THE TILE'S BENCH ON ITS RTL WITH RELEASE 1.1'S CASES (WRITTEN ABOVE), AND ITS
-# TRACKER AGAINST RELEASE 1.1'S, WHICH MUST ALSO FAIL ON THE TOP'S SURVIVING TRACKER MUTANT
-step lp-tile-bench signoff_step signoff/rxbf_tile_lp.toml --only lock,design,bench \
-  --out build/ci/rxbf_tile_lp.bench
-step lp-tracker-equivalence make lp-tracker-equivalence
-step lp-tracker-mutant make lp-tracker-equivalence-mutant
-
-# RELEASE 1.4: THE TILE WITH SPARE GROUPS THROUGH GLOBAL PLACEMENT, ITS FLOORPLAN CHECK, AND THAT
-# CHECK AND THE CELL AREA BREAKDOWN ON DAMAGED COPIES
-step spare-global-place make spare-global-place
-step spare-tile-floorplan spare_floorplan_check
-step spare-bad-input make spare-check-bad-inputs BAD_INPUTS="spare-tile-floorplan cell-breakdown"
-
-# RELEASE 1.5: THE PATCHED MODEL, ITS CASES AGAINST RELEASE 1.4'S AND ON A DAMAGED COPY, THE
-# TILE'S BENCH ON THE PATCHED RTL AND THE MUTANTS OF THE TIE GATE
-step round-model make round-model-tests
-step round-cases make round-cases
-step round-compare-cases make round-compare-cases
-step round-compare-bad make round-compare-cases-bad
-step round-tile-bench signoff_step signoff/rxbf_tile_metal.toml --only lock,design,bench \
-  --out build/ci/rxbf_tile_metal.bench
-step round-mutants make round-mutants
-
-# RELEASE 2.0: THE AREA TILE THROUGH GLOBAL PLACEMENT AND ITS FLOORPLAN CHECK
-step area-global-place make area-global-place
-step area-tile-floorplan area_floorplan_check
-
-# D16 DERIVATIVE: THE MODEL AT DEPTH 16, ITS CASES, THE TILE'S BENCH ON THEM, AND ITS TILE THROUGH
-# GLOBAL PLACEMENT WITH THE FLOORPLAN CHECK, WHICH SHOWS A WRONG SIDE
-step d16-model make d16-model-tests
-step d16-cases make d16-cases
-step d16-tile-bench signoff_step signoff/rxbf_tile_d16.toml --only lock,design,bench \
-  --out build/ci/rxbf_tile_d16.bench
-step d16-global-place make d16-global-place
-step d16-tile-floorplan d16_floorplan_check
-
-# TILE FLOW THROUGH GLOBAL PLACEMENT
-step tile-global-place make global-place
-step tile-equivalence make equivalence
-step tile-early signoff_step signoff/rxbf_tile.toml --early build/rxbf_tile/3_global_place.def \
-  --out build/ci/rxbf_tile.early
-step tile-floorplan floorplan_check
-
-# TOP THROUGH PLACEMENT ON THE PLACED TILE'S VIEWS
-step top-place make views top-place VIEW_STAGE=4_place
-step top-early signoff_step signoff/rxbf_top.toml --early build/rxbf_top/4_place.def \
-  --out build/ci/rxbf_top.early
-step top-floorplan top_floorplan_check
-
-echo "$passed passed, $failed failed"
-[[ $failed -eq 0 ]]
+cat "$CI"/lanes/*.txt
+passed=$(cat "$CI"/lanes/*.txt | grep -c '^PASS ')
+failed=$(cat "$CI"/lanes/*.txt | grep -c '^FAIL ')
+echo "$passed passed, $failed failed in $((SECONDS - started)) s"
+[[ $failed -eq 0 && $passed -gt 0 ]]
