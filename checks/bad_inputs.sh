@@ -9,7 +9,7 @@ WORK=$BUILD/bad_inputs
 STAGE=6_final
 TRIALS=(tile-shape channels slvt-tile slvt-top scan-tile scan-top four-state clock-activity flat-timing
   flat-timing-bound clock-skew idle-power full-load-bound tile-floorplan top-floorplan top-clock-gates case-compare
-  sdc-release)
+  sdc-release reset-fanout)
 # Release 1.4's trials damage its own layouts, so they are listed only in its tree
 # (make spare-check-bad-inputs).
 if [[ ${GRADE:-} == spare ]]; then
@@ -538,6 +538,21 @@ open(sys.argv[2], "wb").write(data[:position] + bytes([digit]) + data[position +
     fi
   done
   return $status
+}
+
+# The netlist is written from the top's database, and one gate input is moved onto the raw rst_n.
+reset_fanout() {
+  input="top netlist with the A input of one NAND2 gate moved onto the raw rst_n"
+  expect="^CHECK reset_fanout FAIL rst_n reaches 1 pins outside u_core_reset_sync's reset pins"
+  local folder=$WORK/reset-fanout
+  scratch reset-fanout || return 1
+  DATABASE="$BUILD/rxbf_top/$STAGE.odb" NETLIST="$folder/good.v" $LAYOUT checks/stage_netlist.tcl || return 1
+  python3 -c 'import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"(NAND2xp5_ASAP7_75t_\w+\s+\S+\s*\(\s*\.A\()[^()]*\)", r"\1rst_n)", text, count=1)
+open(sys.argv[2], "w").write(text)' "$folder/good.v" "$folder/bad.v" &&
+    changed "$folder/good.v" "$folder/bad.v" &&
+    check reset-fanout "$folder" CHECK_RESET_NETLIST="$folder/bad.v"
 }
 
 # RUN AND JUDGE

@@ -59,7 +59,7 @@ check_flat_inputs = $(call check_write_netlist,$(TOP),$(CHECK_TOP_STAGE)) && \
 
 CHECK_TARGETS := check-tile-shape check-channels check-slvt-tile check-slvt-top check-scan-tile \
   check-scan-top check-four-state check-clock-activity check-flat-timing check-clock-skew \
-  check-idle-power
+  check-idle-power check-reset-fanout
 # A build whose clock tree stage stitches the chains again (CHECK_CHAINS = 1) also judges the chain
 # items of both floorplan checks and the tile's equivalence on the checked stages.
 CHECK_CHAINS ?=
@@ -117,6 +117,17 @@ check-scan-top:
 	  --netlist $(call check_netlist,$(TILE),$(CHECK_TILE_STAGE)) \
 	  --tile-chains $(CHECK_TILE_DIR)/reports/scan_chains.txt --top-chains $(CHECK_TOP_DIR)/reports/scan_chains.txt \
 	  --platform-verilog $(CHECK_CELL_MODELS) --simulator '$(SIMULATE)' --work $(CHECKS_DIR)/scan_shift_top
+
+# RESET FAN-OUT
+# The raw reset pins reach only their synchronizers' reset pins, through buffers, so that no mode
+# can take them elsewhere. Sign-off's crossings check does not search the shift mode.
+CHECK_RESET_NETLIST ?= $(call check_netlist,$(TOP),$(CHECK_TOP_STAGE))
+
+check-reset-fanout:
+	@$(call check_write_netlist,$(TOP),$(CHECK_TOP_STAGE)) || \
+	  $(call check_fail,reset_fanout,no netlist from $(call check_db,$(TOP),$(CHECK_TOP_STAGE)))
+	python3 checks/reset_fanout.py --netlist $(CHECK_RESET_NETLIST) \
+	  --reset rst_n u_core_reset_sync --reset ring_rst_n u_ring_reset_sync
 
 # SCAN CHAIN ITEMS
 # The chain items of the floorplan checks on the checked stage's DEF, with the level's settings.
