@@ -149,9 +149,6 @@ module rxbf_top_bridge
   logic [15:0] lines_agreed;
   logic [15:0] ignored_agreed;
   logic [15:0] dropped_agreed;
-  logic [15:0] lines;
-  logic [15:0] ignored;
-  logic [15:0] dropped;
 
   for (genvar position = 0; position < 16; position++) begin : g_count_sync
     rxbf_sync u_lines_sync (
@@ -185,12 +182,6 @@ module rxbf_top_bridge
     lines_held <= lines_agreed;
     ignored_held <= ignored_agreed;
     dropped_held <= dropped_agreed;
-  end
-
-  for (genvar position = 0; position < 16; position++) begin : g_count_binary
-    assign lines[position] = ^lines_agreed[15:position];
-    assign ignored[position] = ^ignored_agreed[15:position];
-    assign dropped[position] = ^dropped_agreed[15:position];
   end
 
   // ARM AND FLAGS
@@ -319,6 +310,8 @@ module rxbf_top_bridge
   // Both payload bytes come from one sample of the register, taken at the first of them.
   logic [15:0] status;
   logic [15:0] read_value;
+  logic [15:0] count_gray;
+  logic [15:0] count_value;
   logic [7:0]  read_high;
   logic        read_low_byte;
   logic        read_high_byte;
@@ -328,14 +321,28 @@ module rxbf_top_bridge
   assign read_low_byte = payload_valid && (opcode == OPCODE_READ) && (payload_index == 5'd0);
   assign read_high_byte = payload_valid && (opcode == OPCODE_READ) && (payload_index == 5'd1);
 
+  // One Gray decoder serves the three counts.
+  always_comb begin
+    case (address)
+      8'd3:    count_gray = lines_agreed;
+      8'd4:    count_gray = ignored_agreed;
+      8'd5:    count_gray = dropped_agreed;
+      default: count_gray = 16'd0;
+    endcase
+  end
+
+  for (genvar position = 0; position < 16; position++) begin : g_count_binary
+    assign count_value[position] = ^count_gray[15:position];
+  end
+
   always_comb begin
     case (address)
       8'd0:    read_value = start_shadow;
       8'd1:    read_value = length_shadow;
       8'd2:    read_value = status;
-      8'd3:    read_value = lines;
-      8'd4:    read_value = ignored;
-      8'd5:    read_value = dropped;
+      8'd3:    read_value = count_value;
+      8'd4:    read_value = count_value;
+      8'd5:    read_value = count_value;
       default: read_value = 16'd0;
     endcase
   end
