@@ -2381,8 +2381,8 @@ whose sector fits a 16-sample line. It is a sibling of release 2.0, which stays 
 depth nearest the requirements' size estimate. Its function, ports, registers, packets, clocks,
 modes and latencies in cycles are release 2.0's, and its beam sums follow the same rules of mute
 and rounding. The RTL is release 2.0's files with the package of ``rtl/d16``, the one file that
-sets the depth. ``make d16-TARGET`` builds TARGET in ``build/d16`` from ``grades/d16.mk``,
-``grades/d16_tile.cfg`` and ``grades/d16_top.cfg`` on top of release 2.0's settings, and the
+sets the depth. ``make d16-TARGET`` builds TARGET in ``build/d16`` from ``grades/d16.mk`` and
+``grades/d16_tile.cfg`` on top of release 2.0's settings, which its top takes unchanged, and the
 benches run on cases that release 2.0's model writes at depth 16 (``d16/README.rst``).
 
 What the depth changes
