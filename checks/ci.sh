@@ -105,6 +105,7 @@ lane_models() {
   step grade-model python3 -m pytest -q tests/test_grade_timing.py
   step status-crossing make check-status-crossing
   step status-crossing-bad make check-status-crossing-bad
+  step status-crossing-mutant make check-status-crossing-mutant
   step tracker-equivalence make GRADE=lp tracker-equivalence
   step tracker-mutant make GRADE=lp tracker-equivalence-mutant
   step d16-model make d16-model-tests
