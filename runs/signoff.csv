@@ -136,38 +136,38 @@ rxbf_top_area,bench_idle_end_ns,66275
 rxbf_top_area,bench_idle_start_ns,62589
 rxbf_top_area,bench_load_end_ns,59502
 rxbf_top_area,bench_load_start_ns,30927
-rxbf_top_area,cell_area_um2,1440.05
+rxbf_top_area,cell_area_um2,1429.15
 rxbf_top_area,core_area_um2,129655
 rxbf_top_area,die_area_um2,130434
 rxbf_top_area,excepted_endpoints,328
 rxbf_top_area,exceptions,10
-rxbf_top_area,hold_slack_ns,0.011723
+rxbf_top_area,hold_slack_ns,0.011246
 rxbf_top_area,max_delays_ns,0.8928
 rxbf_top_area,period_ns,0.8928
-rxbf_top_area,power_mw,40.5616
-rxbf_top_area,setup_slack_ns,0.075477
-rxbf_top_area,synth_cells,5108
-rxbf_top_area,timed_endpoints,8912
-rxbf_top_area,wire_length_um,235953
+rxbf_top_area,power_mw,40.5345
+rxbf_top_area,setup_slack_ns,0.05586
+rxbf_top_area,synth_cells,5154
+rxbf_top_area,timed_endpoints,9116
+rxbf_top_area,wire_length_um,243115
 rxbf_top_d16,bench_beam_sums_per_kcycle,1000
 rxbf_top_d16,bench_cycles,114752
 rxbf_top_d16,bench_idle_end_ns,66047
 rxbf_top_d16,bench_idle_start_ns,62360
 rxbf_top_d16,bench_load_end_ns,59273
 rxbf_top_d16,bench_load_start_ns,30698
-rxbf_top_d16,cell_area_um2,1416.9
+rxbf_top_d16,cell_area_um2,1457.11
 rxbf_top_d16,core_area_um2,110216
 rxbf_top_d16,die_area_um2,110934
 rxbf_top_d16,excepted_endpoints,328
 rxbf_top_d16,exceptions,10
-rxbf_top_d16,hold_slack_ns,0.01511
+rxbf_top_d16,hold_slack_ns,0.011636
 rxbf_top_d16,max_delays_ns,0.8928
 rxbf_top_d16,period_ns,0.8928
-rxbf_top_d16,power_mw,38.1609
-rxbf_top_d16,setup_slack_ns,0.095081
-rxbf_top_d16,synth_cells,5096
-rxbf_top_d16,timed_endpoints,8912
-rxbf_top_d16,wire_length_um,220041
+rxbf_top_d16,power_mw,38.2722
+rxbf_top_d16,setup_slack_ns,0.083873
+rxbf_top_d16,synth_cells,5146
+rxbf_top_d16,timed_endpoints,9116
+rxbf_top_d16,wire_length_um,235442
 rxbf_top_eco,bench_beam_sums_per_kcycle,1000
 rxbf_top_eco,bench_cycles,115264
 rxbf_top_eco,bench_idle_end_ns,66275
