@@ -41,6 +41,11 @@ The plan of the D16 derivative, release 2.0 at LINE_DEPTH 16 on its own smaller 
 reviewed in the same way against the requirements, release 2.0's records, model, cases, settings,
 checks and sign-off configurations. Findings 40 to 44 changed that plan.
 
+After the D16 derivative, three faults of the delivered builds were shown against the interface
+and the requirements: a status count that a core reset can tear, a crossing waiver that rests on
+a bypass the RTL does not have, and CI and ``make signoff`` that judged release 1.0 instead of the
+delivered builds. Findings 45 to 47 are these, and release 2.1 fixes them.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 26 7 23 22 18
@@ -648,13 +653,63 @@ checks and sign-off configurations. Findings 40 to 44 changed that plan.
        ``make d16-checks-final``.
      - passes: equivalent in 8 s. Release 2.0's final tile without the don't-care ended
        undecided after its 1,800 s budget with 793 points apart, so the setting stays there.
+   * - 45
+     - A READ of LINES, IGNORED or DROPPED could return a count that the counter never held. A core
+       reset clears a count in one ``clk`` cycle and changes many Gray bits at once. A
+       ``ring_clk`` edge that falls while the bits are on their way (LINES 5, Gray 0x0007, bits 0
+       and 1 cleared, bit 2 not yet) samples Gray 0x0004, and two edges later a READ returns 7.
+       IGNORED at 21,845 could read as anything up to 32,767. The crossing waiver of every top
+       configuration and the comment on the ``clk`` to ``ring_clk`` bound rested on one bit
+       changing between samples.
+     - high
+     - The bridge takes a count only when two consecutive ``ring_clk`` samples of its Gray code
+       agree, and holds the last one taken while they differ. The bits of one change arrive
+       within one ``clk`` period, so only one sample can be mixed. A READ is exact once the count
+       has been steady for four ``ring_clk`` cycles (Dakar-RXBF interface, Reads). To pay for the
+       filter, each counter keeps its count in its Gray register alone and the bridge decodes
+       the selected count once. The waiver and the constraint comment now state this premise.
+     - ``make check-status-crossing``: the bridge and its counters with a delay of its own on
+       every Gray bit (50 to 800 ps), 516 core resets over 43 phases and 4,644 READs at every
+       edge from 3 before to 24 after the clear. Its bad input, the bridge without the filter,
+       must fail. The top bench and sign-off's crossings check.
+     - passes: every READ returned the old count or 0, and 0 from the fourth edge; the bridge
+       without the filter returned LINES 5 as 4 and was caught. In CI.
+   * - 46
+     - The shift-mode reset crossing was waived on a false reason. Every top configuration
+       limited the two ``reset`` entries to ``func`` and waived ``rst_n`` and ``ring_rst_n`` in
+       ``shift`` with scheme ``other`` because "the reset pins bypass the synchronisers". No
+       bypass exists, and ``other`` is taken on its reason alone, so a later change that let a
+       raw reset into logic in test mode would pass.
+     - medium
+     - Both ``reset`` entries cover every mode, and the ``other`` entry is deleted in all eight
+       top configurations.
+     - Sign-off's crossings check. It does not search ``shift`` (its note: mode shift only shifts
+       scan chains, and was not searched), so ``make check-reset-fanout`` stands in there: on the
+       top's netlist each raw reset may reach, through buffers, only the ``RESETN`` pins of its
+       synchronizer's flops, which no mode can change (``signoff/pending``, a tool row).
+     - passes: crossings 8 of 8 in ``func``; the fan-out check passes on both tops and fails on a
+       netlist with one NAND2 input moved onto ``rst_n``.
+   * - 47
+     - CI and ``make signoff`` judged release 1.0, not the delivered build. CI benched, placed,
+       proved and ran early sign-off on release 1.0's RTL and flow, and release 2.0 only as its
+       tile through global placement. ``make signoff`` signed off release 1.0 and the release
+       1.1 ECO, and release 2.0's sign-off ran from a hand list of commands, so an edit to the
+       delivered RTL, settings or constraints could land on a green CI.
+     - medium
+     - CI benches release 2.0 at both levels with coverage and mutants, takes its tile through
+       global placement with equivalence, runs the early sign-off of both levels and its
+       floorplan checks, and keeps the D16 steps. The steps that judged only superseded
+       releases left CI. ``make signoff`` rebuilds and signs off release 2.1 and then the D16
+       derivative, each with the project's checks beside its top.
+     - ``.ci/run`` with an empty home folder; ``make signoff`` in a clean clone.
+     - passes: see ``runs/release-2.1.rst``.
 
 Findings 7 and 8 are high but have no planted fault, because no bench run judges them: finding 7
 is a power figure, which the idle power check measures on the routed top, and finding 8 is the
 load time per line, set by the packet format and the host's schedule. The faults of findings 4 and
 5 plant one part of each fix. The Gray-coded counters of finding 4 cannot tear in zero-delay
-simulation, so only sign-off's crossings check covers them, and the shadows and the ring reset of
-finding 5 have no fault of their own.
+simulation, so sign-off's crossings check and the delayed wires of finding 45's test cover them,
+and the shadows and the ring reset of finding 5 have no fault of their own.
 
 All eleven runs of the top testbench and the three of the tile testbench pass on the RTL and on
 the synthesized and routed netlists, and the model's 20 unit tests pass. The top's first whole

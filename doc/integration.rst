@@ -9,8 +9,8 @@ cable serializer, the register ring host, clocks, resets and scan connect on its
 signal pins are on M5 at the die edge. The ports and registers are specified in Dakar-RXBF
 interface, Ports of rxbf_top, and the design in Dakar-RXBF specification.
 
-The block is at release 2.0, release 1.5's function implemented again for area on a 78.30 um
-tile and a smaller top. Release 1.5 rounds the beam sums half to even (Dakar-RXBF specification,
+The block is at release 2.1, release 2.0 with status counts that never read torn, and release
+2.0 is release 1.5's function implemented again for area on a 78.30 um tile and a smaller top. Release 1.5 rounds the beam sums half to even (Dakar-RXBF specification,
 Apodization, accumulation and output) by a fix in metal alone on release 1.4, and release 1.4 is
 the low-power build of release 1.3 with spare cells in its base layers. Each release below lists
 what changed for chip integration from the one before. The figures of the sections that follow
@@ -342,16 +342,53 @@ pins, which are release 1.5's files, the pin sides and layers, the routing layer
 grid's layers and pitch.
 
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with a fix in the bridge: a READ of LINES, IGNORED or DROPPED never
+returns a mixture of two counts across a core reset. Its views are written by ``make
+area-handoff`` into ``build/area/handoff`` with the same names as before, and ``make
+area-handoff-checks`` passed 16 of 16 on them.
+
+What changed:
+
+- Function. The bridge takes a count only when two consecutive ``ring_clk`` samples agree, so a
+  READ is exact once the count has been steady for four ``ring_clk`` cycles, one more than
+  before (Dakar-RXBF interface, Reads). A host that reads a count right after the event that
+  changes it, for example IGNORED just after a trigger, must allow one more ring cycle.
+- Top layout. The top was laid out again from synthesis with the tiles unchanged. Its cells are
+  1,429.1 um2 (release 2.0: 1,440.1), since the hold repair now buffers only ends that miss, and
+  its netlist, SPEF, GDS and every timing view are new. The tile's views and GDS are release
+  2.0's.
+- Top pins. Every pin keeps its edge and layer, and ``clk`` stays at x = 176.32 um on the south
+  edge, but the pin placer ran again: 34 of the 155 signal pins keep their positions. The north
+  pins now lie from 169.02 to 225.85 um (release 2.0: 144.64 to 224.89 um), and the south pins
+  still span 25.50 to 327.13 um in a new order. Take the top's LEF of release 2.1.
+- Scan. Each counter traded its 16-bit binary register for one parity flop, and the bridge gained
+  96 sample and hold registers on ``ring_clk``, so the top's chains changed: 7,207, 7,228, 7,230, 7,293, 7,264,
+  7,248, 7,298, 7,297, 7,322, 7,217, 7,219 and 7,220 flops on ``clk``, and 3,965 (three) and
+  4,276 on ``ring_clk``. Patterns must be generated again.
+- Timing views. The top's views give a ``clk`` insertion delay of 507 to 598 ps at SS, 364 to
+  430 ps at TT and 283 to 333 ps at FF, and a ``ring_clk`` one of 562 to 635, 403 to 452 and 310
+  to 349 ps, read as in Clocks below.
+- Power. Sign-off gives 40.54 mW for the top with its sixteen tiles (top-area-signoff-03). The
+  flat sustained full load is 49.29 mW with idle at 1.966 mW (4.0%). The static IR drop at the top
+  is 0.85% on VDD and 1.00% on VSS. The top has 467 LVT cells of 10,223, with no SLVT.
+
+What does not change: the outline, the tile, every port, register, packet and latency in cycles
+but the READ of a count just after it changes, the clock frequency, the constraints and port
+budgets, the bumps, the spare groups and the power grid.
+
 D16 derivative
 ==============
 
-The D16 derivative is release 2.0 at LINE_DEPTH 16, on a smaller tile and top (Dakar-RXBF
+The D16 derivative is release 2.1 at LINE_DEPTH 16, on a smaller tile and top (Dakar-RXBF
 specification, D16 derivative). A chip whose probe steers within ``|u_x| + |u_y|`` of about 0.63
-takes it in place of release 2.0. Its views are written by ``make d16-handoff`` into
+takes it in place of release 2.1. Its views are written by ``make d16-handoff`` into
 ``build/d16/handoff`` with release 1.4's names (Hand-off views), and ``make d16-handoff-checks``
 checks them there.
 
-What differs from release 2.0:
+What differs from release 2.1:
 
 - Function. The line holds 16 samples. The host sees three values change (Dakar-RXBF interface,
   D16 derivative): an ARM accepts a window start of 20 and more, the seeds may give element delays
@@ -377,13 +414,14 @@ What differs from release 2.0:
   =====  =====================================  =====  ================  ================
 
 - Top pins. The sample bus is on the north edge and every other signal pin on the south edge, on
-  M5. The pin placer places them on the new die, so their positions are new. ``clk`` is at the
+  M5. The pin placer places them on the new die, so their positions are new, and 114 of the 155
+  moved along their edges against the derivative of release 2.0. ``clk`` is at the
   middle of the south edge, at x = 162.25 um. Positions from the west corner, from the routed DEF:
 
   =====  ==========================================  ==================  ==================
-  Edge   Pins                                        D16 (um)            Release 2.0 (um)
+  Edge   Pins                                        D16 (um)            Release 2.1 (um)
   =====  ==========================================  ==================  ==================
-  north  ``smp_data``, ``smp_strobe``, ``smp_line``  123.42 to 191.39    144.64 to 224.89
+  north  ``smp_data``, ``smp_strobe``, ``smp_line``  126.30 to 179.00    169.02 to 225.85
   south  the other 74                                23.77 to 300.83     25.50 to 327.13
   =====  ==========================================  ==================  ==================
 
@@ -393,19 +431,21 @@ What differs from release 2.0:
 - Spare groups. The tile keeps its 6 x 6 grid over the smaller core, 11.52 um apart, with group
   ``spare_<column>_<row>`` at (1.08 + 11.52 (column + 0.5), 1.08 + 11.52 (row + 0.5)) um in the
   tile's own orientation. The top keeps its 12 groups by name.
-- Scan. A tile holds 1,354, 1,354, 1,354 and 991 flops on its chains. The top's chains are 5,487,
-  5,504, 5,504, 5,527, 5,517, 5,484, 5,614, 5,615, 5,664, 5,511, 5,527 and 5,526 flops on ``clk``
-  and 3,965 (three) and 4,180 on ``ring_clk``. Both levels are stitched on their own clock trees,
+- Scan. A tile holds 1,354, 1,354, 1,354 and 991 flops on its chains. The top's chains are 5,497,
+  5,503, 5,509, 5,550, 5,519, 5,508, 5,600, 5,600, 5,638, 5,494, 5,509 and 5,508 flops on ``clk``
+  and 3,965 (three) and 4,276 on ``ring_clk``. Both levels are stitched on their own clock trees,
   and no chain holds a lockup latch. The hand-off carries both chain reports.
-- Timing views. Every view is new. The top's views give a ``clk`` insertion delay of 494 to
-  576 ps at SS, 357 to 412 ps at TT and 276 to 321 ps at FF, and a ``ring_clk`` one of 493 to
-  548, 349 to 390 and 268 to 301 ps, read as in Clocks below.
-- Power. Sign-off gives 2.016 mW for each tile and 38.16 mW for the top with its sixteen tiles,
-  against release 2.0's 2.158 and 40.56 mW (tile-d16-signoff-02, top-d16-signoff-01), on
+- Timing views. Every view is new. The top's views give a ``clk`` insertion delay of 498 to
+  577 ps at SS, 360 to 414 ps at TT and 279 to 322 ps at FF, and a ``ring_clk`` one of 482 to
+  545, 346 to 398 and 268 to 313 ps, read as in Clocks below.
+- Power. Sign-off gives 2.016 mW for each tile and 38.27 mW for the top with its sixteen tiles,
+  against release 2.1's 2.158 and 40.54 mW (tile-d16-signoff-04, top-d16-signoff-03), on
   workloads that mute 1.01% and 3.54% of their element-beams (Dakar-RXBF specification, Steering
-  span). The flat sustained full load is 46.15 mW with idle at 1.878 mW (4.1%). The static IR drop
-  is 0.14% on VDD and 0.13% on VSS in the tile, and 1.31% and 1.29% at the top.
-- Threshold voltages. The tile has 834 LVT cells of 15,320 and the top 392 of 10,707, with no SLVT.
+  span). The flat sustained full load is 46.26 mW with idle at 1.839 mW (4.0%). The static IR drop
+  is 0.14% on VDD and 0.13% on VSS in the tile, and 1.26% and 1.51% at the top.
+- Threshold voltages. The tile has 834 LVT cells of 15,320 and the top 603 of 10,893, with no SLVT.
+- Status counts. The derivative takes release 2.1's filter and counters, so what Release 2.1 says
+  of READs holds here too.
 
 What does not change: every port, packet, register and latency in cycles, the clock frequency,
 the constraints of both levels and their port budgets, the pin sides and layers, the routing

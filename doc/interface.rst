@@ -642,7 +642,7 @@ against the 7 cycles in which the tiles take the swap.
 D16 derivative
 --------------
 
-The D16 derivative is release 2.0 at LINE_DEPTH 16 (Dakar-RXBF specification, D16 derivative).
+The D16 derivative is release 2.1 at LINE_DEPTH 16 (Dakar-RXBF specification, D16 derivative).
 Its ports, packets, registers and timing in cycles are those of this interface, except for the
 three values that follow from the depth.
 

@@ -3,7 +3,7 @@ Release history
 
 These are the status notes, figures and open items of the earlier releases as the README gave
 them when each was current, each figure with the run that made it. The README covers the current
-release. Releases 1.4 and 1.5 are recorded in ``runs/release-1.5.rst``, and the built files of
+release, 2.1. Releases 1.4 and 1.5 are recorded in ``runs/release-1.5.rst``, and the built files of
 releases 1.0 to 1.5 were shown identical again in the rebuild of release 2.0
 (``runs/release-2.0.rst``).
 
@@ -17,7 +17,35 @@ Release  Tag       Content
 1.4      ``v1.4``  release 1.3 with spare cells in the base layers
 1.5      ``v1.5``  beam sums rounded half to even, in metal on release 1.4
 2.0      ``v2.0``  release 1.5's function implemented again for area on a smaller tile
+2.1      ``v2.1``  release 2.0 with status counts that a core reset cannot tear
 =======  ========  ===============================================================
+
+Release 2.0
+-----------
+
+Release 2.0 (commit c53c19d, tag ``v2.0``) is release 1.5's function written whole in the RTL
+(``rtl/area``) and implemented again from synthesis for area on a 78.30 um tile and a 352.62 x
+369.90 um top. A clean clone built every release, found releases 1.0 to 1.5 identical to the
+builds of their own commits, and signed off release 2.0 at both levels, whole and ``--release``,
+with its checks and hand-off checks (``runs/release-2.0.rst``). The D16 derivative of release 2.0
+is tagged ``v2.0-d16`` at commit f4136f5 (``runs/release-2.0-d16.rst``).
+
+=========================================  ===========================  ========================
+Figure                                     Tile                         Top
+=========================================  ===========================  ========================
+cell area (goals 3,440 and 1,665 um2)      3,391.7 um2                  1,440.1 um2
+setup at SS, hold at FF                    +47.4 ps, +15.0 ps           +75.5 ps, +11.7 ps
+power at SS (goals 2.35 and 44.5 mW)       2.158 mW                     40.56 mW
+flat timing, setup and hold                                             +37.7 ps, +12.4 ps
+flat full load, idle share                                              49.32 mW, 4.0%
+mutants, all and control                   29/30, 20/20                 29/30, 19/20
+=========================================  ===========================  ========================
+
+Figures of tile-area-signoff-02 and top-area-signoff-02, and of the checks beside the top's run.
+Its open items were those of release 2.1 in the README, and also: the top kept 1,438 functional
+hold buffers (89.4 um2) that the router's hold repair padded onto ends that met the margin
+narrowly, and a READ of LINES, IGNORED or DROPPED could return a count that the counter never held
+when a core reset cleared it, which release 2.1 fixes (design review finding 45).
 
 Releases 1.4 and 1.5
 --------------------

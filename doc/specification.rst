@@ -2301,7 +2301,7 @@ The trials, with the flow's figures (setup at SS and hold at FF):
 The shipped build therefore runs no recovery of area. After routing it keeps the leakage recovery
 of the low-power build, swaps that keep each footprint, and the ECO round's hold buffers.
 
-Results of release 2.0
+Results of release 2.1
 ----------------------
 
 .. list-table::
@@ -2310,47 +2310,47 @@ Results of release 2.0
 
    * - Figure
      - Goal or floor
-     - Release 2.0
+     - Release 2.1
      - Run
    * - tile, setup at SS, hold at FF
      - +30 ps, +8 ps
      - +47.4 ps, +15.0 ps
-     - tile-area-signoff-02
+     - tile-area-signoff-03
    * - tile, cell area, die area
      - 3,440 um2, 6,131 um2
      - 3,391.7 um2, 6,130.9 um2
-     - tile-area-signoff-02
+     - tile-area-signoff-03
    * - tile, power at SS
      - 2.35 mW
      - 2.158 mW
-     - tile-area-signoff-02
+     - tile-area-signoff-03
    * - tile, static IR drop
      - 1%
      - 0.16% VDD, 0.15% VSS
-     - tile-area-signoff-02
+     - tile-area-signoff-03
    * - top with the tile views, setup at SS, hold at FF
      - +30 ps, +8 ps
-     - +75.5 ps, +11.7 ps
-     - top-area-signoff-02
+     - +55.9 ps, +11.2 ps
+     - top-area-signoff-03
    * - top, cell area, die area
      - 1,665 um2, 133,300 um2
-     - 1,440.1 um2, 130,434.1 um2
-     - top-area-signoff-02
+     - 1,429.1 um2, 130,434.1 um2
+     - top-area-signoff-03
    * - top with its 16 tiles, power at SS
      - 44.5 mW
-     - 40.56 mW
-     - top-area-signoff-02
+     - 40.54 mW
+     - top-area-signoff-03
    * - top, static IR drop
      - 2%
-     - 1.06% VDD, 1.02% VSS
-     - top-area-signoff-02
+     - 0.85% VDD, 1.00% VSS
+     - top-area-signoff-03
    * - flat timing, setup at SS, hold at FF
      - +20 ps, +8 ps
-     - +37.7 ps, +12.4 ps
+     - +37.7 ps, +12.8 ps
      - project checks
    * - flat sustained full load, idle
      - 54.45 mW, idle at most 15%
-     - 49.32 mW, idle 1.983 mW (4.0%)
+     - 49.29 mW, idle 1.966 mW (4.0%)
      - project checks
    * - tile shape, channels
      - square at 58 to 62%, at most 10 um
@@ -2358,31 +2358,34 @@ Results of release 2.0
      - project checks
    * - tile clock pins at the top
      - within 27 ps at SS and 8 ps at FF
-     - 9.0 ps at SS, 5.1 ps at FF
+     - 6.0 ps at SS, 3.4 ps at FF
      - project checks
    * - SLVT share
      - at most 28% of cells
      - 0% at both levels (LVT 4.2% tile, 4.6% top)
      - project checks
 
-The tile signed off whole, with its three planted faults caught, 29 of 30 and 20 of 20 mutants
-and full line and branch coverage. The top's benches, coverage (100% of lines and branches),
-equivalence, DRC, LVS and routing passed in its sign-off, which caught its seven planted faults
-and 29 of 30 and 19 of 20 mutants, as release 1.5's did. The worst hold path of the top and of
-flat timing is a shift path in the gather (``u_gather.g_tile[15].data[14]`` into
-``data[12]``). The flat full load lies 9.4% under release 1.5's 54.45 mW. The project checks
-passed 14 of 14 on tile-area-route-05 and top-area-route-10.
+Release 2.1 is release 2.0 with the status count filter (Dakar-RXBF interface, Reads) and the
+top laid out again from synthesis, with the D16 top's hold repair: hold buffers only where an end
+misses, and the tiles' clk pins padded where sign-off reads them 9 ps later than the flow's
+extraction. The tile is release 2.0's, built again unchanged. Both levels signed off whole. The
+tile keeps its three planted faults caught, 29 of 30 and 20 of 20 mutants and full line and
+branch coverage. The top caught its seven planted faults, 28 of 30 and 19 of 20 mutants, with
+full line and branch coverage; its survivor in the Gray step is caught by the status crossing
+test (``tb/README.rst``). The flat full load lies 9.5% under release 1.5's 54.45 mW. The project
+checks passed 15 of 15 on tile-area-route-05 and top-area-route-14
+(``runs/rxbf_top/status-route.rst``).
 
 D16 derivative
 ==============
 
-The D16 derivative is release 2.0 at LINE_DEPTH 16, on its own smaller tile and top, for probes
-whose sector fits a 16-sample line. It is a sibling of release 2.0, which stays the block at the
+The D16 derivative is release 2.1 at LINE_DEPTH 16, on its own smaller tile and top, for probes
+whose sector fits a 16-sample line. It is a sibling of release 2.1, which stays the block at the
 depth nearest the requirements' size estimate. Its function, ports, registers, packets, clocks,
-modes and latencies in cycles are release 2.0's, and its beam sums follow the same rules of mute
-and rounding. The RTL is release 2.0's files with the package of ``rtl/d16``, the one file that
+modes and latencies in cycles are release 2.1's, and its beam sums follow the same rules of mute
+and rounding. The RTL is release 2.1's files with the package of ``rtl/d16``, the one file that
 sets the depth. ``make d16-TARGET`` builds TARGET in ``build/d16`` from ``grades/d16.mk`` and
-``grades/d16_tile.cfg`` on top of release 2.0's settings, which its top takes unchanged, and the
+``grades/d16_tile.cfg`` on top of release 2.1's settings, which its top takes unchanged, and the
 benches run on cases that release 2.0's model writes at depth 16 (``d16/README.rst``).
 
 What the depth changes
@@ -2594,42 +2597,42 @@ folder's runs in the route records.
    * - tile, setup at SS, hold at FF
      - +30 ps, +8 ps
      - +45.4 ps, +13.5 ps
-     - tile-d16-signoff-03
+     - tile-d16-signoff-04
    * - tile, cell area, die area
      - 2,860 um2, 5,081 um2
      - 2,779.9 um2, 5,080.8 um2
-     - tile-d16-signoff-03
+     - tile-d16-signoff-04
    * - tile, power at SS
      - 2.16 mW
      - 2.016 mW
-     - tile-d16-signoff-03
+     - tile-d16-signoff-04
    * - tile, static IR drop
      - 1%
      - 0.14% VDD, 0.13% VSS
-     - tile-d16-signoff-03
+     - tile-d16-signoff-04
    * - top with the tile views, setup at SS, hold at FF
      - +30 ps, +8 ps
-     - +95.1 ps, +15.1 ps
-     - top-d16-signoff-02
+     - +83.9 ps, +11.6 ps
+     - top-d16-signoff-03
    * - top, cell area, die area
      - 1,450 um2, 112,300 um2
-     - 1,416.9 um2, 110,933 um2
-     - top-d16-signoff-02
+     - 1,457.1 um2 (open), 110,933 um2
+     - top-d16-signoff-03
    * - top with its 16 tiles, power at SS
      - 40.6 mW
-     - 38.16 mW
-     - top-d16-signoff-02
+     - 38.27 mW
+     - top-d16-signoff-03
    * - top, static IR drop
      - 2%
-     - 1.31% VDD, 1.29% VSS
-     - top-d16-signoff-02
+     - 1.26% VDD, 1.51% VSS
+     - top-d16-signoff-03
    * - flat timing, setup at SS, hold at FF
      - +20 ps, +8 ps
-     - +38.1 ps, +10.3 ps
+     - +38.1 ps, +13.6 ps
      - project checks
    * - flat sustained full load, idle
      - 49.32 mW, idle at most 15%
-     - 46.15 mW, idle 1.878 mW (4.1%)
+     - 46.26 mW, idle 1.839 mW (4.0%)
      - project checks
    * - tile shape, channels
      - square at 58 to 62%, at most 10 um
@@ -2637,14 +2640,16 @@ folder's runs in the route records.
      - project checks
    * - tile clock pins at the top
      - within 27 ps at SS and 8 ps at FF
-     - 8.8 ps at SS, 5.3 ps at FF
+     - 9.2 ps at SS, 5.4 ps at FF
      - project checks
    * - SLVT share
      - at most 28% of cells
-     - 0% at both levels (LVT 5.4% tile, 3.7% top)
+     - 0% at both levels (LVT 5.4% tile, 5.5% top)
      - project checks
 
-Both levels signed off whole and with ``--release``, with their faults caught (3 of 3 and 7 of 7),
-full line and branch coverage, and release 2.0's mutant survivors (``tb/README.rst`` and the route
-records). The worst hold path of flat timing runs from the sample input ``smp_data[5]`` into
-``input_data[5]``, and the project checks passed 14 of 14 on the shipped stage.
+The derivative takes release 2.1's status count filter and counters. The tile signed off whole,
+with its faults caught (3 of 3), full line and branch coverage and 29 of 30 and 20 of 20 mutants.
+The top passed every check of its whole run but one goal: its own cells are 1,457.1 um2 against
+1,450, so the run is OPEN and the goal stands in ``signoff/pending``
+(``runs/rxbf_top/status-route.rst``). It caught its seven faults and 28 of 30 and 19 of 20
+mutants, with full coverage, and the project checks passed 15 of 15 on the shipped stage.

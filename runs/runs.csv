@@ -144,3 +144,14 @@ top-d16-signoff-02,rxbf_top,signoff,95.1,0,15.1,0,0,10707,1416.9,98b971c,"clean 
 tile-d16-release-01,rxbf_tile,signoff,45.4,0,13.5,0,0,15320,2779.9,98b971c,clean rebuild: release run PASS; record 16 of 16; faults 3 of 3
 top-d16-release-01,rxbf_top,signoff,95.1,0,15.1,0,0,10707,1416.9,98b971c,clean rebuild: release run PASS; record 21 of 21; faults 7 of 7; hand-off checks 16 of 16 beside
 release-2.0-d16,both,signoff,45.4,0,13.5,0,0,,,98b971c,"clean rebuild: the D16 derivative PASS at both levels (whole and release) with the locked area, outline, power and margin goals; 14 checks pass on the shipped stage; hand-off checks 16 of 16; releases 1.0 to 2.0 identical in content to their own commits' builds, GDS by layout; after a restart emptied the build folder, 25 of 25 bad inputs caught on a rebuilt tree and the case checks passed at f4136f5"
+top-area-route-11,rxbf_top,final,55.2,0,14.5,0,,,1531.7,uncommitted,"status count filter on the old counters (binary and Gray registers, three decoders); sign-off's placement and slack only"
+top-d16-route-06,rxbf_top,final,81.4,0,11.7,0,,10911,1477.9,uncommitted,"as top-area-route-11; the filter added 96 flops (35.0 um2) and 169 bridge gates (16.5 um2) against the pre-fix D16 top"
+top-area-route-12,rxbf_top,final,96.0,0,5.5,0,,11699,1496.4,uncommitted,"count kept in its Gray register alone, stepped through an adder; one decoder after the address mux; hold +5.5 ps into u_tile_8 at FF, under the 8 ps goal"
+top-d16-route-07,rxbf_top,final,56.9,0,13.4,0,,10911,1462.9,uncommitted,"as top-area-route-12; the Gray step's adder loop is the worst path and the clock tree stage's repair could not close it (3,805 cells upsized)"
+top-area-route-13,rxbf_top,final,101.7,0,11.3,0,,10653,1434.5,uncommitted,"as -12 with the D16 top's hold repair: buffers only where an end misses, tiles' clk pins padded 12 ps; functional hold buffers 1,517 (94.0 um2) to 378 and 246 in the ECO round (41.2 um2)"
+top-area-route-14,rxbf_top,final,55.9,0,11.2,0,,10223,1429.1,00df8e3,"Gray step without an adder (parity flop) and the hold repair of -13; the layout that ships in release 2.1"
+top-d16-route-08,rxbf_top,final,83.9,0,11.6,0,,10893,1457.1,00df8e3,"as top-area-route-14 on the D16 top; 7.1 um2 over the 1,450 um2 goal (filter and counters +19.0 um2, the rest +21.2 um2); the layout that ships"
+tile-area-signoff-03,rxbf_tile,signoff,47.4,0,15.0,0,0,18130,3391.7,00df8e3,"whole sign-off PASS, recorded (the same rows as before); the tile of release 2.0 built again unchanged"
+top-area-signoff-03,rxbf_top,signoff,55.9,0,11.2,0,0,10223,1429.1,00df8e3,"whole sign-off PASS, recorded; 40.54 mW (goal 44.5); 1,429.1 um2 (goal 1,665); IR 0.85% / 1.00%; mutants 28/30 and 19/20 (survivor 17 in the Gray step); faults 7 of 7; checks 15 of 15 beside, flat +37.7 / +12.8 ps, full load 49.29 mW, idle 4.0%; hand-off checks 16 of 16"
+tile-d16-signoff-04,rxbf_tile,signoff,45.4,0,13.5,0,0,15320,2779.9,00df8e3,"whole sign-off PASS, recorded (the same rows as before); the D16 tile built again unchanged"
+top-d16-signoff-03,rxbf_top,signoff,83.9,0,11.6,0,0,10893,1457.1,00df8e3,"whole sign-off OPEN on goals alone: 1,457.1 um2 against 1,450, listed in signoff/pending; recorded; 38.27 mW (goal 40.6); IR 1.26% / 1.51%; mutants 28/30 and 19/20; faults 7 of 7; checks 15 of 15 beside, flat +38.1 / +13.6 ps, full load 46.26 mW, idle 4.0%; hand-off checks 16 of 16"
