@@ -702,7 +702,9 @@ delivered builds. Findings 45 to 47 are these, and release 2.1 fixes them.
        releases left CI. ``make signoff`` rebuilds and signs off release 2.1 and then the D16
        derivative, each with the project's checks beside its top.
      - ``.ci/run`` with an empty home folder; ``make signoff`` in a clean clone.
-     - passes: see ``runs/release-2.1.rst``.
+     - passes: CI 27 of 27 in 775 s at 92e82f9; ``make signoff`` in a clean clone of 92e82f9
+       signed off release 2.1 at both levels and the D16 tile, and the D16 top ended OPEN on its
+       area goal (``runs/release-2.1.rst``).
 
 Findings 7 and 8 are high but have no planted fault, because no bench run judges them: finding 7
 is a power figure, which the idle power check measures on the routed top, and finding 8 is the

@@ -1,5 +1,5 @@
 release-2.1: sign-off of release 2.1 and its D16 derivative
-==========================================================
+===========================================================
 
 Release 2.1 is tagged ``v2.1`` at commit 92e82f9, which holds the status count filter, its tests,
 the sign-off configurations with both reset entries in every mode, CI and ``make signoff`` on the
@@ -43,6 +43,45 @@ mutants at the top, all and control    28/30, 19/20               28/30, 19/20
 flat timing, setup and hold            +37.7 ps, +12.8 ps         +38.1 ps, +13.6 ps
 flat full load, idle share             49.29 mW, 4.0%             46.26 mW, 4.0%
 =====================================  =========================  =========================
+
+Clean clone
+-----------
+
+We cloned the project at 92e82f9 into a new folder beside the project's folder, linked its
+``build/`` to a new, empty folder under ``/var/cache``, and ran ``make signoff`` from its root. It
+ended with exit 0 after 51 minutes:
+
+=====================  ================================================================  =======
+Run                    Verdict line                                                      Minutes
+=====================  ================================================================  =======
+tile-area-signoff-04   SIGNOFF PASS rxbf_tile_area: 29 passed; not applicable: frozen,   4
+                       macros, antenna, rebuilt, levels
+top-area-signoff-04    SIGNOFF PASS rxbf_top_area: 31 passed; not applicable: frozen,    21
+                       antenna, rebuilt
+tile-d16-signoff-05    SIGNOFF PASS rxbf_tile_d16: 29 passed; not applicable: frozen,    4
+                       macros, antenna, rebuilt, levels
+top-d16-signoff-04     SIGNOFF OPEN rxbf_top_d16 (not signed off): 30 passed; open:      18
+                       goals; not applicable: frozen, antenna, rebuilt
+=====================  ================================================================  =======
+
+Each run's ``record`` check compared its figures with the rows of the working folder's runs and
+passed, and every figure of the four reports but the bench's own run time equals the working
+folder's. The checks beside each top printed ``15 passed, 0 failed`` with the same lines as in the
+working folder. ``scripts/compare_builds.py --tree`` found the clone's built files of both levels
+of both builds identical to the working folder's (24 and 25 files in content, each GDS by
+layout), so the pictures and figures in the route record are those of this build.
+
+The first ``make`` after a clean checkout writes release 1.5's patched sources and cases twice:
+the stamp of those sources lists release 1.1's patched files, which do not exist yet when make
+reads the makefiles, so the next call finds a new list. The second write gives the same files.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of 92e82f9 with an empty home folder passed 27 of 27 steps in 775 s
+(12.9 minutes), beside the clean clone's ``make signoff``. The top's bench with coverage and
+mutants took 705 s in the first lane; the layout lane took 97 s and the model lane 192 s in its steps. At
+eaccb26, before the status test's mutant step, 26 of 26 passed in 666 s beside other runs.
 
 Not run
 -------

@@ -155,3 +155,7 @@ tile-area-signoff-03,rxbf_tile,signoff,47.4,0,15.0,0,0,18130,3391.7,00df8e3,"who
 top-area-signoff-03,rxbf_top,signoff,55.9,0,11.2,0,0,10223,1429.1,00df8e3,"whole sign-off PASS, recorded; 40.54 mW (goal 44.5); 1,429.1 um2 (goal 1,665); IR 0.85% / 1.00%; mutants 28/30 and 19/20 (survivor 17 in the Gray step); faults 7 of 7; checks 15 of 15 beside, flat +37.7 / +12.8 ps, full load 49.29 mW, idle 4.0%; hand-off checks 16 of 16"
 tile-d16-signoff-04,rxbf_tile,signoff,45.4,0,13.5,0,0,15320,2779.9,00df8e3,"whole sign-off PASS, recorded (the same rows as before); the D16 tile built again unchanged"
 top-d16-signoff-03,rxbf_top,signoff,83.9,0,11.6,0,0,10893,1457.1,00df8e3,"whole sign-off OPEN on goals alone: 1,457.1 um2 against 1,450, listed in signoff/pending; recorded; 38.27 mW (goal 40.6); IR 1.26% / 1.51%; mutants 28/30 and 19/20; faults 7 of 7; checks 15 of 15 beside, flat +38.1 / +13.6 ps, full load 46.26 mW, idle 4.0%; hand-off checks 16 of 16"
+tile-area-signoff-04,rxbf_tile,signoff,47.4,0,15.0,0,0,18130,3391.7,92e82f9,"clean clone, make signoff: whole sign-off PASS, record compared and passed; figures equal tile-area-signoff-03"
+top-area-signoff-04,rxbf_top,signoff,55.9,0,11.2,0,0,10223,1429.1,92e82f9,"clean clone, make signoff: whole sign-off PASS, record compared and passed; figures equal top-area-signoff-03; checks 15 of 15 beside"
+tile-d16-signoff-05,rxbf_tile,signoff,45.4,0,13.5,0,0,15320,2779.9,92e82f9,"clean clone, make signoff: whole sign-off PASS, record compared and passed; figures equal tile-d16-signoff-04"
+top-d16-signoff-04,rxbf_top,signoff,83.9,0,11.6,0,0,10893,1457.1,92e82f9,"clean clone, make signoff: whole sign-off OPEN on goals alone (cell area 1,457.1 um2 against 1,450, in signoff/pending); figures equal top-d16-signoff-03; checks 15 of 15 beside"
