@@ -75,6 +75,24 @@ The first ``make`` after a clean checkout writes release 1.5's patched sources a
 the stamp of those sources lists release 1.1's patched files, which do not exist yet when make
 reads the makefiles, so the next call finds a new list. The second write gives the same files.
 
+Release runs and hand-off
+-------------------------
+
+After ``make signoff`` the same clone ran ``make area-release-tile`` and ``make area-release-top``,
+one after the other, then ``make area-handoff-checks`` and ``make d16-handoff-checks``:
+
+=====================  ================================================================  =======
+Run                    Verdict line                                                      Minutes
+=====================  ================================================================  =======
+tile-area-release-02   SIGNOFF PASS rxbf_tile_area: 29 passed; not applicable: frozen,   4
+                       macros, antenna, rebuilt, levels; record 16 of 16
+top-area-release-02    SIGNOFF PASS rxbf_top_area: 31 passed; not applicable: frozen,    21
+                       antenna, rebuilt; record 21 of 21
+=====================  ================================================================  =======
+
+The hand-off checks passed 16 of 16 for each build there, as in the working folder. The D16
+derivative had no release run: its top's open goal fails the release bar by definition.
+
 CI
 --
 
@@ -86,6 +104,6 @@ eaccb26, before the status test's mutant step, 26 of 26 passed in 666 s beside o
 Not run
 -------
 
-- The ``--release`` runs, the whole bad-input suites (only the new trial ran) and the build
-  comparison of releases 1.0 to 2.0, whose builds at this commit take the new bridge and so
-  differ from their tags by design.
+- The D16 derivative's ``--release`` runs, the whole bad-input suites (only the new trial ran),
+  ``make d16-case-checks`` and the build comparison of releases 1.0 to 2.0, whose builds at this
+  commit take the new bridge and so differ from their tags by design.
