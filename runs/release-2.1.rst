@@ -101,9 +101,17 @@ CI
 mutants took 705 s in the first lane; the layout lane took 97 s and the model lane 192 s in its steps. At
 eaccb26, before the status test's mutant step, 26 of 26 passed in 666 s beside other runs.
 
+Cases and bad inputs
+--------------------
+
+In the working folder, on the builds that equal the clone's, ``make d16-case-checks`` passed in
+6 minutes: the derivative's model tests, its depth-24 identity and limits with their bad inputs,
+both benches on every case and the ten faults, each caught. ``make area-check-bad-inputs`` and
+``make d16-check-bad-inputs`` then ran side by side and printed ``26 of 26 bad inputs caught``
+each, in 33 and 27 minutes, the reset fan-out trial among them.
+
 Not run
 -------
 
-- The D16 derivative's ``--release`` runs, the whole bad-input suites (only the new trial ran),
-  ``make d16-case-checks`` and the build comparison of releases 1.0 to 2.0, whose builds at this
-  commit take the new bridge and so differ from their tags by design.
+- The D16 derivative's ``--release`` runs, and the build comparison of releases 1.0 to 2.0, whose
+  builds at this commit take the new bridge and so differ from their tags by design.

@@ -161,4 +161,4 @@ tile-d16-signoff-05,rxbf_tile,signoff,45.4,0,13.5,0,0,15320,2779.9,92e82f9,"clea
 top-d16-signoff-04,rxbf_top,signoff,83.9,0,11.6,0,0,10893,1457.1,92e82f9,"clean clone, make signoff: whole sign-off OPEN on goals alone (cell area 1,457.1 um2 against 1,450, in signoff/pending); figures equal top-d16-signoff-03; checks 15 of 15 beside"
 tile-area-release-02,rxbf_tile,signoff,47.4,0,15.0,0,0,18130,3391.7,92e82f9,"clean clone: release run PASS; record 16 of 16; faults 3 of 3"
 top-area-release-02,rxbf_top,signoff,55.9,0,11.2,0,0,10223,1429.1,92e82f9,"clean clone: release run PASS; record 21 of 21; faults 7 of 7; hand-off checks 16 of 16 after it, and 16 of 16 for the D16 derivative"
-release-2.1,both,signoff,47.4,0,15.0,0,0,,,92e82f9,"clean clone, make signoff: release 2.1 PASS at both levels, whole and release; the D16 tile PASS and its top OPEN on its area goal; 15 checks pass at each top; hand-off checks 16 of 16 each; CI 27 of 27 in 775 s"
+release-2.1,both,signoff,47.4,0,15.0,0,0,,,92e82f9,"clean clone, make signoff: release 2.1 PASS at both levels, whole and release; the D16 tile PASS and its top OPEN on its area goal; 15 checks pass at each top; hand-off checks 16 of 16 each; CI 27 of 27 in 775 s; then 26 of 26 bad inputs caught in each tree and the D16 case checks passed"
