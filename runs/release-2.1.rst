@@ -99,7 +99,8 @@ CI
 ``.ci/run`` in a fresh clone of 92e82f9 with an empty home folder passed 27 of 27 steps in 775 s
 (12.9 minutes), beside the clean clone's ``make signoff``. The top's bench with coverage and
 mutants took 705 s in the first lane; the layout lane took 97 s and the model lane 192 s in its steps. At
-eaccb26, before the status test's mutant step, 26 of 26 passed in 666 s beside other runs.
+eaccb26, before the status test's mutant step, 26 of 26 passed in 666 s beside other runs. On the
+records commit dcfd8f6, alone on the machine, 27 of 27 passed in 635 s.
 
 Cases and bad inputs
 --------------------
