@@ -43,6 +43,11 @@ proc load_constraints {} {
   if {[info exists ::setting(SETUP_RESCUE_CELLS)]} {
     set_dont_use $::setting(SETUP_RESCUE_CELLS)
   }
+  # A build may keep delay cells (HOLD_ONLY_CELLS) for hold repair alone, so that electrical and
+  # setup repair never build a long net's buffer chain from them.
+  if {[info exists ::setting(HOLD_ONLY_CELLS)]} {
+    set_dont_use $::setting(HOLD_ONLY_CELLS)
+  }
   # A build may have repairs keep more hold at some registers than sign-off asks, where flat timing
   # reads their paths worse than the level alone (HOLD_PADDING_PINS, HOLD_PADDING_UNCERTAINTY ps).
   if {[info exists ::setting(HOLD_PADDING_PINS)]} {
@@ -68,7 +73,14 @@ proc repair_setup {margin args} {
 proc repair_hold {margin args} {
   set ::hold_repair_options {}
   run_hook hold_repair
+  if {[info exists ::setting(HOLD_ONLY_CELLS)]} {
+    unset_dont_use $::setting(HOLD_ONLY_CELLS)
+    set_dont_use $::setting(DONT_USE)
+  }
   repair_timing -hold -hold_margin $margin {*}$args {*}$::hold_repair_options
+  if {[info exists ::setting(HOLD_ONLY_CELLS)]} {
+    set_dont_use $::setting(HOLD_ONLY_CELLS)
+  }
 }
 
 # CLOCK ARRIVAL

@@ -5,7 +5,7 @@
 include grades/area.mk
 BUILD := build/d16
 TILE_SETTINGS = flow/$(TILE).cfg grades/lp_tile.cfg grades/spare_tile.cfg grades/area_tile.cfg grades/d16_tile.cfg
-TOP_SETTINGS = flow/top/$(TOP).cfg grades/lp_top.cfg grades/spare_top.cfg grades/area_top.cfg
+TOP_SETTINGS = flow/top/$(TOP).cfg grades/lp_top.cfg grades/spare_top.cfg grades/area_top.cfg grades/d16_top.cfg
 TILE_DESIGN = designs/$(TILE)_d16.json
 TOP_DESIGN = designs/$(TOP)_d16.json
 TILE_SIGNOFF = signoff/$(TILE)_d16.toml
