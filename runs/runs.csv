@@ -162,3 +162,7 @@ top-d16-signoff-04,rxbf_top,signoff,83.9,0,11.6,0,0,10893,1457.1,92e82f9,"clean 
 tile-area-release-02,rxbf_tile,signoff,47.4,0,15.0,0,0,18130,3391.7,92e82f9,"clean clone: release run PASS; record 16 of 16; faults 3 of 3"
 top-area-release-02,rxbf_top,signoff,55.9,0,11.2,0,0,10223,1429.1,92e82f9,"clean clone: release run PASS; record 21 of 21; faults 7 of 7; hand-off checks 16 of 16 after it, and 16 of 16 for the D16 derivative"
 release-2.1,both,signoff,47.4,0,15.0,0,0,,,92e82f9,"clean clone, make signoff: release 2.1 PASS at both levels, whole and release; the D16 tile PASS and its top OPEN on its area goal; 15 checks pass at each top; hand-off checks 16 of 16 each; CI 27 of 27 in 775 s; then 26 of 26 bad inputs caught in each tree and the D16 case checks passed"
+top-d16-route-09,rxbf_top,final,60.0,0,10.5,0,,10497,1447.3,56c77d3,"HB* cells kept for hold repair alone (grades/d16_top.cfg); setup repair 97.2 um2 against 132.4, electrical 254.4 against 233.8; 2.7 um2 under the 1,450 um2 goal; the layout that ships"
+top-area-route-15,rxbf_top,final,65.7,0,4.2,0,,,1419.7,uncommitted,"release 2.1's top with the HB* setting of top-d16-route-09; hold +4.2 ps at FF, under the 8 ps goal, so not kept; sign-off's placement and slack only"
+tile-d16-signoff-06,rxbf_tile,signoff,45.4,0,13.5,0,0,15320,2779.9,56c77d3,"working folder, make d16-signoff: whole sign-off PASS, record 16 of 16; tile built again, figures equal tile-d16-signoff-05"
+top-d16-signoff-05,rxbf_top,signoff,60.0,0,10.5,0,0,10497,1447.3,56c77d3,"working folder, --record: every check passed but goals, which asked to remove the pending area row; checks 15 of 15 beside"

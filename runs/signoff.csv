@@ -155,19 +155,19 @@ rxbf_top_d16,bench_idle_end_ns,66047
 rxbf_top_d16,bench_idle_start_ns,62360
 rxbf_top_d16,bench_load_end_ns,59273
 rxbf_top_d16,bench_load_start_ns,30698
-rxbf_top_d16,cell_area_um2,1457.11
+rxbf_top_d16,cell_area_um2,1447.25
 rxbf_top_d16,core_area_um2,110216
 rxbf_top_d16,die_area_um2,110934
 rxbf_top_d16,excepted_endpoints,328
 rxbf_top_d16,exceptions,10
-rxbf_top_d16,hold_slack_ns,0.011636
+rxbf_top_d16,hold_slack_ns,0.010483
 rxbf_top_d16,max_delays_ns,0.8928
 rxbf_top_d16,period_ns,0.8928
-rxbf_top_d16,power_mw,38.2722
-rxbf_top_d16,setup_slack_ns,0.083873
+rxbf_top_d16,power_mw,38.2153
+rxbf_top_d16,setup_slack_ns,0.060014
 rxbf_top_d16,synth_cells,5146
 rxbf_top_d16,timed_endpoints,9116
-rxbf_top_d16,wire_length_um,235442
+rxbf_top_d16,wire_length_um,230634
 rxbf_top_eco,bench_beam_sums_per_kcycle,1000
 rxbf_top_eco,bench_cycles,115264
 rxbf_top_eco,bench_idle_end_ns,66275

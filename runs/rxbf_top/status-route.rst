@@ -63,18 +63,76 @@ total                                    1,416.9      1,457.1      +40.2
 The filter and counters add 19.0 um2 (51 flops and the filter, less 16 flops and the code
 converters of each counter). The rest of the top came out 21.2 um2 larger, most of it in slew
 buffers on the nets from the column registers and their inverters to the tiles' sample pins,
-against less setup repair. We did not trace that further.
+against less setup repair. The next section traces it.
+
+top-d16-route-09: hold buffers kept for hold repair
+---------------------------------------------------
+
+The pre-fix D16 top (top-d16-route-05) and top-d16-route-08 were built again in clean clones
+with the same tile, and gave 1,416.9 and 1,457.1 um2 exactly, so each is a fixed draw of the
+same flow. Their top pins are placed at the floorplan, before any repair, and top-d16-route-09
+places every signal pin where top-d16-route-08 does (compared in the floorplan DEF of a clone of
+92e82f9). Repair buffers named by the step that made them, from the routed databases:
+
+==================================  ==============  ==============  ==============
+Step                                route-05        route-08        route-09
+==================================  ==============  ==============  ==============
+worst slack at placement (ideal)    -291.5 ps       -718.0 ps       -1,072.3 ps
+its path                            sequencer       core reset      core reset
+                                    ``line_frame``  into ``line``   into ``u_tile_7``
+slew buffers after placement        1,636, 125.5    1,740, 135.3    3,018, 226.6
+slew buffers after the clock tree   1,880, 190.6    2,159, 215.0    2,484, 251.5
+cells the tree stage sized up       1,800           2,902           5,316
+buffers it inserted, removed        1,827, 459      1,637, 256      1,323, 656
+==================================  ==============  ==============  ==============
+
+(slew buffers as count and um2)
+
+In top-d16-route-08 electrical repair at placement buffered the core reset's net, from
+``u_core_reset_sync`` to the sequencer, the column registers and the tiles' ``rst_n``, as chains of
+HB1xp67 delay cells, which release 2.1's top settings leave free for hold repair (``*xp*`` is not
+barred there). Its worst path with ideal clocks, from the synchronizer to ``line``, ran through
+nine of them in series and missed by 718 ps, and the clock tree stage's setup repair sized up
+2,902 cells to recover. The slew buffers that grew by 18.4 um2 against the pre-fix top, spread
+over the column registers' nets to the tiles' sample pins, the tiles' beam sums and ring and the
+sample input register, were mostly added by that stage's repair: 244 in route-05 and 419 in
+route-08.
+
+top-d16-route-09 keeps the HB* cells for hold repair alone (``HOLD_ONLY_CELLS`` in
+``grades/d16_top.cfg``). The reset net is still a serial chain, now of BUFx2 and BUFx3, and
+slower with ideal clocks, but the tree stage's repair ended with fewer setup buffers. By class,
+routed (``make d16-cell-breakdown``), in um2:
+
+=======================================  ===========  ===========  =======
+Class                                    route-08     route-09     Change
+=======================================  ===========  ===========  =======
+scan flops and plain flops               642.3        642.3        0.0
+combinational, ``u_bridge``              53.9         56.4         +2.5
+combinational, the three counters        12.8         13.1         +0.3
+repair buffers, electrical               233.8        254.4        +20.6
+repair buffers, setup                    132.4        97.2         -35.2
+hold buffers, with the ECO round         59.6         56.5         -3.1
+clock tree buffers                       96.5         92.0         -4.5
+the rest                                 225.9        235.3        +9.4
+total                                    1,457.1      1,447.3      -9.8
+=======================================  ===========  ===========  =======
+
+Sign-off's placement and slack read 1,447.3 um2, setup +60.0 ps and hold +10.5 ps on
+top-d16-route-09. Release 2.1's top built with the same setting (top-area-route-15) read 1,419.7
+um2, +65.7 ps and +4.2 ps of hold at FF, under its 8 ps goal, so release 2.1 keeps its settings;
+built again without it, its top equals top-area-route-14 (1,429.1 um2, +55.9 and +11.2 ps).
 
 What is open
 ------------
 
-- The D16 top's 1,457.1 um2 misses its locked goal of 1,450 um2 by 7.1 um2 (0.5%). The goal is
-  release 2.0's top before the fix, set so because the top's function did not grow; the fix grows
-  it by 19.0 um2. It stands in ``signoff/pending``, and the D16 top's whole sign-off is therefore
-  OPEN, not PASS.
+- The D16 top meets its goal by 2.7 um2 (0.2%), in one draw. The cut came from less setup
+  repair, not from fewer slew buffers: the core reset's net is still built as a serial chain by
+  electrical repair at placement, more than a tree of a few buffers would need, in both tops. A
+  buffer tree for that net was not tried.
 - Release 2.1's top is 1,429.1 um2 against release 2.0's 1,440.1, because the hold cure took the
-  padding out: 507 functional hold buffers (35.2 um2) against release 2.0's 1,438 (89.4 um2). The D16 top, on a smaller die, now needs 28 um2 more cells
-  than release 2.1's, in slew buffers and setup repair, which was not traced.
+  padding out: 507 functional hold buffers (35.2 um2) against release 2.0's 1,438 (89.4 um2). The
+  D16 top, on a smaller die, needs 18 um2 more cells than release 2.1's, in slew buffers, which was
+  not traced.
 - One synthesis draw and one placement seed at each level, as before.
 
 .. image:: status-area-final.png
