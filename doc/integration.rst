@@ -431,19 +431,20 @@ What differs from release 2.1:
 - Spare groups. The tile keeps its 6 x 6 grid over the smaller core, 11.52 um apart, with group
   ``spare_<column>_<row>`` at (1.08 + 11.52 (column + 0.5), 1.08 + 11.52 (row + 0.5)) um in the
   tile's own orientation. The top keeps its 12 groups by name.
-- Scan. A tile holds 1,354, 1,354, 1,354 and 991 flops on its chains. The top's chains are 5,497,
-  5,503, 5,509, 5,550, 5,519, 5,508, 5,600, 5,600, 5,638, 5,494, 5,509 and 5,508 flops on ``clk``
+- Scan. A tile holds 1,354, 1,354, 1,354 and 991 flops on its chains. The top's chains are 5,498,
+  5,505, 5,505, 5,593, 5,519, 5,513, 5,587, 5,585, 5,591, 5,497, 5,521 and 5,521 flops on ``clk``
   and 3,965 (three) and 4,276 on ``ring_clk``. Both levels are stitched on their own clock trees,
   and no chain holds a lockup latch. The hand-off carries both chain reports.
-- Timing views. Every view is new. The top's views give a ``clk`` insertion delay of 498 to
-  577 ps at SS, 360 to 414 ps at TT and 279 to 322 ps at FF, and a ``ring_clk`` one of 482 to
-  545, 346 to 398 and 268 to 313 ps, read as in Clocks below.
-- Power. Sign-off gives 2.016 mW for each tile and 38.27 mW for the top with its sixteen tiles,
-  against release 2.1's 2.158 and 40.54 mW (tile-d16-signoff-04, top-d16-signoff-03), on
+- Timing views. Every view is new. The top's views give a ``clk`` insertion delay of 493 to
+  576 ps at SS, 358 to 419 ps at TT and 278 to 328 ps at FF, and a ``ring_clk`` one of 446 to
+  499, 321 to 361 and 250 to 285 ps, read as in Clocks below.
+- Power. Sign-off gives 2.016 mW for each tile and 38.22 mW for the top with its sixteen tiles,
+  against release 2.1's 2.158 and 40.54 mW (tile-d16-signoff-06, top-d16-signoff-05), on
   workloads that mute 1.01% and 3.54% of their element-beams (Dakar-RXBF specification, Steering
-  span). The flat sustained full load is 46.26 mW with idle at 1.839 mW (4.0%). The static IR drop
-  is 0.14% on VDD and 0.13% on VSS in the tile, and 1.26% and 1.51% at the top.
-- Threshold voltages. The tile has 834 LVT cells of 15,320 and the top 603 of 10,893, with no SLVT.
+  span). The flat sustained full load is 46.21 mW with idle at 1.865 mW (4.0%). The static IR drop
+  is 0.14% on VDD and 0.13% on VSS in the tile, and at most 1.25% at the top (sign-off's worst
+  over both nets).
+- Threshold voltages. The tile has 834 LVT cells of 15,320 and the top 505 of 10,497, with no SLVT.
 - Status counts. The derivative takes release 2.1's filter and counters, so what Release 2.1 says
   of READs holds here too.
 

@@ -2612,27 +2612,27 @@ folder's runs in the route records.
      - tile-d16-signoff-04
    * - top with the tile views, setup at SS, hold at FF
      - +30 ps, +8 ps
-     - +83.9 ps, +11.6 ps
-     - top-d16-signoff-03
+     - +60.0 ps, +10.5 ps
+     - top-d16-signoff-05
    * - top, cell area, die area
      - 1,450 um2, 112,300 um2
-     - 1,457.1 um2 (open), 110,933 um2
-     - top-d16-signoff-03
+     - 1,447.3 um2, 110,933 um2
+     - top-d16-signoff-05
    * - top with its 16 tiles, power at SS
      - 40.6 mW
-     - 38.27 mW
-     - top-d16-signoff-03
+     - 38.22 mW
+     - top-d16-signoff-05
    * - top, static IR drop
      - 2%
-     - 1.26% VDD, 1.51% VSS
-     - top-d16-signoff-03
+     - 1.25% (worst of both nets)
+     - top-d16-signoff-05
    * - flat timing, setup at SS, hold at FF
      - +20 ps, +8 ps
      - +38.1 ps, +13.6 ps
      - project checks
    * - flat sustained full load, idle
      - 49.32 mW, idle at most 15%
-     - 46.26 mW, idle 1.839 mW (4.0%)
+     - 46.21 mW, idle 1.865 mW (4.0%)
      - project checks
    * - tile shape, channels
      - square at 58 to 62%, at most 10 um
@@ -2640,16 +2640,15 @@ folder's runs in the route records.
      - project checks
    * - tile clock pins at the top
      - within 27 ps at SS and 8 ps at FF
-     - 9.2 ps at SS, 5.4 ps at FF
+     - 9.9 ps at SS, 4.2 ps at FF
      - project checks
    * - SLVT share
      - at most 28% of cells
-     - 0% at both levels (LVT 5.4% tile, 5.5% top)
+     - 0% at both levels (LVT 5.4% tile, 4.8% top)
      - project checks
 
 The derivative takes release 2.1's status count filter and counters. The tile signed off whole,
 with its faults caught (3 of 3), full line and branch coverage and 29 of 30 and 20 of 20 mutants.
-The top passed every check of its whole run but one goal: its own cells are 1,457.1 um2 against
-1,450, so the run is OPEN and the goal stands in ``signoff/pending``
-(``runs/rxbf_top/status-route.rst``). It caught its seven faults and 28 of 30 and 19 of 20
+The top's own cells are 1,447.3 um2 against 1,450, with the D16 top's hold buffers kept for
+hold repair alone (``grades/d16_top.cfg``, ``runs/rxbf_top/status-route.rst``). It caught its seven faults and 28 of 30 and 19 of 20
 mutants, with full coverage, and the project checks passed 15 of 15 on the shipped stage.
