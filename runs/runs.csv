@@ -166,3 +166,4 @@ top-d16-route-09,rxbf_top,final,60.0,0,10.5,0,,10497,1447.3,56c77d3,"HB* cells k
 top-area-route-15,rxbf_top,final,65.7,0,4.2,0,,,1419.7,uncommitted,"release 2.1's top with the HB* setting of top-d16-route-09; hold +4.2 ps at FF, under the 8 ps goal, so not kept; sign-off's placement and slack only"
 tile-d16-signoff-06,rxbf_tile,signoff,45.4,0,13.5,0,0,15320,2779.9,56c77d3,"working folder, make d16-signoff: whole sign-off PASS, record 16 of 16; tile built again, figures equal tile-d16-signoff-05"
 top-d16-signoff-05,rxbf_top,signoff,60.0,0,10.5,0,0,10497,1447.3,56c77d3,"working folder, --record: every check passed but goals, which asked to remove the pending area row; checks 15 of 15 beside"
+top-d16-signoff-06,rxbf_top,signoff,60.0,0,10.5,0,0,10497,1447.3,a466903,"working folder, pending row removed: whole sign-off PASS, record 21 of 21 compared and passed; faults 7 of 7"
